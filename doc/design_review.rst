@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+The architecture plan was checked by working concrete cases through it, once
+before design work (R1 to R9) and again after its revision (C1 to C5). Every
+fault below was shown with its failing case, and the specification and RTL
+carry the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Doppler and delay are coupled in a Zadoff-Chu correlation. With root
+       u = 129 (u^-1 = 826), hypotheses -2 to +1 and one arrival at 10
+       samples with no Doppler error, hypothesis +1 finds the peak 13 samples
+       later at -0.06 dB and hypothesis -1 finds a full-strength peak in
+       preamble 1's window. A merge per window reports Doppler +1 with a
+       timing advance 16 bins off, plus a false preamble.
+     - high
+     - The merge keeps the best hypothesis per preamble, and the restricted
+       window layout of C1 keeps the other hypotheses' images out of every
+       window. The specification states that with unrestricted windows an
+       integer Doppler error cannot be told from a longer delay.
+     - ``doppler`` run, which includes this case
+   * - R2
+     - Eight windows per root match no LTE N_CS setting. N_CS = 93 gives nine
+       cyclic shifts per root, so one is never searched and the preamble
+       numbers shift. A window of 93 x 1024/839 = 113.506 bins cannot be an
+       integer register.
+     - high
+     - N_CS and the windows per root (up to 64) are registers, window
+       positions are kept in 1/1024 sample, the noise sum is formed during
+       accumulation and each window is tested as it closes.
+     - ``zones`` run (N_CS 13, 93 and 119, arrivals at window edges)
+   * - R3
+     - The end of the load collides with stage 0. At ``ALIGN_DEPTH`` 16 the
+       last load product reaches the shared multiplier at cycle 1,031 while
+       stage 0 needs it from cycle 1,026, and the RAM write port gets two
+       writes in one cycle.
+     - medium
+     - A load drain of 20 cycles, so a correlation takes 6,364 cycles.
+     - RTL assertions on the multiplier and RAM ports in every run, and the
+       correlation cycle count of the ``workload`` run
+   * - R4
+     - A reset of one domain changes held crossing data while the other side
+       samples it. A host reset 0.1 ns before the core's write edge clears
+       the held address and data, so the core writes a mix of addresses 0x10
+       and 0x00 with data between 0x100 and 0. A core reset corrupts read
+       data as the host captures it.
+     - high
+     - The held address, write flag, write data and read data have no reset.
+       Only the request and acknowledge levels are reset. C5 completes the
+       fix.
+     - ``host_rst_n`` and ``rst_n`` in every cycle of a transfer (``host_reset``
+       and ``core_reset`` runs)
+   * - R5
+     - A report FIFO reservation misses the last root's end-of-occasion word.
+       With a FIFO of 16, 8 entries held and ``rpt_ready`` low, the last
+       root's 8 reports fill it and the end word is lost, so the next
+       occasion's reports join this one.
+     - medium
+     - A per-root arrival table that must empty before the next root's pass
+       starts, and an end-of-occasion word with its own slot. C4 completes
+       the fix.
+     - ``stall`` run
+   * - R6
+     - The 32-bit profile overflows at negative full scale. Both antennas at
+       -32,768 on I and Q sum to 2^32, which is stored as 0, so the strongest
+       bin reads as the weakest.
+     - medium
+     - Symmetric saturation to plus or minus 32,767, so the largest sum is
+       4,294,705,156.
+     - ``saturation`` run
+   * - R7
+     - A bank outline sized from synthesis lands above 56% once placed. The
+       330,640 um2 of synthesized cells grow about 12% with scan and 15 to
+       20% more with the clock tree and repair, so utilization reaches 58.4%
+       at placement and about 62% routed.
+     - high
+     - Utilization is counted on the routed bank, the plan assumes 12%
+       growth and the outline is recomputed at RTL freeze from the first full
+       pass.
+     - floorplan check in CI and utilization of the routed bank
+   * - R8
+     - Outline, channels and origins are off the site and track grid. A bank
+       1,650 um wide is not a multiple of 0.48 um, so the MY copy's pins land
+       0.16 um off the top's tracks, and 1,010 um is 267.2 rows.
+     - medium
+     - Every dimension on 0.48 um in x and 3.78 um in y, and banks placed
+       with ``place_macro``.
+     - floorplan check in CI and a clean detailed route at the top
+   * - R9
+     - The skew budget adds to more than 0.8 ns. Bank trees with gated
+       branches on this kit spread 0.27 to 0.33 ns, and
+       0.33 + 0.25 + 0.30 = 0.88 ns.
+     - medium
+     - Skew budgeted as spreads about one reference arrival: bank copies
+       within 0.15 ns, a bank within 0.35 ns, the top's mean within 0.05 ns
+       and its spread 0.15 ns, worst 0.65 ns.
+     - flat insertion and skew script at both corners, and the clock latency
+       sheet
+   * - C1
+     - The merge reports the wrong preamble for a Doppler-shifted user and
+       reports fractional Doppler twice. With u^-1 = 100, N_CS = 13, Z = 64 and
+       a user at sample 5 with Doppler +1, hypothesis 0 sees the peak at 105
+       and hypothesis +1 at 5, with metrics equal but for noise. The tie rule
+       picks d = 0 and reports another window's preamble and delay. At Doppler
+       +0.5 two images of about 0.41 land more than one bin apart after
+       correction, so one user gives two reports.
+     - high
+     - Each root's windows are spaced as in the LTE restricted sets (G and
+       d_start per root), so that only the true hypothesis falls in a window,
+       and the merge keeps the best hypothesis per preamble.
+     - ``doppler`` run
+   * - C2
+     - Windows stepped upward from bin 0 do not match LTE cyclic shifts.
+       Preamble v peaks at (delay - v N_CS) mod 839, so with N_CS = 13 and
+       Z = 64 preamble 1 at delay 0 peaks at sample 826, lands in window 63
+       and is reported as preamble 63 with delay 7, and with delays 6 to 12
+       it is lost.
+     - high
+     - Window v starts at sample (839 - C_v) mod 839 and the profile is
+       scanned downward. A peak within half a bin of a window start can still
+       fall in the neighbouring window's last bin (specification, Window
+       edges).
+     - ``zones`` run
+   * - C3
+     - The planned insertion makes the report output delay impossible. The
+       4.2 ns output delay leaves 8.333 - 0.25 - 4.2 = 3.88 ns, the top flops
+       balanced to trunk plus bank tree arrive at about 4.5 ns and the skew
+       limit allows 3.7 ns at the earliest, leaving 0.18 ns. ``rx_ready``
+       has 4.78 ns, leaving 0.28 ns.
+     - medium to high
+     - About 3.2 ns of derated insertion at the ``rpt_`` and ``rx_ready``
+       output flops, all other arrivals within the skew limit, and the bank
+       tree's allowance cut to about 1.8 ns.
+     - flat insertion, skew and port timing of the clock-tree stage, which is
+       not built yet (the rule stands in the specification and the test
+       plan)
+   * - C4
+     - A stalled report port can lose or misorder end-of-occasion words. With
+       R = 1, occasion N has no arrival and its end word waits in its slot
+       while ``rpt_ready`` is low. Occasion N+1 is processed and ends, and
+       needs the occupied slot.
+     - medium
+     - An occasion's first pass starts only when the arrival table is empty
+       and the previous end-of-occasion word has been transferred.
+     - ``stall`` run
+   * - C5
+     - A reset of the host side alone can change held write data while the
+       core uses it. With ``host_rst_n`` at 10 ns during a write whose request
+       the core sees at 16.3 ns and performs at 24.7 ns, the idle host side
+       reloads address and data at 20 ns. Held read data has the same hazard
+       under a core reset.
+     - high
+     - Each held register loads only when an enable flop allows it, and that
+       flop resets to 0 and stays 0 throughout a transfer. Each reset lasts
+       at least 10 ``host_clk`` periods, covering the other side's
+       synchronizer, one access and the return to idle.
+     - ``host_reset``, ``core_reset`` and ``reset_min`` runs

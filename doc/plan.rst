@@ -1,0 +1,838 @@
+===========================
+Wallowa-PRACH specification
+===========================
+
+Wallowa-PRACH detects LTE random-access preambles in one beam group of a LEO
+satellite's uplink baseband. Each PRACH occasion arrives from the receive front
+end as 839 frequency-domain subcarriers for each of two antennas. The block
+correlates the occasion with up to eight Zadoff-Chu roots under four integer
+Doppler hypotheses at once, finds the peak of every cyclic-shift window, tests
+it against the noise floor and sends each detected arrival to the MAC scheduler
+with its preamble, timing advance, Doppler index and metric. The core runs at
+120 MHz (8.333 ns) in IHP SG13G2 and takes at most one occasion per
+millisecond. The LTE rules used here are those of 3GPP TS 36.211, section 5.7.
+
+Everything seen at the ports and registers is specified in the Wallowa-PRACH
+interface specification. This document gives the function, the arithmetic,
+the schedule and the physical plan.
+
+
+Levels and units
+================
+
+The design has two levels. The hypothesis bank is hardened once and placed
+four times, so the top treats it as a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 15 30
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - SRAM macros
+   * - Hypothesis bank, hardened
+     - ``prach_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 17,000
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Top
+     - ``prach_top``
+     -
+     - 13,000
+     - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+
+The bank has one sizing parameter, ``ALIGN_DEPTH``, the number of entries in
+its alignment line (planned 8, allowed 4 to 16). It sets the Doppler range a
+bank can take (plus or minus ``ALIGN_DEPTH``/2 subcarriers) and does not change
+throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ingress
+     - Takes ``rx_`` words into the free occasion buffer, checks the length
+       and holds ``rx_ready`` low while no buffer can take a word.
+   * - top
+     - symbol buffer
+     - Two occasion buffers (A and B) of two 512x64 RAMs each.
+   * - top
+     - sequencer
+     - Root, antenna, phase and stage counters, symbol-buffer addresses,
+       broadcast control, the profile interlock and the report pause.
+   * - top
+     - coefficient generator
+     - The Zadoff-Chu phase recursion and the twiddle index, into one
+       pipelined CORDIC. The reference is needed only in the load and the
+       twiddles only in the IFFT, so one CORDIC serves both.
+   * - top
+     - broadcast
+     - One register stage at the die centre that drives ``bc_`` to all four
+       banks.
+   * - top
+     - arrival merge and egress
+     - The per-root arrival table (16 entries), the end-of-occasion slot and
+       the ``rpt_`` port.
+   * - top
+     - registers and host bridge
+     - Register file and shadow in the ``clk`` domain, host bridge in the
+       ``host_clk`` domain with a four-phase crossing.
+   * - bank
+     - input and alignment
+     - Pin registers, then the ``ALIGN_DEPTH`` line for the data and a fixed
+       half-depth delay for the coefficient.
+   * - bank
+     - FFT engine
+     - Address generators, parity-banked access to the two IFFT RAMs (port A
+       reads, port B writes) and one complex multiplier shared by the load
+       product and the butterflies.
+   * - bank
+     - power and profile
+     - Power summed over both antennas into the two profile RAMs, and the
+       noise sum.
+   * - bank
+     - peak detector
+     - Window walk, window peaks, threshold test and the result bus.
+
+
+Data flow and schedule
+======================
+
+An occasion is processed as one antenna-root correlation for each root
+r = 0 to R-1 and antenna a = 0, 1, in that order (R is the ROOTS register, 1
+to 8). All four banks run the same schedule in lockstep, driven by the top's
+sequencer. A correlation has three phases in every bank.
+
+1. Load. The top reads subcarrier k from the symbol buffer, generates the
+   reference Z[k] and broadcasts both for k = 0 to 1,023 (words 839 to 1,023
+   are zero). The bank multiplies X[k + d] by the conjugate of Z[k], where d
+   is its Doppler hypothesis, and writes the product to the IFFT RAMs at the
+   bit-reversed address.
+2. IFFT. Ten radix-2 decimation-in-time stages of 512 butterflies, one
+   butterfly a cycle, in place. Each butterfly uses the twiddle broadcast on
+   its cycle.
+3. Power. It is fused into the last stage. Antenna 0 writes the delay profile,
+   antenna 1 reads, adds and writes it back, and the noise sum is formed on
+   the way.
+
+After antenna 1 of root r, a last pass reads the profile once, finds the peak
+of every cyclic-shift window and tests it. It runs while root r+1's
+correlations proceed.
+
+Broadcast timing
+----------------
+
+The sequencer puts the symbol-buffer address of subcarrier k on the RAM
+wrapper pins in cycle t. The macro output is valid after edge t+1, the
+wrapper's capture register holds it after t+2, the broadcast register after
+t+3 and the bank input registers after t+4. The coefficient and the control
+word are timed to leave the broadcast register with the same data word. All
+four banks therefore take every data, reference and twiddle word on the same
+edge, four cycles after its address, one cycle inside the limit of five in the
+customer's requirements (Known risks).
+
+Correlation schedule
+--------------------
+
+Cycle numbers count from the first load word at the bank pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cycles
+     - ``bc_valid``
+     - Content
+   * - 0 to 1,023
+     - 1
+     - Load, k equal to the cycle number.
+   * - 1,024 to 1,043
+     - 0
+     - Load drain.
+   * - 1,044 + 532s to 1,555 + 532s
+     - 1
+     - Stage s (0 to 9), butterfly c = 0 to 511.
+   * - 1,556 + 532s to 1,575 + 532s
+     - 0
+     - Stage drain.
+
+A correlation therefore takes 1,044 + 10 x (512 + 20) = 6,364 cycles against
+the 6,400 allowed by the customer's requirements (Function). The next
+correlation may start on the following cycle. Idle cycles may fall between
+phases but never inside a load or a stage.
+
+The load drain lets the last product leave the shared multiplier and the FFT
+RAM write port before stage 0 needs them. The last product reaches the
+multiplier ``ALIGN_DEPTH``/2 cycles after the last word (cycle 1,031 at the
+largest depth of 16), and 20 cycles cover its rounding and write at every
+depth. The stage drain lets the last butterfly of a stage be written before
+the next stage reads, because the two-port RAM does not arbitrate a read and
+a write of one address in the same cycle. The bank's pipeline from its input
+registers to the last RAM write must fit within these 20 cycles, for the load
+product and for a butterfly. RTL assertions check that the multiplier and
+every RAM port take at most one request a cycle.
+
+Occasion schedule
+-----------------
+
+The sequencer keeps four rules.
+
+1. The pass pulse of root r is sent only after stage 9 of correlation (r, 1)
+   has ended at the bank pins, drain included.
+2. The pass of root r starts only once the arrival table is empty. For r = 0
+   it also waits until the previous occasion's end-of-occasion word has been
+   transferred at ``rpt_``.
+3. Correlation (r+1, 0) does not start before the pass of root r has started.
+4. An occasion's first correlation does not start before the previous
+   occasion's final pass has ended and all its results are merged.
+
+A symbol buffer is freed when the load of correlation (R-1, 1) has read its
+last word. A bank must finish reading the profile within 5,000 cycles of the
+pass pulse. This bound comes from rule 3: the next root's antenna 0
+correlation starts after the pulse and first writes the profile in its stage
+9, which begins 1,044 + 9 x 532 = 5,832 cycles after its first load word.
+
+With R = 8 an occasion takes 16 x 6,364 = 101,824 cycles of correlation. Only
+the final root's pass and reports follow them, since the other passes overlap
+later correlations. That pass scans 1,024 bins at one a cycle, and the merge
+and up to 17 report words add a few tens of cycles, so we budget 1,500 cycles
+and an occasion takes about 103,300 cycles (861 us) against the 110,000 of the
+customer's requirements (Function).
+
+
+Number formats and scaling
+==========================
+
+Complex samples are 16-bit two's complement with the imaginary part (Q) in
+bits 31:16 and the real part (I) in bits 15:0, in ``rx_data``, in each half of
+a symbol-buffer word, in ``bc_data``, ``bc_coef`` and in the FFT RAM words.
+In the formulas below, ``>>>`` is an arithmetic shift right (floor),
+``sat16(v) = min(max(v, -32767), 32767)`` and
+``rnd(v) = sat16((v + 2^14) >>> 15)``. Saturation is symmetric so that a
+negated or squared sample never overflows. These rules are exact, and the
+reference model implements them bit for bit.
+
+Reference
+---------
+
+Root u and its inverse q = u^-1 mod 839 both come from the ROOT_U register
+(the host writes both). For k = 0 to 838::
+
+   m      = (q * k) mod 839
+   P_k    = (u * m * (m + 1)) mod 1678
+   theta  = (P_k * 639894 + 512) >> 10      20-bit turn fraction, P_k/1678 turn
+   Z[k]   = cordic(theta)
+
+This is the DFT of the root sequence of 3GPP TS 36.211 (section 5.7.2) up to a
+constant phase. The generator steps P_k without a multiplier::
+
+   P_0 = 0
+   E_0 = (u * q * (q + 1)) mod 1678
+   F   = (2 * u * q * q) mod 1678
+   P_k+1 = (P_k + E_k) mod 1678,   E_k+1 = (E_k + F) mod 1678
+
+For k = 839 to 1,023 both Z[k] and the data word are zero. The IFFT twiddle
+for index e = 0 to 511 is W_e = cordic(e << 10), which is exp(+j 2 pi e /
+1024).
+
+CORDIC
+------
+
+The input theta is a 20-bit unsigned turn fraction. The quadrant is
+theta[19:18] and z starts at theta[17:0]. The rotation starts at x = 318,366
+(32,767 x 16 divided by the CORDIC gain 1.64676) and y = 0 and runs 16
+iterations, i = 0 to 15::
+
+   atan[i] = 131072 77376 40884 20753 10417 5213 2607 1304
+             652 326 163 81 41 20 10 5                 (units of 2^-20 turn)
+
+   z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - atan[i]
+   z < 0:   x, y, z = x + (y >>> i), y - (x >>> i), z + atan[i]
+
+   c = sat16((x + 8) >>> 4),  s = sat16((y + 8) >>> 4)
+
+The quadrant then maps (c, s) to (real, imaginary) as (c, s), (-s, c),
+(-c, -s) and (s, -c) for quadrants 0 to 3, and ``bc_coef`` carries
+{imaginary, real}. The largest magnitude of x and y is 524,273, so 21-bit
+signed registers are enough, and z fits 19 bits signed.
+
+Load product
+------------
+
+For k = 0 to 1,023 the bank forms::
+
+   p[k] = 0                         if k > 838, k + d < 0 or k + d > 838
+   p[k] = rnd(X[k + d] * conj(Z[k]))  otherwise
+          re = xr * zr + xi * zi,   im = xi * zr - xr * zi   (exact, then rnd)
+
+and writes p[k] at FFT address bitrev10(k). The coefficient is delayed by
+H = ``ALIGN_DEPTH``/2 cycles and the data are taken from tap H - d of the
+alignment line (tap 0 is the input register), so the two meet with the right
+offset. The mask means that a data word outside the broadcast window is never
+used.
+
+FFT
+---
+
+Complex word a (0 to 1,023) is stored in FFT RAM parity(a), the XOR of its ten
+address bits, at row a[9:1]. A butterfly pair always differs in parity, so
+each RAM serves one read and one write a cycle. Stage s = 0 to 9 runs
+butterflies c = 0 to 511 in order::
+
+   half = 2^s,  lo = c mod half,  i = ((c >> s) << (s + 1)) + lo,  j = i + half
+   e    = lo << (9 - s),  W = W_e,  a = x[i],  b = x[j]
+   t_re = (wr * br - wi * bi + 2^14) >>> 15        18-bit signed, not saturated
+   t_im = (wr * bi + wi * br + 2^14) >>> 15
+   top  = a + t,  bot = a - t                       19-bit signed per component
+   if SCALE bit s is 1:  top = (top + 1) >>> 1,  bot = (bot + 1) >>> 1
+   x[i] = sat16(top),  x[j] = sat16(bot)
+
+The default scaling mask (0x3FF) halves after every stage, so the IFFT gains
+1/1024 in total and a full-scale correlation peak stays in range. Stage 9
+does not write the FFT RAM. Its outputs y[c] and y[c + 512] go to the power
+unit.
+
+Power and profile
+-----------------
+
+The power of an output is pw(y) = yr^2 + yi^2, unsigned and below 2^31.
+Antenna 0 writes P[n] = pw(y0[n]) and antenna 1 writes P[n] + pw(y1[n]). The
+largest sum is 4 x 32,767^2 = 4,294,705,156, so the 32-bit profile never
+wraps (with asymmetric saturation, -32,768 on every component would give 2^32
+and store 0). Profile RAM 0 holds bins 0 to 511 and RAM 1 bins 512 to 1,023.
+The noise sum S is the sum of the final P[n] over all 1,024 bins, formed
+during antenna 1's stage 9 in 42 bits.
+
+
+Cyclic-shift windows
+====================
+
+Preamble v of a root is the root sequence cyclically shifted by C_v samples
+(x_u(n + C_v) in 3GPP TS 36.211, section 5.7.2). An arrival of that preamble
+with delay tau therefore peaks at sample (tau - C_v) mod 839, so window v
+starts at sample (839 - C_v) mod 839 and spans N_CS samples. The offsets are
+LTE's, with the group size G and group spacing d_start of a restricted set
+written per root in ROOT_WIN::
+
+   C_v = d_start * floor(v / G) + (v mod G) * N_CS      (G = 0: C_v = v * N_CS)
+
+The walk steps C incrementally. C_1 is d_start when G = 1 and N_CS otherwise,
+and from v to v+1 it adds d_start - (G - 1) * N_CS when G > 0 and
+v mod G = G - 1, else N_CS. Preamble numbers run window by window within a
+root and root by root, so root r's window v is preamble base_r + v, where
+base_r is the sum of Z over the roots before r. Preambles above 63 are
+dropped and counted.
+
+Positions
+---------
+
+Positions are kept in units of 1/1024 sample, in which bin b of the
+1,024-point profile lies at x = 839 b. Window 0 covers [0, 1024 N_CS) and
+window v >= 1 covers [S_v, S_v + 1024 N_CS) with S_v = 1024 (839 - C_v). The
+timing advance reported for a peak at x is T = x - S_v, which fits 20 bits.
+The host must program a layout in which the windows do not overlap and all lie
+within one period, that is C_v+1 - C_v >= N_CS, C_Z-1 <= 839 - N_CS and
+Z <= 64. Every window then spans at least one bin.
+
+Window walk
+-----------
+
+Window v >= 1 lies just below sample 839, and larger v lie lower, so the bank
+scans the profile in descending order, b = 1,023 down to 0, one bin a cycle,
+and meets the windows in the order 1, 2, ..., Z-1, then 0 (only window 0 when
+Z = 1, none when Z = 0). It keeps the largest P[b] of the open window and its
+position, updating on P[b] >= peak so that a tie keeps the lowest bin. When
+the scan passes below the open window's start, the window closes, and the
+next window opens on the same bin. At most one window closes per bin. A
+closing window with peak Pk is a detection when::
+
+   Pk * 2^18 > THRESHOLD * S
+
+which is Pk above THRESHOLD/256 times the mean bin power S/1024. The default
+THRESHOLD of 0x0A00 asks for ten times the mean. Results leave the bank in
+window-close order, at most one a cycle, followed by a done word. The pass
+always takes the same number of cycles, whatever the settings.
+
+Worked example
+--------------
+
+Take N_CS = 13, one root with Z = 64 and G = 0. Window 1 starts at sample 826
+(839 - 13), window 2 at 813 and window 63 at 20 (839 - 819). An arrival of
+preamble 1 with delay 0 peaks at (0 - 13) mod 839 = 826, the first sample of
+window 1, so it belongs to preamble 1 with timing advance 0, and with delay 5
+it peaks at 831 and has a timing advance of about 5 samples. Stepping windows
+upward from sample 0 instead would put the sample-826 peak in window 63
+(preamble 63, delay 7).
+
+In bins, window 1 starts at S_1 = 845,824 and its first bin is 1,009
+(x = 846,551, T = 727, about 0.71 sample). An arrival of preamble 1 with delay
+1 sample peaks at x = 846,848, and bin 1,009 is its nearest, so it is reported
+as preamble 1 with T = 727.
+
+Window edges
+------------
+
+A window starts on a whole sample, and bins are 839/1024 sample apart, so the
+first bin of window v lies up to 0.82 sample inside it. An arrival whose
+delay is shorter than that gap minus half a bin peaks nearer the last bin of
+window v+1, and the walk reports it there. For window 1 at N_CS = 13 this
+covers delays below 0.30 sample. Delay 0 is such a case: bin 1,008
+(x = 845,712, 112 units below S_1) carries about 96% of the peak power, so
+the walk reports preamble 2 with T = 13,200, near the top of that window.
+Across all window starts the affected range reaches 0.41 sample. The same
+half bin applies at the upper edge of every window, as it does for any
+cyclic-shift detector.
+
+
+Doppler hypotheses
+==================
+
+Each bank tests one integer Doppler hypothesis d (the DOPPLER register,
+default -2, -1, 0 and +1 for banks 0 to 3). A frequency error of s
+subcarriers moves a Zadoff-Chu correlation peak by s x u^-1 samples
+(modulo 839) with almost no loss. An arrival at delay tau with Doppler e
+therefore appears in the bank with hypothesis d (bank d below) at sample
+tau + (e - d) u^-1 plus the window offset, at nearly full strength.
+
+With unrestricted windows (G = 0) the windows cover almost the whole period,
+so an integer Doppler error cannot be told from a delay u^-1 samples longer,
+and every bank finds a plausible arrival. Take u^-1 = 100, N_CS = 13, Z = 64
+and a user of preamble 0 at sample 5 with Doppler +1. Bank +1 sees the peak
+at 5 (preamble 0, delay 5), bank 0 at 105 (window 57, delay 7), bank -1 at
+205 (window 49, delay 3) and bank -2 at 305 (window 42, delay 12). All four
+sum 836 to 838 valid subcarriers, so their metrics differ only by noise, and
+the block would report four preambles for one user.
+
+The restricted layout makes the hypothesis observable. The windows are placed
+so that the images of every window, moved by n u^-1 samples for the integer
+residuals n that the hypotheses leave, fall in no window. Only the true
+hypothesis then finds the arrival inside a window. For the example,
+G = 7 and d_start = 291 (LTE restricted set type A for d_u = 100, 18 windows)
+give windows at samples 0 to 12, 761 to 838, 470 to 560 and 218 to 269. Bank
++1 sees the peak at 5 in window 0, while 105, 205 and 305 lie in no window,
+so exactly one report comes out: preamble 0, delay 5, Doppler +1. With four
+hypotheses the residual can reach plus or minus 3. The LTE restricted set
+clears n = 1 and 2 in this example, but not 3, so the host must check the
+layout against the largest Doppler error it expects. With G = 0 the Doppler
+index in a report carries no information.
+
+A fractional Doppler error splits the energy between the two nearest integer
+residuals. At Doppler +0.5, bank 0 sees two images of about 0.41 of the full
+peak at 5 and 105, and bank +1 sees two at 5 and 744. With the restricted
+layout only the images at 5 fall in a window, so banks 0 and +1 both detect
+preamble 0 at delay 5 and the merge keeps one of them. On an exact tie it
+keeps d = 0. At this offset the metric is 0.41 of an integer-Doppler arrival,
+which the threshold must allow for.
+
+
+Merge and reports
+=================
+
+The top merges each root's bank results by preamble. It keeps a table of 16
+entries keyed by preamble p, each holding d, bank, T and metric. Results of
+one cycle are taken in instance order, ``u_bank0`` first. A result for a
+preamble already in the table replaces the entry when its metric is larger, or
+equal with a smaller abs(d), and the entry keeps its slot. So the best
+hypothesis wins, then the smallest Doppler, then the lower bank. A new
+preamble takes the next free slot, and one that finds the table full is
+dropped and counted, as is any result above preamble 63. Once all four banks'
+done words and results are in, the table is sent in slot order as detection
+reports and is empty again.
+
+Each report is one 64-bit word. A detection report carries the preamble, the
+Doppler hypothesis of the winning bank, its timing advance in 1/1024 sample
+and its metric (the window peak). After the final root's reports, an
+end-of-occasion word closes the occasion with its occasion number, the number
+of detection reports and the number of results dropped, so the scheduler also
+learns of an occasion with no detection. The end word waits in its own slot,
+and the next occasion's first pass does not start until it has been
+transferred, so a stalled report port delays processing but never loses or
+reorders a word. The bit layout, the order and the back-pressure rules are in
+the interface specification (Report port).
+
+The registers, their reset values and the shadow rule are given in the
+interface specification (Register map).
+
+
+Clocks, resets and modes
+========================
+
+``clk`` is 120 MHz and ``host_clk`` is 50 MHz, asynchronous to ``clk``. The
+only crossings are in the host bridge: the request and acknowledge levels,
+each through a two-flop synchronizer, the held address, write flag and write
+data (host to core) and the held read data (core to host). The held buses are
+bounded by ``set_max_delay`` of 8 ns without clock latency, and their hold
+checks are removed. They are used no earlier than two edges after the
+qualifying level is first captured, which is at least 8.333 ns after they
+were launched, so they have settled when read.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``host_rst_n`` the host domain. Each is
+asserted asynchronously and released through a reset synchronizer on the
+second edge of its clock. In ``shift`` mode ``test_mode`` bypasses the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset alone
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - Every ``clk`` register, banks included: configuration to defaults,
+       both buffers empty, counters 0, arrival table empty, ``rpt_valid`` and
+       ``rx_ready`` 0, the core half of the bridge idle. An occasion being
+       received or processed is abandoned and gives no further word.
+     - The host half of the bridge and the held read data.
+   * - ``host_rst_n``
+     - The host half of the bridge: request level, ``reg_ack`` and its state.
+     - All core state and traffic, the register contents, the held address,
+       write flag and write data.
+
+Every reset must be held low for at least 10 ``host_clk`` periods (200 ns,
+24 ``clk`` cycles), alone or together. When one side is reset, the other may
+be anywhere in a transfer, and before the reset ends the bridge must have
+settled: every level change in flight has crossed its synchronizer, the one
+access that may have started has ended and the other side is idle. We count
+a whole four-phase round in periods of the slower clock. Four synchronizer
+crossings of two periods each (request and acknowledge, raised and lowered),
+one period for the access and one for the return to idle give 10 periods.
+
+The bridge recovers on its own when only one side was reset. After a host
+reset, the host half is idle with its request level low. The core sees the
+level fall, completes or skips the access it was on and lowers its
+acknowledge level, and with the minimum length it has done so before the host
+half leaves reset, so the first request after the reset starts a clean
+handshake. After a core reset, the core half is idle with its acknowledge
+level low and the host half carries on: a request that is still raised is
+performed once the core is out of reset, and a transfer the host has already
+seen acknowledged returns to idle.
+
+The held address, write flag, write data and read data have no reset, and
+each loads only when an enable flop allows it. That flop resets to 0, is 1
+only in the cycle in which its side starts a transfer (the idle host half
+taking ``reg_req``, or the core performing a read) and is 0 for the rest of
+the transfer. A reset of either side therefore never loads a held register,
+and a held register never changes while the other side may sample it. This
+matters because a host reset at 10 ns, during a write whose request the core
+sees at 16.3 ns and performs at 24.7 ns, would otherwise let the idle host
+half reload address and data at 20 ns, under the core's access.
+
+Modes
+-----
+
+There are two modes. In ``func`` the clocks run at 120 MHz and 50 MHz. In
+``shift`` both clock pins run at 25 MHz, ``scan_en`` and ``test_mode`` are 1,
+the clock gates pass the clock through their test enable and the reset
+synchronizers are bypassed.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 10 35
+
+   * - Instance group
+     - Macro (size)
+     - Count
+     - Use
+   * - top ``u_symbuf``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
+     - 4
+     - Occasion buffers A (RAMs 0, 1) and B (RAMs 2, 3)
+   * - bank ``u_fftram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um)
+     - 2 per bank
+     - In-place IFFT data, by address parity
+   * - bank ``u_profram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2 per bank
+     - Delay profile, bins 0 to 511 and 512 to 1,023
+
+Symbol-buffer word k holds subcarrier k, antenna 0 in bits 31:0 and antenna 1
+in bits 63:32, written with the bit mask. RAM 0 of a buffer holds k = 0 to
+511 and RAM 1 holds k = 512 to 838 in rows 0 to 326.
+
+Every RAM sits behind a wrapper that ties the BIST pins off, sets A_DLY and
+B_DLY to 1 and captures the read data in a register straight from the macro
+pins. The read latency is two cycles from the address at the wrapper pins.
+Nothing may sit between the macro and the capture register, because the
+slow-corner clock-to-output is 6.86 ns for the two-port macro (6.73 ns for the
+single-port). With 5% derate (0.34 ns), the setup of a scan flop and a short
+wire (about 0.3 ns) and local skew (0.15 ns), the path needs about 7.7 ns of
+the 8.333 - 0.25 = 8.08 ns available. The two-port macro has two clock pins,
+so a bank tree reaches eight RAM clock pins.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 8 32
+
+   * - Interface
+     - Ports
+     - Edge
+     - Budget
+   * - clock and reset
+     - ``clk``, ``rst_n``, ``host_clk``, ``host_rst_n``
+     - south
+     - resets bounded by ``set_max_delay``
+   * - ingress
+     - ``rx_valid``, ``rx_ready``, ``rx_data[31:0]``, ``rx_last``
+     - west
+     - input and output 3.3 ns on ``clk``, 10 fF
+   * - reports
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
+     - east
+     - input and output 4.2 ns on ``clk``, 50 fF
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - south
+     - input 8 ns, output 9 ns on ``host_clk``, 20 fF
+   * - test
+     - ``scan_en``, ``test_mode`` (south), ``scan_in[20:0]`` (west),
+       ``scan_out[20:0]`` (east)
+     -
+     - 10 ns in ``shift``, 20 fF
+
+Inputs are driven by ``sg13g2_buf_2`` for timing. Budgets count from the mean
+clock arrival at the port registers, and the minimum delay is 0 ns. The same
+budget binds both directions of an interface. The bank's own ports are listed
+in the interface specification (Bank interface). Every bank input is
+registered at its pins and every output comes from a register, so a boundary
+path runs from flop to flop.
+
+
+Floorplan
+=========
+
+All dimensions sit on the site and track grid, x on 0.48 um (the site width
+and the Metal2 and Metal4 pitch) and y on 3.78 um (one row, nine Metal3
+pitches). Banks are placed with ``place_macro`` on that grid so that mirrored
+copies keep their pins on the top's tracks.
+
+::
+
+   +---------------------+--+---------------------+
+   | u_bank0 (R0)        |  | u_bank1 (MY)        |
+   |                    *|  |*                    |
+   +---------------------+--+---------------------+
+   | rx_ -> symbol buffer A      coefficient gen  |
+   |        capture band         bc_ hub, merge   | -> rpt_
+   |        symbol buffer B      registers        |
+   +---------------------+--+---------------------+
+   |                    *|  |*                    |
+   | u_bank2 (MX)        |  | u_bank3 (R180)      |
+   +---------------------+--+---------------------+
+                          ^ clk, resets, reg_, scan_en, test_mode
+
+   * bank interface and clock pins
+
+The sizes follow from the bank outline, one channel and the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - bank
+     - 1,665.60 x 1,047.06 um
+     - 3,470 sites x 277 rows
+   * - channel
+     - 39.84 um
+     - 83 sites, within the 40 um limit
+   * - top strip
+     - 3,371.04 x 498.96 um
+     - 132 rows
+   * - die
+     - 3,371.04 x 2,593.08 um
+     - 2 x 1,665.60 + 39.84 wide, 2 x 1,047.06 + 498.96 tall, aspect 1.30
+
+Banks sit in the four corners with orientations R0 (``u_bank0``, north-west),
+MY (``u_bank1``, north-east), MX (``u_bank2``, south-west) and R180
+(``u_bank3``, south-east). Each bank has its interface and clock pins at one
+corner, so all four copies bring them together beside the broadcast hub and
+the merge at the die centre. The top's strip runs across the middle from the
+west edge to the east edge, with a channel between the two upper banks and
+between the two lower ones.
+
+Inside a bank the two FFT RAMs sit on the edge away from the strip with their
+pins facing the logic. The two profile RAMs sit on the strip edge, flipped to
+face the logic and pushed to the outer side, so that a column of about 230 um
+at the inner corner stays free for the interface. The logic band between the
+two RAM rows is 1,047.06 - 2 x 219.77 = 607.52 um tall before halos.
+
+The symbol buffers fill the strip's west half in two facing rows, two macros
+each (1,568.96 um wide), with ingress at the west edge and a 116.28 um capture
+band between the rows. The coefficient generator, register file and host
+bridge sit in the east half near the centre, and the report egress at the
+east edge.
+
+The 81 south pins (four clocks and resets, 75 register-port pins, ``scan_en``
+and ``test_mode``) sit in the mouth of the lower channel, alternating Metal2
+and Metal4 on the 0.48 um grid, and their nets run up the channel to the
+strip. They take 81 of the channel's 166 vertical tracks on those layers,
+and the clock trunk on its double-width, double-spacing rule and the power
+straps share the rest, so no other net is routed through the channel.
+
+Banks route signals on Metal1 to Metal5, with a Metal5 and TopMetal1 grid and
+power pins on TopMetal1. The top routes signals up to TopMetal1 in the strip
+and the channels, and its TopMetal2 straps cross the whole die and drop onto
+the banks' TopMetal1 pins. Metal5 straps cross the RAM supply pins on Metal4.
+Static IR drop is shared 1.5% in the bank and 1.5% at the top, since the two
+drops add and the limit is 3% per rail.
+
+Utilization
+-----------
+
+Bank utilization is (standard-cell area + macro area) / core area, counted on
+the routed bank with scan, clock tree, repair and hold cells and without
+fill. It must be 56%. The four macros take 4 x 150,650 = 602,600 um2 of the
+1,743,983 um2 bank, so 56% leaves about 374,000 um2 for standard cells, which
+allows about 13% growth over the estimated 330,640 um2 of synthesized cells.
+Cells grow more than that with scan, the clock tree and repair, so the outline
+is recomputed at RTL freeze from the first full pass's routed area. The CI
+floorplan check holds the placed design to this figure, the keep-outs, pin
+sides, macro orientations, chains and routing layers.
+
+
+Clock tree
+==========
+
+The bank tree is built from its corner clock pin and balanced over its flops,
+clock gates and eight RAM clock pins, with the gates at one level and every
+gated net given to the tree builder. Its mean insertion delay L_B at the slow
+corner goes into the clock latency sheet, and every placed copy must be within
+150 ps of it.
+
+At the top, the trunk runs from the south pin up the lower channel on a
+double-width, double-spacing rule to a root buffer at the die centre, and
+four short, equal branches feed the bank clock pins. We count the trunk as
+everything from the south pin to a bank clock pin, about 1.3 ns. The top's
+own flops and RAMs hang on a separate branch balanced to the trunk plus L_B,
+so the registers on both sides of each boundary see nearly the same edge and
+hold needs few buffers.
+
+The report outputs set the insertion. At chip level the scheduler across the
+die is clocked from the chip tree at about the edge our clock pin sees, so the
+4.2 ns output delay leaves 8.333 - 0.25 - 4.2 = 3.88 ns from that edge. The
+output flop's clock-to-output and the path to the east pins take about 0.7 ns,
+so the ``rpt_`` and ``rx_ready`` output flops need a derated insertion of
+about 3.2 ns at most. ``rx_ready`` has 8.333 - 0.25 - 3.3 = 4.78 ns, so the
+same insertion leaves it about 1.6 ns for the same path. The bank tree's
+allowance is therefore cut to about 1.8 ns, and the top's register branch is
+balanced to the trunk plus 1.8 ns, about 3.1 ns nominal and 3.3 ns derated
+against the 5.1 ns limit. The output
+flops take the early side of the top's spread. The sign-off counts port
+budgets from the mean clock arrival, so it does not see this rule, and the
+project's flat insertion script checks it once the clock-tree stage is built.
+
+Skew is budgeted as spreads about the reference arrival (trunk plus L_B):
+each bank copy's mean within 0.15 ns, arrivals inside a bank within 0.35 ns,
+the top's mean within 0.05 ns and its arrivals within 0.15 ns. The worst flat
+spread is then 0.65 ns against 0.8 ns. Skew and insertion are measured as the
+spread and the largest of the arrivals at every flop and RAM clock pin, flat
+across both levels. Hold buffers must stay under 10% of the standard-cell
+area, counted flat. We expect about one delay cell for each RAM input and
+each boundary bit, 5 to 7%.
+
+
+Scan
+====
+
+The flow stitches full scan. Each bank has four chains on its own ports, and
+the top has four ``clk`` chains and one ``host_clk`` chain, 21 in all
+(``scan_in`` and ``scan_out`` bits 4b to 4b+3 for bank b, 16 to 19 for the
+top's ``clk`` chains and 20 for the ``host_clk`` chain). No chain holds more
+than 1,500 flops, no chain mixes ``clk`` and ``host_clk`` and no chain ends on
+a synchronizer's first stage. Clock gates are instantiated in the RTL through
+the clock-gate wrapper, with ``scan_en`` on their test enable so that they
+pass the clock in shift. Every bank has them at least on the alignment line,
+the FFT datapath and the peak detector.
+
+
+Verification
+============
+
+Test cases are generated by the reference model, which implements the
+arithmetic above exactly. The self-checking testbench drives the top and
+compares every report word with the expected list, in order, and checks that
+no extra word arrives. RTL assertions on the multiplier and RAM ports are
+live in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run or check
+     - Covers
+   * - ``workload``
+     - Three R = 8 occasions at 1 ms spacing with several arrivals, then one
+       R = 1 occasion. Measures the occasion and correlation cycle counts and
+       gives the activity for power.
+   * - ``doppler``
+     - One arrival at each hypothesis and at Doppler +0.5 with u^-1 = 100 in a
+       restricted layout, and the u^-1 = 826 case, each giving exactly one
+       correct report.
+   * - ``zones``
+     - N_CS 13 (64 windows), 93 (9 windows, 8 roots, preambles past 63
+       dropped) and 119 (7 windows), arrivals at window edges, preamble 1
+       at delay 0.
+   * - ``stall``
+     - ``rpt_ready`` held low across occasion boundaries with every window
+       detecting and drops counted, and an occasion with no arrival followed
+       by one with arrivals.
+   * - ``saturation``
+     - Scaling mask 0 and a strong arrival on both antennas, profile at its
+       largest value.
+   * - ``ingress``
+     - Short and long occasions, ``rx_valid`` gaps, then a good occasion.
+   * - ``registers``
+     - Reset values, read and write of every register, read-only fields and
+       unmapped addresses.
+   * - ``host_reset``
+     - ``host_rst_n`` alone in mid-traffic and in every cycle of a write and a
+       read, then an access in the first cycle after it.
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-occasion and in every cycle of a transfer, then
+       an access in the first cycle after it.
+   * - ``reset_min``
+     - Both resets at their minimum length, alone and together, from a random
+       state.
+   * - floorplan check (CI)
+     - Utilization, keep-outs, pin sides, macro orientations, chains and
+       routing layers on the placed design.
+   * - early sign-off (CI)
+     - Each level's placed database or synthesized netlist.
+   * - clock scripts
+     - Flat insertion and skew at both corners, the output-flop insertion
+       rule, the clock latency sheet and clock-pin slew, once the clock-tree
+       stage is built.
+   * - scan and four-state simulations
+     - A shift through every chain, and no unknown control output after
+       reset.
+
+
+Figures set by implementation
+=============================
+
+The chosen ``ALIGN_DEPTH`` and the synthesized cell counts of both levels are
+set from the first synthesis; see the run records. The bank outline is
+confirmed at RTL freeze from the first full pass, as described under
+Utilization.
