@@ -31,4 +31,31 @@ package prach_pkg;
   localparam int RES_WIDTH = 59;
   localparam int RES_DONE = 58;
 
+  // top level
+  localparam int REPORT_WIDTH = 64;
+  localparam int MAX_ROOTS = 8;
+  localparam int ARRIVAL_SLOTS = 16;
+  localparam int MAX_PREAMBLE = 63;
+  localparam int ZC_PHASES = 2 * NUM_SUBCARRIERS;
+  localparam logic [31:0] BLOCK_ID = 32'h5052_4348;
+
+  // reference and twiddle pipeline, cycles from the sequencer's issue register to the rotator output
+  localparam int CORDIC_LATENCY = 10;
+  localparam int COEF_LATENCY = CORDIC_LATENCY + 2;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_ROOTS = 8'h03;
+  localparam logic [7:0] REG_NCS = 8'h04;
+  localparam logic [7:0] REG_THRESHOLD = 8'h05;
+  localparam logic [7:0] REG_SCALE = 8'h06;
+  localparam logic [7:0] REG_DOPPLER = 8'h07;
+  localparam logic [7:0] REG_OCCASIONS = 8'h08;
+  localparam logic [7:0] REG_DROPPED = 8'h09;
+  localparam logic [7:0] REG_RX_ERRORS = 8'h0A;
+  localparam logic [7:0] REG_ROOT_U = 8'h10;
+  localparam logic [7:0] REG_ROOT_WIN = 8'h18;
+
 endpackage

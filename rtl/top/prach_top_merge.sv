@@ -1,0 +1,405 @@
+// Arrival merge per root and report drain
+//
+// Each bank result becomes a preamble number (root base plus window) and is merged into a table of
+// ARRIVAL_SLOTS entries keyed by preamble, keeping the highest metric and on a tie the smallest
+// Doppler magnitude. Results are taken in bank order, one a cycle, and looked up, read, compared
+// and written in four stages, with the entry being written forwarded to the read and compare stages.
+// Once all four banks are done the table is sent in slot order, and after the final root the
+// end-of-occasion word follows.
+module prach_top_merge
+  import prach_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // pass of one root
+  input  logic                                pass_start,
+  input  logic [9:0]                          pass_base,
+  input  logic                                pass_final,
+  input  logic [NUM_BANKS-1:0][4:0]           doppler,
+
+  // bank results
+  input  logic [NUM_BANKS-1:0]                res_valid,
+  input  logic [NUM_BANKS-1:0][RES_WIDTH-1:0] res_data,
+
+  // reports
+  output logic                                report_load,
+  output logic [REPORT_WIDTH-1:0]             report_word,
+  input  logic                                report_space,
+  input  logic                                end_word_sent,
+  input  logic [15:0]                         occasions,
+
+  output logic                                idle,
+  output logic                                collecting,
+  output logic                                reports_pending,
+  output logic                                arrival_dropped
+);
+
+  localparam int SLOTS = ARRIVAL_SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  typedef enum logic [2:0] {
+    MERGE_IDLE,
+    MERGE_COLLECT,
+    MERGE_DRAIN,
+    MERGE_END,
+    MERGE_END_WAIT
+  } merge_state_t;
+
+  merge_state_t state;
+  logic [9:0]   base;
+  logic         final_root;
+
+  // arrival table
+  logic [SLOTS-1:0]       slot_used;
+  logic [SLOTS-1:0][5:0]  slot_preamble;
+  logic [SLOTS-1:0][4:0]  slot_doppler;
+  logic [SLOTS-1:0][19:0] slot_advance;
+  logic [SLOTS-1:0][31:0] slot_metric;
+
+  // result queue, one entry per bank
+  logic [NUM_BANKS-1:0]       queued;
+  logic [NUM_BANKS-1:0]       done_seen;
+  logic [NUM_BANKS-1:0][5:0]  queued_window;
+  logic [NUM_BANKS-1:0][19:0] queued_advance;
+  logic [NUM_BANKS-1:0][31:0] queued_metric;
+
+  // lookup stage
+  logic        lookup_valid;
+  logic [9:0]  lookup_preamble;
+  logic [4:0]  lookup_doppler;
+  logic [4:0]  lookup_magnitude;
+  logic [19:0] lookup_advance;
+  logic [31:0] lookup_metric;
+
+  // read stage
+  logic             read_valid;
+  logic [SLOTS-1:0] read_slot;
+  logic             read_new;
+  logic [4:0]       read_doppler;
+  logic [4:0]       read_magnitude;
+  logic [19:0]      read_advance;
+  logic [31:0]      read_metric;
+
+  // compare stage
+  logic             compare_valid;
+  logic [SLOTS-1:0] compare_slot;
+  logic             compare_new;
+  logic [4:0]       compare_doppler;
+  logic [4:0]       compare_magnitude;
+  logic [19:0]      compare_advance;
+  logic [31:0]      compare_metric;
+  logic [4:0]       compare_old_magnitude;
+  logic [31:0]      compare_old_metric;
+
+  // write stage
+  logic [SLOTS-1:0] write_slot;
+  logic [4:0]       write_doppler;
+  logic [4:0]       write_magnitude;
+  logic [19:0]      write_advance;
+  logic [31:0]      write_metric;
+
+  logic             drain_start;
+  logic             drain_clear;
+
+  // bank selection in bank order
+  logic [NUM_BANKS-1:0]       pick;
+  logic [NUM_BANKS-1:0][9:0]  bank_preamble;
+  logic [NUM_BANKS-1:0][4:0]  bank_magnitude;
+
+  always_comb begin
+    pick = '0;
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (queued[b]) begin
+        pick = '0;
+        pick[b] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    assign bank_preamble[b] = base + 10'(queued_window[b]);
+    assign bank_magnitude[b] = doppler[b][4] ? 5'(-doppler[b]) : doppler[b];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= '0;
+      done_seen <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (res_valid[b] && !res_data[b][RES_DONE]) begin
+          queued[b] <= 1'b1;
+        end else if (pick[b]) begin
+          queued[b] <= 1'b0;
+        end
+        if (pass_start) begin
+          done_seen[b] <= 1'b0;
+        end else if (res_valid[b] && res_data[b][RES_DONE]) begin
+          done_seen[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (res_valid[b] && !res_data[b][RES_DONE]) begin
+        queued_window[b] <= res_data[b][57:52];
+        queued_advance[b] <= res_data[b][51:32];
+        queued_metric[b] <= res_data[b][31:0];
+      end
+    end
+  end
+
+  // lookup register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= |queued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (pick[b]) begin
+        lookup_preamble <= bank_preamble[b];
+        lookup_doppler <= doppler[b];
+        lookup_magnitude <= bank_magnitude[b];
+        lookup_advance <= queued_advance[b];
+        lookup_metric <= queued_metric[b];
+      end
+    end
+  end
+
+  // lookup: match by preamble, else reserve the next free slot
+  logic [SLOTS-1:0] match;
+  logic [SLOTS-1:0] free_slot;
+  logic             in_range;
+  logic             table_full;
+  logic             lookup_found;
+  logic             lookup_allocate;
+  logic             lookup_drop;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      match[i] = slot_used[i] && (slot_preamble[i] == lookup_preamble[5:0]);
+    end
+    free_slot = ~slot_used & {slot_used[SLOTS-2:0], 1'b1};
+    in_range = (lookup_preamble <= 10'(MAX_PREAMBLE));
+    table_full = slot_used[SLOTS-1];
+    lookup_found = in_range && (|match);
+    lookup_allocate = in_range && !(|match) && !table_full;
+    lookup_drop = lookup_valid && !lookup_found && !lookup_allocate;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      slot_used <= '0;
+      arrival_dropped <= 1'b0;
+    end else begin
+      read_valid <= lookup_valid && (lookup_found || lookup_allocate);
+      arrival_dropped <= lookup_drop;
+      if (drain_clear) begin
+        slot_used <= '0;
+      end else if (lookup_valid && lookup_allocate) begin
+        slot_used <= slot_used | free_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (lookup_valid && lookup_allocate && free_slot[i]) begin
+        slot_preamble[i] <= lookup_preamble[5:0];
+      end
+    end
+    read_slot <= lookup_found ? match : free_slot;
+    read_new <= !lookup_found;
+    read_doppler <= lookup_doppler;
+    read_magnitude <= lookup_magnitude;
+    read_advance <= lookup_advance;
+    read_metric <= lookup_metric;
+  end
+
+  // read the entry being replaced; an entry written in this cycle is taken from the write stage
+  logic [31:0] old_metric;
+  logic [4:0]  old_doppler;
+  logic        read_forward;
+
+  always_comb begin
+    old_metric = '0;
+    old_doppler = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      old_metric = old_metric | (read_slot[i] ? slot_metric[i] : 32'd0);
+      old_doppler = old_doppler | (read_slot[i] ? slot_doppler[i] : 5'd0);
+    end
+    read_forward = |(read_slot & write_slot);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_slot <= read_slot;
+    compare_new <= read_new;
+    compare_doppler <= read_doppler;
+    compare_magnitude <= read_magnitude;
+    compare_advance <= read_advance;
+    compare_metric <= read_metric;
+    if (read_forward) begin
+      compare_old_metric <= write_metric;
+      compare_old_magnitude <= write_magnitude;
+    end else begin
+      compare_old_metric <= old_metric;
+      compare_old_magnitude <= old_doppler[4] ? 5'(-old_doppler) : old_doppler;
+    end
+  end
+
+  // replace rule, against the entry being written in this cycle if it is the same one
+  logic        compare_forward;
+  logic [31:0] current_metric;
+  logic [4:0]  current_magnitude;
+  logic        replace;
+
+  assign compare_forward = |(compare_slot & write_slot);
+  assign current_metric = compare_forward ? write_metric : compare_old_metric;
+  assign current_magnitude = compare_forward ? write_magnitude : compare_old_magnitude;
+  assign replace = compare_new
+                || (compare_metric > current_metric)
+                || ((compare_metric == current_metric) && (compare_magnitude < current_magnitude));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+    end else begin
+      write_slot <= (compare_valid && replace) ? compare_slot : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_doppler <= compare_doppler;
+    write_magnitude <= compare_magnitude;
+    write_advance <= compare_advance;
+    write_metric <= compare_metric;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (write_slot[i]) begin
+        slot_doppler[i] <= write_doppler;
+        slot_advance[i] <= write_advance;
+        slot_metric[i] <= write_metric;
+      end
+    end
+  end
+
+  // root and occasion sequencing
+  logic                 results_settled;
+  logic [SLOT_BITS:0]   drain_slot;
+  logic [7:0]           detections;
+  logic [7:0]           drops;
+  logic [SLOT_BITS-1:0] drain_index;
+
+  assign drain_index = drain_slot[SLOT_BITS-1:0];
+  assign results_settled = (&done_seen) && !(|queued) && !lookup_valid && !read_valid && !compare_valid
+                        && !(|write_slot);
+  assign drain_start = (state == MERGE_COLLECT) && results_settled;
+  assign drain_clear = (state == MERGE_DRAIN) && (drain_slot[SLOT_BITS] || !slot_used[drain_index]);
+
+  always_comb begin
+    report_load = 1'b0;
+    report_word = '0;
+    if (state == MERGE_DRAIN) begin
+      report_load = report_space && !drain_clear;
+      report_word = {1'b0, slot_preamble[drain_index], slot_doppler[drain_index], slot_advance[drain_index],
+                     slot_metric[drain_index]};
+    end else if (state == MERGE_END) begin
+      report_load = report_space;
+      report_word = {1'b1, 7'd0, occasions, detections, drops, 24'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= MERGE_IDLE;
+      base <= '0;
+      final_root <= 1'b0;
+      drain_slot <= '0;
+      detections <= '0;
+      drops <= '0;
+    end else begin
+      if (lookup_drop && (drops != 8'hFF)) begin
+        drops <= drops + 8'd1;
+      end
+
+      case (state)
+        MERGE_IDLE: begin
+          if (pass_start) begin
+            base <= pass_base;
+            final_root <= pass_final;
+            state <= MERGE_COLLECT;
+          end
+        end
+
+        MERGE_COLLECT: begin
+          drain_slot <= '0;
+          if (drain_start) begin
+            state <= MERGE_DRAIN;
+          end
+        end
+
+        MERGE_DRAIN: begin
+          if (drain_clear) begin
+            state <= final_root ? MERGE_END : MERGE_IDLE;
+          end else if (report_load) begin
+            drain_slot <= drain_slot + 1'b1;
+            detections <= detections + 8'd1;
+          end
+        end
+
+        MERGE_END: begin
+          if (report_load) begin
+            state <= MERGE_END_WAIT;
+          end
+        end
+
+        default: begin
+          if (end_word_sent) begin
+            detections <= '0;
+            drops <= '0;
+            state <= MERGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign idle = (state == MERGE_IDLE);
+  assign collecting = (state == MERGE_COLLECT) || pass_start;
+  assign reports_pending = (|slot_used) || (state == MERGE_DRAIN) || (state == MERGE_END) || (state == MERGE_END_WAIT);
+
+  // checks
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        no_queue_overrun: assert (!(res_valid[b] && !res_data[b][RES_DONE]) || !queued[b] || pick[b]);
+        results_in_pass: assert (!res_valid[b] || (state == MERGE_COLLECT));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      pass_when_idle: assert (!pass_start || (state == MERGE_IDLE));
+    end
+  end
+
+endmodule

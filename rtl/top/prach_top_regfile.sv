@@ -1,0 +1,173 @@
+// Register file in the core clock domain
+module prach_top_regfile
+  import prach_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // access from the host bridge
+  input  logic                          access_valid,
+  input  logic                          access_write,
+  input  logic [7:0]                    access_addr,
+  input  logic [31:0]                   access_wdata,
+  output logic [31:0]                   read_data,
+
+  // configuration
+  output logic                          enable,
+  output logic [3:0]                    roots,
+  output logic [9:0]                    ncs,
+  output logic [15:0]                   threshold,
+  output logic [9:0]                    scale,
+  output logic [NUM_BANKS-1:0][4:0]     doppler,
+  output logic [MAX_ROOTS-1:0][9:0]     root_u,
+  output logic [MAX_ROOTS-1:0][9:0]     root_q,
+  output logic [MAX_ROOTS-1:0][6:0]     root_zones,
+  output logic [MAX_ROOTS-1:0][6:0]     root_group,
+  output logic [MAX_ROOTS-1:0][9:0]     root_dstart,
+
+  // status and events
+  input  logic                          busy,
+  input  logic [1:0]                    buffer_full,
+  input  logic                          reports_pending,
+  input  logic                          end_word_sent,
+  input  logic                          arrival_dropped,
+  input  logic                          rx_error,
+  output logic [15:0]                   occasions
+);
+
+  logic [15:0] dropped;
+  logic [15:0] rx_errors;
+  logic        write_strobe;
+
+  assign write_strobe = access_valid && access_write;
+
+  // read/write registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      roots <= 4'd8;
+      ncs <= 10'd13;
+      threshold <= 16'h0A00;
+      scale <= 10'h3FF;
+      doppler <= {5'sd1, 5'sd0, -5'sd1, -5'sd2};
+      for (int r = 0; r < MAX_ROOTS; r++) begin
+        root_u[r] <= 10'd1;
+        root_q[r] <= 10'd1;
+        root_zones[r] <= 7'd8;
+        root_group[r] <= '0;
+        root_dstart[r] <= '0;
+      end
+    end else if (write_strobe) begin
+      case (access_addr)
+        REG_CTRL: begin
+          enable <= access_wdata[0];
+        end
+        REG_ROOTS: begin
+          roots <= access_wdata[3:0];
+        end
+        REG_NCS: begin
+          ncs <= access_wdata[9:0];
+        end
+        REG_THRESHOLD: begin
+          threshold <= access_wdata[15:0];
+        end
+        REG_SCALE: begin
+          scale <= access_wdata[9:0];
+        end
+        REG_DOPPLER: begin
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            doppler[b] <= access_wdata[8*b +: 5];
+          end
+        end
+        default: begin
+          for (int r = 0; r < MAX_ROOTS; r++) begin
+            if (access_addr == REG_ROOT_U + 8'(r)) begin
+              root_u[r] <= access_wdata[9:0];
+              root_q[r] <= access_wdata[25:16];
+            end
+            if (access_addr == REG_ROOT_WIN + 8'(r)) begin
+              root_zones[r] <= access_wdata[6:0];
+              root_group[r] <= access_wdata[14:8];
+              root_dstart[r] <= access_wdata[25:16];
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // event counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occasions <= '0;
+      dropped <= '0;
+      rx_errors <= '0;
+    end else begin
+      if (end_word_sent) begin
+        occasions <= occasions + 16'd1;
+      end
+      if (arrival_dropped && (dropped != 16'hFFFF)) begin
+        dropped <= dropped + 16'd1;
+      end
+      if (rx_error && (rx_errors != 16'hFFFF)) begin
+        rx_errors <= rx_errors + 16'd1;
+      end
+    end
+  end
+
+  // read multiplexer
+  always_comb begin
+    read_data = '0;
+    case (access_addr)
+      REG_ID: begin
+        read_data = BLOCK_ID;
+      end
+      REG_CTRL: begin
+        read_data[0] = enable;
+      end
+      REG_STATUS: begin
+        read_data[3:0] = {reports_pending, buffer_full, busy};
+      end
+      REG_ROOTS: begin
+        read_data[3:0] = roots;
+      end
+      REG_NCS: begin
+        read_data[9:0] = ncs;
+      end
+      REG_THRESHOLD: begin
+        read_data[15:0] = threshold;
+      end
+      REG_SCALE: begin
+        read_data[9:0] = scale;
+      end
+      REG_DOPPLER: begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          read_data[8*b +: 5] = doppler[b];
+        end
+      end
+      REG_OCCASIONS: begin
+        read_data[15:0] = occasions;
+      end
+      REG_DROPPED: begin
+        read_data[15:0] = dropped;
+      end
+      REG_RX_ERRORS: begin
+        read_data[15:0] = rx_errors;
+      end
+      default: begin
+        for (int r = 0; r < MAX_ROOTS; r++) begin
+          if (access_addr == REG_ROOT_U + 8'(r)) begin
+            read_data[9:0] = root_u[r];
+            read_data[25:16] = root_q[r];
+          end
+          if (access_addr == REG_ROOT_WIN + 8'(r)) begin
+            read_data[6:0] = root_zones[r];
+            read_data[14:8] = root_group[r];
+            read_data[25:16] = root_dstart[r];
+          end
+        end
+      end
+    endcase
+  end
+
+endmodule
