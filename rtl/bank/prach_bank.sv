@@ -1,6 +1,6 @@
 // Hypothesis bank: alignment, IFFT correlation, delay profile and last pass for one Doppler hypothesis
 module prach_bank #(
-  parameter int ALIGN_DEPTH = 8
+  parameter int ALIGN_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

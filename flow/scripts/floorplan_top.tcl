@@ -1,0 +1,103 @@
+# Top floorplan: banks in the corners, symbol buffers in the strip, pins by interface
+
+source flow/scripts/setup.tcl
+source flow/scripts/floorplan_util.tcl
+source flow/scripts/checks.tcl
+load_stage $build_dir/synth.v
+
+# netlist clean-up
+repair_ties
+remove_buffers
+
+# outline: two banks and a 39.84 um channel across, two banks and the
+# 132-row strip up
+set bank_width [expr {3470 * 0.48}]
+set bank_height [expr {277 * 3.78}]
+set channel_width [expr {83 * 0.48}]
+set strip_height [expr {132 * 3.78}]
+set die_width [expr {2 * $bank_width + $channel_width}]
+set die_height [expr {2 * $bank_height + $strip_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+make_grid_tracks
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# banks
+# Each copy turns its interface corner, where clock and broadcast pins sit,
+# toward the die centre.
+set east_x [expr {$bank_width + $channel_width}]
+set north_y [expr {$bank_height + $strip_height}]
+foreach {name x y orientation} [list \
+  u_bank0 0 $north_y R0 \
+  u_bank1 $east_x $north_y MY \
+  u_bank2 0 0 MX \
+  u_bank3 $east_x 0 R180] {
+  set banks [macro_insts prach_bank $name]
+  if {[llength $banks] != 1} {
+    error "bank instance $name not found"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# symbol buffers
+# Buffer A (RAMs 0 and 1) is the upper row, upright so that its pins face
+# down into the capture band; buffer B is the lower row, mirrored to face up.
+# RAM 0 of each buffer holds the low subcarriers and sits at the ingress.
+set ram_width 784.48
+set ram_height 191.34
+set ram_gap 40.32
+set ram_x [list 40.32 [expr {40.32 + $ram_width + $ram_gap}]]
+set ram_x [lmap x $ram_x {expr {ceil($x / 0.48 - 1e-6) * 0.48}}]
+set upper_y [expr {floor(($north_y - $ram_height) / 3.78) * 3.78}]
+set lower_y $bank_height
+set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
+if {[llength $rams] != 4} {
+  error "expected four symbol-buffer RAMs, found [llength $rams]"
+}
+foreach inst [lrange $rams 0 1] x $ram_x {
+  place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0 -exact
+}
+foreach inst [lrange $rams 2 3] x $ram_x {
+  place_macro -macro_name [$inst getName] -location [list $x $lower_y] -orientation MX -exact
+}
+
+# keep-outs
+foreach inst [macro_insts prach_bank] {
+  add_keepout $inst 5.0
+}
+foreach inst $rams {
+  add_keepout $inst 20.0
+}
+
+# pins
+# Ingress enters on the west edge of the strip level with the capture band,
+# reports leave on the east edge. The south pins fill the mouth of the lower
+# channel on Metal2 and Metal4, with the clock in the middle of the channel.
+set band_y [expr {round(($lower_y + $ram_height + $upper_y) / 2 / 0.42) * 0.42}]
+set west_ports [concat \
+  [get_ports rx_valid] [get_ports rx_ready] [get_ports rx_last] [port_bits rx_data] [port_bits scan_in]]
+place_port_row $west_ports west {Metal3} [expr {$band_y - 27 * 0.84}] 0.84
+
+set east_ports [concat \
+  [get_ports rpt_valid] [get_ports rpt_ready] [port_bits rpt_data] [port_bits scan_out]]
+place_port_row $east_ports east {Metal3} [expr {$band_y - 43 * 0.84}] 0.84
+
+set south_ports [concat \
+  [port_bits reg_wdata] [port_bits reg_addr] \
+  [get_ports clk] [get_ports rst_n] [get_ports host_clk] [get_ports host_rst_n] \
+  [get_ports scan_en] [get_ports test_mode] [get_ports reg_req] [get_ports reg_we] \
+  [get_ports reg_ack] [port_bits reg_rdata]]
+place_port_row $south_ports south {Metal2 Metal4} [expr {$bank_width + 0.48}] 0.48
+
+check_all_ports_placed
+check_macros
+
+# rows
+cut_rows
+remove_edge_rows
+
+# scan flops, before the power grid
+scan_replace
+
+save_stage floorplan

@@ -1,0 +1,108 @@
+# Libraries, corners and design loading shared by every stage
+
+set design $::env(DESIGN)
+set build_dir build/$design
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(NUM_CORES)
+
+# macros of each level
+set macro_masters(prach_bank) {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_masters(prach_top) {RM_IHPSG13_1P_512x64_c2_bm_bist prach_bank}
+
+# the bank's views are written by the bank's own flow
+proc macro_views {master corner} {
+  if {$master eq "prach_bank"} {
+    return [list build/prach_bank/views/prach_bank.lef build/prach_bank/views/prach_bank_$corner.lib]
+  }
+  set lib_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  return [list $::sram_dir/lef/$master.lef $::sram_dir/lib/${master}_$lib_corner.lib]
+}
+
+# One corner can be chosen by CORNER, as the timing views need.
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow fast}
+}
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $macro_masters($design) {
+  read_lef [lindex [macro_views $master slow] 0]
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+  set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
+  foreach master $macro_masters($design) {
+    read_liberty -corner $corner [lindex [macro_views $master $corner] 1]
+  }
+}
+
+# The kit's clock gates are for the RTL's own wrapper only, and the
+# double-strength reset flop has no scan twin.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Starts a stage from the database of the one before, or from the netlist.
+proc load_stage {input} {
+  if {[file extension $input] eq ".v"} {
+    read_verilog $input
+    link_design $::design
+  } else {
+    read_db $input
+  }
+  read_constraints $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  set_dont_use [get_lib_cells $::dont_use_cells]
+}
+
+# A constraint that matches nothing is an error, not a warning.
+proc read_constraints {sdc} {
+  tee -quiet -variable messages [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $messages]
+  if {[llength $warnings] > 0} {
+    error "[llength $warnings] constraint warnings in $sdc"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
+
+# macro instances by master name, optionally also by instance name pattern
+proc macro_insts {master {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Rebuilds the supply pins from their shapes on one layer only.
+proc keep_supply_pins {layer} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}
