@@ -1,0 +1,55 @@
+# Hypothesis bank, hardened and placed four times at the top
+include = "signoff/prach_bank.limits.toml"
+design = "designs/prach_bank.json"
+
+[files]
+synth = "build/prach_bank/synth.v"
+odb = "build/prach_bank/final.odb"
+gds = "build/prach_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/prach_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/prach_bank.sdc"]
+
+# Port budgets as derived in the bank's constraints. The top's share of each
+# boundary path is the port delay, and the bank keeps the rest of the period.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties scan_out low"
