@@ -266,7 +266,10 @@ one, so the host waits for ``reg_ack`` and never counts cycles.
 
 No transfer completes while either side of the bridge is in reset. While
 ``host_rst_n`` is low, ``reg_ack`` is 0 and ``reg_req`` is ignored. While
-``rst_n`` is low, a request is not performed and ``reg_ack`` does not rise.
+``rst_n`` is low, a request is not performed. An acknowledge that the core
+gave just before ``rst_n`` fell is already in the host side's synchronizer,
+so ``reg_ack`` can still rise up to 3 ``host_clk`` cycles after ``rst_n``
+falls, and never later.
 Each reset must be low for at least 10 ``host_clk`` periods (200 ns, 24
 ``clk`` cycles). After that, an access may start in the first ``host_clk``
 cycle after the reset ends.
@@ -479,8 +482,9 @@ resource, and the outcome.
    * - An access in the first cycle after a reset ends.
      - It is taken and completes normally.
    * - A request while the other side of the bridge is in reset.
-     - It is not performed, and ``reg_ack`` does not rise, until that side is
-       out of reset.
+     - It is not performed until that side is out of reset. An acknowledge
+       already in the host side's synchronizer when ``rst_n`` falls can still
+       raise ``reg_ack`` within 3 ``host_clk`` cycles.
 
 
 Bank interface
