@@ -126,10 +126,9 @@ carry the fix.
        and is reported as preamble 63 with delay 7, and with delays 6 to 12
        it is lost.
      - high
-     - Window v starts at sample (839 - C_v) mod 839 and the profile is
-       scanned downward. A peak within half a bin of a window start can still
-       fall in the neighbouring window's last bin (specification, Window
-       edges).
+     - Window v starts at sample (839 - C_v) mod 839 and opens half a
+       sample early, so a delay-0 peak that falls between two bins stays in
+       its own window, and the profile is scanned downward.
      - ``zones`` run
    * - C3
      - The planned insertion makes the report output delay impossible. The

@@ -333,9 +333,12 @@ Positions
 ---------
 
 Positions are kept in units of 1/1024 sample, in which bin b of the
-1,024-point profile lies at x = 839 b. Window 0 covers [0, 1024 N_CS) and
-window v >= 1 covers [S_v, S_v + 1024 N_CS) with S_v = 1024 (839 - C_v). The
-timing advance reported for a peak at x is T = x - S_v, which fits 20 bits.
+1,024-point profile lies at x = 839 b. Window v starts at S_v = 1024 (839 -
+C_v) for v >= 1 and at S_0 = 0, and it takes the bins with x in
+[S_v - 512, S_v - 512 + 1024 N_CS). Windows open half a sample early because
+a start rarely falls on a bin, and a delay-0 peak between two bins must stay
+in its own window. The timing advance reported for a peak at x is
+T = max(x - S_v, 0), which fits 20 bits.
 The host must program a layout in which the windows do not overlap and all lie
 within one period, that is C_v+1 - C_v >= N_CS, C_Z-1 <= 839 - N_CS and
 Z <= 64. Every window then spans at least one bin.
@@ -348,7 +351,8 @@ scans the profile in descending order, b = 1,023 down to 0, one bin a cycle,
 and meets the windows in the order 1, 2, ..., Z-1, then 0 (only window 0 when
 Z = 1, none when Z = 0). It keeps the largest P[b] of the open window and its
 position, updating on P[b] >= peak so that a tie keeps the lowest bin. When
-the scan passes below the open window's start, the window closes, and the
+the scan passes below the open window's early start (x < S_v - 512), the
+window closes, and the
 next window opens on the same bin. At most one window closes per bin. A
 closing window with peak Pk is a detection when::
 
@@ -370,24 +374,22 @@ it peaks at 831 and has a timing advance of about 5 samples. Stepping windows
 upward from sample 0 instead would put the sample-826 peak in window 63
 (preamble 63, delay 7).
 
-In bins, window 1 starts at S_1 = 845,824 and its first bin is 1,009
-(x = 846,551, T = 727, about 0.71 sample). An arrival of preamble 1 with delay
-1 sample peaks at x = 846,848, and bin 1,009 is its nearest, so it is reported
-as preamble 1 with T = 727.
+In bins, window 1 starts at S_1 = 845,824. The delay-0 peak falls between
+bins 1,008 (x = 845,712, 0.11 sample early) and 1,009 (x = 846,551), and bin
+1,008 carries about 96% of its power. Bin 1,008 lies inside window 1's early
+start (845,312), so the arrival is reported as preamble 1 with T = 0, and the
+leakage into window 2 is about 23 dB down. An arrival with delay 1 sample
+peaks at x = 846,848, nearest bin 1,009, and is reported with T = 727.
 
 Window edges
 ------------
 
-A window starts on a whole sample, and bins are 839/1024 sample apart, so the
-first bin of window v lies up to 0.82 sample inside it. An arrival whose
-delay is shorter than that gap minus half a bin peaks nearer the last bin of
-window v+1, and the walk reports it there. For window 1 at N_CS = 13 this
-covers delays below 0.30 sample. Delay 0 is such a case: bin 1,008
-(x = 845,712, 112 units below S_1) carries about 96% of the peak power, so
-the walk reports preamble 2 with T = 13,200, near the top of that window.
-Across all window starts the affected range reaches 0.41 sample. The same
-half bin applies at the upper edge of every window, as it does for any
-cyclic-shift detector.
+Bins are 839/1024 sample apart, so a window boundary can split a peak's
+power between two bins. Opening each window half a sample early keeps a peak
+at delay 0 in its own window. At the other end a delay within half a sample
+of N_CS falls into the next window, as it does in any cyclic-shift detector.
+Window 0 needs no wrap-around. Bin 1,023 lies 0.82 sample below sample 839,
+outside the half sample before window 0.
 
 
 Doppler hypotheses
