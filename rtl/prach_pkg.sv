@@ -40,8 +40,8 @@ package prach_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h5052_4348;
 
   // reference and twiddle pipeline, cycles from the sequencer's issue register to the rotator output
-  localparam int CORDIC_LATENCY = 10;
-  localparam int COEF_LATENCY = CORDIC_LATENCY + 2;
+  localparam int ROTATOR_LATENCY = 17;
+  localparam int REFERENCE_LATENCY = ROTATOR_LATENCY + 2;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;

@@ -95,6 +95,7 @@ module prach_top
   prach_top_regfile u_regfile (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -201,6 +202,7 @@ module prach_top
   prach_top_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .roots(roots),
     .ncs(ncs),
     .threshold(threshold),
@@ -403,6 +405,7 @@ module prach_top
   prach_top_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_base(pass_base),
     .pass_final(pass_final),

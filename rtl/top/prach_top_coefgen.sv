@@ -3,7 +3,7 @@
 // During a load the Zadoff-Chu phase index P_k (modulo 1678) advances by a second-order recursion
 // whose start values E_0 and F are computed per root by a small serial modular multiplier. During
 // the transform the twiddle exponent comes from the butterfly index and stage. Both become a turn
-// fraction for the shared rotator, so the coefficient leaves COEF_LATENCY cycles after its issue.
+// fraction for the shared rotator, so the coefficient leaves REFERENCE_LATENCY cycles after its issue.
 module prach_top_coefgen
   import prach_pkg::*;
 (

@@ -1,8 +1,10 @@
 // Pipelined rotator for the reference and twiddle words
 //
-// A 20-bit turn fraction is rotated in 16 CORDIC iterations, two per pipeline stage, starting from
-// the gain-compensated vector (318366, 0). The result is rounded to 16 bits, saturated and moved to
-// its quadrant. The output register holds {imag, real} ten cycles after theta is presented.
+// A 20-bit turn fraction is rotated in 16 CORDIC iterations, one per pipeline stage, starting from
+// the gain-compensated vector (318366, 0). Iteration 0 always rotates forward because the angle is
+// never negative, so it is folded into the start vector. The result is rounded to 16 bits,
+// saturated and moved to its quadrant. The output register holds {imag, real} CORDIC_STAGES + 2
+// cycles after theta is presented.
 module prach_top_cordic (
   input  logic        clk,
   input  logic [19:0] theta,
@@ -10,29 +12,51 @@ module prach_top_cordic (
   output logic [31:0] coef
 );
 
-  localparam int XY_WIDTH = 22;
-  localparam int Z_WIDTH = 20;
-  localparam int ROTATOR_STAGES = 8;
-  localparam logic signed [XY_WIDTH-1:0] START_X = 22'sd318366;
+  // x and y stay inside [-24872, 524273] and the residual angle after iteration i within about
+  // +/-atan(i), both from an exhaustive run over all 2^18 angles, so these widths are exact.
+  localparam int XY_WIDTH = 20;
+  localparam int Z_WIDTH = 18;
+  localparam int CORDIC_STAGES = 15;
+  localparam logic signed [XY_WIDTH-1:0] START_XY = 20'sd318366;
 
   function automatic logic signed [Z_WIDTH-1:0] arctangent(input int i);
     case (i)
-      0: arctangent = 20'sd131072;
-      1: arctangent = 20'sd77376;
-      2: arctangent = 20'sd40884;
-      3: arctangent = 20'sd20753;
-      4: arctangent = 20'sd10417;
-      5: arctangent = 20'sd5213;
-      6: arctangent = 20'sd2607;
-      7: arctangent = 20'sd1304;
-      8: arctangent = 20'sd652;
-      9: arctangent = 20'sd326;
-      10: arctangent = 20'sd163;
-      11: arctangent = 20'sd81;
-      12: arctangent = 20'sd41;
-      13: arctangent = 20'sd20;
-      14: arctangent = 20'sd10;
-      default: arctangent = 20'sd5;
+      1: arctangent = 18'sd77376;
+      2: arctangent = 18'sd40884;
+      3: arctangent = 18'sd20753;
+      4: arctangent = 18'sd10417;
+      5: arctangent = 18'sd5213;
+      6: arctangent = 18'sd2607;
+      7: arctangent = 18'sd1304;
+      8: arctangent = 18'sd652;
+      9: arctangent = 18'sd326;
+      10: arctangent = 18'sd163;
+      11: arctangent = 18'sd81;
+      12: arctangent = 18'sd41;
+      13: arctangent = 18'sd20;
+      14: arctangent = 18'sd10;
+      default: arctangent = 18'sd5;
+    endcase
+  endfunction
+
+  // bits that hold the residual angle ahead of iteration i
+  function automatic int angle_width(input int i);
+    case (i)
+      1: angle_width = 18;
+      2: angle_width = 18;
+      3: angle_width = 17;
+      4: angle_width = 16;
+      5: angle_width = 15;
+      6: angle_width = 14;
+      7: angle_width = 13;
+      8: angle_width = 12;
+      9: angle_width = 11;
+      10: angle_width = 10;
+      11: angle_width = 9;
+      12: angle_width = 8;
+      13: angle_width = 7;
+      14: angle_width = 6;
+      default: angle_width = 5;
     endcase
   endfunction
 
@@ -48,61 +72,48 @@ module prach_top_cordic (
     end
   endfunction
 
-  logic signed [XY_WIDTH-1:0] x_stage [ROTATOR_STAGES+1];
-  logic signed [XY_WIDTH-1:0] y_stage [ROTATOR_STAGES+1];
-  logic signed [Z_WIDTH-1:0]  z_stage [ROTATOR_STAGES+1];
-  logic [1:0]                 quadrant_stage [ROTATOR_STAGES+1];
-  logic                       zero_stage [ROTATOR_STAGES+1];
+  logic signed [XY_WIDTH-1:0] x_stage [CORDIC_STAGES+1];
+  logic signed [XY_WIDTH-1:0] y_stage [CORDIC_STAGES+1];
+  logic signed [Z_WIDTH-1:0]  z_stage [CORDIC_STAGES+1];
+  logic [1:0]                 quadrant_stage [CORDIC_STAGES+1];
+  logic                       zero_stage [CORDIC_STAGES+1];
 
-  // stage 0 is the unregistered start vector
-  assign x_stage[0] = START_X;
-  assign y_stage[0] = '0;
-  assign z_stage[0] = {2'b00, theta[17:0]};
+  // stage 0 is the unregistered vector after iteration 0, z = theta[17:0] - 2^17
+  assign x_stage[0] = START_XY;
+  assign y_stage[0] = START_XY;
+  assign z_stage[0] = {!theta[17], theta[16:0]};
   assign quadrant_stage[0] = theta[19:18];
   assign zero_stage[0] = zero;
 
-  // two iterations per stage
-  for (genvar s = 0; s < ROTATOR_STAGES; s++) begin : g_rotate
-    localparam int FIRST = 2 * s;
-    localparam int SECOND = 2 * s + 1;
+  // iteration s in stage s
+  for (genvar s = 1; s <= CORDIC_STAGES; s++) begin : g_rotate
+    localparam int ANGLE_WIDTH = angle_width(s);
 
-    logic signed [XY_WIDTH-1:0] x_mid;
-    logic signed [XY_WIDTH-1:0] y_mid;
-    logic signed [Z_WIDTH-1:0]  z_mid;
-    logic signed [XY_WIDTH-1:0] x_next;
-    logic signed [XY_WIDTH-1:0] y_next;
-    logic signed [Z_WIDTH-1:0]  z_next;
+    logic signed [ANGLE_WIDTH-1:0] angle;
+    logic                          rotate;
+    logic signed [XY_WIDTH-1:0]    y_operand;
+    logic signed [XY_WIDTH-1:0]    x_operand;
+    logic signed [XY_WIDTH-1:0]    x_next;
+    logic signed [XY_WIDTH-1:0]    y_next;
+    logic signed [Z_WIDTH-1:0]     z_next;
 
     // one adder per coordinate: subtraction as inverted operand and carry in
-    logic                       rotate_first;
-    logic                       rotate_second;
-    logic signed [XY_WIDTH-1:0] y_first;
-    logic signed [XY_WIDTH-1:0] x_first;
-    logic signed [XY_WIDTH-1:0] y_second;
-    logic signed [XY_WIDTH-1:0] x_second;
-
     always_comb begin
-      rotate_first = (z_stage[s] >= 0);
-      y_first = (y_stage[s] >>> FIRST) ^ $signed({XY_WIDTH{rotate_first}});
-      x_first = (x_stage[s] >>> FIRST) ^ $signed({XY_WIDTH{!rotate_first}});
-      x_mid = x_stage[s] + y_first + XY_WIDTH'(rotate_first);
-      y_mid = y_stage[s] + x_first + XY_WIDTH'(!rotate_first);
-      z_mid = z_stage[s] + (rotate_first ? -arctangent(FIRST) : arctangent(FIRST));
-
-      rotate_second = (z_mid >= 0);
-      y_second = (y_mid >>> SECOND) ^ $signed({XY_WIDTH{rotate_second}});
-      x_second = (x_mid >>> SECOND) ^ $signed({XY_WIDTH{!rotate_second}});
-      x_next = x_mid + y_second + XY_WIDTH'(rotate_second);
-      y_next = y_mid + x_second + XY_WIDTH'(!rotate_second);
-      z_next = z_mid + (rotate_second ? -arctangent(SECOND) : arctangent(SECOND));
+      angle = z_stage[s-1][ANGLE_WIDTH-1:0];
+      rotate = !angle[ANGLE_WIDTH-1];
+      y_operand = (y_stage[s-1] >>> s) ^ $signed({XY_WIDTH{rotate}});
+      x_operand = (x_stage[s-1] >>> s) ^ $signed({XY_WIDTH{!rotate}});
+      x_next = x_stage[s-1] + y_operand + XY_WIDTH'(rotate);
+      y_next = y_stage[s-1] + x_operand + XY_WIDTH'(!rotate);
+      z_next = Z_WIDTH'(angle) + (rotate ? -arctangent(s) : arctangent(s));
     end
 
     always_ff @(posedge clk) begin
-      x_stage[s+1] <= x_next;
-      y_stage[s+1] <= y_next;
-      z_stage[s+1] <= z_next;
-      quadrant_stage[s+1] <= quadrant_stage[s];
-      zero_stage[s+1] <= zero_stage[s];
+      x_stage[s] <= x_next;
+      y_stage[s] <= y_next;
+      z_stage[s] <= z_next;
+      quadrant_stage[s] <= quadrant_stage[s-1];
+      zero_stage[s] <= zero_stage[s-1];
     end
   end
 
@@ -113,10 +124,10 @@ module prach_top_cordic (
   logic               zero_out;
 
   always_ff @(posedge clk) begin
-    cosine <= round_saturate(x_stage[ROTATOR_STAGES]);
-    sine <= round_saturate(y_stage[ROTATOR_STAGES]);
-    quadrant <= quadrant_stage[ROTATOR_STAGES];
-    zero_out <= zero_stage[ROTATOR_STAGES];
+    cosine <= round_saturate(x_stage[CORDIC_STAGES]);
+    sine <= round_saturate(y_stage[CORDIC_STAGES]);
+    quadrant <= quadrant_stage[CORDIC_STAGES];
+    zero_out <= zero_stage[CORDIC_STAGES];
   end
 
   // quadrant; saturation keeps both values inside +/-32767, so the negation cannot overflow

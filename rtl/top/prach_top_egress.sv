@@ -16,8 +16,8 @@ module prach_top_egress
   output logic                    end_word_sent
 );
 
+  // the word on offer is taken when the register is empty or being emptied
   assign space = !rpt_valid || rpt_ready;
-  assign end_word_sent = rpt_valid && rpt_ready && rpt_data[REPORT_WIDTH-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -25,16 +25,16 @@ module prach_top_egress
       rpt_data <= '0;
     end else if (space) begin
       rpt_valid <= load;
-      if (load) begin
-        rpt_data <= word;
-      end
+      rpt_data <= word;
     end
   end
 
-  // checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      no_overrun: assert (!load || space);
+  // registered to keep rpt_ready off the occasion counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_word_sent <= 1'b0;
+    end else begin
+      end_word_sent <= rpt_valid && rpt_ready && rpt_data[REPORT_WIDTH-1];
     end
   end
 

@@ -2,15 +2,17 @@
 //
 // Each bank result becomes a preamble number (root base plus window) and is merged into a table of
 // ARRIVAL_SLOTS entries keyed by preamble, keeping the highest metric and on a tie the smallest
-// Doppler magnitude. Results are taken in bank order, one a cycle, and looked up, read, compared
-// and written in four stages, with the entry being written forwarded to the read and compare stages.
-// Once all four banks are done the table is sent in slot order, and after the final root the
+// Doppler magnitude. An entry holds the bank, whose hypothesis is taken at the pass start. Results
+// are taken in bank order, one a cycle, and looked up, read, compared and written in four stages,
+// with the entry being written forwarded to the read and compare stages. Once all four banks are
+// done the table is sent in slot order through the read multiplexer, and after the final root the
 // end-of-occasion word follows.
 module prach_top_merge
   import prach_pkg::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // pass of one root
   input  logic                                pass_start,
@@ -50,10 +52,15 @@ module prach_top_merge
   logic [9:0]   base;
   logic         final_root;
 
+  // hypotheses of the pass; closer[b][o] is set when bank b has the smaller Doppler magnitude
+  logic [NUM_BANKS-1:0][4:0]          pass_doppler;
+  logic [NUM_BANKS-1:0][4:0]          magnitude;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] closer;
+
   // arrival table
   logic [SLOTS-1:0]       slot_used;
   logic [SLOTS-1:0][5:0]  slot_preamble;
-  logic [SLOTS-1:0][4:0]  slot_doppler;
+  logic [SLOTS-1:0][1:0]  slot_bank;
   logic [SLOTS-1:0][19:0] slot_advance;
   logic [SLOTS-1:0][31:0] slot_metric;
 
@@ -67,8 +74,7 @@ module prach_top_merge
   // lookup stage
   logic        lookup_valid;
   logic [9:0]  lookup_preamble;
-  logic [4:0]  lookup_doppler;
-  logic [4:0]  lookup_magnitude;
+  logic [1:0]  lookup_bank;
   logic [19:0] lookup_advance;
   logic [31:0] lookup_metric;
 
@@ -76,8 +82,7 @@ module prach_top_merge
   logic             read_valid;
   logic [SLOTS-1:0] read_slot;
   logic             read_new;
-  logic [4:0]       read_doppler;
-  logic [4:0]       read_magnitude;
+  logic [1:0]       read_bank;
   logic [19:0]      read_advance;
   logic [31:0]      read_metric;
 
@@ -85,17 +90,15 @@ module prach_top_merge
   logic             compare_valid;
   logic [SLOTS-1:0] compare_slot;
   logic             compare_new;
-  logic [4:0]       compare_doppler;
-  logic [4:0]       compare_magnitude;
+  logic [1:0]       compare_bank;
   logic [19:0]      compare_advance;
   logic [31:0]      compare_metric;
-  logic [4:0]       compare_old_magnitude;
+  logic [1:0]       compare_old_bank;
   logic [31:0]      compare_old_metric;
 
   // write stage
   logic [SLOTS-1:0] write_slot;
-  logic [4:0]       write_doppler;
-  logic [4:0]       write_magnitude;
+  logic [1:0]       write_bank;
   logic [19:0]      write_advance;
   logic [31:0]      write_metric;
 
@@ -103,9 +106,11 @@ module prach_top_merge
   logic             drain_clear;
 
   // bank selection in bank order
-  logic [NUM_BANKS-1:0]       pick;
-  logic [NUM_BANKS-1:0][9:0]  bank_preamble;
-  logic [NUM_BANKS-1:0][4:0]  bank_magnitude;
+  logic [NUM_BANKS-1:0] pick;
+  logic [1:0]           pick_bank;
+  logic [5:0]           pick_window;
+  logic [19:0]          pick_advance;
+  logic [31:0]          pick_metric;
 
   always_comb begin
     pick = '0;
@@ -117,9 +122,35 @@ module prach_top_merge
     end
   end
 
+  always_comb begin
+    pick_bank = '0;
+    pick_window = '0;
+    pick_advance = '0;
+    pick_metric = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (pick[b]) begin
+        pick_bank = 2'(b);
+        pick_window = queued_window[b];
+        pick_advance = queued_advance[b];
+        pick_metric = queued_metric[b];
+      end
+    end
+  end
+
+  // tie order of the hypotheses, taken at the pass start and steady through the pass
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    assign bank_preamble[b] = base + 10'(queued_window[b]);
-    assign bank_magnitude[b] = doppler[b][4] ? 5'(-doppler[b]) : doppler[b];
+    assign magnitude[b] = pass_doppler[b][4] ? 5'(-pass_doppler[b]) : pass_doppler[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pass_doppler <= doppler;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int o = 0; o < NUM_BANKS; o++) begin
+        closer[b][o] <= (magnitude[b] < magnitude[o]);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,13 +173,21 @@ module prach_top_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (res_valid[b] && !res_data[b][RES_DONE]) begin
-        queued_window[b] <= res_data[b][57:52];
-        queued_advance[b] <= res_data[b][51:32];
-        queued_metric[b] <= res_data[b][31:0];
-      end
+  // queue entries are clocked only when a result arrives
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
+    logic queue_clk;
+
+    prach_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(res_valid[b] && !res_data[b][RES_DONE]),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queued_window[b] <= res_data[b][57:52];
+      queued_advance[b] <= res_data[b][51:32];
+      queued_metric[b] <= res_data[b][31:0];
     end
   end
 
@@ -162,14 +201,11 @@ module prach_top_merge
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (pick[b]) begin
-        lookup_preamble <= bank_preamble[b];
-        lookup_doppler <= doppler[b];
-        lookup_magnitude <= bank_magnitude[b];
-        lookup_advance <= queued_advance[b];
-        lookup_metric <= queued_metric[b];
-      end
+    if (|pick) begin
+      lookup_preamble <= base + 10'(pick_window);
+      lookup_bank <= pick_bank;
+      lookup_advance <= pick_advance;
+      lookup_metric <= pick_metric;
     end
   end
 
@@ -218,23 +254,32 @@ module prach_top_merge
     end
     read_slot <= lookup_found ? match : free_slot;
     read_new <= !lookup_found;
-    read_doppler <= lookup_doppler;
-    read_magnitude <= lookup_magnitude;
+    read_bank <= lookup_bank;
     read_advance <= lookup_advance;
     read_metric <= lookup_metric;
   end
 
-  // read the entry being replaced; an entry written in this cycle is taken from the write stage
-  logic [31:0] old_metric;
-  logic [4:0]  old_doppler;
-  logic        read_forward;
+  // one entry multiplexer: the entry being replaced, or the slot being sent while draining
+  logic [SLOTS-1:0] drain_select;
+  logic [SLOTS-1:0] entry_select;
+  logic [5:0]       entry_preamble;
+  logic [1:0]       entry_bank;
+  logic [19:0]      entry_advance;
+  logic [31:0]      entry_metric;
+  logic             read_forward;
+
+  assign entry_select = (state == MERGE_DRAIN) ? drain_select : read_slot;
 
   always_comb begin
-    old_metric = '0;
-    old_doppler = '0;
+    entry_preamble = '0;
+    entry_bank = '0;
+    entry_advance = '0;
+    entry_metric = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      old_metric = old_metric | (read_slot[i] ? slot_metric[i] : 32'd0);
-      old_doppler = old_doppler | (read_slot[i] ? slot_doppler[i] : 5'd0);
+      entry_preamble = entry_preamble | (entry_select[i] ? slot_preamble[i] : 6'd0);
+      entry_bank = entry_bank | (entry_select[i] ? slot_bank[i] : 2'd0);
+      entry_advance = entry_advance | (entry_select[i] ? slot_advance[i] : 20'd0);
+      entry_metric = entry_metric | (entry_select[i] ? slot_metric[i] : 32'd0);
     end
     read_forward = |(read_slot & write_slot);
   end
@@ -250,31 +295,31 @@ module prach_top_merge
   always_ff @(posedge clk) begin
     compare_slot <= read_slot;
     compare_new <= read_new;
-    compare_doppler <= read_doppler;
-    compare_magnitude <= read_magnitude;
+    compare_bank <= read_bank;
     compare_advance <= read_advance;
     compare_metric <= read_metric;
     if (read_forward) begin
       compare_old_metric <= write_metric;
-      compare_old_magnitude <= write_magnitude;
+      compare_old_bank <= write_bank;
     end else begin
-      compare_old_metric <= old_metric;
-      compare_old_magnitude <= old_doppler[4] ? 5'(-old_doppler) : old_doppler;
+      compare_old_metric <= entry_metric;
+      compare_old_bank <= entry_bank;
     end
   end
 
   // replace rule, against the entry being written in this cycle if it is the same one
-  logic        compare_forward;
-  logic [31:0] current_metric;
-  logic [4:0]  current_magnitude;
-  logic        replace;
+  // both candidates are compared and the result is chosen, to keep the multiplexer off the comparator
+  logic compare_forward;
+  logic beats_old;
+  logic beats_written;
+  logic replace;
 
   assign compare_forward = |(compare_slot & write_slot);
-  assign current_metric = compare_forward ? write_metric : compare_old_metric;
-  assign current_magnitude = compare_forward ? write_magnitude : compare_old_magnitude;
-  assign replace = compare_new
-                || (compare_metric > current_metric)
-                || ((compare_metric == current_metric) && (compare_magnitude < current_magnitude));
+  assign beats_old = (compare_metric > compare_old_metric)
+                  || ((compare_metric == compare_old_metric) && closer[compare_bank][compare_old_bank]);
+  assign beats_written = (compare_metric > write_metric)
+                      || ((compare_metric == write_metric) && closer[compare_bank][write_bank]);
+  assign replace = compare_new || (compare_forward ? beats_written : beats_old);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,19 +330,26 @@ module prach_top_merge
   end
 
   always_ff @(posedge clk) begin
-    write_doppler <= compare_doppler;
-    write_magnitude <= compare_magnitude;
+    write_bank <= compare_bank;
     write_advance <= compare_advance;
     write_metric <= compare_metric;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (write_slot[i]) begin
-        slot_doppler[i] <= write_doppler;
-        slot_advance[i] <= write_advance;
-        slot_metric[i] <= write_metric;
-      end
+  // table entries are clocked only when written
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_clk;
+
+    prach_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(write_slot[i]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_bank[i] <= write_bank;
+      slot_advance[i] <= write_advance;
+      slot_metric[i] <= write_metric;
     end
   end
 
@@ -309,6 +361,13 @@ module prach_top_merge
   logic [SLOT_BITS-1:0] drain_index;
 
   assign drain_index = drain_slot[SLOT_BITS-1:0];
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      drain_select[i] = (drain_index == SLOT_BITS'(i));
+    end
+  end
+
   assign results_settled = (&done_seen) && !(|queued) && !lookup_valid && !read_valid && !compare_valid
                         && !(|write_slot);
   assign drain_start = (state == MERGE_COLLECT) && results_settled;
@@ -318,11 +377,10 @@ module prach_top_merge
     report_load = 1'b0;
     report_word = '0;
     if (state == MERGE_DRAIN) begin
-      report_load = report_space && !drain_clear;
-      report_word = {1'b0, slot_preamble[drain_index], slot_doppler[drain_index], slot_advance[drain_index],
-                     slot_metric[drain_index]};
+      report_load = !drain_clear;
+      report_word = {1'b0, entry_preamble, pass_doppler[entry_bank], entry_advance, entry_metric};
     end else if (state == MERGE_END) begin
-      report_load = report_space;
+      report_load = 1'b1;
       report_word = {1'b1, 7'd0, occasions, detections, drops, 24'd0};
     end
   end
@@ -336,7 +394,7 @@ module prach_top_merge
       detections <= '0;
       drops <= '0;
     end else begin
-      if (lookup_drop && (drops != 8'hFF)) begin
+      if (arrival_dropped && (drops != 8'hFF)) begin
         drops <= drops + 8'd1;
       end
 
@@ -359,14 +417,14 @@ module prach_top_merge
         MERGE_DRAIN: begin
           if (drain_clear) begin
             state <= final_root ? MERGE_END : MERGE_IDLE;
-          end else if (report_load) begin
+          end else if (report_space) begin
             drain_slot <= drain_slot + 1'b1;
             detections <= detections + 8'd1;
           end
         end
 
         MERGE_END: begin
-          if (report_load) begin
+          if (report_space) begin
             state <= MERGE_END_WAIT;
           end
         end

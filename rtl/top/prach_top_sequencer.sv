@@ -10,6 +10,7 @@ module prach_top_sequencer
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // live configuration
   input  logic [3:0]                        roots,
@@ -68,7 +69,7 @@ module prach_top_sequencer
 );
 
   localparam int DRAIN_CYCLES = 20;
-  localparam int READ_TAP = COEF_LATENCY - 2;
+  localparam int READ_TAP = REFERENCE_LATENCY - 2;
   localparam logic [9:0] LOAD_LAST = 10'(FFT_POINTS - 1);
   localparam logic [9:0] BUTTERFLY_LAST = 10'(FFT_POINTS / 2 - 1);
   localparam logic [9:0] DRAIN_LAST = 10'(DRAIN_CYCLES - 1);
@@ -112,8 +113,17 @@ module prach_top_sequencer
   logic [MAX_ROOTS-1:0][6:0]     shadow_group;
   logic [MAX_ROOTS-1:0][9:0]     shadow_dstart;
   logic                          shadow_load;
+  logic                          shadow_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the shadow is clocked only when an occasion starts, and during reset to take its reset value
+  prach_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       roots_last <= '0;
       shadow_ncs <= '0;
@@ -125,7 +135,7 @@ module prach_top_sequencer
       shadow_zones <= '0;
       shadow_group <= '0;
       shadow_dstart <= '0;
-    end else if (shadow_load) begin
+    end else begin
       if (roots == 4'd0) begin
         roots_last <= 3'd0;
       end else if (roots > 4'(MAX_ROOTS)) begin
@@ -192,6 +202,9 @@ module prach_top_sequencer
       issue.stage <= stage;
       setup_request <= 1'b0;
       pass_start <= 1'b0;
+      if (pass_start) begin
+        base <= base + 10'(pass_zones);
+      end
 
       case (state)
         SEQ_IDLE: begin
@@ -295,7 +308,6 @@ module prach_top_sequencer
             pass_zones <= shadow_zones[root];
             pass_group <= shadow_group[root];
             pass_dstart <= shadow_dstart[root];
-            base <= base + 10'(shadow_zones[root]);
             if (final_root) begin
               state <= SEQ_IDLE;
             end else begin
@@ -319,17 +331,66 @@ module prach_top_sequencer
     end
   end
 
-  // timeline from the issue register to the broadcast register input
-  issue_t timeline [COEF_LATENCY+1];
+  // timelines from the issue register: the broadcast control to the broadcast register input,
+  // the read flags to the symbol-buffer address
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] phase;
+    logic [3:0] stage;
+    logic       antenna;
+    logic [2:0] root;
+    logic       first;
+    logic       last;
+    logic       pass;
+  } control_t;
 
-  assign timeline[0] = issue;
+  typedef struct packed {
+    logic read;
+    logic release_buffer;
+    logic buffer;
+  } read_t;
 
-  for (genvar j = 1; j <= COEF_LATENCY; j++) begin : g_timeline
+  control_t control_line [REFERENCE_LATENCY+1];
+  read_t    read_line [READ_TAP+1];
+
+  assign control_line[0] = '{valid: issue.valid, phase: issue.phase, stage: issue.stage, antenna: issue.antenna,
+                             root: issue.root, first: issue.first, last: issue.last, pass: issue.pass};
+  assign read_line[0] = '{read: issue.read, release_buffer: issue.release_buffer, buffer: issue.buffer};
+
+  for (genvar j = 1; j <= REFERENCE_LATENCY; j++) begin : g_control_line
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        timeline[j] <= '0;
+        control_line[j] <= '0;
       end else begin
-        timeline[j] <= timeline[j-1];
+        control_line[j] <= control_line[j-1];
+      end
+    end
+  end
+
+  for (genvar j = 1; j <= READ_TAP; j++) begin : g_read_line
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_line[j] <= '0;
+      end else begin
+        read_line[j] <= read_line[j-1];
+      end
+    end
+  end
+
+  // read index; the words of a load are issued back to back from index 0
+  logic       read_load;
+  logic [9:0] read_index;
+
+  assign read_load = control_line[READ_TAP-1].valid && (control_line[READ_TAP-1].phase == PHASE_LOAD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else if (read_load) begin
+      if (control_line[READ_TAP-1].first) begin
+        read_index <= '0;
+      end else begin
+        read_index <= read_index + 10'd1;
       end
     end
   end
@@ -340,18 +401,19 @@ module prach_top_sequencer
   assign issue_index = issue.index;
   assign issue_stage = issue.stage;
 
-  assign read_valid = timeline[READ_TAP].read;
-  assign read_buffer = timeline[READ_TAP].buffer;
-  assign read_ram = timeline[READ_TAP].index[9];
-  assign read_row = timeline[READ_TAP].index[8:0];
-  assign read_antenna = timeline[READ_TAP].antenna;
-  assign release_valid = timeline[READ_TAP].release_buffer;
-  assign release_buffer = timeline[READ_TAP].buffer;
+  assign read_valid = read_line[READ_TAP].read;
+  assign read_buffer = read_line[READ_TAP].buffer;
+  assign read_ram = read_index[9];
+  assign read_row = read_index[8:0];
+  assign read_antenna = control_line[READ_TAP].antenna;
+  assign release_valid = read_line[READ_TAP].release_buffer;
+  assign release_buffer = read_line[READ_TAP].buffer;
 
-  assign control_valid = timeline[COEF_LATENCY].valid;
-  assign control = {timeline[COEF_LATENCY].pass, timeline[COEF_LATENCY].last, timeline[COEF_LATENCY].first,
-                    timeline[COEF_LATENCY].root, timeline[COEF_LATENCY].antenna, timeline[COEF_LATENCY].stage,
-                    timeline[COEF_LATENCY].phase};
+  assign control_valid = control_line[REFERENCE_LATENCY].valid;
+  assign control = {control_line[REFERENCE_LATENCY].pass, control_line[REFERENCE_LATENCY].last,
+                    control_line[REFERENCE_LATENCY].first, control_line[REFERENCE_LATENCY].root,
+                    control_line[REFERENCE_LATENCY].antenna, control_line[REFERENCE_LATENCY].stage,
+                    control_line[REFERENCE_LATENCY].phase};
 
   assign busy = (state != SEQ_IDLE);
 
@@ -360,6 +422,8 @@ module prach_top_sequencer
     if (rst_n) begin
       load_after_setup: assert (!(issue.valid && issue_load && setup_busy));
       read_from_full_buffer: assert (!read_valid || buffer_full[read_buffer]);
+      read_in_load: assert (!read_valid || (control_line[READ_TAP].valid
+                                            && (control_line[READ_TAP].phase == PHASE_LOAD)));
     end
   end
 
