@@ -7,16 +7,15 @@ if {![info exists ::layout_image_drawing]} {
   set ::layout_image_drawing 1
   read_db $::env(DATABASE)
   gui::show "source [file normalize [info script]]" false
-  return
+} else {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [expr {[info exists ::env(ROUTING)] && $::env(ROUTING)}]
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
 }
-
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible [expr {[info exists ::env(ROUTING)] && $::env(ROUTING)}]
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
