@@ -834,7 +834,34 @@ live in every run.
 Figures set by implementation
 =============================
 
-The chosen ``ALIGN_DEPTH`` and the synthesized cell counts of both levels are
-set from the first synthesis; see the run records. The bank outline is
-confirmed at RTL freeze from the first full pass, as described under
-Utilization.
+The first synthesis in the flow (run p1) gave the bank 20,987 cells at
+``ALIGN_DEPTH`` 8, against the 17,000 planned, and every depth from 4 to 16
+counts above the plan. We therefore set ``ALIGN_DEPTH`` to 4, which comes
+nearest (20,469 cells, 19,446 without buffers, run p2) and keeps the default
+hypotheses -2 to +1 inside its range of plus or minus 2 subcarriers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - without buffers
+     - flops
+     - run
+   * - ``prach_bank``
+     - 17,000
+     - 20,469
+     - 19,446
+     - 1,949
+     - p2
+   * - ``prach_top`` (own logic)
+     - 13,000
+     - 17,561
+     - 16,473
+     - 4,635
+     - p4
+
+The top's excess is mostly the 16-entry arrival table and the 17-stage
+CORDIC. The bank outline is confirmed at RTL freeze from the first full
+pass, as described under Utilization.
