@@ -113,8 +113,11 @@ class Case:
     # occasions
 
     def add_occasion(self, arrivals, noise_rms, seed, note):
+        return self.add_words(occasion_words(arrivals, noise_rms, seed), note)
+
+    def add_words(self, words, note):
         index = len(self.rx) // pm.OCCASION_WORDS
-        self.rx.extend(occasion_words(arrivals, noise_rms, seed))
+        self.rx.extend(words)
         self.rx_notes.append(note)
         return index
 
@@ -470,8 +473,50 @@ def case_saturation():
     arrivals = [Arrival(u, 5 * 39, 9.0, 0.0, 300.0, (1.0, 2.0))]
     index = case.add_occasion(arrivals, 900.0, seed=501, note="scaling mask 0x1e7")
     case.send(index)
+
+    # unscaled transform with one load product of bank 0 on the rounding boundary
+    case.write(pm.REG_SCALE, 0)
+    doppler = pm.Config(case.top.registers).doppler[0]
+    arrivals = [Arrival(u, 5 * 39, 9.0, float(doppler), 30.0, (1.0, 2.0))]
+    words = occasion_words(arrivals, 5.0, seed=502)
+    z_real, z_imag = pm.reference(u, inverse(u))
+    subcarrier, word = rounding_boundary(words[:pm.NUM_SUBCARRIERS], z_real, z_imag, doppler)
+    words[subcarrier] = word
+    index = case.add_words(words, "scaling mask 0, subcarrier %d of antenna 0 on the rounding boundary in bank 0"
+                           % subcarrier)
+    case.send(index)
+    assert any(r["doppler"] == doppler for r in case.last), case.last
     case.end()
     return case
+
+
+def rounding_boundary(words, z_real, z_imag, doppler, reach=64):
+    """Nearest change to one subcarrier that puts its load product with hypothesis
+    doppler exactly half an LSB from rounding (re = 2^14 mod 2^15).
+
+    Only subcarriers whose reference and data imaginary parts are odd qualify, so the
+    lowest bit of every partial product of xi * zi is set. Returns (subcarrier, word)."""
+    modulus = 1 << 15
+    x_real, x_imag = pm.unpack_iq(words)
+    best = None
+    for k in range(pm.NUM_SUBCARRIERS):
+        s = k + doppler
+        zr, zi = int(z_real[k]), int(z_imag[k])
+        if not 0 <= s < pm.NUM_SUBCARRIERS or zr % 2 == 0 or zi % 2 == 0:
+            continue
+        inverse_zr = pow(zr, -1, modulus)
+        xr0, xi0 = int(x_real[s]), int(x_imag[s])
+        for xi in range(xi0 - reach, xi0 + reach + 1):
+            if xi % 2 == 0:
+                continue
+            xr = ((1 << 14) - zi * xi) * inverse_zr % modulus
+            xr += (xr0 - xr + (1 << 14)) // modulus * modulus
+            change = max(abs(xr - xr0), abs(xi - xi0))
+            if best is None or change < best[0]:
+                best = (change, s, xr, xi)
+    change, s, xr, xi = best
+    assert (xr * int(z_real[s - doppler]) + xi * int(z_imag[s - doppler]) + (1 << 14)) % modulus == 0
+    return s, int(pm.pack_iq(xr, xi))
 
 
 def case_ingress():

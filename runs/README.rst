@@ -69,3 +69,6 @@ Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
 clocks. At the top the banks are timed by Liberty views written from the
 placed bank, so paths inside a bank are not part of the top's figures.
+
+Mutant survivors and the tests added for them are recorded in
+`Mutant survivors <mutants.rst>`_.

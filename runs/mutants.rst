@@ -1,0 +1,153 @@
+Mutant survivors
+================
+
+Mutant testing with the default seed passed its bars at both levels but left
+eight survivors. One of them is now caught by a new occasion in the
+saturation case. The other seven change no output under any stimulus that
+the top's ports allow, or only after far more events than a bench run can
+afford. They are listed here with the reason, so that the next draw does not
+send anyone after them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivor
+     - mutant
+     - result
+   * - prach_bank
+     - 1
+     - ``u_peak.succ_start[13]`` stuck at 1 (peak, line 209)
+     - not reachable with a legal window layout
+   * - prach_bank
+     - 3
+     - ``u_fft.u_cmult.im_im_low[0]`` stuck at 0 (cmult, line 40)
+     - caught by saturation, occasion 2
+   * - prach_bank
+     - 99
+     - ``valid[2]`` stuck at 1 in the noise enable (power, line 134)
+     - not reachable
+   * - prach_bank
+     - 106
+     - ``bc_first`` stuck at 1 in the stage update (fft, line 105)
+     - not reachable
+   * - prach_bank
+     - 108
+     - ``last_ahead_valid`` stuck at 1 in the read row update (power, line 71)
+     - not reachable
+   * - prach_top
+     - 0
+     - sequencer antenna cleared at the final pass (sequencer, line 303)
+     - not reachable
+   * - prach_top
+     - 92
+     - ``u_bank1.u_fft.fly_request`` stuck at 1 in the butterfly counter (fft, line 103)
+     - not reachable
+   * - prach_top
+     - 111
+     - ``dropped[14]`` stuck at 0 in the DROPPED increment (regfile, line 198)
+     - needs 16,384 drops, not tested
+
+Multiplier rounding
+-------------------
+
+With the low bit of ``im_im_low`` lost, the real part of a product is one
+LSB low before rounding whenever the imaginary parts of both operands are
+odd. This shows only when the exact sum sits on the rounding boundary
+(2^14 modulo 2^15), and with the usual scaling mask the LSB is halved away in
+the transform anyway, so none of the noisy occasions showed it.
+
+The saturation case now ends with an occasion at scaling mask 0 and an
+arrival of 30 LSB per subcarrier, at the Doppler of bank 0's hypothesis (-2),
+so that bank 0 gives the reported metric. The generator moves one subcarrier
+of antenna 0 (subcarrier 110, by 10 LSB) to the nearest value whose load
+product with bank 0's reference lies exactly on the boundary. The reference
+model with the bit dropped in every multiplier gives a different metric for
+preamble 5 (1,255,012,354 against 1,255,123,923), and the other report is
+unchanged.
+Mutant testing now reports the mutant caught in the saturation run, and that
+run takes 0.4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught before
+     - caught after
+     - bar
+   * - prach_bank
+     - all
+     - 28 of 30
+     - 29 of 30
+     - 26
+   * - prach_bank
+     - control
+     - 17 of 20
+     - 17 of 20
+     - 14
+   * - prach_top
+     - all
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - prach_top
+     - control
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+Unreachable survivors
+---------------------
+
+Survivor 1 forces bit 13 of the next window's start, in samples. The host
+must program windows that lie within one period (C_v <= 839 - N_CS), so every
+start of a regular window is at least N_CS and positive, and window 0 starts
+at 0. Adding 8,192 to a positive 19-bit start changes neither bits 9 to 0
+nor the sign, which are all the window registers take, and the next start
+subtracts N_CS from the forced value without crossing zero. Group wraps start
+from the group base, which the mutant does not touch. Only a layout with
+some C_v above 839, stepped to from a start at or above zero, would show it
+(for example N_CS 100 with ten windows), and the documents leave such a
+layout undefined. A trial case outside the repository with that layout and
+an arrival peaking at sample 10 passes on the design and fails with the
+mutant, which closes window 9 at once and reports the peak in window 0, so
+the bench would see it if the layout were ever allowed.
+
+Survivor 99 lets the noise sum accumulate on the four datapath clocks that
+run ahead of the first bin of antenna 1's last stage. The first flag of that
+bin restarts the sum, and the top sends every stage as 512 contiguous
+butterflies that begin with the first flag, so the sum is the same by the
+time the pass reads it.
+
+Survivor 106 reloads the FFT's stage register on every butterfly, not only
+on the first. The top holds the stage field steady through a stage, so every
+reload writes the value already there.
+
+Survivor 108 lets the power unit's read row count on after antenna 1's last
+stage. The row is on the profile RAM pins only while the power unit reads,
+and it is set to 0 by the first flag at the edge that starts each read run.
+
+Survivor 0 clears the sequencer's antenna bit when the final pass of an
+occasion starts, where it would have stayed 1. The sequencer is idle until
+the next occasion, which clears the bit anyway, and while idle the antenna
+field goes only to the broadcast control and the symbol-buffer read steering,
+both of which are ignored without their valid flags.
+
+Survivor 92 lets bank 1's butterfly counter run in cycles without a
+butterfly. Every stage begins with the first flag, which selects index 0,
+and its butterflies arrive on consecutive cycles, so the counter equals the
+original in every cycle that uses it.
+
+Counter length
+--------------
+
+Survivor 111 clears bit 14 of the DROPPED increment, so the register reads
+wrong after 16,384 dropped bank results. The fastest legal way there is
+eight roots of 64 windows at N_CS 13 with THRESHOLD 0, which drops 1,984
+results an occasion in about 103,000 cycles, so nine occasions and about
+930,000 clk cycles (7.7 ms). All ten bench runs together simulate about
+11 ms today, so the test would nearly double the bench, and every mutant and
+gate-level run with it, for one bit of a saturating counter. The bit is left
+untested. The low bits of DROPPED are read back in the workload, zones and
+stall cases.
