@@ -57,3 +57,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties scan_out low"
+
+# Inputs that the bank's logic does not read
+[[allow]]
+what = "unread_input"
+names = ["bc_ctrl[7]", "bc_ctrl[8]", "bc_ctrl[9]", "bc_ctrl[11]", "test_mode"]
+reason = "the root field of bc_ctrl is for the top's bookkeeping, since the top knows which root each pass belongs to; the last flag feeds only an RTL assertion; the bank has no reset synchronizer to bypass, so test_mode reaches nothing and stays a port only to keep the test interface of both levels alike"
