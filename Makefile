@@ -10,6 +10,28 @@ SHELL := /bin/bash
 
 NUM_CORES ?= 8
 PLACE_DENSITY ?= 0.60
+
+# clock tree
+# Leaf clusters of 8 at most, since the kit's fanout limit binds clock nets.
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 300
+CTS_NDR ?= none
+CTS_LEAF_SPREAD ?= 0.28
+CTS_TOP_BUF_DISTANCE ?= 600
+CTS_TOP_LEAF_SPREAD ?= 1.0
+HOLD_MARGIN ?= 0.04
+CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+  CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN)
+# The strip is 3.4 mm wide and 0.5 mm tall, so its tree takes longer steps,
+# and its early leaves are not padded, since they would push the report
+# flops past their insertion limit.
+CTS_TOP_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+  CTS_BUF_DISTANCE=$(CTS_TOP_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_TOP_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN)
+
+# routing
+ROUTE_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN)
+
 OPENROAD ?= openroad
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
@@ -28,16 +50,24 @@ PLACE_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/place_global.tcl flow/scripts/scan
 BANK_VIEWS = $(BANK)/views/prach_bank.lef $(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank_typ.lib \
   $(BANK)/views/prach_bank_fast.lib
 
-.PHONY: all synth-bank place-bank views-bank synth-top place-top check-floorplan check-floorplan-top \
+.PHONY: all synth-bank place-bank cts-bank route-bank latency-bank gds-bank views-bank synth-top place-top \
+  cts-top route-top gds-top check-floorplan check-floorplan-top \
   ci-flow early early-bank early-top early-top-netlist clean FORCE
 
 all: place-top
 
 synth-bank: $(BANK)/synth.v
 place-bank: $(BANK)/placed.odb
+cts-bank: $(BANK)/cts.odb
+route-bank: $(BANK)/final.odb
+latency-bank: $(BANK)/latency_sheet.csv
+gds-bank: $(BANK)/final.gds
 views-bank: $(BANK_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.spef
+gds-top: $(TOP)/final.gds
 
 # Bank flow through global placement, with the stage checks: unconstrained
 # endpoints, constraints that match nothing, illegal macros, open supplies.
@@ -67,6 +97,18 @@ early-top-netlist: $(TOP)/synth.v
 
 clean:
 	rm -rf $(BANK) $(TOP)
+
+# Whole sign-off: both levels to GDS, the signoff command at each level, then
+# the project's own scripts. Every part runs, and any failure fails the target.
+.PHONY: signoff
+signoff: $(BANK)/final.gds $(BANK_VIEWS) $(BANK)/latency_sheet.csv $(TOP)/final.gds
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/prach_bank.toml || status=1; \
+	signoff run -j $(NUM_CORES) signoff/prach_top.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+include scripts/signoff/signoff.mk
 
 # Runs one openroad stage of a level with its log; prints the log's end on failure.
 # $(call stage,LEVEL_DIR,DESIGN,SDC,SCRIPT,LOG_NAME,EXTRA_ENV)
@@ -116,6 +158,32 @@ $(BANK)/place_global.stamp $(TOP)/place_global.stamp: FORCE
 	@scripts/content_stamp $@ $(PLACE_SCRIPTS) $(if $(findstring bank,$@),$(BANK_SDC),$(TOP_SDC)) -- PLACE_DENSITY=$(PLACE_DENSITY)
 $(BANK)/placed.stamp $(TOP)/placed.stamp: FORCE
 	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/place_detail.tcl $(if $(findstring bank,$@),$(BANK_SDC),$(TOP_SDC))
+$(BANK)/cts.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/cts_bank.tcl $(BANK_SDC) \
+	  -- $(CTS_SETTINGS)
+$(BANK)/grt.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/route_global.tcl \
+	  $(BANK_SDC) -- $(ROUTE_SETTINGS)
+$(BANK)/final.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/route_detail.tcl $(BANK_SDC)
+$(BANK)/gds.stamp: FORCE
+	@scripts/content_stamp $@ scripts/stream_gds.sh
+$(BANK)/parasitics.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/parasitics.tcl $(BANK_SDC)
+$(BANK)/latency.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/latency_sheet.tcl $(BANK_SDC)
+$(TOP)/cts.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/cts_top.tcl \
+	  $(TOP_SDC) -- $(CTS_TOP_SETTINGS)
+$(TOP)/grt.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/route_global.tcl \
+	  $(TOP_SDC) -- $(ROUTE_SETTINGS)
+$(TOP)/final.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/route_detail.tcl $(TOP_SDC)
+$(TOP)/parasitics.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/parasitics.tcl $(TOP_SDC)
+$(TOP)/gds.stamp: FORCE
+	@scripts/content_stamp $@ scripts/stream_gds.sh
 $(BANK)/views.stamp: FORCE
 	@scripts/content_stamp $@ flow/scripts/setup.tcl flow/scripts/views.tcl $(BANK_SDC)
 
@@ -135,15 +203,43 @@ $(BANK)/place_global.odb: $(BANK)/place_global.stamp $(BANK)/pdn.odb
 $(BANK)/placed.odb: $(BANK)/placed.stamp $(BANK)/place_global.odb
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/place_detail.tcl,place_detail)
 
+$(BANK)/cts.odb: $(BANK)/cts.stamp $(BANK)/placed.odb
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/cts_bank.tcl,cts,$(CTS_SETTINGS))
+
+$(BANK)/grt.odb: $(BANK)/grt.stamp $(BANK)/cts.odb
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/route_global.tcl,grt,$(ROUTE_SETTINGS))
+
+$(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.stamp $(BANK)/grt.odb
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/route_detail.tcl,route,)
+
+# Extracted parasitics and timing of the routed bank, then its clock latency
+# sheet for the top's tree
+$(BANK)/final.spef: $(BANK)/parasitics.stamp $(BANK)/final.odb
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/parasitics.tcl,parasitics,)
+
+$(BANK)/latency_sheet.csv: $(BANK)/latency.stamp $(BANK)/final.spef
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/latency_sheet.tcl,latency_sheet,CLOCK_DRIVER=0)
+
+# GDS: the routed DEF streamed by KLayout with the kit's cell and RAM layouts
+$(BANK)/final.gds: $(BANK)/gds.stamp $(BANK)/final.def
+	scripts/stream_gds.sh prach_bank $(BANK) $(BANK)/final.def $@ \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+# Layout picture for the run records
+runs/images/bank_routed.png: $(BANK)/final.gds scripts/layout_image.py
+	klayout -zz -rd gds=$(BANK)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=900 \
+	  -r scripts/layout_image.py
+
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.
-$(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank.lef &: $(BANK)/views.stamp $(BANK)/placed.odb
+$(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank.lef &: $(BANK)/views.stamp $(BANK)/final.spef
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_slow,CORNER=slow CLOCK_DRIVER=0)
 
-$(BANK)/views/prach_bank_typ.lib: $(BANK)/views.stamp $(BANK)/placed.odb
+$(BANK)/views/prach_bank_typ.lib: $(BANK)/views.stamp $(BANK)/final.spef
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_typ,CORNER=typ CLOCK_DRIVER=0)
 
-$(BANK)/views/prach_bank_fast.lib: $(BANK)/views.stamp $(BANK)/placed.odb
+$(BANK)/views/prach_bank_fast.lib: $(BANK)/views.stamp $(BANK)/final.spef
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_fast,CORNER=fast CLOCK_DRIVER=0)
 
 # top
@@ -161,3 +257,22 @@ $(TOP)/place_global.odb: $(TOP)/place_global.stamp $(TOP)/pdn.odb
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp $(TOP)/place_global.odb
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/place_detail.tcl,place_detail)
+
+# The top's tree balances its strip to the banks' latency sheet.
+$(TOP)/cts.odb: $(TOP)/cts.stamp $(TOP)/placed.odb $(BANK)/latency_sheet.csv
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/cts_top.tcl,cts,$(CTS_TOP_SETTINGS))
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp $(TOP)/cts.odb
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/route_global.tcl,grt,$(ROUTE_SETTINGS))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.stamp $(TOP)/grt.odb
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/route_detail.tcl,route,)
+
+$(TOP)/final.spef: $(TOP)/parasitics.stamp $(TOP)/final.odb
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/parasitics.tcl,parasitics,)
+
+# Top GDS with the four bank instances from the bank's own GDS
+$(TOP)/final.gds: $(TOP)/gds.stamp $(TOP)/final.def $(BANK)/final.gds
+	scripts/stream_gds.sh prach_top $(TOP) $(TOP)/final.def $@ \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef \
+	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BANK)/final.gds

@@ -64,6 +64,127 @@ A dash means the stage did not produce the figure.
      - -
      - 344,171 synthesized
      - `Top CORDIC timing <p3_p4_top_cordic.rst>`_
+   * - c1
+     - 942e158 with the clock-tree stage
+     - prach_bank
+     - tree, before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - insertion 2.730 mean, 0.562 spread
+     - `Bank clock tree <bank_clock_tree.rst>`_
+   * - c2
+     - 942e158 with the clock-tree stage
+     - prach_bank
+     - tree and repair
+     - -0.123
+     - -0.183
+     - +0.029
+     - -
+     - -
+     - 347,895 (54.5%)
+     - `Bank clock tree <bank_clock_tree.rst>`_
+   * - c3
+     - 942e158 with the clock-tree stage
+     - prach_bank
+     - tree and repair
+     - -1.355
+     - -2.402
+     - +0.025
+     - -
+     - -
+     - 363,190 (55.4%)
+     - `Bank clock tree <bank_clock_tree.rst>`_
+   * - c4
+     - 942e158 with the clock-tree stage
+     - prach_bank
+     - tree and repair
+     - -0.041
+     - -0.041
+     - +0.025
+     - -
+     - -
+     - 348,931 (54.6%)
+     - `Bank clock tree <bank_clock_tree.rst>`_
+   * - r1
+     - 942e158 with the route stages
+     - prach_bank
+     - routed, extracted
+     - +0.160
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 349,940 (54.6%)
+     - `Bank routing <bank_route.rst>`_
+   * - r2
+     - 942e158 with the route stages
+     - prach_bank
+     - routed, extracted
+     - +0.426
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 350,702 (54.7%)
+     - `Bank routing <bank_route.rst>`_
+   * - r3
+     - 942e158 with the route stages
+     - prach_bank
+     - stopped in detailed route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `Bank routing <bank_route.rst>`_
+   * - r4
+     - 942e158 with the route stages
+     - prach_bank
+     - routed, extracted
+     - +0.420
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 350,912 (54.7%)
+     - `Bank routing <bank_route.rst>`_
+   * - r5
+     - 942e158 with the route stages
+     - prach_bank
+     - routed, extracted, views, GDS
+     - +0.463
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 351,070 (54.7%)
+     - `Bank routing <bank_route.rst>`_
+   * - t1
+     - c261bd8 top netlist, r4 bank views
+     - prach_top
+     - tree and repair
+     - +0.044
+     - 0
+     - +0.040
+     - -
+     - -
+     - 513,570
+     - `Top clock tree <top_clock_tree.rst>`_
+   * - t2
+     - c261bd8 top netlist, r4 bank views
+     - prach_top
+     - global route failed
+     - -
+     - -
+     - -
+     - 23,806
+     - -
+     - -
+     - `Top clock tree <top_clock_tree.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
@@ -72,3 +193,8 @@ placed bank, so paths inside a bank are not part of the top's figures.
 
 Mutant survivors and the tests added for them are recorded in
 `Mutant survivors <mutants.rst>`_.
+
+From c2 on, slack after the tree is on placement parasitics with the clock
+propagated, both corners loaded. Routed runs (r) give extracted slack at a
+nominal extraction, and the top's t1 is on placement parasitics with the
+routed bank's views.

@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # The model is written from the constraints without set_driving_cell, since
 # the driver's delay would otherwise be counted into every arc of the model.
@@ -19,9 +19,9 @@ foreach line [split $constraints \n] {
   }
 }
 close $out
+set ::clock_tree_built 1
 read_constraints $views_dir/prach_bank_model.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name prach_bank_$corner -cell_name prach_bank $views_dir/prach_bank_$corner.lib
 if {$corner eq "slow"} {

@@ -1,0 +1,36 @@
+# Project's own sign-off scripts, for the items that the signoff command does not measure.
+# Each prints one line per item and fails on a miss or on an input that it cannot read.
+
+SIGNOFF_THREADS ?= 3
+SIGNOFF_MODES ?= func shift
+SIGNOFF_CORNERS ?= slow fast
+
+.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share
+
+signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share
+
+scan-shift:
+	@status=0; \
+	python3 scripts/signoff/scan_shift.py prach_bank || status=1; \
+	python3 scripts/signoff/scan_shift.py prach_top || status=1; \
+	exit $$status
+
+reset-xstate:
+	scripts/signoff/reset_xstate.sh
+
+# one sta session for each mode and corner
+flat-timing clock-metrics:
+	@status=0; \
+	for mode in $(SIGNOFF_MODES); do \
+	  for corner in $(SIGNOFF_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner sta -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit \
+	      scripts/signoff/$(subst -,_,$@).tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+utilization-bank:
+	openroad -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit scripts/signoff/utilization.tcl
+
+hold-share:
+	openroad -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit scripts/signoff/hold_share.tcl
