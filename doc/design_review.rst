@@ -4,8 +4,8 @@ Design review
 
 The architecture plan was checked by working concrete cases through it, once
 before design work (R1 to R9) and again after its revision (C1 to C5). Every
-fault below was shown with its failing case, and the specification and RTL
-carry the fix.
+fault below was shown with its failing case, and the specification
+carries the fix.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,7 @@ every bank branch.
      - 0.15 ns (plan)
    * - report and rx_ready flops (66)
      - 2.95 to 3.59 ns
-     - 3.2 ns at most (second review, case C3)
+     - 3.2 ns at most (design review, C3)
    * - bank clock pins
      - 1.83 to 1.92 ns
      - equal branches
