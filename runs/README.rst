@@ -185,6 +185,17 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - `Top clock tree <top_clock_tree.rst>`_
+   * - s1
+     - 24cc3e6, bank of r4
+     - prach_bank
+     - whole sign-off run
+     - +0.226
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 350,912 (54.7%)
+     - `First whole sign-off run of the bank <s1_bank_signoff.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
