@@ -21,16 +21,20 @@ the south edge, and the interface corner at the south-east.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload, c261bd8 |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,950 | bench workload, c261bd8 |
+| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload in s1 |
 | bank cells (plan 17,000) | about 17,000 | 20,469 synthesized (19,446 without buffers) | p2, 942e158 |
 | top cells (plan 13,000) | about 13,000 | 17,561 synthesized (16,473 without buffers) | p4, c261bd8 |
-| placed setup slack, bank, slow corner | no worse than -0.42 ns at placement | -0.205 ns | p2, 942e158 |
-| placed setup slack, top, slow corner | no worse than -0.42 ns at placement | -0.008 ns | p4, c261bd8 |
-| bank utilization | 56% routed | 53.0% placed (bound 53.2%) | p2, 942e158 |
+| placed setup slack, slow corner | no worse than -0.42 ns at placement | bank -0.205 ns, top -0.008 ns | p2, p4 |
+| bank setup and hold, routed, every mode and corner | met | setup +0.226 ns (slow), hold +0.034 ns (fast) | s1, bank of r4 |
+| bank mean insertion L_B (slow, fast) | about 1.8 ns allowance | 1.409 ns, 0.648 ns | r5 latency sheet |
+| bank insertion spread (slow) | 0.35 ns | 0.339 ns | r5 |
+| bank utilization, routed | 56% | 54.7% | r5 |
+| bank hold buffers | under 10% of cell area | 1.6% | r5 |
+| bank static IR drop | 1.5% | 0.24% | s1 |
+| bank DRC, LVS | clean | 0 violations, LVS pass | s1 |
 | scan chains | at most 1,500 flops | bank 4 chains of 487 or 488, top 4 of 1,140 on clk and 1 of 75 on host_clk | p2, p4 |
-| setup and hold in every mode at both corners, flat | met | not yet run on a routed layout | |
-| clock insertion, skew, hold-buffer share | 5.1 ns, 0.8 ns, 10% | not yet measured | |
-| static IR drop | 1.5% per level | not yet measured | |
+| flat setup, hold, insertion (5.1 ns), skew (0.8 ns), hold-buffer share (10%) | met | not yet measured: the top is not routed | |
+| top DRC, LVS, IR drop | clean, 1.5% | not yet run | |
 
 The run table and records are in [runs/](runs/README.rst).
 
@@ -60,13 +64,19 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
+RTL freeze is declared at commit c261bd8. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 Closed: the specification and review table, the reference model, the RTL of
 both levels at full size, the self-checking bench (ten runs, all passing),
-mutants at both levels within the bars, the constraints of both modes, and
-both levels placed on the planned floorplan within the placement slack
-target.
+mutants and coverage at both levels within the bars, the constraints of both
+modes, both levels placed on the planned floorplan within the placement
+slack target, and the bank routed to GDS with its abstract, timing views and
+clock latency sheet.
 
-Open: the clock trees, routing, GDS, the bank's abstract and timing views
-from its routed layout, flat timing across the levels, and a whole sign-off
-run at each level. The design is not signed off. Survivors of the mutant
-draw are listed in the run records.
+Open: the top's routing (its first global route overflowed at the channel
+mouths), the top's GDS, flat timing and the clock scripts across the levels,
+and a whole sign-off run at the top. The bank's whole run (s1) still fails
+electrical on two RAM output pins, and its outline is recomputed for 56%
+utilization. The design is not signed off. Survivors of the mutant draw are
+listed in the run records.
