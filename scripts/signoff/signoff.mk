@@ -5,9 +5,9 @@ SIGNOFF_THREADS ?= 3
 SIGNOFF_MODES ?= func shift
 SIGNOFF_CORNERS ?= slow fast
 
-.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share
+.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets
 
-signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share
+signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets
 
 scan-shift:
 	@status=0; \
@@ -34,3 +34,14 @@ utilization-bank:
 
 hold-share:
 	openroad -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit scripts/signoff/hold_share.tcl
+
+# bank port budgets in every placed copy, one sta session for each mode and corner
+bank-budgets:
+	@status=0; \
+	for mode in $(SIGNOFF_MODES); do \
+	  for corner in $(SIGNOFF_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner sta -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit \
+	      scripts/signoff/bank_budgets.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
