@@ -18,16 +18,17 @@ CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 300
 CTS_NDR ?= none
 CTS_LEAF_SPREAD ?= 0.28
-CTS_TOP_BUF_DISTANCE ?= 600
-CTS_TOP_LEAF_SPREAD ?= 1.0
+CTS_TOP_TAPS ?= 16
+CTS_TOP_LEAF_SPREAD ?= 0.45
+CTS_TOP_GROUP_SPREAD ?= 0.35
 HOLD_MARGIN ?= 0.04
 CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN)
-# The strip is 3.4 mm wide and 0.5 mm tall, so its tree takes longer steps,
-# and its early leaves are not padded, since they would push the report
-# flops past their insertion limit.
+# The top's strip is fed by a spine of equal-length branches to taps a few
+# hundred um apart, each with a local tree.
 CTS_TOP_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
-  CTS_BUF_DISTANCE=$(CTS_TOP_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_TOP_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN)
+  CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_TOP_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN) \
+  CTS_TOP_TAPS=$(CTS_TOP_TAPS) CTS_TOP_GROUP_SPREAD=$(CTS_TOP_GROUP_SPREAD)
 
 # routing
 ROUTE_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN)
@@ -45,7 +46,7 @@ BANK_SDC ?= flow/constraints/prach_bank.sdc
 TOP_SDC ?= flow/constraints/prach_top.sdc
 
 SETUP_SCRIPTS = flow/scripts/setup.tcl flow/scripts/checks.tcl
-FLOORPLAN_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/floorplan_util.tcl
+FLOORPLAN_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/floorplan_util.tcl flow/scripts/floorplan_sizes.tcl
 PLACE_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl
 BANK_VIEWS = $(BANK)/views/prach_bank.lef $(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank_typ.lib \
   $(BANK)/views/prach_bank_fast.lib
@@ -229,6 +230,10 @@ $(BANK)/final.gds: $(BANK)/gds.stamp $(BANK)/final.def
 # Layout picture for the run records
 runs/images/bank_routed.png: $(BANK)/final.gds scripts/layout_image.py
 	klayout -zz -rd gds=$(BANK)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=900 \
+	  -r scripts/layout_image.py
+
+runs/images/top_routed.png: $(TOP)/final.gds scripts/layout_image.py
+	klayout -zz -rd gds=$(TOP)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=900 \
 	  -r scripts/layout_image.py
 
 # Timing views, one corner a session: with both corners loaded the fast view

@@ -196,6 +196,61 @@ A dash means the stage did not produce the figure.
      - 0
      - 350,912 (54.7%)
      - `First whole sign-off run of the bank <s1_bank_signoff.rst>`_
+   * - r6
+     - working tree after 5f70709
+     - prach_bank
+     - routed, extracted, views, GDS
+     - +0.361
+     - 0
+     - -0.109
+     - 0
+     - 0
+     - 352,210 (56.07%)
+     - `Bank outline and strip-side pins <bank_outline_pins.rst>`_
+   * - r7
+     - working tree after 5f70709
+     - prach_bank
+     - routed, extracted, views, GDS
+     - +0.377
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 353,338 (56.14%)
+     - `Bank outline and strip-side pins <bank_outline_pins.rst>`_
+   * - t3
+     - working tree after 5f70709, r6 bank views
+     - prach_top
+     - global route failed
+     - +0.136
+     - 0
+     - +0.031
+     - 144
+     - -
+     - 530,443
+     - `Top floorplan, clock structure and route <top_route.rst>`_
+   * - t4
+     - working tree after 5f70709, r7 bank views
+     - prach_top
+     - global route failed
+     - +0.119
+     - 0
+     - +0.006
+     - 13
+     - -
+     - 531,324
+     - `Top floorplan, clock structure and route <top_route.rst>`_
+   * - t5
+     - working tree after 5f70709, r7 bank views
+     - prach_top
+     - routed, extracted, GDS
+     - -0.292
+     - -0.292
+     - -0.074
+     - 0
+     - 0 (2 antenna)
+     - 537,781
+     - `Top floorplan, clock structure and route <top_route.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
@@ -208,4 +263,5 @@ Mutant survivors and the tests added for them are recorded in
 From c2 on, slack after the tree is on placement parasitics with the clock
 propagated, both corners loaded. Routed runs (r) give extracted slack at a
 nominal extraction, and the top's t1 is on placement parasitics with the
-routed bank's views.
+routed bank's views. The top's t3 and t4 give slack after the tree and
+repair, on placement parasitics.

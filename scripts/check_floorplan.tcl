@@ -25,20 +25,20 @@ set sdc $::env(SDC_FILE)
 # Planned figures of each level
 #
 # Utilization is standard-cell plus macro area over core area. The bank must
-# reach 56% routed, and the clock tree, hold and timing repairs add about 15%
-# to the placed standard-cell area, so the placed bank may hold at most
-# (0.56 x core - macros) / 1.15 of standard cells. The top has no utilization
-# target, so its placed cells are held to the rows' placement density.
+# reach 56% routed, within half a point. The clock tree, hold and timing
+# repairs grew the placed standard-cell area by 9% (322,103 to 351,070 um2),
+# so the placed bank may hold at most (0.565 x core - macros) / 1.09 of
+# standard cells. The top has no utilization target, so its placed cells are
+# held to the rows' placement density.
 set plan [dict create \
   prach_bank [dict create \
-    max_layer Metal5 supply_layer TopMetal1 routed_utilization 0.56 growth 1.15 \
+    max_layer Metal5 supply_layer TopMetal1 routed_utilization 0.56 routed_tolerance 0.005 growth 1.09 \
     macros {
       *fftram* {R0 north 20.0}
       *profram* {MX south 20.0}
     } \
     ports {
-      {bc_* res_*} {south {Metal2 Metal4}}
-      {clk rst_n scan_en test_mode scan_in* scan_out* cfg_*} {east {Metal3}}
+      {clk rst_n scan_en test_mode scan_in* scan_out* cfg_* bc_* res_*} {south {Metal2 Metal4}}
     } \
     chains {clk {0 1 2 3}}] \
   prach_top [dict create \
@@ -116,6 +116,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Outline from the shared sizes: the bank, or the four banks with the
+# channels and the strip between them
+check outline {
+  source flow/scripts/floorplan_sizes.tcl
+  set faults {}
+  if {$design eq "prach_bank"} {
+    set planned_width $bank_width
+    set planned_height $bank_height
+  } else {
+    set planned_width $die_width
+    set planned_height $die_height
+    set gaps {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "prach_bank"} continue
+      set box [$inst getBBox]
+      if {abs([um [$box getDX]] - $bank_width) > 0.001 || abs([um [$box getDY]] - $bank_height) > 0.001} {
+        lappend faults "[$inst getName] is [um [$box getDX]] x [um [$box getDY]] um"
+      }
+      dict lappend gaps [expr {[$box yMin] == [$die yMin] ? "south" : "north"}] [$box xMin] [$box xMax]
+    }
+    dict for {side edges} $gaps {
+      set edges [lsort -integer $edges]
+      if {[llength $edges] != 4} {
+        lappend faults "[expr {[llength $edges] / 2}] banks on the $side side"
+        continue
+      }
+      set channel [um [expr {[lindex $edges 2] - [lindex $edges 1]}]]
+      if {$channel > 40.0 || abs($channel - $channel_width) > 0.001} {
+        lappend faults [format "%s channel %.2f um, planned %.2f and at most 40" $side $channel $channel_width]
+      }
+    }
+  }
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  if {abs($width - $planned_width) > 0.001 || abs($height - $planned_height) > 0.001} {
+    lappend faults [format "die %.2f x %.2f um, planned %.2f x %.2f" $width $height $planned_width $planned_height]
+  }
+  if {[$core dx] != [$die dx] || [$core dy] != [$die dy]} {
+    lappend faults "core differs from the die"
+  }
+  result [expr {[llength $faults] == 0}] outline \
+    [expr {[llength $faults] ? [join $faults ", "] : [format "%.2f x %.2f um (aspect %.2f)" $width $height [expr {$width / $height}]]}]
+}
+
 check utilization {
   set cell_area 0
   set macro_area 0
@@ -130,10 +174,11 @@ check utilization {
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   if {[dict exists $plan routed_utilization]} {
-    set bound [expr {([dict get $plan routed_utilization] * $core_area - $macro_area) / [dict get $plan growth] / $core_area \
+    set routed_max [expr {[dict get $plan routed_utilization] + [dict get $plan routed_tolerance]}]
+    set bound [expr {($routed_max * $core_area - $macro_area) / [dict get $plan growth] / $core_area \
       + $macro_area / $core_area}]
-    result [expr {$utilization <= $bound}] utilization [format "%.1f%% placed, bound %.1f%% for %.0f%% routed (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-      [expr {100 * $utilization}] [expr {100 * $bound}] [expr {100 * [dict get $plan routed_utilization]}] \
+    result [expr {$utilization <= $bound}] utilization [format "%.1f%% placed, bound %.1f%% for at most %.1f%% routed (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+      [expr {100 * $utilization}] [expr {100 * $bound}] [expr {100 * $routed_max}] \
       [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
   } else {
     set row_area 0
@@ -312,6 +357,23 @@ check "ports all planned" {
   }
   result [expr {[llength $unplanned] == 0}] "ports all planned" \
     [expr {[llength $unplanned] ? "not in the plan: $unplanned" : "every signal port has a planned edge"}]
+}
+
+# The bank's clock pin is the one nearest its interface corner (south-east),
+# where the top's branch arrives.
+if {$design eq "prach_bank"} {
+  check "clock pin at the corner" {
+    set clock_x [[[$block findBTerm clk] getBBox] xMax]
+    set nearer {}
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} continue
+      if {[[$bterm getBBox] xMax] >= $clock_x} {
+        lappend nearer [$bterm getName]
+      }
+    }
+    result [expr {[llength $nearer] == 0}] "clock pin at the corner" \
+      [expr {[llength $nearer] ? "nearer the corner: [lrange $nearer 0 7]" : [format "clk at x %.2f um, the east end of the pin row" [um $clock_x]]}]
+  }
 }
 
 check "supply pins" {

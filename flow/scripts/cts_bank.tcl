@@ -40,8 +40,8 @@ split_clock_fanout 8 sg13g2_buf_16
 # The clock port drives the roots of two subtrees far inside the bank, so a
 # strong buffer at the pin takes that wire off the port.
 set clock_pin [[[ord::get_db_block] findBTerm clk] getBBox]
-set pin_x [expr {[um [$clock_pin xMin]] - 10.0}]
-set pin_y [expr {[um [$clock_pin yMin]] + 4.0}]
+set pin_x [um [$clock_pin xMin]]
+set pin_y [expr {[um [$clock_pin yMin]] + 10.0}]
 insert_buffer -buffer_cell sg13g2_buf_16 -net clk -location [list $pin_x $pin_y] \
   -buffer_name clock_pin_buffer -net_name clock_pin
 
@@ -79,9 +79,10 @@ tee -file $report_dir/cts_pre_repair.rpt -quiet slack_report
 puts [exec cat $report_dir/cts_pre_repair.rpt]
 
 # RAM outputs
-# Some capture registers land a few hundred um from their RAM's output pin,
-# and the routed wire then passes the 60 fF that the RAM may drive, so such
-# outputs get a buffer at the pin.
+# Some capture registers land a few hundred um from their RAM's output pin.
+# The RAM may drive 64 fF at the slow corner, and with sign-off's maximum RC
+# a routed detour of 300 um already comes near that, so every output whose
+# register lies more than 90 um away gets a buffer at the pin.
 set far_outputs 0
 foreach ram $rams {
   foreach iterm [$ram getITerms] {
@@ -91,7 +92,7 @@ foreach ram $rams {
     set far 0
     foreach load [$net getITerms] {
       lassign [iterm_center $load] load_x load_y
-      if {[um [expr {abs($load_x - $x) + abs($load_y - $y)}]] > 150.0} {
+      if {[um [expr {abs($load_x - $x) + abs($load_y - $y)}]] > 90.0} {
         set far 1
       }
     }

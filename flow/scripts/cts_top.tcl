@@ -1,5 +1,5 @@
-# Top clock tree: trunk, bank branches and the strip's own tree balanced to
-# the banks' latency, then timing repair and legal placement
+# Top clock tree: trunk, bank branches and the strip's spine with local
+# trees balanced to the banks' latency, then timing repair and legal placement
 
 source flow/scripts/setup.tcl
 source flow/scripts/checks.tcl
@@ -12,9 +12,8 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # bank and RAM clock pins off the net
-# The tree builder would put the bank pins and RAM pins on one macro tree
-# with the clock gates. The banks get their own branches from the root, and
-# the RAMs are hung on the finished register tree.
+# The banks get their own branches from the root, and the RAMs are hung on
+# the finished register tree.
 set banks [macro_insts prach_bank]
 set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
 foreach bank $banks {
@@ -24,10 +23,142 @@ foreach ram $rams {
   [$ram findITerm A_CLK] disconnect
 }
 
-# strip tree
-# Flops, clock gates and their gated nets of clk, and the host_clk flops.
+proc place_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Drives net from a new buffer placed at x, y and returns the buffer's
+# output net.
+proc clock_stage {name net x y {master sg13g2_buf_16}} {
+  set inst [place_clock_buffer ${name}_buffer $master $x $y]
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# strip sinks: flops and clock gates on clk, each to be moved to a tap
+set clock_net [[$block findBTerm clk] getNet]
+set strip_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend strip_sinks $iterm
+  }
+}
+
+# trunk
+# Buffers from the south clock pin up the lower channel, one every 600 um
+# on the rows that the floorplan leaves open there, to the root at the die
+# centre.
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set center_x [expr {$die_width / 2}]
+set center_y [expr {[um [$die yMax]] / 2}]
+set channel_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getInstance] eq "NULL" && [um [$box xMin]] < $center_x && [um [$box xMax]] > $center_x} {
+    lappend channel_blockages [list [$box yMin] [$box yMax]]
+  }
+}
+set islands {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box xMin]] > $center_x || [um [$box xMax]] < $center_x || [um [$box dx]] > 100.0} continue
+  set free 1
+  foreach span $channel_blockages {
+    lassign $span low high
+    if {[$box yMin] < $high && [$box yMax] > $low} {
+      set free 0
+    }
+  }
+  if {$free && [um [$box yMax]] < $center_y} {
+    lappend islands [um [$box yMin]]
+  }
+}
+set trunk_y {}
+foreach y [lsort -real $islands] {
+  if {[llength $trunk_y] == 0 || $y - [lindex $trunk_y end] >= 600.0} {
+    lappend trunk_y $y
+  }
+}
+set net $clock_net
+set index 0
+foreach y $trunk_y {
+  set net [clock_stage clock_trunk_$index $net $center_x [expr {$y + 4.0}]]
+  incr index
+}
+set root_net [clock_stage clock_root $net $center_x $center_y]
+
+# bank branches
+# Four equal branches from the root, each with a buffer beside its bank's
+# clock pin, which sits at the bank's inner corner on the strip edge.
+foreach bank $banks {
+  set pin [$bank findITerm clk]
+  lassign [iterm_center $pin] x y
+  set x [um $x]
+  set y [um $y]
+  set branch [clock_stage [$bank getName]_clock $root_net $x [expr {$y < $center_y ? $y + 12.0 : $y - 12.0}]]
+  $pin connect $branch
+}
+
+# strip spine
+# Buffers along the middle of the strip split the root in two at each level,
+# so every tap is the same wire length from the root. Each tap drives the
+# local tree of the sinks nearest to it.
+set spine_root [clock_stage clock_spine $root_net $center_x [expr {$center_y + 8.0}]]
+set taps [list [list $spine_root $center_x]]
+set half_width [expr {$die_width / 2}]
+for {set level 0} {[llength $taps] < $::env(CTS_TOP_TAPS)} {incr level} {
+  set half_width [expr {$half_width / 2}]
+  set next {}
+  foreach tap $taps {
+    lassign $tap net x
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $half_width}]
+      set name clock_spine_${level}_[llength $next]
+      lappend next [list [clock_stage $name $net $child_x $center_y] $child_x]
+    }
+  }
+  set taps $next
+}
+set tap_nets [lmap tap $taps {lindex $tap 0}]
+
+# Flops go to the nearest tap. Clock gates wait on the spine's foot, which
+# the tree builder leaves alone, and are hung on the taps once the local
+# trees are built, since the tree builder would put them on a tree of their
+# own, a few levels deep, ahead of their own trees.
+set gate_pins {}
+foreach iterm $strip_sinks {
+  if {[string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+    $iterm connect $spine_root
+    continue
+  }
+  lassign [iterm_center $iterm] x y
+  set nearest [expr {min([llength $tap_nets] - 1, int([um $x] / ($die_width / [llength $tap_nets])))}]
+  $iterm connect [lindex $tap_nets $nearest]
+}
+puts "trunk of $index buffers, [llength $tap_nets] taps for [llength $strip_sinks] sinks"
+
+# local trees
+# Each tap net, each gated net and the host clock get a tree of their own;
+# the trunk, branches and spine above stay as placed.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match *gcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm host_clk] getNet] getName]
 set_dont_use [get_lib_cells $dont_use_cells]
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -root_buf sg13g2_buf_16 \
   -buf_list sg13g2_buf_16 \
   -sink_clustering_enable \
@@ -36,6 +167,15 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
+
+# clock gates, each on a buffer of its own from the nearest tap
+foreach iterm $gate_pins {
+  lassign [iterm_center $iterm] x y
+  set nearest [expr {min([llength $tap_nets] - 1, int([um $x] / ($die_width / [llength $tap_nets])))}]
+  set name "[string map {/ _ . _ \\ {} [ _ ] _} [[$iterm getInst] getName]]_clock"
+  set feed [clock_stage $name [lindex $tap_nets $nearest] [um $x] [expr {[um $y] + 4.0}] sg13g2_buf_8]
+  $iterm connect $feed
+}
 split_clock_fanout 8 sg13g2_buf_16
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -43,50 +183,79 @@ split_clock_fanout 8 sg13g2_buf_16
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# trunk
-# Buffers from the south clock pin up the lower channel to the root at the
-# die centre, each put between the last one and the strip tree.
-set strip_roots {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend strip_roots $iterm
+# groups
+# The taps hold different numbers of sinks, and gated flops sit behind a
+# gate and a tree of their own, so the local trees end at different depths.
+# Each group of flops (those behind one clock gate, and the ungated ones
+# behind each load of a tap net) that arrives early is delayed at its root
+# pin toward a common target: the banks' flops, or, where the latest group
+# lies further out, that group less CTS_TOP_GROUP_SPREAD. The bank branches
+# are then delayed to meet the strip.
+proc clock_group_root {iterm tap_nets} {
+  set net [$iterm getNet]
+  set root $iterm
+  while {[$net getName] ni $tap_nets} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set root [$inst findITerm A]
+    if {$root eq "NULL"} {
+      return ""
+    }
+    set net [$root getNet]
   }
+  return $root
 }
-set die [$block getDieArea]
-set center_x [expr {[um [$die xMax]] / 2}]
-set center_y [expr {[um [$die yMax]] / 2}]
-set spacing $::env(CTS_BUF_DISTANCE)
-for {set y 10.0} {$y < $center_y + $spacing} {set y [expr {$y + $spacing}]} {
-  set net [[lindex $strip_roots 0] getNet]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -location [list $center_x [expr {min($y, $center_y)}]] \
-    -buffer_name clock_trunk_buffer -net_name clock_trunk_net
-}
-set root_net [[lindex $strip_roots 0] getNet]
 
-# bank branches
-# Four equal branches from the root, each with a buffer beside its bank's
-# clock pin at the strip edge.
-set master [[ord::get_db] findMaster sg13g2_buf_16]
-set offset [$block micronsToDbu 12]
-foreach bank $banks {
-  set pin [$bank findITerm clk]
-  lassign [iterm_center $pin] x y
-  set name "[$bank getName]_clock"
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm X] connect $net
-  $pin connect $net
-  $buffer setLocation $x [expr {$y < [$block micronsToDbu $center_y] ? $y + $offset : $y - $offset}]
-  $buffer setPlacementStatus PLACED
+# Group means by root pin, slow corner.
+proc clock_group_means {tap_nets} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [clock_sinks] {
+    if {[string match *u_macro* [get_full_name $pin]]} continue
+    set time [pin_arrival $pin slow]
+    if {$time eq ""} continue
+    set root [clock_group_root [sta::sta_to_db_pin $pin] $tap_nets]
+    if {$root eq ""} continue
+    dict lappend groups $root $time
+  }
+  set means {}
+  dict for {root times} $groups {
+    dict set means $root [mean $times]
+  }
+  return $means
+}
+
+proc balance_clock_groups {tap_nets target tolerance rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set means [clock_group_means $tap_nets]
+    set delayed 0
+    dict for {root time} $means {
+      set gap [expr {$target - $time}]
+      if {$gap <= $tolerance} continue
+      set cell [expr {$gap > 0.5 ? "sg13g2_dlygate4sd1_1" : ($gap > 0.2 ? "sg13g2_buf_4" : "sg13g2_buf_2")}]
+      lassign [iterm_center $root] x y
+      insert_buffer -buffer_cell $cell -load_pins [list [get_full_name [sta_pin $root]]] \
+        -location [list [um $x] [um $y]] -buffer_name clock_group_delay -net_name clock_group_net
+      incr delayed
+    }
+    puts [format "round %d: %d groups, means %.3f to %.3f ns, target %.3f ns, %d delayed" $round [dict size $means] \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $delayed]
+    if {$delayed == 0} break
+  }
 }
 
 # balance
 # The strip's flops must see the edge that the banks' flops see, the bank
 # pin's arrival plus the bank's mean latency from its latency sheet.
-# Buffers go on the later side until the means meet: on all four bank
-# branches alike, or between the root and the strip tree.
+# Buffers go on the earlier side until the means meet: on all four bank
+# branches alike, or at the foot of the spine.
 set in [open build/prach_bank/latency_sheet.csv]
 foreach line [split [read $in] \n] {
   if {[string match slow,all,* $line]} {
@@ -97,6 +266,14 @@ close $in
 proc bank_pin_mean {banks} {
   return [mean [lmap bank $banks {db_pin_arrival [$bank findITerm clk] slow}]]
 }
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set target [expr {[bank_pin_mean $banks] + $bank_latency}]
+set tap_names [lmap net $tap_nets {$net getName}]
+set late [tcl::mathfunc::max {*}[dict values [clock_group_means $tap_names]]]
+set target [expr {max($target, $late - $::env(CTS_TOP_GROUP_SPREAD))}]
+balance_clock_groups $tap_names $target 0.1 6
+set spine_input [$block findInst clock_spine_buffer]
 for {set added 0} {$added < 16} {incr added} {
   set strip [flop_mean_arrival]
   set bank_flops [expr {[bank_pin_mean $banks] + $bank_latency}]
@@ -107,12 +284,12 @@ for {set added 0} {$added < 16} {incr added} {
       set pin [$bank findITerm clk]
       lassign [iterm_center $pin] x y
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name [sta_pin $pin]]] \
-        -location [list [um $x] [expr {[um $y] + ([um $y] < $center_y ? 16.0 : -16.0)}]] \
+        -location [list [um $x] [expr {[um $y] + ([um $y] < $center_y ? 20.0 : -20.0)}]] \
         -buffer_name clock_branch_buffer -net_name clock_branch_net
     }
   } else {
-    set loads [lmap iterm $strip_roots {get_full_name [sta_pin $iterm]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $center_x [expr {$center_y + 20.0}]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name [sta_pin [$spine_input findITerm A]]]] \
+      -location [list $center_x [expr {$center_y + 16.0}]] \
       -buffer_name clock_balance_buffer -net_name clock_balance_net
   }
 }
@@ -139,7 +316,11 @@ proc port_flop_insertion {} {
 hang_ram_clocks $rams {A_CLK}
 pad_early_leaves $::env(CTS_LEAF_SPREAD) sg13g2_buf_2
 advance_sinks [port_flop_clock_pins] 3.1 sg13g2_buf_8
-detailed_placement
+
+# The lower channel fills up with the register port's logic, so its tree
+# and repair buffers may have to move past the channel's blocked upper part.
+set displacement {500 300}
+detailed_placement -max_displacement $displacement
 
 estimate_parasitics -placement
 proc clock_report {} {
@@ -178,7 +359,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 read_constraints $::env(SDC_FILE)
 
 # legal placement
-detailed_placement
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -3,15 +3,14 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/floorplan_sizes.tcl
 load_stage $build_dir/synth.v
 
 # netlist clean-up
 repair_ties
 remove_buffers
 
-# outline on the site grid, 3,470 sites by 277 rows
-set bank_width [expr {3470 * 0.48}]
-set bank_height [expr {277 * 3.78}]
+# outline on the site grid
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $bank_width $bank_height] \
   -core_area [list 0 0 $bank_width $bank_height]
@@ -48,21 +47,20 @@ foreach inst [macro_insts RM_IHPSG13_2P_512x32_c2_bm_bist] {
   add_keepout $inst $ram_keepout
 }
 
-# interface pins in the south-east corner
-# Broadcast and results leave on the south edge, alternating Metal2 and Metal4;
-# clock, reset, test and configuration on the east edge in Metal3. The clock
-# pin sits closest to the corner, where the top's branch arrives.
+# interface pins
+# Every signal pin sits on the strip edge (south) at the interface corner,
+# alternating Metal2 and Metal4, so that the top reaches them from the strip
+# and no bank net needs the channels. The clock pin is at the corner end,
+# where the top's branch arrives, with one free slot beside it.
+set clock_x [expr {$bank_width - 2.88}]
+place_port_row [get_ports clk] south {Metal4} $clock_x 0
 set south_ports [concat \
+  [get_ports rst_n] [get_ports scan_en] [get_ports test_mode] [port_bits scan_in] [port_bits scan_out] \
+  [port_bits cfg_doppler] [port_bits cfg_scale] [port_bits cfg_ncs] [port_bits cfg_zones] \
+  [port_bits cfg_group] [port_bits cfg_dstart] [port_bits cfg_threshold] \
   [get_ports bc_valid] [port_bits bc_ctrl] [port_bits bc_data] [port_bits bc_coef] \
   [get_ports res_valid] [port_bits res_data]]
-place_port_row $south_ports south {Metal2 Metal4} [expr {$bank_width - 2.88}] -0.96
-
-set east_ports [concat \
-  [get_ports clk] [get_ports rst_n] [get_ports scan_en] [get_ports test_mode] \
-  [port_bits scan_in] [port_bits scan_out] \
-  [port_bits cfg_doppler] [port_bits cfg_scale] [port_bits cfg_ncs] [port_bits cfg_zones] \
-  [port_bits cfg_group] [port_bits cfg_dstart] [port_bits cfg_threshold]]
-place_port_row $east_ports east {Metal3} 2.52 0.84
+place_port_row $south_ports south {Metal2 Metal4} [expr {$clock_x - 2.88}] -0.96
 
 check_all_ports_placed
 check_macros

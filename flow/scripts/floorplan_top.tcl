@@ -3,20 +3,14 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/floorplan_sizes.tcl
 load_stage $build_dir/synth.v
 
 # netlist clean-up
 repair_ties
 remove_buffers
 
-# outline: two banks and a 39.84 um channel across, two banks and the
-# 132-row strip up
-set bank_width [expr {3470 * 0.48}]
-set bank_height [expr {277 * 3.78}]
-set channel_width [expr {83 * 0.48}]
-set strip_height [expr {132 * 3.78}]
-set die_width [expr {2 * $bank_width + $channel_width}]
-set die_height [expr {2 * $bank_height + $strip_height}]
+# outline: two banks and a channel across, two banks and the strip up
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -41,14 +35,18 @@ foreach {name x y orientation} [list \
 }
 
 # symbol buffers
-# Buffer A (RAMs 0 and 1) is the upper row, upright so that its pins face
-# down into the capture band; buffer B is the lower row, mirrored to face up.
-# RAM 0 of each buffer holds the low subcarriers and sits at the ingress.
+# The four RAMs sit at the ends of the strip, so that its middle, where the
+# banks bring their pins in from above and below, stays free for logic and
+# wiring. Buffer A (RAMs 0 and 1) is the upper row, upright so that its pins
+# face down into the capture band; buffer B is the lower row, mirrored to
+# face up. RAM 0 of each buffer holds the low subcarriers and sits at the
+# ingress (west), RAM 1 at the east end, so both are about equally far from
+# the broadcast register at the die centre.
 set ram_width 784.48
 set ram_height 191.34
-set ram_gap 40.32
-set ram_x [list 40.32 [expr {40.32 + $ram_width + $ram_gap}]]
-set ram_x [lmap x $ram_x {expr {ceil($x / 0.48 - 1e-6) * 0.48}}]
+set ram_margin 40.32
+set ram_x [list $ram_margin [expr {$die_width - $ram_margin - $ram_width}]]
+set ram_x [lmap x $ram_x {expr {round($x / 0.48) * 0.48}}]
 set upper_y [expr {floor(($north_y - $ram_height) / 3.78) * 3.78}]
 set lower_y $bank_height
 set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
@@ -96,6 +94,18 @@ check_macros
 # rows
 cut_rows
 remove_edge_rows
+
+# channels
+# The channels are dead ends 40 um wide. The placer pulls the register
+# port's logic after its south pins into the lower one, and logic at the
+# channel's mouth cannot get its wires out past the bank pins there, so a
+# placement blockage keeps the upper 350 um of the lower channel and the
+# whole upper channel free of cells. The rows stay, since the power grid is
+# laid out over the rows' extent.
+set channel_x1 $bank_width
+set channel_x2 [expr {$bank_width + $channel_width}]
+create_blockage -region [list $channel_x1 [expr {$bank_height - 350.0}] $channel_x2 $bank_height]
+create_blockage -region [list $channel_x1 $north_y $channel_x2 $die_height]
 
 # scan flops, before the power grid
 scan_replace
