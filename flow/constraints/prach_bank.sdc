@@ -81,7 +81,9 @@ if {$mode eq "func"} {
   # The chains and test_mode run beside the broadcast from the strip, so they take the broadcast's budget.
   set_input_delay {*}$core -max 4.5 [get_ports {scan_in[*] test_mode}]
   set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] test_mode}]
-  set_output_delay {*}$core -max 4.5 [get_ports {scan_out[*]}]
+  # scan_out crosses the strip to the top's east edge, where the port keeps the reports' 4.2 ns, so the top's
+  # share is 5.2 ns and the bank keeps 2.883 ns, ample for a chain register at the pin.
+  set_output_delay {*}$core -max 5.2 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 } else {
   # Every port in shift
