@@ -84,10 +84,11 @@ carries the fix.
        20% more with the clock tree and repair, so utilization reaches 58.4%
        at placement and about 62% routed.
      - high
-     - Utilization is counted on the routed bank, the plan assumes 12%
-       growth and the outline is recomputed at RTL freeze from the first full
-       pass.
-     - floorplan check in CI and utilization of the routed bank
+     - Utilization is counted on the routed bank, and the outline was
+       recomputed from the first routed bank. The CI floorplan check bounds
+       the placed bank by the measured growth of 9%.
+     - utilization script on the routed bank, 56.1% in run r7, and the
+       floorplan check in CI
    * - R8
      - Outline, channels and origins are off the site and track grid. A bank
        1,650 um wide is not a multiple of 0.48 um, so the MY copy's pins land
@@ -95,7 +96,8 @@ carries the fix.
      - medium
      - Every dimension on 0.48 um in x and 3.78 um in y, and banks placed
        with ``place_macro``.
-     - floorplan check in CI and a clean detailed route at the top
+     - floorplan check in CI, and the top's detailed route with 0 router
+       violations in run t5
    * - R9
      - The skew budget adds to more than 0.8 ns. Bank trees with gated
        branches on this kit spread 0.27 to 0.33 ns, and
@@ -104,8 +106,9 @@ carries the fix.
      - Skew budgeted as spreads about one reference arrival: bank copies
        within 0.15 ns, a bank within 0.35 ns, the top's mean within 0.05 ns
        and its spread 0.15 ns, worst 0.65 ns.
-     - flat insertion and skew script at both corners, and the clock latency
-       sheet
+     - flat clock scripts at both corners against the clock latency sheet.
+       Run t5 gives a flat skew of 0.608 ns (slow) and every bank copy within
+       24 ps of L_B.
    * - C1
      - The merge reports the wrong preamble for a Doppler-shifted user and
        reports fractional Doppler twice. With u^-1 = 100, N_CS = 13, Z = 64 and
@@ -140,9 +143,9 @@ carries the fix.
      - About 3.2 ns of derated insertion at the ``rpt_`` and ``rx_ready``
        output flops, all other arrivals within the skew limit, and the bank
        tree's allowance cut to about 1.8 ns.
-     - flat insertion, skew and port timing of the clock-tree stage, which is
-       not built yet (the rule stands in the specification and the test
-       plan)
+     - flat clock scripts, and the output flops' insertion reported by the
+       top's clock-tree stage. Run t5 gives 2.80 ns at most for the report
+       and ``rx_ready`` flops. No check fails on the 3.2 ns rule yet.
    * - C4
      - A stalled report port can lose or misorder end-of-occasion words. With
        R = 1, occasion N has no arrival and its end word waits in its slot
@@ -164,3 +167,11 @@ carries the fix.
        at least 10 ``host_clk`` periods, covering the other side's
        synchronizer, one access and the return to idle.
      - ``host_reset``, ``core_reset`` and ``reset_min`` runs
+
+Open
+----
+
+The top has been routed and extracted once (run t5). It still misses setup
+by 0.292 ns and hold by 0.074 ns at the slow corner, and hold by 0.024 ns at
+the fast corner, so the flat timing that R9 and C3 rest on is not yet met.
+Shift mode and the whole sign-off at the top are not yet complete.

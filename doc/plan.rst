@@ -629,22 +629,27 @@ copies keep their pins on the top's tracks.
 
 ::
 
-   +---------------------+--+---------------------+
-   | u_bank0 (R0)        |  | u_bank1 (MY)        |
-   |                    *|  |*                    |
-   +---------------------+--+---------------------+
-   | rx_ -> symbol buffer A      coefficient gen  |
-   |        capture band         bc_ hub, merge   | -> rpt_
-   |        symbol buffer B      registers        |
-   +---------------------+--+---------------------+
-   |                    *|  |*                    |
-   | u_bank2 (MX)        |  | u_bank3 (R180)      |
-   +---------------------+--+---------------------+
-                          ^ clk, resets, reg_, scan_en, test_mode
+             +----------------------+--+----------------------+
+             | u_bank0 (R0)         |//| u_bank1 (MY)         |
+             |                      |//|                      |
+             |              ******* |//| *******              |
+             +----------------------+--+----------------------+
+             | A0 |    sequencer, coefficient gen,       | A1 |
+      rx_ -> |    |    bc_ hub, merge, registers         |    | -> rpt_
+             | B0 |                                      | B1 |
+             +----------------------+--+----------------------+
+             |              ******* |//| *******              |
+             |                      |  |                      |
+             | u_bank2 (MX)         |  | u_bank3 (R180)       |
+             +----------------------+--+----------------------+
+                                     ^ clk, resets, reg_, scan_en, test_mode
 
-   * bank interface and clock pins
+   A0, A1, B0, B1   RAMs 0 and 1 of symbol buffers A and B
+   *******          bank signal pins, clk at the end next to the channel
+   //               placement blockage
 
-The sizes follow from the bank outline, one channel and the strip.
+The sizes follow from the bank outline, one channel and the strip. The bank
+outline is derived under Utilization below.
 
 .. list-table::
    :header-rows: 1
@@ -654,49 +659,90 @@ The sizes follow from the bank outline, one channel and the strip.
      - Size
      - Derivation
    * - bank
-     - 1,665.60 x 1,047.06 um
-     - 3,470 sites x 277 rows
+     - 1,626.24 x 1,047.06 um
+     - 3,388 sites x 277 rows
    * - channel
      - 39.84 um
      - 83 sites, within the 40 um limit
    * - top strip
-     - 3,371.04 x 498.96 um
+     - 3,292.32 x 498.96 um
      - 132 rows
    * - die
-     - 3,371.04 x 2,593.08 um
-     - 2 x 1,665.60 + 39.84 wide, 2 x 1,047.06 + 498.96 tall, aspect 1.30
+     - 3,292.32 x 2,593.08 um
+     - 2 x 1,626.24 + 39.84 wide, 2 x 1,047.06 + 498.96 tall
+
+The die is 1.27 times as wide as tall, a little under the ratio of about 1.3
+that the customer's requirements ask for (Targets). When the bank was resized
+for 56% utilization it gave up width only and kept its 277 rows, so that its
+two RAM rows and the logic band between them keep the height with which the
+bank was first routed (run r5). A bank of 3,438 sites by 273 rows holds the
+same core area and would give 1.30, at the cost of 15 um of logic band.
 
 Banks sit in the four corners with orientations R0 (``u_bank0``, north-west),
 MY (``u_bank1``, north-east), MX (``u_bank2``, south-west) and R180
-(``u_bank3``, south-east). Each bank has its interface and clock pins at one
-corner, so all four copies bring them together beside the broadcast hub and
-the merge at the die centre. The top's strip runs across the middle from the
+(``u_bank3``, south-east). The top's strip runs across the middle from the
 west edge to the east edge, with a channel between the two upper banks and
-between the two lower ones.
+between the two lower ones. Each bank turns its pin corner toward the die
+centre, so all four copies bring their pins to the strip beside the broadcast
+hub and the merge.
 
-Inside a bank the two FFT RAMs sit on the edge away from the strip with their
-pins facing the logic. The two profile RAMs sit on the strip edge, flipped to
-face the logic and pushed to the outer side, so that a column of about 230 um
-at the inner corner stays free for the interface. The logic band between the
-two RAM rows is 1,047.06 - 2 x 219.77 = 607.52 um tall before halos.
+Inside a bank the two FFT RAMs sit upright on the edge away from the strip
+and the two profile RAMs sit mirrored on the strip edge, so every RAM pin row
+faces the logic band between them, about 604 um tall before halos. Both RAM
+rows start at the outer edge and leave the 214 um next to the inner corner
+free of RAMs.
 
-The symbol buffers fill the strip's west half in two facing rows, two macros
-each (1,568.96 um wide), with ingress at the west edge and a 116.28 um capture
-band between the rows. The coefficient generator, register file and host
-bridge sit in the east half near the centre, and the report egress at the
-east edge.
+Pins
+----
 
-The 81 south pins (four clocks and resets, 75 register-port pins, ``scan_en``
-and ``test_mode``) sit in the mouth of the lower channel, alternating Metal2
-and Metal4 on the 0.48 um grid, and their nets run up the channel to the
-strip. They take 81 of the channel's 166 vertical tracks on those layers,
-and the clock trunk on its double-width, double-spacing rule and the power
-straps share the rest, so no other net is routed through the channel.
+All 215 signal pins of the bank sit on its strip edge, east of the profile
+RAMs (in R0), alternating Metal2 and Metal4 every 0.96 um in a row about
+207 um long. ``clk`` is at the corner end of the row, where the top's branch
+arrives. The clock, reset, test and configuration pins first sat on the
+channel edge, and the lower channel then had to carry two banks' worth of
+them beside the 81 south pins. It could not, and global route overflowed
+around the channel mouths (run t2). With every pin on the strip edge, no bank
+net needs a channel.
 
-Banks route signals on Metal1 to Metal5, with a Metal5 and TopMetal1 grid and
-power pins on TopMetal1. The top routes signals up to TopMetal1 in the strip
-and the channels, and its TopMetal2 straps cross the whole die and drop onto
-the banks' TopMetal1 pins. Metal5 straps cross the RAM supply pins on Metal4.
+The 81 south pins of the top (four clocks and resets, 75 register-port pins,
+``scan_en`` and ``test_mode``) sit in the mouth of the lower channel,
+alternating Metal2 and Metal4 on the 0.48 um grid, with ``clk`` in the
+middle. They take 81 of the channel's 166 vertical tracks on those layers.
+Ingress and ``scan_in`` enter on Metal3 at the west edge, level with the
+capture band, and reports and ``scan_out`` leave on Metal3 at the east edge.
+
+Strip and channels
+------------------
+
+The four symbol-buffer RAMs sit at the two ends of the strip, 40.32 um in from
+the die edge. Buffer A is the upper row, upright so that its pins face down,
+and buffer B the lower row, mirrored to face up, with a capture band of
+114.84 um between them. RAM 0 of each buffer (subcarriers 0 to 511) is at the
+west end beside ingress and RAM 1 at the east end, so both are about equally
+far from the broadcast register at the centre. In the first floorplan the
+inner RAM of each row reached under the banks' inner corners and blocked
+Metal1 to Metal4 in front of their pins (run t2). The middle 1,643 um of the
+strip now holds no macro, so the banks' pin rows face only standard cells and
+wiring. The top's logic is placed there by the tool, without regions.
+
+A channel is a dead end 40 um wide. The placer pulled the register port's
+logic after its south pins up the lower channel, and at the channel's top its
+wires could not get out past the bank pins (run t3). Placement blockages
+therefore cover the upper 350 um of the lower channel and the whole upper
+channel. The rows stay under them, because the power grid is laid over the
+rows' extent. The register port's logic, the host clock's tree and the two
+trunk buffers sit in the open foot of the lower channel.
+
+Layers and power
+----------------
+
+Banks route signals on Metal2 to Metal5, with their pins on Metal2 and
+Metal4. The bank grid is Metal1 rails under TopMetal1 straps, with Metal5
+straps across the Metal4 supply bars of the RAMs, and its supply pins are on
+TopMetal1. The bank's abstract blocks every layer up to TopMetal1, so the top
+routes signals on Metal2 to TopMetal1 over the strip and the channels only.
+The top's TopMetal2 straps cross the whole die and land on the banks'
+TopMetal1 pins, and Metal5 straps cross the symbol-buffer RAMs' supply bars.
 Static IR drop is shared 1.5% in the bank and 1.5% at the top, since the two
 drops add and the limit is 3% per rail.
 
@@ -705,55 +751,172 @@ Utilization
 
 Bank utilization is (standard-cell area + macro area) / core area, counted on
 the routed bank with scan, clock tree, repair and hold cells and without
-fill. It must be 56%. The four macros take 4 x 150,650 = 602,600 um2 of the
-1,743,983 um2 bank, so 56% leaves about 374,000 um2 for standard cells, which
-allows about 13% growth over the estimated 330,640 um2 of synthesized cells.
-Cells grow more than that with scan, the clock tree and repair, so the outline
-is recomputed at RTL freeze from the first full pass's routed area. The CI
-floorplan check holds the placed design to this figure, the keep-outs, pin
-sides, macro orientations, chains and routing layers.
+fill. It must be 56%. The outline was sized from the first routed bank (run
+r5), which held 351,070 um2 of standard cells beside the four RAMs'
+4 x 150,650 = 602,600 um2. At 56% these need (351,070 + 602,600) / 0.56, about
+1,703,000 um2 of core. With the 277 rows of 3.78 um that is 1,626.4 um of
+width, or 3,388 sites, and a core of 1,702,771 um2. The bank routed in this
+outline (run r7) holds 353,338 um2 of standard cells and reaches 56.1% on the
+utilization script, which passes from 55.5% up to but not including 56.5%.
+
+Standard cells grew 9% from the placed bank of run p2 (322,103 um2) to the
+routed bank of run r5. The CI floorplan check therefore allows the
+placed bank at most (0.565 x core area - macro area) / 1.09 of standard
+cells, so that it cannot land above 56.5% once routed. It also holds the
+placed design to the outline and channel sizes, the keep-outs, the pin sides
+and layers, the clock pin at the corner, the macro orientations, the chains
+and the routing layers. The top has no utilization target, and its placed
+cells may fill at most 60% of its rows.
 
 
 Clock tree
 ==========
 
-The bank tree is built from its corner clock pin and balanced over its flops,
-clock gates and eight RAM clock pins, with the gates at one level and every
-gated net given to the tree builder. Its mean insertion delay L_B at the slow
-corner goes into the clock latency sheet, and every placed copy must be within
-150 ps of it.
+Bank tree
+---------
 
-At the top, the trunk runs from the south pin up the lower channel on a
-double-width, double-spacing rule to a root buffer at the die centre, and
-four short, equal branches feed the bank clock pins. We count the trunk as
-everything from the south pin to a bank clock pin, about 1.3 ns. The top's
-own flops and RAMs hang on a separate branch balanced to the trunk plus L_B,
-so the registers on both sides of each boundary see nearly the same edge and
-hold needs few buffers.
+The bank tree starts at a 16x buffer on the clock pin and reaches 1,949
+flops, five clock gates with their gated nets, and eight RAM clock pins. The
+tree builder gets the flops and the gates, with a buffer every 300 um, and
+every gated net is given to it as a tree of its own. The RAM clock pins are
+taken off the net first, and each RAM is hung afterwards on a buffer of its
+own, fed from the ungated net whose arrival lies nearest the flops' mean. Left
+to itself the builder put the gates and the RAMs on one tree rooted far west
+of the gates, so every gated flop's clock went west and came back (run c1).
+Leaf nets that arrive more than 0.28 ns before the latest get one small
+buffer each.
 
-The report outputs set the insertion. At chip level the scheduler across the
-die is clocked from the chip tree at about the edge our clock pin sees, so the
-4.2 ns output delay leaves 8.333 - 0.25 - 4.2 = 3.88 ns from that edge. The
-output flop's clock-to-output and the path to the east pins take about 0.7 ns,
-so the ``rpt_`` and ``rx_ready`` output flops need a derated insertion of
-about 3.2 ns at most. ``rx_ready`` has 8.333 - 0.25 - 3.3 = 4.78 ns, so the
-same insertion leaves it about 1.6 ns for the same path. The bank tree's
-allowance is therefore cut to about 1.8 ns, and the top's register branch is
-balanced to the trunk plus 1.8 ns, about 3.1 ns nominal and 3.3 ns derated
-against the 5.1 ns limit. The output
-flops take the early side of the top's spread. The sign-off counts port
-budgets from the mean clock arrival, so it does not see this rule, and the
-project's flat insertion script checks it once the clock-tree stage is built.
+The bank's mean insertion L_B is measured from its clock pin without a
+driving cell, with the 5% derate, over every flop and RAM clock pin. It goes
+into the clock latency sheet, and every placed copy must be within 150 ps of
+it. The sheet of the routed bank (run r7):
 
-Skew is budgeted as spreads about the reference arrival (trunk plus L_B):
-each bank copy's mean within 0.15 ns, arrivals inside a bank within 0.35 ns,
-the top's mean within 0.05 ns and its arrivals within 0.15 ns. The worst flat
-spread is then 0.65 ns against 0.8 ns. Skew and insertion are measured as the
-spread and the largest of the arrivals at every flop and RAM clock pin, flat
-across both levels. Hold buffers must stay under 10% of the standard-cell
-area, counted flat. We expect about one delay cell for each RAM input and
-each boundary bit, 5 to 7%.
+.. list-table::
+   :header-rows: 1
 
+   * - Corner
+     - L_B (ns)
+     - Spread (ns)
+   * - slow
+     - 1.438
+     - 0.331
+   * - fast
+     - 0.671
+     - 0.144
+
+Top tree
+--------
+
+The top builds its trunk, branches and spine itself and hands only the local
+nets to the tree builder.
+
+* Trunk. A 16x buffer every 600 um on the open rows of the lower channel (two
+  buffers) carries the clock from the south pin to a root buffer at the die
+  centre. The trunk is routed on the default rule.
+* Branches. Four branches of equal length leave the root, each ending in a
+  16x buffer beside its bank's clock pin.
+* Spine. From a buffer at the root, four levels split the strip in halves, so
+  that 16 taps about 206 um apart lie along the middle of the strip, each at
+  the same wire length from the root.
+* Local trees. Every flop goes to its nearest tap, and the tree builder runs
+  on the 16 tap nets, the 41 gated nets and ``host_clk``. Each clock gate is
+  then hung on an 8x buffer of its own from its tap, because the builder
+  would otherwise put the gates on a tree of their own ahead of their gated
+  trees.
+* Balance. Each group of flops (those behind one gate, or behind one load of
+  a tap net) that arrives early is delayed at its root pin toward the banks'
+  flops, that is the bank pin arrival plus L_B from the latency sheet, or
+  toward the latest group less 0.35 ns where that is later. The bank branches
+  are then delayed to meet the strip, and the four symbol-buffer RAMs are
+  hung on the finished tree.
+
+A first build with one H-tree over the whole strip added 2.4 ns below the
+root and left the strip flops at 3.3 ns with nine balance buffers on every
+bank branch (run t1). The spine of equal-length taps keeps the strip's own
+trees shallow.
+
+Output flops
+------------
+
+The report outputs bound the insertion. At chip level the scheduler across
+the die is clocked at about the edge that our clock pin sees, so the 4.2 ns
+output delay leaves 8.333 - 0.25 - 4.2 = 3.88 ns from that edge. The output
+flop's clock-to-output and the path to the east pins take about 0.7 ns, so
+the ``rpt_`` and ``rx_ready`` output flops need a derated insertion of at
+most about 3.2 ns. ``rx_ready`` has 8.333 - 0.25 - 3.3 = 4.78 ns, and the
+same insertion leaves it about 1.6 ns for the same path. Since the strip is
+balanced to the banks' flops, the bank tree may take about 1.8 ns, and L_B
+is well inside that. The clock-tree stage moves these 66 flops to earlier
+taps, aiming at 3.1 ns, and reports their insertion. After extraction (run
+t5) they arrive at 2.74 to 2.80 ns at the slow corner. The sign-off counts
+port budgets from the mean clock arrival, so it does not see this rule, and
+no check fails on it yet.
+
+Skew, insertion and hold
+------------------------
+
+Skew and insertion are measured as the spread and the largest of the arrivals
+at every flop and RAM clock pin, flat across both levels, and hold buffers
+are counted flat against the standard-cell area. Skew is budgeted as spreads
+about the banks' flops: each bank copy's mean within 0.15 ns of L_B, arrivals
+inside a bank within 0.35 ns, the strip's mean within 0.05 ns and its
+arrivals within 0.15 ns, which gives at most 0.65 ns flat. The figures after
+extraction on a nominal RC, late arrivals with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Item
+     - Budget or limit
+     - Slow
+     - Fast
+     - Run
+   * - bank copy mean against L_B
+     - 0.15 ns
+     - +0.022 to +0.024 ns
+     - +0.023 ns
+     - t5
+   * - spread inside a bank
+     - 0.35 ns
+     - 0.331 ns
+     - 0.144 ns
+     - r7
+   * - bank clock pins
+     - equal
+     - 1.233 to 1.244 ns
+     - 0.552 to 0.559 ns
+     - t5
+   * - strip flops, mean and spread
+     - 0.15 ns spread
+     - 2.799, 0.571 ns
+     - 1.287, 0.228 ns
+     - t5
+   * - symbol-buffer RAMs, mean
+     -
+     - 2.631 ns
+     - 1.192 ns
+     - t5
+   * - flat insertion, largest
+     - 5.1 ns
+     - 3.122 ns
+     - 1.466 ns
+     - t5
+   * - flat skew
+     - 0.8 ns
+     - 0.608 ns
+     - 0.292 ns
+     - t5
+   * - hold cells, flat
+     - under 10%
+     - 1.99%
+     -
+     - t5
+
+The strip misses its own 0.15 ns spread and sits about 0.1 ns after the
+banks' flops. Its latest sinks are the 411 flops behind the sequencer's
+shadow gate and two crowded taps near the centre. The flat skew still meets
+the 0.8 ns limit with 0.19 ns to spare.
 
 Scan
 ====
@@ -818,14 +981,22 @@ live in every run.
      - Both resets at their minimum length, alone and together, from a random
        state.
    * - floorplan check (CI)
-     - Utilization, keep-outs, pin sides, macro orientations, chains and
-       routing layers on the placed design.
+     - Placed utilization bound, outline and channels, keep-outs, pin sides
+       and layers, the bank's clock pin at its corner, macro orientations,
+       chains and routing layers on the placed design.
+   * - utilization script
+     - Utilization of the routed bank, from 55.5% up to but not including
+       56.5%.
    * - early sign-off (CI)
      - Each level's placed database or synthesized netlist.
    * - clock scripts
-     - Flat insertion and skew at both corners, the output-flop insertion
-       rule, the clock latency sheet and clock-pin slew, once the clock-tree
-       stage is built.
+     - Flat insertion and skew at both corners, and each bank copy's mean
+       against the clock latency sheet. The output flops' insertion is
+       reported by the top's clock-tree stage.
+   * - flat timing and hold share
+     - Setup and hold across both levels with extracted parasitics in every
+       mode at both corners, and hold cells against the flat standard-cell
+       area.
    * - scan and four-state simulations
      - A shift through every chain, and no unknown control output after
        reset.
@@ -863,5 +1034,14 @@ hypotheses -2 to +1 inside its range of plus or minus 2 subcarriers.
      - p4
 
 The top's excess is mostly the 16-entry arrival table and the 17-stage
-CORDIC. The bank outline is confirmed at RTL freeze from the first full
-pass, as described under Utilization.
+CORDIC. The bank outline was recomputed from the first routed bank, as
+described under Utilization.
+
+The top has been routed and extracted once with the routed bank (run t5),
+and it does not yet meet timing. Setup misses by 0.292 ns at the slow corner
+on one host-bridge path, from ``access_addr[4]`` through the read multiplexer
+to ``core_rdata[23]``. Hold misses by 0.074 ns at the slow corner and
+0.024 ns at the fast corner, at scan data pins of the sequencer's shadow
+flops. Two nets still break the antenna rule on Metal2. Shift mode, the
+top's extraction at the RC corners, its DRC, LVS and IR drop, and with them
+the whole sign-off at the top, are not yet complete.

@@ -105,11 +105,52 @@ if {[llength $warnings] > 0} {
   miss "prach_top.sdc in $mode: [llength $warnings] warnings, first: [lindex $warnings 0]"
 }
 
-# Every net with a driver and a load must carry parasitics.
-set annotation [capture {report_parasitic_annotation}]
+# Every net with a driver and a load must carry parasitics. A driver with
+# nothing on its net (dummy clock loads, unused RAM outputs, unread input
+# bits) has no wire to extract, so it is not counted.
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   miss "unparsed report_parasitic_annotation: $annotation"
-} elseif {$unannotated > 0} {
-  miss "$unannotated drivers without parasitics"
+} else {
+  set loaded {}
+  set names {}
+  foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+    if {[string match "Found *" [string trim $line]]} {
+      break
+    }
+    lappend names $line
+  }
+  foreach name $names {
+    set name [string trim $name]
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+      miss "unannotated driver $name not found"
+      continue
+    }
+    if {[llength [get_pins -quiet $name]] > 0} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $names] != $unannotated} {
+    miss "report_parasitic_annotation listed [llength $names] of $unannotated unannotated drivers"
+  } elseif {[llength $loaded] > 0} {
+    miss "[llength $loaded] loaded drivers without parasitics, first: [lindex $loaded 0]"
+  } else {
+    puts "note $::check_name $::scene: $unannotated unannotated drivers, none with a load"
+  }
 }
+
 
