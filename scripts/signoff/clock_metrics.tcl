@@ -88,6 +88,36 @@ foreach clock {clk host_clk} {
     $clock $skew $earliest $latest $max_skew]
 }
 
+# Report and rx_ready output flops: their outputs have 8.333 - 0.25 - 4.2 = 3.88 ns
+# from the clock pin's edge, so their clock must arrive by 3.2 ns.
+set max_output_insertion 3.2
+if {[info exists ::env(MAX_OUTPUT_INSERTION)]} {
+  set max_output_insertion $::env(MAX_OUTPUT_INSERTION)
+}
+set output_flops {}
+set instance_arrivals [dict create]
+dict for {name time} [dict get $arrivals clk] {
+  dict set instance_arrivals [regsub {/[^/]+$} $name ""] $time
+}
+foreach port [get_ports {rpt_valid rpt_data[*] rx_ready}] {
+  set path_end [find_timing_paths -to $port -path_delay max]
+  if {[llength $path_end] == 0} {
+    miss "no path to [get_full_name $port]"
+    continue
+  }
+  set register [regsub {/[^/]+$} [get_full_name [get_property $path_end startpoint]] ""]
+  if {[dict exists $instance_arrivals $register]} {
+    lappend output_flops [dict get $instance_arrivals $register]
+  }
+}
+if {[llength $output_flops] == 0} {
+  miss "no clocked register drives rpt_ or rx_ready"
+} else {
+  set latest [tcl::mathfunc::max {*}$output_flops]
+  result [expr {$latest <= $max_output_insertion}] [format "output flops: insertion %.3f ns at most over %d registers driving rpt_ and rx_ready, limit %.1f ns" \
+    $latest [llength $output_flops] $max_output_insertion]
+}
+
 # the latency sheet's L_B at this corner: the mean over every sink of the bank
 set sheet_mean ""
 if {![file readable $sheet]} {
