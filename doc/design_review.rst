@@ -143,9 +143,8 @@ carries the fix.
      - About 3.2 ns of derated insertion at the ``rpt_`` and ``rx_ready``
        output flops, all other arrivals within the skew limit, and the bank
        tree's allowance cut to about 1.8 ns.
-     - flat clock scripts, and the output flops' insertion reported by the
-       top's clock-tree stage. Run t5 gives 2.80 ns at most for the report
-       and ``rx_ready`` flops. No check fails on the 3.2 ns rule yet.
+     - the flat clock metrics script, which fails above 3.2 ns. Run t5
+       gives 2.80 ns at most for the report and ``rx_ready`` flops.
    * - C4
      - A stalled report port can lose or misorder end-of-occasion words. With
        R = 1, occasion N has no arrival and its end word waits in its slot

@@ -849,8 +849,9 @@ balanced to the banks' flops, the bank tree may take about 1.8 ns, and L_B
 is well inside that. The clock-tree stage moves these 66 flops to earlier
 taps, aiming at 3.1 ns, and reports their insertion. After extraction (run
 t5) they arrive at 2.74 to 2.80 ns at the slow corner. The sign-off counts
-port budgets from the mean clock arrival, so it does not see this rule, and
-no check fails on it yet.
+port budgets from the mean clock arrival, so it does not see this rule. The
+project's clock metrics script holds these flops to 3.2 ns at every corner
+and mode.
 
 Skew, insertion and hold
 ------------------------
@@ -991,8 +992,8 @@ live in every run.
      - Each level's placed database or synthesized netlist.
    * - clock scripts
      - Flat insertion and skew at both corners, and each bank copy's mean
-       against the clock latency sheet. The output flops' insertion is
-       reported by the top's clock-tree stage.
+       against the clock latency sheet, and the ``rpt_`` and ``rx_ready``
+       output flops held to 3.2 ns.
    * - flat timing and hold share
      - Setup and hold across both levels with extracted parasitics in every
        mode at both corners, and hold cells against the flat standard-cell
