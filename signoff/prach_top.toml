@@ -87,3 +87,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties the top's scan_out bits low"
+
+# Register-port bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a field above bit 28, so a write's top three data bits are ignored, as the register map states"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[29]", "reg_rdata[31]"]
+reason = "bits 29 and 31 read 0 from every register: ID (0x50524348) has them clear and no other field reaches them"
