@@ -251,6 +251,39 @@ A dash means the stage did not produce the figure.
      - 0 (2 antenna)
      - 537,781
      - `Top floorplan, clock structure and route <top_route.rst>`_
+   * - e1
+     - working tree after e0cd453, ECO on t5
+     - prach_top
+     - ECO routed, extracted, GDS
+     - +0.218
+     - 0
+     - +0.033
+     - -
+     - 0 (0 antenna)
+     - 537,979
+     - `Timing and antenna ECO on the routed top <eco_top.rst>`_
+   * - s2, s4
+     - b70d9b5 (s2), b77db90 (s4), bank of r7
+     - prach_bank
+     - whole sign-off run
+     - -0.072
+     - -0.489
+     - +0.029
+     - 0
+     - 0
+     - 353,338 (56.1%)
+     - `Whole sign-off runs <s2_s4_signoff.rst>`_
+   * - s3
+     - b70d9b5, top of t5
+     - prach_top
+     - whole sign-off run, DRC not finished
+     - -0.836
+     - -4.354
+     - -0.070
+     - 0
+     - -
+     - -
+     - `Whole sign-off runs <s2_s4_signoff.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
@@ -265,3 +298,6 @@ propagated, both corners loaded. Routed runs (r) give extracted slack at a
 nominal extraction, and the top's t1 is on placement parasitics with the
 routed bank's views. The top's t3 and t4 give slack after the tree and
 repair, on placement parasitics.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (run s4) and
+holds the bank's sign-off figures.
