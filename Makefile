@@ -38,6 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 
 BANK = build/prach_bank
 TOP = build/prach_top
+ECO = $(TOP)/eco
 
 COMMON_RTL = rtl/prach_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 BANK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
@@ -52,7 +53,7 @@ BANK_VIEWS = $(BANK)/views/prach_bank.lef $(BANK)/views/prach_bank_slow.lib $(BA
   $(BANK)/views/prach_bank_fast.lib
 
 .PHONY: all synth-bank place-bank cts-bank route-bank latency-bank gds-bank views-bank synth-top place-top \
-  cts-top route-top gds-top check-floorplan check-floorplan-top \
+  cts-top route-top gds-top eco-top check-floorplan check-floorplan-top \
   ci-flow early early-bank early-top early-top-netlist clean FORCE
 
 all: place-top
@@ -69,6 +70,7 @@ place-top: $(TOP)/placed.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/final.spef
 gds-top: $(TOP)/final.gds
+eco-top: $(ECO)/final.gds
 
 # Bank flow through global placement, with the stage checks: unconstrained
 # endpoints, constraints that match nothing, illegal macros, open supplies.
@@ -102,7 +104,7 @@ clean:
 # Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts. Every part runs, and any failure fails the target.
 .PHONY: signoff
-signoff: $(BANK)/final.gds $(BANK_VIEWS) $(BANK)/latency_sheet.csv $(TOP)/final.gds
+signoff: $(BANK)/final.gds $(BANK_VIEWS) $(BANK)/latency_sheet.csv $(TOP)/eco/final.gds
 	@status=0; \
 	signoff run -j $(NUM_CORES) signoff/prach_bank.toml || status=1; \
 	signoff run -j $(NUM_CORES) signoff/prach_top.toml || status=1; \
@@ -281,3 +283,26 @@ $(TOP)/final.gds: $(TOP)/gds.stamp $(TOP)/final.def $(BANK)/final.gds
 	scripts/stream_gds.sh prach_top $(TOP) $(TOP)/final.def $@ \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef \
 	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BANK)/final.gds
+
+# ECO on the routed top
+# The patch reads the routed top as it stands, so its stamp hashes the
+# database and SPEF in place of a rule that would rebuild them. ECO_PARASITICS
+# may name a folder of sign-off's per-corner SPEF files.
+ECO_CORES ?= 4
+ECO_PARASITICS ?=
+TOP_GDS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef
+TOP_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BANK)/final.gds
+
+$(ECO)/eco.stamp: FORCE
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/eco_top.tcl $(TOP_SDC) \
+	  $(TOP)/final.odb $(TOP)/final.spef $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef) \
+	  -- ECO_PARASITICS=$(ECO_PARASITICS)
+$(ECO)/gds.stamp: FORCE
+	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/eco.stamp
+	$(call stage,$(ECO),prach_top,$(TOP_SDC),flow/scripts/eco_top.tcl,eco,NUM_CORES=$(ECO_CORES) ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call stage,$(ECO),prach_top,$(TOP_SDC),flow/scripts/eco_top.tcl,eco_shift,NUM_CORES=$(ECO_CORES) SIGNOFF_MODE=shift)
+
+$(ECO)/final.gds: $(ECO)/gds.stamp $(ECO)/final.def
+	scripts/stream_gds.sh prach_top $(ECO) $(ECO)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)

@@ -255,12 +255,12 @@ A dash means the stage did not produce the figure.
      - working tree after e0cd453, ECO on t5
      - prach_top
      - ECO routed, extracted, GDS
-     - +0.218
+     - +0.308
      - 0
      - +0.033
      - -
      - 0 (0 antenna)
-     - 537,979
+     - 538,075
      - `Timing and antenna ECO on the routed top <eco_top.rst>`_
    * - s2, s4
      - b70d9b5 (s2), b77db90 (s4), bank of r7

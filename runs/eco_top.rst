@@ -31,9 +31,12 @@ left the tree alone.
   was at least 0.75 ns became a ``buf_1`` (``hold8251``, ``hold8453``,
   ``hold8454``, all on the ``core_rdata`` paths). Removing them outright
   stopped the incremental global route with ``GRT-0703``.
-* ``repair_timing -setup -setup_margin 0.05`` then upsized nine more cells
-  on the ``rpt_data``, ``bc_data`` and ``core_rdata`` paths and swapped
-  pins on three, all on sign-off's parasitics.
+* ``repair_timing -setup -setup_margin 0.15`` then upsized 18 more cells
+  on the ``rpt_data``, ``bc_data``, ``rx_ready`` and ``core_rdata`` paths,
+  added one buffer, cloned one gate and swapped pins on three, all on
+  sign-off's parasitics. With a margin of 0.05 ns (second pass below),
+  sign-off's own timing of the patched layout still found ``rx_ready``
+  and ``rpt_data[59]`` 17 and 9 ps short at slow.
 
 Hold
 ----
@@ -82,7 +85,8 @@ Results
 -------
 
 The edits themselves (``reports/edited_timing.rpt``, on sign-off's SPEF of
-t5, before routing) left setup at +0.063 ns and hold at +0.029 ns in func.
+t5, before routing) left the clk group at +0.19 ns of setup and hold at
++0.029 ns in func.
 After the reroute, with the flow's own extraction of the patched layout:
 
 .. list-table::
@@ -95,11 +99,11 @@ After the reroute, with the flow's own extraction of the patched layout:
    * - func setup WNS, slow (ns)
      - -0.292
      - -0.836 (35 endpoints, TNS -4.354)
-     - +0.218 (``rpt_data[59]``)
+     - +0.308 (``rpt_data[12]``)
    * - func setup WNS, fast (ns)
      - +2.295
      - +2.38
-     - +2.34
+     - +2.40
    * - func hold WNS, slow (ns)
      - -0.074
      - -0.070
@@ -127,26 +131,41 @@ After the reroute, with the flow's own extraction of the patched layout:
    * - standard-cell area (um2)
      - 537,781
      - -
-     - 537,979
+     - 538,075
 
-The stage took 364 s on 4 threads, of which the detailed route was about
-4 minutes (365 violations after the first pass, 0 after the fourth), and
-``check_antennas`` found nothing after it, so no repair round ran. The
-clock tree is untouched: strip flops 2.795 ns mean at slow, 0.573 ns
-spread, against 2.799 and 0.571 ns in t5.
+The stage took 828 s on 4 threads. The first detailed route ended with no
+violations, and ``check_antennas`` then found two new failing nets among
+the rerouted ones (``_03959_`` and ``net4977``). One round of
+``repair_antennas`` added five diodes and a second detailed route cleared
+both. The clock tree is untouched: strip flops 2.793 ns mean at slow,
+0.573 ns spread, against 2.799 and 0.571 ns in t5. The ECO changed 36
+cells (18 of them new) out of 27,206.
 
-The first pass, without the antenna buffers and the reset delay, reached
+A first pass, without the antenna buffers and the reset delay, reached
 +0.207 ns setup and +0.033 ns hold in func, and left ``_08258_`` at a
 ratio of 266.6 after three rounds of diodes (about 16 minutes). Its shift
-report showed the ``rst_n`` removal miss that the final pass fixes.
+report showed the ``rst_n`` removal miss. A second pass with both fixes
+and a repair margin of 0.05 ns routed clean in 364 s with no antenna
+violation, and sign-off's timing of it (``--only slack,antenna`` on a
+scratch copy of the configuration pointing at the ECO outputs) passed the
+antenna check and failed setup at func slow by 17 ps on ``rx_ready``
+(``rx_valid`` input) and 9 ps on ``rpt_data[59]``, with hold at +0.032 ns.
+That led to the 0.15 ns margin of the final pass.
+
+Sign-off's timing and antenna checks of the final pass, run the same way,
+both passed::
+
+   PASS  antenna      1 of 1 items passed, 17 s
+   PASS  slack        42 of 42 items passed, 81 s
+   figures: period_ns=8.333 setup_slack_ns=0.07386 hold_slack_ns=0.031657
 
 Open
 ----
 
-* The slack above is at the flow's nominal extraction. Sign-off extracts
-  each corner itself, and on its SPEF the patched paths had only 0.063 ns
-  of setup margin at slow before routing. Only sign-off's own timing of
-  ``build/prach_top/eco`` settles it.
+* Only sign-off's slack and antenna checks were run on the ECO outputs.
+  Equivalence, placement, routing, electrical, DRC, LVS and IR drop of
+  ``build/prach_top/eco`` are still to be run in a whole sign-off run.
+  Setup at func slow has 74 ps to spare there.
 * The stricter antenna deck of the kit's notes and the DRC and LVS decks
   were not run on ``build/prach_top/eco/final.gds``.
 * The first pass's sign-off SPEF came from a sign-off run that was under

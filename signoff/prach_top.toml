@@ -8,8 +8,8 @@ bank_views = "build/prach_bank/views"
 
 [files]
 synth = "build/prach_top/synth.v"
-odb = "build/prach_top/final.odb"
-gds = "build/prach_top/final.gds"
+odb = "build/prach_top/eco/final.odb"
+gds = "build/prach_top/eco/final.gds"
 
 [[mode]]
 name = "func"

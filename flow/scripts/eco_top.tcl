@@ -1,0 +1,270 @@
+# Timing and antenna ECO on the routed top, written to build/prach_top/eco
+
+source flow/scripts/setup.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/clock_arrivals.tcl
+set ::clock_tree_built 1
+set eco_dir $build_dir/eco
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+proc slack_report {} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach scene {slow fast} {
+    puts "scene $scene"
+    report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
+    report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
+  }
+}
+
+proc clock_report {} {
+  puts [clock_arrival_summary [clock_arrivals]]
+}
+
+proc write_reports {prefix} {
+  tee -file $::report_dir/${prefix}_timing.rpt -quiet slack_report
+  puts [exec cat $::report_dir/${prefix}_timing.rpt]
+  tee -file $::report_dir/${prefix}_clock.rpt -quiet clock_report
+  puts [exec cat $::report_dir/${prefix}_clock.rpt]
+}
+
+# Shift mode reports
+# The SDC picks its mode when read, so shift is timed in a session of its own
+# on the patched database (SIGNOFF_MODE=shift).
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
+  load_stage $eco_dir/final.odb
+  read_spef $eco_dir/final.spef
+  write_reports shift
+  exit
+}
+
+load_stage $build_dir/final.odb
+set block [ord::get_db_block]
+
+# input parasitics
+# ECO_PARASITICS names a folder of sign-off's per-corner SPEF files; without
+# it the flow's own extraction serves both corners.
+set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
+foreach {corner rc_corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  if {$spef_dir ne ""} {
+    read_spef -corner $corner $spef_dir/$rc_corner.spef
+  } else {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+}
+write_reports before
+
+# antennas before
+# check_antennas keeps writing to the last report file it was given, so each
+# later check names its own.
+check_antennas -report_file $report_dir/antennas_before.rpt
+set antenna_nets {}
+set antenna_pins {}
+foreach line [split [exec cat $report_dir/antennas_before.rpt] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    lappend antenna_nets $net_name
+  }
+  regexp {^\s+Pin:\s+(\S+)} $line -> pin_name
+  if {[string match *VIOLATED* $line] && $pin_name ni $antenna_pins} {
+    lappend antenna_pins $pin_name
+  }
+}
+puts "antenna nets before: $antenna_nets, failing gates: $antenna_pins"
+
+# netlist before the edits
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# host bridge read path
+# The read multiplexer's select fans out through two 1x buffers, and global
+# route put a hold delay cell behind it that the path has no hold need for.
+foreach {name cell} {fanout3814 sg13g2_buf_4 fanout3813 sg13g2_buf_4 _24173_ sg13g2_inv_2} {
+  replace_cell $name $cell
+}
+
+# A delay cell on a failing setup path becomes a plain buffer where its hold
+# slack is above 0.75 ns (a dlygate4sd3 takes 0.64 ns at slow). Removing it
+# outright stops the incremental global route (GRT-0703).
+set unhold {}
+foreach inst [get_cells -filter "ref_name =~ sg13g2_dlygate*"] {
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  if {[get_property $pin slack_max] < 0.05 && [get_property $pin slack_min] >= 0.75} {
+    lappend unhold [get_full_name $inst]
+  }
+}
+foreach name $unhold {
+  replace_cell $name sg13g2_buf_1
+}
+puts "delay cells made buffers: $unhold"
+
+# remaining setup misses
+# With a margin of 0.05 ns, sign-off's extraction of the patched layout still
+# found rx_ready and rpt_data[59] 17 and 9 ps short at slow.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+
+# scan data hold
+# Shift paths are timed with scan_en and test_mode free, as in global-route
+# repair. Each scan data pin under 0.03 ns of hold slack gets a delay cell.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set delayed {}
+foreach pin [get_pins -hierarchical */SCD] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= 0.03 || [get_property $pin slack_max] < 1.5} continue
+  lappend delayed [get_full_name $pin]
+}
+foreach pin $delayed {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+    -buffer_name eco_hold_delay -net_name eco_hold_net
+}
+puts "delayed [llength $delayed] scan pins: $delayed"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# core reset synchronizer
+# In shift the tester's rst_n counts from clk with no minimum delay, and the
+# removal check at the synchronizer's flops missed by 0.10 ns at fast. The
+# func constraints read here leave that path to a max delay, so the two pins
+# are named.
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+  -load_pins [list {u_core_reset_sync.meta$_DFF_PN0_/RESET_B} {u_core_reset_sync.sync$_DFF_PN0_/RESET_B}] \
+  -buffer_name eco_reset_delay -net_name eco_reset_net
+
+# antenna gates
+# Diodes from the flow's rounds joined _08258_ only through Metal3 and Metal4,
+# so its 370 um Metal2 run to _24728_/A1 kept a ratio of 267. A buf_8 beside
+# each failing gate takes that run on a gate 2.6 times as large (ratio about
+# 100), whatever route it gets.
+foreach pin $antenna_pins {
+  if {[get_property [get_pins $pin] slack_max] < 1.0} continue
+  set sink [[ord::get_db_block] findInst [file dirname $pin]]
+  set location [lmap dbu [$sink getLocation] {um $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
+    -buffer_name eco_antenna_buffer -net_name eco_antenna_net
+}
+
+tee -file $report_dir/edited_timing.rpt -quiet slack_report
+
+# changed cells and nets
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $name
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend changed_nets $name
+  }
+}
+puts "changed cells [llength $changed_insts], changed nets [llength $changed_nets]"
+
+# Only the given cells move: every other placed cell is LOCKED around the
+# legalizer and PLACED again after it.
+proc legalize_only {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+legalize_only $changed_insts
+
+# nets to reroute
+# Those of moved or resized cells, and the two antenna nets, whose Metal2
+# run to a gate gets a new route.
+set reroute $changed_nets
+foreach name $changed_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend reroute [$net getName]
+    }
+  }
+}
+set reroute [lsort -unique [concat $reroute $antenna_nets]]
+puts "rerouted nets: [llength $reroute]"
+destroy_wires $reroute
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+
+# detailed route
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
+global_connect
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set route_arguments [list -output_drc $report_dir/drt_violations.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# Rerouted nets can break the antenna rule again; each round adds diodes
+# beside the failing gates and routes again.
+for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/antennas_round.rpt] > 0} {incr round} {
+  remove_fillers
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend diodes [$inst getName]
+    }
+  }
+  legalize_only $diodes
+  filler_placement $filler_cells
+  global_connect
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $report_dir/drt_antennas.rpt
+check_placement -verbose
+check_supply_pins
+
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells $filler_cells $eco_dir/final.v
+
+# extraction
+# Nominal RC for both corners, as in the flow's parasitics stage.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/final.spef
+read_spef $eco_dir/final.spef
+write_reports final
