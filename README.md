@@ -18,25 +18,30 @@ the south edge, and the interface corner at the south-east.
 
 ## Targets and results
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload, c261bd8 |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload in s1 |
-| bank cells (plan 17,000) | about 17,000 | 20,469 synthesized (19,446 without buffers) | p2, 942e158 |
-| top cells (plan 13,000) | about 13,000 | 17,561 synthesized (16,473 without buffers) | p4, c261bd8 |
+| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s4) |
+| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s4) |
+| bank cells (plan 17,000) | about 17,000 | 20,469 synthesized (19,446 without buffers) | p2 |
+| top cells (plan 13,000) | about 13,000 | 17,561 synthesized (16,473 without buffers) | p4 |
 | placed setup slack, slow corner | no worse than -0.42 ns at placement | bank -0.205 ns, top -0.008 ns | p2, p4 |
-| bank setup and hold, routed, every mode and corner | met | setup +0.226 ns (slow), hold +0.034 ns (fast) | s1, bank of r4 |
-| bank mean insertion L_B (slow, fast) | about 1.8 ns allowance | 1.409 ns, 0.648 ns | r5 latency sheet |
-| bank insertion spread (slow) | 0.35 ns | 0.339 ns | r5 |
-| bank utilization, routed | 56% | 54.7% | r5 |
-| bank hold buffers | under 10% of cell area | 1.6% | r5 |
-| bank static IR drop | 1.5% | 0.24% | s1 |
-| bank DRC, LVS | clean | 0 violations, LVS pass | s1 |
-| scan chains | at most 1,500 flops | bank 4 chains of 487 or 488, top 4 of 1,140 on clk and 1 of 75 on host_clk | p2, p4 |
-| flat setup, hold, insertion (5.1 ns), skew (0.8 ns), hold-buffer share (10%) | met | not yet measured: the top is not routed | |
-| top DRC, LVS, IR drop | clean, 1.5% | not yet run | |
+| bank setup and hold, every mode and corner, sign-off | met | setup -0.072 ns (slow, maximum RC), hold +0.029 ns | s4 |
+| top setup and hold, sign-off | met | setup +0.074 ns, hold +0.032 ns after the ECO | e1 |
+| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 3.122 ns slow, 1.466 ns fast | o1 on t5 |
+| flat skew | at most 0.8 ns | 0.608 ns slow, 0.292 ns fast | o1 on t5 |
+| bank copies against the latency sheet's L_B (1.438 ns) | within 150 ps | +22 to +24 ps | o1 on t5 |
+| report and rx_ready flops' insertion | at most 3.2 ns | 2.801 ns | o1 on t5 |
+| hold buffers, flat | under 10% of cell area | 1.99% | o1 on t5 |
+| bank utilization, routed | 56% | 56.14% | s4, o1 |
+| static IR drop | 1.5% per level | bank 0.08% | s4 |
+| DRC, LVS | clean | bank 0 violations, LVS pass; top not finished | s4 |
+| scan chains | at most 1,500 flops | 4 per bank of 487 or 488, top 4 of 1,140 on clk and 1 of 75 on host_clk, all shifted | o1 |
+| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | t5 |
 
-The run table and records are in [runs/](runs/README.rst).
+Run names refer to [runs/](runs/README.rst), where each row names its
+commit. The flat figures (o1) come from the project's own scripts with one
+nominal extraction a level, and the top's ECO was judged by sign-off's
+slack and antenna checks only.
 
 ## Building and testing
 
@@ -67,16 +72,13 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 RTL freeze is declared at commit c261bd8. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-Closed: the specification and review table, the reference model, the RTL of
-both levels at full size, the self-checking bench (ten runs, all passing),
-mutants and coverage at both levels within the bars, the constraints of both
-modes, both levels placed on the planned floorplan within the placement
-slack target, and the bank routed to GDS with its abstract, timing views and
-clock latency sheet.
-
-Open: the top's routing (its first global route overflowed at the channel
-mouths), the top's GDS, flat timing and the clock scripts across the levels,
-and a whole sign-off run at the top. The bank's whole run (s1) still fails
-electrical on two RAM output pins, and its outline is recomputed for 56%
-utilization. The design is not signed off. Survivors of the mutant draw are
-listed in the run records.
+The design is not signed off. The bank passes every sign-off check but one
+setup group at the slow corner (-0.072 ns with maximum RC). The top is
+routed with its four banks, and its scripted ECO passes sign-off's slack
+and antenna checks, but no whole run on the ECO'd top has finished, and its
+LVS waits on a passing bank run. The own scripts pass scan shift, reset,
+clock insertion and skew, the latency sheet, output-flop insertion,
+utilization and the hold-buffer share; flat timing was not repeated after
+the ECO, and the top's share of the banks' reset budget is over by up to
+1 ns. Each open item stands in `signoff/pending` with its figure.
+`make signoff` has not yet been run from a clean checkout.
