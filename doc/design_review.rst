@@ -170,7 +170,6 @@ carries the fix.
 Open
 ----
 
-The top has been routed and extracted once (run t5). It still misses setup
-by 0.292 ns and hold by 0.074 ns at the slow corner, and hold by 0.024 ns at
-the fast corner, so the flat timing that R9 and C3 rest on is not yet met.
-Shift mode and the whole sign-off at the top are not yet complete.
+The top's timing after the ECO (run e1) passes sign-off's slack check, but
+the flat scripts that R9 and C3 rest on were last run on the top before the
+ECO (run t5), and a whole sign-off run of the top is not yet complete.

@@ -1038,11 +1038,11 @@ The top's excess is mostly the 16-entry arrival table and the 17-stage
 CORDIC. The bank outline was recomputed from the first routed bank, as
 described under Utilization.
 
-The top has been routed and extracted once with the routed bank (run t5),
-and it does not yet meet timing. Setup misses by 0.292 ns at the slow corner
-on one host-bridge path, from ``access_addr[4]`` through the read multiplexer
-to ``core_rdata[23]``. Hold misses by 0.074 ns at the slow corner and
-0.024 ns at the fast corner, at scan data pins of the sequencer's shadow
-flops. Two nets still break the antenna rule on Metal2. Shift mode, the
-top's extraction at the RC corners, its DRC, LVS and IR drop, and with them
-the whole sign-off at the top, are not yet complete.
+The top was routed and extracted with the routed bank (run t5). Timed on
+sign-off's maximum-RC parasitics it missed setup by 0.836 ns on host-bridge
+read paths and hold by 0.070 ns at scan data pins of the sequencer's shadow
+flops, and two nets broke the antenna rule. A scripted ECO on the routed
+database (run e1) brings sign-off's slack and antenna checks to a pass
+(setup +0.074 ns, hold +0.032 ns). A whole sign-off run of the ECO'd top,
+with its DRC and LVS, is not yet complete, and the bank still misses setup
+by 0.072 ns at the slow corner with maximum RC (run s4).
