@@ -167,6 +167,65 @@ carries the fix.
        synchronizer, one access and the return to idle.
      - ``host_reset``, ``core_reset`` and ``reset_min`` runs
 
+
+Review of the built floorplan and clocks
+----------------------------------------
+
+The floorplan and the clock structure changed during implementation (bank
+outline, strip-edge pins, symbol-buffer RAMs at the strip ends, channel
+blockages, spine-and-tap clock), so the changed plan was checked again by
+working cases through the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The bank has 277 rows, an odd number, so at every bank edge the
+       bank's rail next to the top's row carries the other supply. Abutting
+       Metal1 rails would short VDD to VSS.
+     - high, if rows abut
+     - None in the design so far. Each bank has a 5 um keep-out in which the
+       top has no rows, so the rails do not meet. This rests on the
+       floorplan check's keep-out item, because the top's DRC and LVS have
+       not finished.
+     - floorplan check (keep-out); the top's DRC and LVS, open
+   * - F2
+     - The strip's taps are evenly spaced, but the outer taps sit over the
+       end RAMs where few flops can be placed, and the late group behind the
+       sequencer's shadow gate spreads the strip by 0.571 ns against the
+       0.15 ns budgeted. With a bank copy 0.15 ns under L_B the flat skew
+       would reach 0.781 ns.
+     - medium
+     - Open. Taps placed by flop count, or the shadow gate fed from an
+       earlier spine node, would narrow the strip.
+     - flat clock metrics script, 0.608 ns in run t5
+   * - F3
+     - The skew budget adds to 0.70 ns in the worst case, not 0.65 ns.
+     - low
+     - The specification now gives 0.70 ns, still within 0.8 ns.
+     - flat clock metrics script
+   * - F4
+     - Inputs timed from a neighbour clocked at the edge of the ``clk`` pin
+       would fail hold by about 2.65 ns at the slow corner, because the
+       input flops are clocked about 2.7 ns after that pin.
+     - medium
+     - Open. Sign-off counts port budgets from the mean register arrival,
+       as the integration must too; the integration notes need to state
+       it, or a flat run with a zero-latency clock must add the delay.
+     - none yet
+   * - F5
+     - Nothing failed when an output flop's insertion went above 3.2 ns.
+     - low
+     - The clock metrics script now fails above 3.2 ns, and was seen to
+       fail at a 2.5 ns limit.
+     - flat clock metrics script, 2.801 ns in run t5
+
 Open
 ----
 

@@ -861,7 +861,11 @@ at every flop and RAM clock pin, flat across both levels, and hold buffers
 are counted flat against the standard-cell area. Skew is budgeted as spreads
 about the banks' flops: each bank copy's mean within 0.15 ns of L_B, arrivals
 inside a bank within 0.35 ns, the strip's mean within 0.05 ns and its
-arrivals within 0.15 ns, which gives at most 0.65 ns flat. The figures after
+arrivals within 0.15 ns. In the worst case one copy sits 0.15 ns above L_B
+with its sinks spread above its mean, and the strip 0.05 ns early with its
+spread below, which gives 0.70 ns flat against the 0.8 ns limit. The strip
+as built spreads 0.57 ns (run t5), so the flat skew of 0.608 ns rests on
+the banks' arrivals staying near L_B. The figures after
 extraction on a nominal RC, late arrivals with the 5% derate:
 
 .. list-table::
