@@ -284,6 +284,17 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - `Whole sign-off runs <s2_s4_signoff.rst>`_
+   * - s5
+     - 5568366, top of e1
+     - prach_top
+     - sign-off without function, DRC and LVS
+     - +0.074
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 538,075
+     - `Whole sign-off runs <s2_s4_signoff.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal

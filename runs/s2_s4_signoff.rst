@@ -93,3 +93,38 @@ slow-corner slack is more optimistic than sign-off's, which extracts
 maximum RC. The bank's own reset tree takes 3.05 ns from its pin with 1.01
 ns of recovery slack, so the budget cannot simply move. A register stage
 for the reset at each bank's pin would give both sides a full cycle.
+
+Top after the ECO (s5)
+----------------------
+
+``signoff run -j 4 signoff/prach_top.toml --only structure,equiv,placement,
+macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions`` on the ECO's database (run e1)
+passed 16 of the 17 checks. Function, DRC, LVS and the record were left out
+of this run for time. The one miss is the load on four read-data pins of one
+symbol-buffer RAM at the slow corner::
+
+    fail capacitance/func/slow_1p08V_125C: 4 pins over;
+    worst u_symbuf.g_ram[2].u_ram.u_macro/A_DOUT[56] 68.67 fF (at most 64)
+
+Their capture registers sit across the strip from the RAM at the strip's
+end. The bank's fix, a buffer at the pin when the register is far, is not
+yet applied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (s5)
+     - value
+   * - setup slack, slow, maximum RC
+     - +0.074 ns
+   * - hold slack
+     - +0.032 ns
+   * - clock latency and skew at the top's registers (slow)
+     - 2.752 ns, 0.525 ns
+   * - clock-pin slew at typical
+     - 121 ps
+   * - static IR drop
+     - 0.26%
+   * - power on the workload, four banks included
+     - 159.8 mW

@@ -26,7 +26,8 @@ the south edge, and the interface corner at the south-east.
 | top cells (plan 13,000) | about 13,000 | 17,561 synthesized (16,473 without buffers) | p4 |
 | placed setup slack, slow corner | no worse than -0.42 ns at placement | bank -0.205 ns, top -0.008 ns | p2, p4 |
 | bank setup and hold, every mode and corner, sign-off | met | setup -0.072 ns (slow, maximum RC), hold +0.029 ns | s4 |
-| top setup and hold, sign-off | met | setup +0.074 ns, hold +0.032 ns after the ECO | e1 |
+| top setup and hold, sign-off | met | setup +0.074 ns, hold +0.032 ns after the ECO | s5 on e1 |
+| top electrical, IR drop | clean, 1.5% | 4 RAM output pins over 64 fF (68.7 fF at most); IR drop 0.26% | s5 on e1 |
 | flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 3.122 ns slow, 1.466 ns fast | o1 on t5 |
 | flat skew | at most 0.8 ns | 0.608 ns slow, 0.292 ns fast | o1 on t5 |
 | bank copies against the latency sheet's L_B (1.438 ns) | within 150 ps | +22 to +24 ps | o1 on t5 |
@@ -74,9 +75,10 @@ from a report, a review or a failing test.
 
 The design is not signed off. The bank passes every sign-off check but one
 setup group at the slow corner (-0.072 ns with maximum RC). The top is
-routed with its four banks, and its scripted ECO passes sign-off's slack
-and antenna checks, but no whole run on the ECO'd top has finished, and its
-LVS waits on a passing bank run. The own scripts pass scan shift, reset,
+routed with its four banks, and after its scripted ECO it passes every
+sign-off check that was run (s5) except the load on four RAM output pins;
+function, DRC and LVS were not run on it, and its LVS waits on a passing
+bank run. The own scripts pass scan shift, reset,
 clock insertion and skew, the latency sheet, output-flop insertion,
 utilization and the hold-buffer share; flat timing was not repeated after
 the ECO, and the top's share of the banks' reset budget is over by up to
