@@ -39,7 +39,7 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
 }
 
 set files [dict create \
-  TOP_NETLIST build/prach_top/final.v TOP_SPEF build/prach_top/final.spef \
+  TOP_NETLIST build/prach_top/eco/final.v TOP_SPEF build/prach_top/eco/final.spef \
   BANK_NETLIST build/prach_bank/final.v BANK_SPEF build/prach_bank/final.spef]
 foreach name [dict keys $files] {
   if {[info exists ::env($name)]} {

@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 bank_netlist=${1:-build/prach_bank/final.v}
-top_netlist=${2:-build/prach_top/final.v}
+top_netlist=${2:-build/prach_top/eco/final.v}
 work=build/signoff_scripts/reset
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
