@@ -66,3 +66,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 110000
+
+# Outline at RTL freeze: four banks at 56% utilization, the 39.84 um channel and the 498.96 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 8540000
