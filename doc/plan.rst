@@ -30,23 +30,23 @@ four times, so the top treats it as a macro.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (planned)
      - SRAM macros
    * - Hypothesis bank, hardened
      - ``prach_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 17,000
+     - 20,500
      - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
    * - Top
      - ``prach_top``
      -
-     - 13,000
+     - 17,500
      - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 
 The bank has one sizing parameter, ``ALIGN_DEPTH``, the number of entries in
-its alignment line (planned 8, allowed 4 to 16). It sets the Doppler range a
-bank can take (plus or minus ``ALIGN_DEPTH``/2 subcarriers) and does not change
-throughput.
+its alignment line (set to 4, first planned at 8, allowed 4 to 16). It sets
+the Doppler range a bank can take (plus or minus ``ALIGN_DEPTH``/2
+subcarriers) and does not change throughput.
 
 .. list-table::
    :header-rows: 1
@@ -1010,37 +1010,71 @@ live in every run.
 Figures set by implementation
 =============================
 
-The first synthesis in the flow (run p1) gave the bank 20,987 cells at
-``ALIGN_DEPTH`` 8, against the 17,000 planned, and every depth from 4 to 16
-counts above the plan. We therefore set ``ALIGN_DEPTH`` to 4, which comes
-nearest (20,469 cells, 19,446 without buffers, run p2) and keeps the default
-hypotheses -2 to +1 inside its range of plus or minus 2 subcarriers.
+The plan first estimated 17,000 cells for the bank and 13,000 for the top's
+own logic, about 81,000 in all. The planned size is now about 20,500 cells
+for the bank at ``ALIGN_DEPTH`` 4 and about 17,500 for the top, about 99,500
+in all, because the flow's synthesis counts more than the estimate at both
+levels.
+
+In the bank the alignment line is the only part that ``ALIGN_DEPTH`` sizes,
+and it moves the count little. The first synthesis in the flow (run p1) gave
+20,987 cells at depth 8. A separate Yosys count of the bank alone came close
+to the estimate at every allowed depth (16,083 to 17,126 cells from depth 4
+to 16), but the flow's synthesis, which placement and sign-off see, counts
+about 4,400 cells more at depths 4 and 8. We therefore set ``ALIGN_DEPTH`` to
+4, which comes nearest (20,469 cells, run p2) and keeps the default
+hypotheses -2 to +1 inside its range of plus or minus 2 subcarriers. Going
+from depth 8 to 4 saved only 518 cells, so the rest lies in the fixed
+datapath.
+
+The first top (run p3) synthesized to 24,011 cells and missed timing at
+placement in a CORDIC that did two iterations a stage. With one iteration a
+stage (17 stages), a merge entry that holds the bank index in place of the
+Doppler value and a drain that shares the replace multiplexer, it came to
+17,561 (run p4). The 16-entry arrival table (56 bits an entry) and the
+17-stage CORDIC make up most of what remains above the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - planned cells
+     - first estimate
+     - planned
      - synthesized cells
      - without buffers
      - flops
      - run
    * - ``prach_bank``
      - 17,000
+     - 20,500
      - 20,469
      - 19,446
      - 1,949
      - p2
+   * -
+     -
+     -
+     - 20,567
+     - 19,544
+     - 1,949
+     - s8
    * - ``prach_top`` (own logic)
      - 13,000
+     - 17,500
      - 17,561
      - 16,473
      - 4,635
      - p4
+   * -
+     -
+     -
+     - 17,541
+     - 16,446
+     - 4,639
+     - s9
 
-The top's excess is mostly the 16-entry arrival table and the 17-stage
-CORDIC. The bank outline was recomputed from the first routed bank, as
-described under Utilization.
+The bank outline was recomputed from the first routed bank, as described
+under Utilization.
 
 The top was routed and extracted with the routed bank (run t5). Timed on
 sign-off's maximum-RC parasitics it missed setup by 0.836 ns on host-bridge
