@@ -138,6 +138,7 @@ signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(ECO)/final.gds $(EC
 	@status=0; $(MAKE) --no-print-directory -k signoff-scripts || status=$$?; echo $$status > $(SIGNOFF_STATUS)/scripts
 
 include scripts/signoff/signoff.mk
+include flow/handoff.mk
 
 # Runs one openroad stage of a level with its log; prints the log's end on failure.
 # $(call stage,LEVEL_DIR,DESIGN,SDC,SCRIPT,LOG_NAME,EXTRA_ENV)
