@@ -48,7 +48,10 @@ proc group_of {port} {
 }
 
 proc figure {value} {
-  return [expr {$value eq "" ? "-" : [format %.3f $value]}]
+  if {$value eq ""} {
+    return -
+  }
+  return [format %.3f $value]
 }
 
 # Lines of a reStructuredText simple table
