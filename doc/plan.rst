@@ -985,6 +985,12 @@ live in every run.
    * - ``reset_min``
      - Both resets at their minimum length, alone and together, from a random
        state.
+   * - ``counters`` (outside CI)
+     - Eight roots of 64 windows at THRESHOLD 0, so that every window detects
+       and each occasion drops 1,984 results, repeated until DROPPED
+       saturates in the 34th occasion. DROPPED is read after every occasion.
+       It takes 3.6 million cycles and runs from its own configuration,
+       ``signoff/prach_top_long.toml``.
    * - floorplan check (CI)
      - Placed utilization bound, outline and channels, keep-outs, pin sides
        and layers, the bank's clock pin at its corner, macro orientations,

@@ -561,7 +561,31 @@ def case_traffic():
     return case
 
 
-CASES = [case_workload, case_doppler, case_zones, case_stall, case_saturation, case_ingress, case_traffic]
+def case_counters():
+    """Every window of eight 64-window roots detecting, until DROPPED saturates.
+
+    Root 0 keeps preambles 1 to 16 and drops the other 48 windows of each bank,
+    and roots 1 to 7 lie above preamble 63, so each occasion drops 1,984 results."""
+    case = Case("counters")
+    ncs = 13
+    case.rpt_mode(RPT_ALWAYS)
+    case.configure([(u, 64, 0, 0) for u in LTE_ROOTS], ncs=ncs, threshold=0)
+    index = case.add_occasion([], 1000.0, seed=800, note="noise only")
+    while case.top.read(pm.REG_DROPPED) < 0xFFFF:
+        case.send(index)
+        case.wait_reports()
+        case.read(pm.REG_DROPPED)
+    drops = sum(root["dropped"] for root in case.top.trace[-1]["roots"])
+    case.notes.append("%d results dropped an occasion, DROPPED saturates in occasion %d"
+                      % (drops, len(case.top.trace)))
+    case.read(pm.REG_OCCASIONS)
+    case.read(pm.REG_STATUS)
+    case.end()
+    return case
+
+
+CASES = [case_workload, case_doppler, case_zones, case_stall, case_saturation, case_ingress, case_traffic,
+         case_counters]
 
 
 def generate(target, verbose=True):

@@ -652,7 +652,8 @@ module prach_top_tb;
                  test_name == "reset_min") begin
       folder = "tests/cases/traffic";
     end else if (test_name == "workload" || test_name == "doppler" || test_name == "zones" ||
-                 test_name == "stall" || test_name == "saturation" || test_name == "ingress") begin
+                 test_name == "stall" || test_name == "saturation" || test_name == "ingress" ||
+                 test_name == "counters") begin
       folder = {"tests/cases/", test_name};
     end else begin
       fail($sformatf("unknown test %s", test_name));
@@ -1231,6 +1232,7 @@ module prach_top_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1;
     ready_random_state = 32'h5bd1_e995 ^ seed;
     if (test_name == "workload") watchdog_ns = 6_000_000;
+    if (test_name == "counters") watchdog_ns = 40_000_000;
     if (test_name == "host_reset" || test_name == "core_reset" || test_name == "reset_min") watchdog_ns = 5_000_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     rx_gaps = (test_name == "ingress" || test_name == "registers" || test_name == "host_reset" ||
