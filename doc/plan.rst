@@ -955,7 +955,8 @@ live in every run.
    * - ``workload``
      - Three R = 8 occasions at 1 ms spacing with several arrivals, then one
        R = 1 occasion. Measures the occasion and correlation cycle counts and
-       gives the activity for power.
+       gives the activity for power, counted from the first occasion's start
+       to the third's, which are two whole periods at the full rate.
    * - ``doppler``
      - One arrival at each hypothesis and at Doppler +0.5 with u^-1 = 100 in a
        restricted layout, and the u^-1 = 826 case, each giving exactly one

@@ -223,6 +223,8 @@ module prach_top_tb;
   int unsigned r8_occasions = 0;
   int unsigned r1_occasions = 0;
   longint unsigned last_latency = 0;
+  real first_start_ns = -1.0;
+  real last_start_ns = -1.0;
   longint unsigned shortest_latency = 0;
   int unsigned ready_mode = 0;
 
@@ -750,6 +752,8 @@ module prach_top_tb;
                      line + 1, cycles_since_release, data);
           end
           while (cycles_since_release < data) @(posedge clk);
+          if (first_start_ns < 0.0) first_start_ns = $realtime;
+          last_start_ns = $realtime;
         end
         OP_SEND_MALFORMED: begin
           send_words(argument * OCCASION_WORDS, data, done);
@@ -1200,6 +1204,13 @@ module prach_top_tb;
     end
     $display("FIGURE occasion_cycles %0d", worst_r8_latency);
     $display("FIGURE correlation_cycles %0d", (worst_r8_latency - last_r1_latency + 13) / 14);
+
+    // power window: whole periods of the timed R = 8 occasions, from the first start to the last
+    if (last_start_ns <= first_start_ns) begin
+      fail("workload needs two timed occasion starts for its power window");
+    end
+    $display("FIGURE sustained_from_ns %0.1f", first_start_ns);
+    $display("FIGURE sustained_to_ns %0.1f", last_start_ns);
   endtask
 
   // watchdog
