@@ -3,10 +3,10 @@ Mutant survivors
 
 Mutant testing with the default seed passed its bars at both levels but left
 eight survivors. One of them is now caught by a new occasion in the
-saturation case. The other seven change no output under any stimulus that
-the top's ports allow, or only after far more events than a bench run can
-afford. They are listed here with the reason, so that the next draw does not
-send anyone after them again.
+saturation case, and one by the ``counters`` run, which is too long for CI
+and runs from its own configuration. The other six change no output under
+any stimulus that the top's ports allow. They are listed here with the
+reason, so that the next draw does not send anyone after them again.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ send anyone after them again.
    * - prach_top
      - 111
      - ``dropped[14]`` stuck at 0 in the DROPPED increment (regfile, line 198)
-     - needs 16,384 drops, not tested
+     - caught by ``counters`` (long configuration), read 9
 
 Multiplier rounding
 -------------------
@@ -143,11 +143,48 @@ Counter length
 --------------
 
 Survivor 111 clears bit 14 of the DROPPED increment, so the register reads
-wrong after 16,384 dropped bank results. The fastest legal way there is
-eight roots of 64 windows at N_CS 13 with THRESHOLD 0, which drops 1,984
-results an occasion in about 103,000 cycles, so nine occasions and about
-930,000 clk cycles (7.7 ms). All ten bench runs together simulate about
-11 ms today, so the test would nearly double the bench, and every mutant and
-gate-level run with it, for one bit of a saturating counter. The bit is left
-untested. The low bits of DROPPED are read back in the workload, zones and
-stall cases.
+wrong once more than 16,384 bank results have been dropped. The fastest
+legal way there is eight roots of 64 windows at N_CS 13 with THRESHOLD 0.
+Every window then detects, root 0 keeps preambles 1 to 16 in its table and
+roots 1 to 7 lie above preamble 63, so an occasion drops 1,984 results in
+102,954 cycles.
+
+The ``counters`` run does this until DROPPED saturates, in 34 occasions, and
+reads DROPPED after each one against the model. It takes 3.56 million clk
+cycles, 29.7 ms simulated and 19 s in Verilator, where the ten runs of the
+design's bench take 7.7 s together. Every mutant would repeat it, so it is
+not a run of the design's bench. It is an extra bench of
+``signoff/prach_top_long.toml``, which includes the top's configuration and
+adds only this run::
+
+    signoff run -j 4 signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants
+
+Sign-off's bench check does not run an extra bench, but coverage and mutants
+do, and gate-level simulation does not repeat it. At a release only the
+design's own bench counts, where the control draw stays at 18 of 20 against
+the bar of 14. With the mutant on, the run fails at the ninth read::
+
+    BENCH FAIL script line 50: register 09 reads 000005c0, expected 000045c0
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - draw
+     - caught
+     - survivors
+     - time (-j 4)
+   * - ``prach_top`` (CI)
+     - all / control
+     - 29 of 30 / 18 of 20
+     - 0, 92, 111
+     - 8 min 10 s
+   * - ``prach_top-long``
+     - all / control
+     - 29 of 30 / 19 of 20
+     - 0, 92
+     - 10 min 51 s
+
+Both runs drew the same mutants (in the all draw, two set aside for idle RAM
+pins and redrawn, and one proved equivalent). The CI configuration takes the
+same time as before the change (7 min 59 s), so CI is not lengthened.
