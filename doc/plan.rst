@@ -955,7 +955,8 @@ live in every run.
    * - ``workload``
      - Three R = 8 occasions at 1 ms spacing with several arrivals, then one
        R = 1 occasion. Measures the occasion and correlation cycle counts and
-       gives the activity for power.
+       gives the activity for power, counted from the first occasion's start
+       to the third's, which are two whole periods at the full rate.
    * - ``doppler``
      - One arrival at each hypothesis and at Doppler +0.5 with u^-1 = 100 in a
        restricted layout, and the u^-1 = 826 case, each giving exactly one
@@ -985,6 +986,12 @@ live in every run.
    * - ``reset_min``
      - Both resets at their minimum length, alone and together, from a random
        state.
+   * - ``counters`` (outside CI)
+     - Eight roots of 64 windows at THRESHOLD 0, so that every window detects
+       and each occasion drops 1,984 results, repeated until DROPPED
+       saturates in the 34th occasion. DROPPED is read after every occasion.
+       It takes 3.6 million cycles and runs from its own configuration,
+       ``signoff/prach_top_long.toml``.
    * - floorplan check (CI)
      - Placed utilization bound, outline and channels, keep-outs, pin sides
        and layers, the bank's clock pin at its corner, macro orientations,

@@ -223,6 +223,8 @@ module prach_top_tb;
   int unsigned r8_occasions = 0;
   int unsigned r1_occasions = 0;
   longint unsigned last_latency = 0;
+  real first_start_ns = -1.0;
+  real last_start_ns = -1.0;
   longint unsigned shortest_latency = 0;
   int unsigned ready_mode = 0;
 
@@ -652,7 +654,8 @@ module prach_top_tb;
                  test_name == "reset_min") begin
       folder = "tests/cases/traffic";
     end else if (test_name == "workload" || test_name == "doppler" || test_name == "zones" ||
-                 test_name == "stall" || test_name == "saturation" || test_name == "ingress") begin
+                 test_name == "stall" || test_name == "saturation" || test_name == "ingress" ||
+                 test_name == "counters") begin
       folder = {"tests/cases/", test_name};
     end else begin
       fail($sformatf("unknown test %s", test_name));
@@ -749,6 +752,8 @@ module prach_top_tb;
                      line + 1, cycles_since_release, data);
           end
           while (cycles_since_release < data) @(posedge clk);
+          if (first_start_ns < 0.0) first_start_ns = $realtime;
+          last_start_ns = $realtime;
         end
         OP_SEND_MALFORMED: begin
           send_words(argument * OCCASION_WORDS, data, done);
@@ -1199,6 +1204,13 @@ module prach_top_tb;
     end
     $display("FIGURE occasion_cycles %0d", worst_r8_latency);
     $display("FIGURE correlation_cycles %0d", (worst_r8_latency - last_r1_latency + 13) / 14);
+
+    // power window: whole periods of the timed R = 8 occasions, from the first start to the last
+    if (last_start_ns <= first_start_ns) begin
+      fail("workload needs two timed occasion starts for its power window");
+    end
+    $display("FIGURE sustained_from_ns %0.1f", first_start_ns);
+    $display("FIGURE sustained_to_ns %0.1f", last_start_ns);
   endtask
 
   // watchdog
@@ -1231,6 +1243,7 @@ module prach_top_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h1;
     ready_random_state = 32'h5bd1_e995 ^ seed;
     if (test_name == "workload") watchdog_ns = 6_000_000;
+    if (test_name == "counters") watchdog_ns = 40_000_000;
     if (test_name == "host_reset" || test_name == "core_reset" || test_name == "reset_min") watchdog_ns = 5_000_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     rx_gaps = (test_name == "ingress" || test_name == "registers" || test_name == "host_reset" ||
