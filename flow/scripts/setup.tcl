@@ -54,8 +54,40 @@ proc load_stage {input} {
     read_db $input
   }
   read_constraints $::env(SDC_FILE)
-  source $::platform_dir/setRC.tcl
+  set_wire_parasitics
   set_dont_use [get_lib_cells $::dont_use_cells]
+}
+
+# Wire parasitics for every estimate, as sign-off extracts them
+# The platform's table reads the top's slow-corner paths 0.3 ns better than
+# sign-off on average and up to 1.7 ns on its long Metal5 nets: its Metal5
+# capacitance is under half the extracted one, its cuts have a tenth of the
+# technology LEF's resistance, and one table serves both corners, while
+# sign-off extracts maximum RC (capacitance x 1.12) at slow and minimum RC
+# (x 0.88) at fast. The layer table is fitted to sign-off's extraction of
+# routed levels (wire_rc.tcl). Steiner estimates, which count no cuts, add
+# the routed levels' cuts a um to the wire's resistance.
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  source flow/scripts/wire_rc.tcl
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 20.0e-3
+  }
+  set_layer_rc -via TopVia1 -resistance 4.0e-3
+  set_layer_rc -via TopVia2 -resistance 2.2e-3
+  set table [dict get $::wire_rc $::design]
+  foreach corner $::corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    dict for {layer values} $table {
+      if {$layer in {average cuts_per_um}} continue
+      lassign $values resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    lassign [dict get $table average] resistance capacitance
+    set resistance [expr {$resistance + [dict get $table cuts_per_um] * 20.0e-3}]
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
 }
 
 # A constraint that matches nothing is an error, not a warning.
