@@ -78,9 +78,14 @@ if {$mode eq "func"} {
   set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
   # Scan ports
-  # The chains and test_mode run beside the broadcast from the strip, so they take the broadcast's budget.
-  set_input_delay {*}$core -max 4.5 [get_ports {scan_in[*] test_mode}]
-  set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] test_mode}]
+  # test_mode runs beside the broadcast from the strip, so it takes the broadcast's budget.
+  set_input_delay {*}$core -max 4.5 [get_ports test_mode]
+  set_input_delay {*}$core -min 0.0 [get_ports test_mode]
+  # scan_in comes from the top's west edge, where the port keeps the ingress's 3.3 ns, across the strip to the
+  # far banks' pins (1.26 ns of buffered wire into the east banks, run o3), so the top's share is 5.2 ns, as for
+  # scan_out, and the bank keeps 2.883 ns from the pin to its first chain register.
+  set_input_delay {*}$core -max 5.2 [get_ports {scan_in[*]}]
+  set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
   # scan_out crosses the strip to the top's east edge, where the port keeps the reports' 4.2 ns, so the top's
   # share is 5.2 ns and the bank keeps 2.883 ns, ample for a chain register at the pin.
   set_output_delay {*}$core -max 5.2 [get_ports {scan_out[*]}]

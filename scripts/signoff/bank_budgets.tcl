@@ -10,7 +10,7 @@ set loading_misses $misses
 
 set bank_sdc flow/constraints/prach_bank.sdc
 set groups {bc_ cfg_ res_ rst_n scan_}
-# The bank's SDC gives test_mode the scan budget, so it reports with the scan ports.
+# test_mode reports with the scan ports.
 set group_patterns {bc_* bc_ cfg_* cfg_ res_* res_ rst_n rst_n scan_* scan_ test_mode scan_}
 
 set scale 1.0
