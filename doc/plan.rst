@@ -618,6 +618,40 @@ in the interface specification (Bank interface). Every bank input is
 registered at its pins and every output comes from a register, so a boundary
 path runs from flop to flop.
 
+The bank's budgets are the top's share of each boundary path, of the 8.083 ns
+left after setup uncertainty in ``func`` and of the 40 ns shift period in
+``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Bank ports
+     - ``func``
+     - Top's share
+   * - ``bc_*``, ``cfg_*`` in, ``test_mode`` in
+     - 4.5 ns
+     - broadcast register 50 to 300 um from the pins, clock-to-output and
+       buffered wire
+   * - ``res_*`` out
+     - 4.5 ns
+     - up to 300 um of buffered wire into the merge register, and its setup
+   * - ``rst_n`` in
+     - 3.5 ns
+     - the bank's reset register beside its pin
+   * - ``scan_in`` in
+     - 5.2 ns
+     - the top's ``scan_in`` pins keep the ingress's 3.3 ns at the west edge,
+       and the wire across the strip to the east banks took 1.26 ns (run o3),
+       so the share is 5.2 ns, as for ``scan_out``
+   * - ``scan_out`` out
+     - 5.2 ns
+     - the top's ``scan_out`` pins keep the reports' 4.2 ns at the east edge,
+       plus the wire across the strip
+
+In ``shift`` every bank port takes 20 ns, the tester's 10 ns at the top's
+pins and up to 10 ns of the top's wiring.
+
 
 Floorplan
 =========
@@ -717,7 +751,12 @@ Strip and channels
 The four symbol-buffer RAMs sit at the two ends of the strip, 40.32 um in from
 the die edge. Buffer A is the upper row, upright so that its pins face down,
 and buffer B the lower row, mirrored to face up, with a capture band of
-114.84 um between them. RAM 0 of each buffer (subcarriers 0 to 511) is at the
+107.28 um between them. Each RAM stands at least 1.8 um off the bank beside
+it. Both the RAM's n-well and the bank's edge rows reach their outlines, on
+different nets, so NW.b1 (1.8 um between n-wells of different nets) sets the
+distance. Rounded away from the bank to the row grid, the lower RAMs stand
+3.78 um off and the upper ones 5.22 um. Abutting, or 1.44 um off, they broke
+NW.b1 and M2.b in the top's DRC (run s9). RAM 0 of each buffer (subcarriers 0 to 511) is at the
 west end beside ingress and RAM 1 at the east end, so both are about equally
 far from the broadcast register at the centre. In the first floorplan the
 inner RAM of each row reached under the banks' inner corners and blocked
@@ -730,8 +769,14 @@ logic after its south pins up the lower channel, and at the channel's top its
 wires could not get out past the bank pins (run t3). Placement blockages
 therefore cover the upper 350 um of the lower channel and the whole upper
 channel. The rows stay under them, because the power grid is laid over the
-rows' extent. The register port's logic, the host clock's tree and the two
-trunk buffers sit in the open foot of the lower channel.
+rows' extent. Left to the placer, the register port's logic packed the open
+foot of the lower channel, and global route overflowed there under the 81
+south pins (17 in run s11, 836 with the host_clk registers fixed in the
+channel). A soft blockage over the rest of the lower channel keeps global
+placement out of it, so the register port's logic sits in the strip above
+the channel, about 1 mm of buffered wire from its pins, well within the
+8 ns input and 9 ns output budgets on ``host_clk``. Legalization and repair
+may still put buffers in the channel, and the clock trunk runs up it.
 
 Layers and power
 ----------------

@@ -53,6 +53,7 @@ set plan [dict create \
       {*symbuf*ram*2*.u_ram*} {MX strip 20.0}
       {*symbuf*ram*3*.u_ram*} {MX strip 20.0}
     } \
+    ram_separation 1.8 \
     ports {
       {rx_* scan_in*} {west {Metal3}}
       {rpt_* scan_out*} {east {Metal3}}
@@ -273,6 +274,38 @@ dict for {pattern expected} [dict get $plan macros] {
       result [expr {[llength $faults] == 0}] "macro $name" \
         [expr {[llength $faults] ? [join $faults ", "] : "[$inst getOrient] at [box_um $box], $edge, keep-out $keepout um"}]
     }
+  }
+}
+# Strip RAMs stand NW.b1's distance off the banks above and below them.
+if {[dict exists $plan ram_separation]} {
+  check "RAM separation" {
+    set separation [dict get $plan ram_separation]
+    set rams [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *symbuf*u_ram*]
+    if {[llength $rams] == 0} {
+      error "no strip RAM"
+    }
+    set nearest ""
+    set faults {}
+    foreach name $rams {
+      lassign [rect [[$block findInst $name] getBBox]] x1 y1 x2 y2
+      foreach bank $macros {
+        if {[[$bank getMaster] getName] ne "prach_bank"} continue
+        lassign [rect [$bank getBBox]] bx1 by1 bx2 by2
+        if {$bx2 <= $x1 || $bx1 >= $x2} continue
+        set gap [expr {max($by1 - $y2, $y1 - $by2) / double($dbu)}]
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+        }
+        if {$gap < $separation - 1e-6} {
+          lappend faults [format "%s %.3f um from %s" $name $gap [$bank getName]]
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "no bank beside a strip RAM"
+    }
+    result [expr {[llength $faults] == 0}] "RAM separation" \
+      [expr {[llength $faults] ? [join $faults ", "] : [format "nearest %.3f um, at least %.1f um" $nearest $separation]}]
   }
 }
 check "macros all planned" {

@@ -47,8 +47,14 @@ set ram_height 191.34
 set ram_margin 40.32
 set ram_x [list $ram_margin [expr {$die_width - $ram_margin - $ram_width}]]
 set ram_x [lmap x $ram_x {expr {round($x / 0.48) * 0.48}}]
-set upper_y [expr {floor(($north_y - $ram_height) / 3.78) * 3.78}]
-set lower_y $bank_height
+# The RAMs' and the banks' n-wells both reach their outlines and sit on
+# different nets, so each RAM stands NW.b1's 1.8 um off its bank, rounded
+# away from the bank to the row grid (3.78 um below, 5.22 um above).
+# Abutting, or 1.44 um off, they broke NW.b1 and M2.b in the top's DRC
+# (run s9).
+set ram_separation 1.8
+set upper_y [expr {floor(($north_y - $ram_height - $ram_separation) / 3.78 + 1e-6) * 3.78}]
+set lower_y [expr {ceil(($bank_height + $ram_separation) / 3.78 - 1e-6) * 3.78}]
 set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
 if {[llength $rams] != 4} {
   error "expected four symbol-buffer RAMs, found [llength $rams]"
@@ -106,6 +112,13 @@ set channel_x1 $bank_width
 set channel_x2 [expr {$bank_width + $channel_width}]
 create_blockage -region [list $channel_x1 [expr {$bank_height - 350.0}] $channel_x2 $bank_height]
 create_blockage -region [list $channel_x1 $north_y $channel_x2 $die_height]
+# Below that, a soft blockage keeps global placement out of the channel, and
+# only legalization and repair may put cells there. The register port's logic
+# then sits in the strip above the channel, 1 mm of buffered wire from its
+# pins, with 8 ns input and 9 ns output budgets on host_clk. Left in the
+# channel, it overflowed global route at the channel's foot (17 in run s11,
+# 836 with its registers fixed in the channel).
+create_blockage -region [list $channel_x1 0.0 $channel_x2 [expr {$bank_height - 350.0}]] -soft
 
 # scan flops, before the power grid
 scan_replace
