@@ -135,7 +135,8 @@ signoff-top: signoff-bank $(ECO)/final.gds $(ECO)/rc/done
 
 signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(ECO)/final.gds $(ECO)/rc/done
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/scripts
-	@status=0; $(MAKE) --no-print-directory -k signoff-scripts || status=$$?; echo $$status > $(SIGNOFF_STATUS)/scripts
+	@status=0; $(MAKE) --no-print-directory -k signoff-scripts 2>&1 | tee build/signoff/scripts.log || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/scripts
 
 include scripts/signoff/signoff.mk
 include flow/handoff.mk

@@ -326,6 +326,41 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set target [expr {[bank_pin_mean $banks] + $bank_latency}]
 set tap_names [lmap net $tap_nets {$net getName}]
+
+# late clock gates
+# A gate's group arrives after the ungated ones by its feed buffer, the gate
+# and its own tree, and the latest group (behind the sequencer's shadow gate)
+# set the strip's spread to 0.571 ns (flat clock metrics, run o3). A gate
+# whose group arrives more than 0.15 ns after the median group is fed from
+# the spine net above its tap, up to two levels up.
+for {set level 0} {$level < 2} {incr level} {
+  set means [clock_group_means $tap_names]
+  set median [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
+  set fed 0
+  dict for {root time} $means {
+    if {$time - $median <= 0.15 || [$root getMTerm] eq "NULL" || [[$root getMTerm] getName] ne "CLK"} continue
+    set feed [[driver_iterm [$root getNet]] getInst]
+    set input [$feed findITerm A]
+    set spine ""
+    set net [$input getNet]
+    while {[set driver [driver_iterm $net]] ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
+      if {[string match clock_spine_* [[$driver getInst] getName]]} {
+        set spine [$driver getInst]
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$spine eq ""} continue
+    set parent [[$spine findITerm A] getNet]
+    if {![string match clock_spine* [$parent getName]]} continue
+    $input connect $parent
+    puts [format "gate %s at %.3f ns, median %.3f ns: fed from %s" [[$root getInst] getName] $time $median [$parent getName]]
+    incr fed
+  }
+  if {$fed == 0} break
+  split_clock_fanout 8 sg13g2_buf_16
+}
+
 set late [tcl::mathfunc::max {*}[dict values [clock_group_means $tap_names]]]
 set target [expr {max($target, $late - $::env(CTS_TOP_GROUP_SPREAD))}]
 balance_clock_groups $tap_names $target 0.1 6
