@@ -375,7 +375,7 @@ $(ECO)/rc/done: $(ECO)/rc.stamp $(ECO)/final.odb
 # Top GDS with the four bank instances from the bank's own GDS
 TOP_GDS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef
 TOP_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BANK)/eco/final.gds
-$(ECO)/gds.stamp: $(TOP_GDS_CELLS) FORCE
+$(ECO)/gds.stamp: $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
 	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
 $(ECO)/final.gds: $(ECO)/gds.stamp $(ECO)/final.def
 	scripts/stream_gds.sh prach_top $(ECO) $(ECO)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)
