@@ -106,6 +106,8 @@ proc hang_ram_clocks {rams pins} {
     set best_cost ""
     foreach candidate $candidates {
       lassign $candidate net driver time
+      # the kit's fanout limit of 8 binds clock nets too
+      if {[llength [$net getITerms]] > 8} continue
       lassign [iterm_center $driver] dx dy
       set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
       set estimate [expr {$time + 0.25 + $distance / 3000.0}]

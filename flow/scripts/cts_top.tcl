@@ -224,6 +224,36 @@ clock_tree_synthesis \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
 
+# host clock leaves
+# The tree builder left a host_clk leaf buffer at its branch point in the
+# strip while its five flops sat in the lower channel 1 mm away, and their
+# clock slew broke the 150 ps limit at typical (182 ps, run c2). A host_clk
+# buffer more than 150 um from the centre of its loads moves there.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *host_clk* [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [iterm_center $driver] dx dy
+  if {[um [expr {abs($dx - $x) + abs($dy - $y)}]] <= 150.0} continue
+  [$driver getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+  [$driver getInst] setPlacementStatus PLACED
+  incr moved
+}
+puts "host_clk buffers moved to their loads: $moved"
+
 # clock gates, each on a buffer of its own from the nearest tap
 foreach iterm $gate_pins {
   lassign [iterm_center $iterm] x y

@@ -168,22 +168,24 @@ read_constraints $::env(SDC_FILE)
 # ps worse than the bank alone.
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
-# core reset synchronizer (top)
-# In shift the tester's rst_n counts from clk with no minimum delay, and the
-# removal check at the synchronizer's flops missed by 0.10 ns at fast. The
-# func constraints read here leave that path to a max delay, so the two pins
-# are named. The delay cell goes beside the first flop, since a long
-# Metal2 run from it broke the antenna rule (ratio 230, run s7).
+# reset synchronizers (top)
+# In shift the tester's resets count from their clocks with no minimum
+# delay, and the removal checks at the synchronizers' flops missed by 0.10 ns
+# at fast (core, run s7) and 0.057 ns (host, this floorplan's run c2). The
+# func constraints read here leave those paths to a max delay, so the pins
+# are named. The delay cell goes beside the first flop, since a long Metal2
+# run from it broke the antenna rule (ratio 230, run s7).
 if {$design eq "prach_top"} {
-  set reset_pins [get_pins -quiet {u_core_reset_sync.meta$_DFF_PN0_/RESET_B u_core_reset_sync.sync$_DFF_PN0_/RESET_B}]
-  if {[llength $reset_pins] != 2} {
-    error "the core reset synchronizer's reset pins were not found"
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $reset_pins 0]] -filter "direction == output"]
-  if {[llength $driver] != 1 || ![string match eco_reset_delay* [get_full_name $driver]]} {
-    set meta [$block findInst {u_core_reset_sync.meta$_DFF_PN0_}]
+  foreach sync {u_core_reset_sync u_host_reset_sync} {
+    set reset_pins [get_pins -quiet [list $sync.meta\$_DFF_PN0_/RESET_B $sync.sync\$_DFF_PN0_/RESET_B]]
+    if {[llength $reset_pins] != 2} {
+      error "the reset pins of $sync were not found"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $reset_pins 0]] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match eco_reset_delay* [get_full_name $driver]]} continue
+    set meta [$block findInst "$sync.meta\$_DFF_PN0_"]
     if {$meta eq "NULL"} {
-      error "the core reset synchronizer's first flop was not found"
+      error "the first flop of $sync was not found"
     }
     set location [lmap dbu [$meta getLocation] {um $dbu}]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [lmap pin $reset_pins {get_full_name $pin}] \
