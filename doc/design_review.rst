@@ -215,10 +215,12 @@ working cases through the specification alone.
        would fail hold by about 2.65 ns at the slow corner, because the
        input flops are clocked about 2.7 ns after that pin.
      - medium
-     - Open. Sign-off counts port budgets from the mean register arrival,
-       as the integration must too; the integration notes need to state
-       it, or a flat run with a zero-latency clock must add the delay.
-     - none yet
+     - Closed. Sign-off counts port budgets from the mean register arrival,
+       and the integration notes (Port budgets) state it: the chip's tree
+       must balance each copy's ``clk`` pin as a sink with the block's
+       insertion, or a run with a zero-latency clock must add that delay to
+       the inputs' hold.
+     - integration notes, Port budgets
    * - F5
      - Nothing failed when an output flop's insertion went above 3.2 ns.
      - low

@@ -228,7 +228,7 @@ clock_tree_synthesis \
 # The tree builder left a host_clk leaf buffer at its branch point in the
 # strip while its five flops sat in the lower channel 1 mm away, and their
 # clock slew broke the 150 ps limit at typical (182 ps, run c2). A host_clk
-# buffer more than 150 um from the centre of its loads moves there.
+# leaf buffer more than 150 um from the centre of its flops moves there.
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match *host_clk* [$net getName]]} continue
@@ -236,14 +236,18 @@ foreach net [$block getNets] {
   if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
   set xs {}
   set ys {}
+  set leaf 1
   foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
     if {[$iterm isInputSignal]} {
       lassign [iterm_center $iterm] x y
       lappend xs $x
       lappend ys $y
     }
   }
-  if {[llength $xs] == 0} continue
+  if {!$leaf || [llength $xs] == 0} continue
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [iterm_center $driver] dx dy
