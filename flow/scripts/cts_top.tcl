@@ -227,7 +227,7 @@ clock_tree_synthesis \
 # host clock leaves
 # The tree builder left a host_clk leaf buffer at its branch point in the
 # strip while its five flops sat in the lower channel 1 mm away, and their
-# clock slew broke the 150 ps limit at typical (182 ps, run c2). A host_clk
+# clock slew broke the 150 ps limit at typical (182 ps, run k2). A host_clk
 # leaf buffer more than 150 um from the centre of its flops moves there.
 set moved 0
 foreach net [$block getNets] {

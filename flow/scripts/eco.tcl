@@ -171,7 +171,7 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 # reset synchronizers (top)
 # In shift the tester's resets count from their clocks with no minimum
 # delay, and the removal checks at the synchronizers' flops missed by 0.10 ns
-# at fast (core, run s7) and 0.057 ns (host, this floorplan's run c2). The
+# at fast (core, run s7) and 0.057 ns (host, this floorplan's run k2). The
 # func constraints read here leave those paths to a max delay, so the pins
 # are named. The delay cell goes beside the first flop, since a long Metal2
 # run from it broke the antenna rule (ratio 230, run s7).
