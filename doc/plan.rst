@@ -643,11 +643,12 @@ left after setup uncertainty in ``func`` and of the 40 ns shift period in
      - 5.2 ns
      - the top's ``scan_in`` pins keep the ingress's 3.3 ns at the west edge,
        and the wire across the strip to the east banks took 1.26 ns (run o3),
-       so the share is 5.2 ns, as for ``scan_out``
+       so the share is 5.2 ns
    * - ``scan_out`` out
-     - 5.2 ns
+     - 5.5 ns
      - the top's ``scan_out`` pins keep the reports' 4.2 ns at the east edge,
-       plus the wire across the strip
+       and the wire across the strip from the west banks took 1.04 ns
+       (run k3)
 
 In ``shift`` every bank port takes 20 ns, the tester's 10 ns at the top's
 pins and up to 10 ns of the top's wiring.

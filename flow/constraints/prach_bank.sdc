@@ -86,9 +86,10 @@ if {$mode eq "func"} {
   # scan_out, and the bank keeps 2.883 ns from the pin to its first chain register.
   set_input_delay {*}$core -max 5.2 [get_ports {scan_in[*]}]
   set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-  # scan_out crosses the strip to the top's east edge, where the port keeps the reports' 4.2 ns, so the top's
-  # share is 5.2 ns and the bank keeps 2.883 ns, ample for a chain register at the pin.
-  set_output_delay {*}$core -max 5.2 [get_ports {scan_out[*]}]
+  # scan_out crosses the strip to the top's east edge, where the port keeps the reports' 4.2 ns. From the west
+  # banks' pins that is 1.7 mm of buffered wire (1.04 ns, run k3), so the top's share is 5.5 ns and the bank
+  # keeps 2.583 ns, ample for a chain register at the pin (1.2 ns).
+  set_output_delay {*}$core -max 5.5 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 } else {
   # Every port in shift

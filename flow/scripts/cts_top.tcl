@@ -493,6 +493,28 @@ read_constraints $::env(SDC_FILE)
 
 # legal placement
 detailed_placement -max_displacement $displacement
+
+# far clock sinks
+# Legalization and repair can move a flop a few hundred um from the leaf
+# buffer that the tree built for it, into the lower channel, and its clock
+# slew then broke the 150 ps limit at typical (182 and 163 ps, runs k2 and
+# k3, at 760 um). Each flop more than 500 um from its clock driver gets a
+# buffer beside it.
+set far_sinks 0
+foreach pin [clock_sinks] {
+  if {[string match *u_macro* [get_full_name $pin]]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver_iterm [$iterm getNet]]
+  if {$driver eq ""} continue
+  lassign [iterm_center $iterm] x y
+  lassign [iterm_center $driver] dx dy
+  if {[um [expr {abs($dx - $x) + abs($dy - $y)}]] <= 500.0} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] -location [list [um $x] [um $y]] \
+    -buffer_name clock_sink_buffer -net_name clock_sink_net
+  incr far_sinks
+}
+puts "far clock sinks buffered: $far_sinks"
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect
 check_supply_pins
