@@ -202,9 +202,16 @@ working cases through the specification alone.
        0.15 ns budgeted. With a bank copy 0.15 ns under L_B the flat skew
        would reach 0.781 ns.
      - medium
-     - Open. Taps placed by flop count, or the shadow gate fed from an
-       earlier spine node, would narrow the strip.
-     - flat clock metrics script, 0.686 ns in run o3
+     - Open. The gated groups (merge slots and queues, register file,
+       shadow register) arrive 0.25 to 0.55 ns after the ungated ones. Gates
+       more than 0.15 ns after the median group are now fed one or two
+       spine levels up, which took the latest group from 3.68 to 3.45 ns at
+       the tree stage, and the flat skew from 0.686 to 0.562 ns (run o5).
+       The strip's own spread is still 0.555 ns on sign-off's extraction,
+       since the report flops are advanced to meet 3.2 ns and the ungated
+       groups sit early. Taps placed by flop count, or a gate tree balanced
+       with its tap, remain to be tried.
+     - flat clock metrics script, 0.562 ns slow and 0.247 ns fast in run o5
    * - F3
      - The skew budget adds to 0.70 ns in the worst case, not 0.65 ns.
      - low
@@ -232,17 +239,17 @@ working cases through the specification alone.
        stand 1.44 um from the upper banks, so the RAMs' and banks' edge
        shapes come closer than NW.b1 (1.8 um) and M2.b allow.
      - high
-     - Open. The top's DRC found 321 markers there (run s9). A two-row gap
-       (run s11) left no marker, but cleared global route only with the
-       register port's logic pushed out of the lower channel, which broke
-       timing; the gap needs that logic held in the channel, or the
-       channel's south pins spread.
-     - the top's DRC (s9, s11)
+     - Closed. Both n-wells reach their outlines, so each RAM now stands
+       NW.b1's 1.8 um off its bank, rounded to the row grid (3.78 um below,
+       5.22 um above), and the floorplan check holds it. A soft blockage
+       keeps the register port's logic out of the lower channel, which
+       global route then clears (run f2), and the fitted wire table lets the
+       flow repair its paths as sign-off sees them.
+     - the top's DRC (s12), floorplan check (RAM separation)
 
 Open
 ----
 
-F2, F4 and F6 stay open. The flat scripts that R9 and C3 rest on now run on
-sign-off's own extraction of both levels (run o3) and meet their limits;
-the bank passes whole sign-off (s8) and the top every sign-off check but
-DRC (s9).
+F2 stays open: the flat skew meets its 0.8 ns limit at both corners (run
+o5), but the strip's own spread is 0.555 ns against the 0.15 ns planned.
+F4 and F6 are closed. Both levels pass whole sign-off in run s12.

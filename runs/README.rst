@@ -339,6 +339,83 @@ A dash means the stage did not produce the figure.
      - 0 / see record
      - -
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - f0
+     - 756c530 with the host_clk registers fixed in the channel
+     - prach_top
+     - global route
+     - -
+     - -
+     - -
+     - 836
+     - -
+     - -
+     - `RAMs off the banks <ram_separation.rst>`_
+   * - f1
+     - 756c530 with no channel blockage
+     - prach_top
+     - global route
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - -
+     - `RAMs off the banks <ram_separation.rst>`_
+   * - f2
+     - 9324f7d
+     - prach_top
+     - global route
+     - +0.051
+     - 0
+     - +0.040
+     - 0
+     - -
+     - -
+     - `RAMs off the banks <ram_separation.rst>`_
+   * - k1
+     - 60c9f42
+     - prach_bank
+     - sign-off
+     - +0.140
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 355,180
+     - `Flow against sign-off wires <rc_correlation.rst>`_
+   * - k2
+     - 8cca37d
+     - prach_top
+     - sign-off, drc not finished
+     - +0.019
+     - 0
+     - +0.031
+     - 0
+     - not finished
+     - -
+     - `RAMs off the banks <ram_separation.rst>`_
+   * - k3
+     - b045f5d
+     - prach_top
+     - sign-off without drc, lvs and function
+     - +0.115
+     - 0
+     - +0.030
+     - 0
+     - -
+     - 529,640
+     - `RAMs off the banks <ram_separation.rst>`_
+   * - s12, o5
+     - afae0c9, clean checkout
+     - both
+     - make signoff: SIGNOFF PASS at both levels, own scripts pass
+     - +0.140 / +0.141
+     - 0 / 0
+     - +0.041 / +0.032
+     - 0
+     - 0 / 0
+     - 355,182 / 529,986
+     - `Sign-off from make signoff <make_signoff.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal

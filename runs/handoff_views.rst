@@ -282,3 +282,137 @@ names them. ``signoff/prach_top.toml`` would need::
 and ``signoff/prach_bank.toml`` the same two entries for
 ``prach_bank_*.lib`` and ``prach_bank.lef`` under ``handoff/prach_bank``.
 No view is committed yet.
+
+Run s12
+-------
+
+``make handoff`` ran on the clean checkout of run s12 after its ``make
+signoff``, on 4 threads, and found every view present and non-empty::
+
+   ok   handoff: build/handoff/prach_top/prach_top.gds
+   ...
+   ok   handoff: build/handoff/prach_bank/latency_sheet.csv
+
+The cross-check of s12's views, as written by
+``scripts/handoff_compare.tcl``, follows. The causes above still explain
+the gains. The largest setup gain is now 0.338 ns (``scan_out``, slow) and
+the largest hold gain 0.317 ns (``scan_in``, slow), 0.112 and 0.164 ns at
+fast, beside the resets. At fast the model's maximum ``clk`` insertion
+(0.402 ns without a driver) lies far under the flat 1.174 ns, so the chip's
+tree must be balanced to the flat figures of the integration notes, not to
+the model.
+
+Port arcs at the slow corner, ns
+
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+reg_ack    output  1     2.314      2.297       2.005       2.193        0.018       0.188
+reg_addr   input   8     1.229      1.112       0.232       0.138        0.117       0.109
+reg_rdata  output  30    2.471      2.457       1.774       1.956        0.019       0.203
+reg_req    input   1     1.062      0.954       -0.585      -0.678       0.108       0.093
+reg_wdata  input   29    1.175      1.069       0.030       -0.076       0.109       0.108
+reg_we     input   1     0.948      0.852       -0.493      -0.581       0.096       0.088
+rpt_data   output  64    3.946      3.997       2.669       3.004        -0.042      0.388
+rpt_ready  input   1     1.352      1.103       1.304       1.162        0.249       0.142
+rpt_valid  output  1     3.020      3.100       2.696       3.033        -0.080      0.337
+rx_data    input   32    -0.627     -0.774      1.589       1.471        0.147       0.147
+rx_last    input   1     1.063      0.839       1.417       1.287        0.224       0.130
+rx_ready   output  1     3.608      3.483       3.175       3.384        0.125       0.209
+rx_valid   input   1     1.719      1.464       1.273       1.136        0.255       0.138
+scan_in    input   21    0.333      0.227       1.600       1.449        0.156       0.154
+scan_out   output  21    5.345      5.185       1.883       2.066        0.160       0.328
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+
+Worst slack with the budgets at the slow corner, ns
+
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+host_rst_n  input   1     6.871       8.084        1.213       -          -           -
+reg_ack     output  1     9.277       9.479        0.202       1.194      1.263       0.070
+reg_addr    input   8     9.578       9.598        0.020       0.440      0.703       0.277
+reg_rdata   output  30    9.121       9.319        0.203       0.963      1.027       0.084
+reg_req     input   1     9.738       9.752        0.014       1.266      1.524       0.259
+reg_wdata   input   29    9.621       9.635        0.014       0.642      0.916       0.277
+reg_we      input   1     9.860       9.860        -0.000      1.166      1.423       0.257
+rpt_data    output  64    2.237       2.365        0.136       0.538      0.760       0.275
+rpt_ready   input   1     0.142       0.295        0.153       0.682      0.989       0.306
+rpt_valid   output  1     3.163       3.262        0.099       0.565      0.789       0.224
+rst_n       input   1     6.203       8.364        2.161       -          -           -
+rx_data     input   32    3.016       3.069        0.053       0.410      0.688       0.310
+rx_last     input   1     1.323       1.454        0.131       0.574      0.867       0.293
+rx_ready    output  1     3.475       3.778        0.303       1.044      1.140       0.096
+rx_valid    input   1     0.668       0.830        0.162       0.717      1.018       0.301
+scan_in     input   21    2.057       2.068        0.064       0.389      0.704       0.317
+scan_out    output  21    0.838       1.176        0.338       1.010      1.136       0.215
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+
+Clock insertion at the slow corner, ns
+
+========  ============  ========  =========  ========  =========
+clock     clock port    flat min  model min  flat max  model max
+========  ============  ========  =========  ========  =========
+clk       no driver     1.866     1.964      2.618     2.493
+clk       sg13g2_buf_2  2.491     2.476      3.308     3.005
+host_clk  no driver     0.650     0.684      1.212     1.155
+host_clk  sg13g2_buf_2  1.275     1.191      1.903     1.661
+========  ============  ========  =========  ========  =========
+
+Port arcs at the fast corner, ns
+
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+reg_ack    output  1     0.992      0.984       0.869       0.949        0.008       0.081
+reg_addr   input   8     0.327      0.278       0.226       0.186        0.048       0.047
+reg_rdata  output  30    1.027      1.021       0.742       0.819        0.009       0.085
+reg_req    input   1     0.309      0.267       -0.136      -0.180       0.041       0.043
+reg_wdata  input   29    0.357      0.313       0.135       0.099        0.048       0.047
+reg_we     input   1     0.236      0.198       -0.071      -0.107       0.039       0.037
+rpt_data   output  64    1.663      1.681       1.183       1.324        -0.015      0.162
+rpt_ready  input   1     0.387      0.283       0.653       0.591        0.104       0.062
+rpt_valid  output  1     1.335      1.364       1.193       1.335        -0.029      0.142
+rx_data    input   32    -0.376     -0.441      0.778       0.726        0.065       0.065
+rx_last    input   1     0.213      0.121       0.702       0.645        0.093       0.057
+rx_ready   output  1     1.570      1.515       1.392       1.483        0.055       0.091
+rx_valid   input   1     0.453      0.348       0.650       0.591        0.105       0.059
+scan_in    input   21    -0.015     -0.059      0.793       0.724        0.070       0.069
+scan_out   output  21    2.219      2.153       0.849       0.929        0.066       0.138
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+
+Worst slack with the budgets at the fast corner, ns
+
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+host_rst_n  input   1     7.545       8.110        0.566       -          -           -
+reg_ack     output  1     10.176      10.205       0.029       0.441      0.519       0.078
+reg_addr    input   8     10.976      11.027       0.051       0.092      0.149       0.064
+reg_rdata   output  30    10.141      10.168       0.030       0.314      0.388       0.082
+reg_req     input   1     10.992      11.037       0.045       0.457      0.517       0.060
+reg_wdata   input   29    10.943      10.991       0.051       0.186      0.239       0.062
+reg_we      input   1     11.066      11.109       0.043       0.390      0.443       0.053
+rpt_data    output  64    3.262       3.259        0.001       0.190      0.334       0.164
+rpt_ready   input   1     2.429       2.540        0.110       0.228      0.302       0.074
+rpt_valid   output  1     3.589       3.576        -0.013      0.200      0.345       0.144
+rst_n       input   1     7.315       8.303        0.988       -          -           -
+rx_data     input   32    4.090       4.162        0.073       0.106      0.170       0.075
+rx_last     input   1     3.501       3.600        0.100       0.181      0.249       0.069
+rx_ready    output  1     4.255       4.325        0.071       0.399      0.492       0.093
+rx_valid    input   1     3.261       3.373        0.112       0.232      0.304       0.071
+scan_in     input   21    3.776       3.826        0.077       0.090      0.170       0.080
+scan_out    output  21    2.706       2.787        0.082       0.373      0.481       0.141
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+
+Clock insertion at the fast corner, ns
+
+========  ============  ========  =========  ========  =========
+clock     clock port    flat min  model min  flat max  model max
+========  ============  ========  =========  ========  =========
+clk       no driver     0.851     0.896      1.174     0.402
+clk       sg13g2_buf_2  1.020     1.067      1.361     0.573
+host_clk  no driver     0.318     0.335      0.576     0.549
+host_clk  sg13g2_buf_2  0.491     0.505      0.767     0.719
+========  ============  ========  =========  ========  =========
+

@@ -11,40 +11,58 @@ hypothesis bank `prach_bank` is hardened once and placed four times. The
 specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![placed bank, run p2](runs/images/p2_bank_placed.png)
+![routed top, run s12](runs/images/top_routed.png)
 
-The placed bank (run p2): two FFT RAMs on the north edge, two profile RAMs on
-the south edge, and the interface corner at the south-east.
+The routed top of run s12: the four banks in the corners, the symbol-buffer
+RAMs at the ends of the strip between them, and the channel between the two
+lower banks, whose foot holds the 81 south pins.
+
+Both levels are signed off. `make signoff` on a clean checkout of commit
+afae0c9, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
+at `prach_top`, and every project script passed (run s12, own scripts o5).
+The release runs (`signoff run ... --release` at both levels) are still to
+be made on that commit, so release 1.0 is not declared yet.
 
 ## Targets and results
 
+Every figure comes from run s12 (`make signoff` on a clean checkout of
+commit afae0c9) or from the own scripts of the same run (o5), unless the
+row names another run.
+
 | target | required | measured | run |
 |---|---|---|---|
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s4) |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s4) |
-| bank cells (plan 17,000) | about 17,000 | 20,567 synthesized (19,544 without buffers) | s8 (20,469 at p2) |
-| top cells (plan 13,000) | about 13,000 | 17,541 synthesized (16,446 without buffers) | s9 (17,561 at p4) |
-| placed setup slack, slow corner | no worse than -0.42 ns at placement | bank -0.205 ns, top -0.008 ns | p2, p4 |
-| bank setup and hold, every mode and corner, sign-off | met | setup +0.312 ns (slow, maximum RC), hold +0.046 ns | s8 |
-| top setup and hold, sign-off | met | setup +0.106 ns, hold +0.030 ns | s9 |
-| top electrical, IR drop | clean, 1.5% | clean; IR drop 0.28% | s9 |
-| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 3.300 ns slow, 1.458 ns fast | o3 |
-| flat skew | at most 0.8 ns | 0.686 ns slow, 0.296 ns fast | o3 |
-| flat timing across both levels, sign-off extraction | met | setup +0.106 ns, hold +0.030 ns | o3 |
-| top's share of each bank's rst_n | within 3.5 ns | 0.80 to 1.02 ns | o3 |
-| bank copies against the latency sheet's L_B (1.446 ns) | within 150 ps | +23 to +24 ps | o3 |
-| report and rx_ready flops' insertion | at most 3.2 ns | 2.914 ns | o3 |
-| hold buffers, flat | under 10% of cell area | 1.75% | o3 |
-| bank utilization, routed | 56% | 56.21% | o3 |
-| static IR drop | 1.5% per level | bank 0.08%, top 0.28% | s6, s9 |
-| DRC, LVS | clean | bank 0 violations, LVS pass; top LVS pass, DRC 321 markers at the RAM-bank edges | s8, s9 |
-| scan chains | at most 1,500 flops | 4 per bank of 487 or 488, top 4 of 1,141 on clk and 1 of 75 on host_clk, all shifted | o3 |
-| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | t5 |
+| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s12) |
+| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s12) |
+| bank cells (planned 20,500) | about 17,000 in the requirements | 20,567 synthesized (19,542 without buffers) | s12 |
+| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized (16,444 without buffers) | s12 |
+| bank setup and hold, every mode and corner, sign-off | met | setup +0.140 ns (slow, maximum RC), hold +0.041 ns (fast) | s12 |
+| top setup and hold, every mode and corner, sign-off | met | setup +0.141 ns, hold +0.032 ns | s12 |
+| flat timing across both levels, both modes and corners | met | setup +0.091 ns (func, slow), hold +0.032 ns (fast) | o5 |
+| slack after routing, before the ECO, against sign-off | within about 0.1 ns | bank +0.131 against +0.140 ns, top +0.030 against +0.141 ns | s12 |
+| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s12 |
+| static IR drop | 1.5% per level | bank 0.073%, top 0.228% | s12 |
+| power, sustained workload, typical | reported | top 154.6 mW with its four banks (119.9 mW in macros), bank 29.7 mW | s12 |
+| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 3.315 ns slow, 1.375 ns fast | o5 |
+| flat skew, func and shift | at most 0.8 ns | 0.562 ns slow, 0.247 ns fast | o5 |
+| clock slew, typical | at most 150 ps | 107 ps at the top | s12 |
+| report and rx_ready flops' insertion | at most 3.2 ns | 2.987 ns | o5 |
+| bank copies against the latency sheet's L_B (1.480 ns slow, 0.670 ns fast) | within 150 ps | +22 to +24 ps slow, +5 to +6 ps fast | o5 |
+| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.232 of 5.5 ns, scan_in 4.794 of 5.2 ns, rst_n 1.123 of 3.5 ns | o5 |
+| hold buffers, flat | under 10% of cell area | 1.72% | o5 |
+| bank utilization, routed | 56%, within half a point | 56.25% | o5 |
+| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s12 |
+| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s12 |
+| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 4 of 1,141 on clk and 1 of 75 on host_clk, 12,435 flops shifted | o5 |
+| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o5 |
+| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control | s12 |
 
 Run names refer to [runs/](runs/README.rst), where each row names its
-commit. The flat figures (o3) come from the project's own scripts on
-sign-off's own per-corner extraction of both levels (maximum RC at slow,
-minimum RC at fast).
+commit. The flat figures come from the project's own scripts on sign-off's
+own per-corner extraction of both levels (maximum RC at slow, minimum RC at
+fast). Power is taken by sign-off on the final netlist from the `workload`
+bench run, over its two whole 1 ms periods of eight-root occasions at the
+full rate of one occasion a millisecond (16,956 to 2,017,100 ns of the
+run); each bank copy counts with its own level's power over the same window.
 
 ## Building and testing
 
@@ -63,6 +81,8 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make gds-bank views-bank latency-bank` | the bank routed, its ECO on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
 | `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty and LEF timed in a wrapper against flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)) |
+| `signoff run signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants` | the top's function checks with the bench runs too long for CI (the `counters` run, 3.6 million cycles) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Every stage saves a database in `build/LEVEL/` and is redone only when the
@@ -86,15 +106,37 @@ Changes after the freeze:
 | The FFT engine's and the profile port's checks in `prach_bank` apply once the bank has been in reset at a clock edge | The top's gate-level runs from random starts (sign-off's gatesim, run w6) fired them at the first edge, before reset had acted. The flag drives only the checks, and synthesis removes it. |
 | The peak detector's clock gate in `prach_bank` also opens while `rst_n` is low | In the same gate-level runs the bank, simulated as its RTL inside the top's netlist, could find its `rst_n` low from the start with no falling edge, so the registers behind the gate kept their random state and sent a result word out of reset. All 20 gate-level runs pass with the change (run w7). |
 
-The bank is signed off: `make signoff` gave SIGNOFF PASS at `prach_bank`
-(runs s6, s8 and s10). The top is not: in run s9 every sign-off check
-passed but DRC, whose 321 markers all lay where a symbol-buffer RAM meets
-a bank. A two-row gap there (run s11) cost the lower channel its routing
-and the top its timing, so the floorplan of s9 stands and the DRC miss is
-open (review item F6). Records are in
-[runs/make_signoff.rst](runs/make_signoff.rst). The own scripts pass scan
-shift through all 21 chains, the four-state reset, flat timing, clock
-insertion and skew, the latency sheet, output-flop insertion, utilization
-and the hold-buffer share; the bank budgets miss one func-mode scan input
-by 59 ps. Each open item stands in `signoff/pending` with its
-figure.
+Both levels are signed off by run s12 (records in
+[runs/make_signoff.rst](runs/make_signoff.rst)). `signoff/pending` is empty.
+The symbol-buffer RAMs now stand NW.b1's 1.8 um off the banks, which ends
+the top's DRC markers of run s9 ([runs/ram_separation.rst](runs/ram_separation.rst)),
+and every stage estimates wires as sign-off extracts them, so each level
+reaches routing within about 0.1 ns of its sign-off slack
+([runs/rc_correlation.rst](runs/rc_correlation.rst)). The bank's `scan_in`
+and `scan_out` budgets are derived from the top's floorplan (5.2 and 5.5 ns,
+specification, Ports).
+
+Open, and not a sign-off target: review item F2. The strip's own clock
+spread is 0.555 ns on sign-off's extraction against the 0.15 ns planned,
+while the flat skew meets its 0.8 ns limit (0.562 ns). Three mutants of the
+top survive CI's bench (runs/mutants.rst); the `dropped[14]` survivor is
+killed by the `counters` run of `signoff/prach_top_long.toml`, which is too
+long for CI.
+
+## Hand-off
+
+`make handoff` writes the views below to `build/handoff/` from the
+signed-off databases, and was run on s12's. The integration notes are in
+[doc/integration.rst](doc/integration.rst), and the cross-check of the
+top's timing model against flat timing in
+[runs/handoff_views.rst](runs/handoff_views.rst).
+
+| level | files |
+|---|---|
+| `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
+| `prach_bank` | `prach_bank.gds`, `prach_bank.lef`, `prach_bank_slow.lib`, `prach_bank_fast.lib`, `prach_bank.v`, `prach_bank_slow.spef`, `prach_bank_fast.spef`, `prach_bank_func.sdc`, `prach_bank_shift.sdc`, `latency_sheet.csv` |
+
+The Liberty models are written one corner a session, without a driving
+cell on the clock. They read the ports 0.1 to 0.34 ns better than flat
+timing (no derates, one clock-to-output for both checks), so chip sign-off
+should time the block's ports from the netlist and SPEF.
