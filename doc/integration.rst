@@ -14,12 +14,9 @@ function and the ports are specified in the Wallowa-PRACH specification and
 the Wallowa-PRACH interface specification.
 
 Every figure here names the run that made it (see the run records). The bank
-was signed off in run s8, and run s10 rebuilt the same bank layout. In run s9
-the top passed every sign-off check but DRC, whose markers lie where the
-symbol-buffer RAMs meet the banks (design review, item F6). Run o3 is the
-project's own scripts on the layouts of s8 and s9. The top floorplan is
-being changed so that the symbol-buffer RAMs stand a DRC-derived distance
-off the banks, and the release run will replace the top's figures. Figures
+and the top were signed off together in run s12, ``make signoff`` on a clean
+checkout, and run o5 is the project's own scripts on the same layouts. A
+few figures still come from earlier runs, which are named. Figures
 that rest on the bank's abstract or timing model, or on a typical-only
 model, are marked as estimates.
 
@@ -67,10 +64,9 @@ The single pins of the south row are ``clk`` at x 1,645.92 um (Metal2),
 ``test_mode`` at 1,648.32 (Metal4), ``reg_req`` at 1,648.80 (Metal2),
 ``reg_we`` at 1,649.28 (Metal4) and ``reg_ack`` at 1,649.76 (Metal2). The
 row fills the mouth of the 39.84 um channel between the two lower banks. The
-positions are read from the DEF of run s11, and s9 has the same pins. The
-west and east rows are centred on the strip's capture band, so they may move
-by a track with the coming floorplan change, and the release run's DEF is
-the reference.
+positions are read from the DEF of run s11, and s12 has the same pins,
+since the capture band's centre did not move when the RAMs stood off the
+banks. The DEF of run s12 is the reference.
 
 The block's tracks start at its origin: Metal1 to Metal5 every 0.48 um
 across and 0.42 um up, TopMetal2 every 4.0 um from 2.0 um. A copy placed
@@ -84,7 +80,8 @@ Clocks
 ``clk`` enters at the south pin and climbs the lower channel to a root at the
 centre of the block. From there four equal branches feed the four banks, and
 a spine of 16 taps feeds the strip's flops, balanced to the banks' flops.
-``host_clk`` feeds a small tree of 75 flops at the foot of the lower channel.
+``host_clk`` climbs the lower channel too and feeds a tree of 75 flops in the
+strip above the channel and in its open part.
 The table gives the insertion from each clock pin. The mean register arrival
 is the sign-off's own reference, each register midway between its early and
 late arrival, over the top's own registers (the bank registers and the RAMs
@@ -97,52 +94,52 @@ every flop and RAM clock pin of both levels (12,396 sinks on ``clk``).
 
    * - Clock
      - Corner
-     - Mean register arrival (ns, s9)
-     - Earliest to latest sink, flat (ns, o3)
-     - Skew, flat (ns, o3)
+     - Mean register arrival (ns, s12)
+     - Earliest to latest sink, flat (ns, o5)
+     - Skew, flat (ns, o5)
    * - ``clk``
      - slow
-     - 2.747
-     - 2.613 to 3.300
-     - 0.686
+     - 2.850
+     - 2.753 to 3.315
+     - 0.562
    * - ``clk``
      - typical
-     - 1.772
+     - 1.780
      - not measured
      -
    * - ``clk``
      - fast
-     - 1.213
-     - 1.161 to 1.458
-     - 0.296
+     - 1.171
+     - 1.128 to 1.375
+     - 0.247
    * - ``host_clk``
      - slow
-     - 0.488
-     - 0.484 to 0.553
-     - 0.068
+     - 1.455
+     - 1.409 to 1.903
+     - 0.494
    * - ``host_clk``
      - typical
-     - 0.314
+     - 0.897
      - not measured
      -
    * - ``host_clk``
      - fast
-     - 0.215
-     - 0.209 to 0.251
-     - 0.042
+     - 0.577
+     - 0.542 to 0.767
+     - 0.225
 
 Both modes use the same trees, and func and shift give the same figures at
-each corner (s9 and o3 measured both). The banks' own registers arrive at
-2.672 to 2.696 ns (slow) and 1.199 to 1.213 ns (fast) on average, close to
-the top's mean (o3). The figures take the clock pins as driven by
+each corner (s12 and o5 measured both). The banks' own registers arrive at
+2.923 to 2.926 ns (slow) and 1.222 to 1.224 ns (fast) on average, close to
+the top's mean (o5). The figures take the clock pins as driven by
 ``sg13g2_buf_2``, like every input.
 
 The chip's tree must balance each copy's ``clk`` pin as a sink with an
-insertion of the mean register arrival: 2.747 ns at the slow corner,
-1.772 ns at typical and 1.213 ns at fast. The clock then reaches the pin that
+insertion of the mean register arrival: 2.850 ns at the slow corner,
+1.780 ns at typical and 1.171 ns at fast. The clock then reaches the pin that
 much earlier than the registers of the front end and the scheduler, and the
 block's registers see about the same edge as theirs. ``host_clk`` is
-balanced the same way to 0.488, 0.314 and 0.215 ns. Both copies take the same
+balanced the same way to 1.455, 0.897 and 0.577 ns. Both copies take the same
 targets. The chip must treat ``clk`` and ``host_clk`` as asynchronous, since
 the block's host bridge is the only place where they meet and is constrained
 inside the block.
@@ -156,8 +153,9 @@ not from the clock pin. An input budget is what the neighbour may take from
 that edge to our pin (its clock-to-output and wire), and an output budget is
 what the neighbour needs from our pin to its capture edge (wire and setup).
 The minimum delay is 0 ns on every port. The slack columns are the block's
-own margin at those budgets in sign-off (run s9), setup at the slow corner and
-hold at the fast corner, over the ports of the row.
+own margin at those budgets in run s12, setup at the slow corner and hold at
+the fast corner, over the ports of the row, as the hand-off cross-check
+reads them from the top's netlist and sign-off SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -175,77 +173,64 @@ hold at the fast corner, over the ports of the row.
      - ``clk``
      - 3.3
      -
-     - 0.373
-     - 0.045
+     - 0.668
+     - 0.106
    * - ``rx_ready``
      - out
      - ``clk``
      - 3.3
      - 10
-     - 3.358
-     - 0.435
+     - 3.475
+     - 0.399
    * - ``rpt_ready``
      - in
      - ``clk``
      - 4.2
      -
-     - 0.175
-     - 0.244
+     - 0.142
+     - 0.228
    * - ``rpt_valid``, ``rpt_data``
      - out
      - ``clk``
      - 4.2
      - 50
-     - 2.125
-     - 0.226
+     - 2.237
+     - 0.190
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - in
      - ``host_clk``
      - 8.0
      -
-     - 10.342
-     - 0.155
+     - 9.578
+     - 0.092
    * - ``reg_ack``, ``reg_rdata``
      - out
      - ``host_clk``
      - 9.0
      - 20
-     - 9.071
+     - 9.121
      - 0.314
-   * - ``scan_in[19:0]`` (estimate)
+   * - ``scan_in`` (bit 20 on ``host_clk``)
      - in
      - ``clk``
      - 3.3
      -
-     - 2.255
-     - 0.156
-   * - ``scan_in[20]``
-     - in
-     - ``host_clk``
-     - 3.3
-     -
-     - 14.612
-     - 0.482
-   * - ``scan_out[19:0]`` (estimate)
+     - 2.057
+     - 0.090
+   * - ``scan_out`` (bit 20 on ``host_clk``)
      - out
      - ``clk``
      - 4.2
      - 20
-     - 0.895
-     - 0.367
-   * - ``scan_out[20]``
-     - out
-     - ``host_clk``
-     - 4.2
-     - 20
-     - 13.568
-     - 0.593
+     - 0.838
+     - 0.373
 
 Inputs are timed as driven by ``sg13g2_buf_2``. In shift every port has a
 budget of 10 ns on its clock and a load of 20 fF. The scan rows are
-estimates, because their worst paths pass through a bank's timing model. The
-flat run (o3) gives the same worst setup and hold slack as sign-off
-(+0.106 ns and +0.030 ns).
+estimates, because their worst paths pass through a bank's timing model.
+Sign-off gives the top +0.141 ns of setup and +0.032 ns of hold (s12), and
+the flat run across both levels +0.091 ns and +0.032 ns (o5), its setup
+figure on a path inside a bank.
 
 With the chip's tree balanced as above, the neighbour's registers are
 clocked with our mean register arrival. The front end then has 3.3 ns from
@@ -336,7 +321,7 @@ Scan
 ====
 
 Full scan is stitched in 21 chains, each on one clock, and all 12,435 scan
-flops shift in the own scan simulation (run o3).
+flops shift in the own scan simulation (run o5).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +330,7 @@ flops shift in the own scan simulation (run o3).
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (o3)
+     - Flops per chain (o5)
    * - 4b to 4b+3, b = 0 to 3
      - ``u_bank0`` to ``u_bank3``, four each
      - ``clk``
@@ -436,20 +421,21 @@ ideal supplies on all of its pin shapes.
      - Run
    * - bank, from its TopMetal1 pins
      - 1.5%
-     - 0.067%
-     - 0.076%
-     - s10 (the bank of s8)
+     - 0.068%
+     - 0.073%
+     - s12
    * - top, from its TopMetal2 straps
      - 1.5%
-     - 0.276%
-     - 0.223%
-     - s9
+     - 0.214%
+     - 0.228%
+     - s12
 
 The chip's drop up to the straps is outside these shares. Because the
 block's analysis holds every strap ideal along its length, the chip's share
-includes the drop along the straps from the edges inward. With the 158.0 mW
-of run s9 (typical corner, workload activity, each bank counted at the
-30.63 mW of its own run, so an estimate) spread evenly over the straps, and
+includes the drop along the straps from the edges inward. With the 154.6 mW
+of run s12 (typical corner, over the workload's sustained window, each bank
+counted at the 29.7 mW of its own run, so an estimate) spread evenly over
+the straps, and
 TopMetal2 at the kit's 0.0145 ohm per square, the straps add about 0.2% at
 the middle of the block when they are fed at both edges and about 0.9% when
 fed from one edge only (estimate).
@@ -468,12 +454,12 @@ north and south edges, and in each bank an FFT RAM and a profile RAM meet the
 west or the east edge. The strip's rows run to the west and east edges too.
 The chip must therefore keep a halo of at least 5 um around the outline free
 of rows, cells and macros. That is the keep-out that the top holds around
-each bank, where the top's DRC (s9) found no marker. Two copies side by
+each bank, where the top's DRC (s12) found no marker. Two copies side by
 side then stand at least 10 um apart. Only the chip's wires to the pins and
 its TopMetal2 supply stubs cross the halo. The abstract carries no antenna gate
 areas, so antenna ratios on the chip's nets into the block must be checked
 with the block's GDS, or each input given a diode. Every input pin drives a
-buffer inside the block (s9).
+buffer inside the block (s12).
 
 
 Hand-off files
@@ -481,10 +467,8 @@ Hand-off files
 
 ``make handoff`` collects the views in ``build/handoff/``, one folder for
 each level, from the build that the last ``make signoff`` left, and each file
-is made by the step named in the table during that run. The bank's build is
-that of run s8, which s10 rebuilt unchanged. The top's build is that of run
-s11, whose floorplan was taken back, so the top's files of record will come
-from the release run, like the figures of this document.
+is made by the step named in the table during that run. The files of record
+are those of run s12, from a clean checkout of afae0c9.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +532,7 @@ the mean register arrival that each copy counts from.
 
 .. generated: budgets func
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o3. Do not edit by hand.
+   from the bank budgets script of run o5. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -564,101 +548,101 @@ the mean register arrival that each copy counts from.
    * - mean register arrival
      - slow
      -
-     - 2.696
-     - 2.682
-     - 2.672
-     - 2.680
+     - 2.923
+     - 2.926
+     - 2.926
+     - 2.925
    * - mean register arrival
      - fast
      -
-     - 1.213
-     - 1.208
-     - 1.199
-     - 1.202
+     - 1.223
+     - 1.224
+     - 1.224
+     - 1.222
    * - ``bc_`` in
      - slow
      - 4.5
-     - 1.373
-     - 1.401
-     - 1.443
-     - 1.455
+     - 1.364
+     - 1.374
+     - 1.407
+     - 1.428
    * - ``bc_`` in
      - fast
      - 4.5
-     - 0.485
-     - 0.494
-     - 0.532
-     - 0.541
+     - 0.481
+     - 0.490
+     - 0.487
+     - 0.504
    * - ``cfg_`` in
      - slow
      - 4.5
-     - 1.450
-     - 1.458
-     - 1.464
-     - 1.450
-   * - ``cfg_`` in
-     - fast
-     - 4.5
-     - 0.517
-     - 0.518
-     - 0.523
-     - 0.516
-   * - ``res_`` out
-     - slow
-     - 4.5
+     - 1.668
      - 1.664
-     - 1.403
-     - 2.039
-     - 1.759
+     - 1.267
+     - 1.259
+   * - ``cfg_`` in
+     - fast
+     - 4.5
+     - 0.569
+     - 0.567
+     - 0.460
+     - 0.458
+   * - ``res_`` out
+     - slow
+     - 4.5
+     - 1.653
+     - 1.501
+     - 2.141
+     - 1.650
    * - ``res_`` out
      - fast
      - 4.5
-     - 0.655
-     - 0.558
-     - 0.765
-     - 0.682
+     - 0.656
+     - 0.611
+     - 0.798
+     - 0.641
    * - ``rst_n`` in
      - slow
      - 3.5
      - 0.953
-     - 0.795
-     - 1.018
-     - 0.837
+     - 1.123
+     - 0.876
+     - 1.088
    * - ``rst_n`` in
      - fast
      - 3.5
-     - 0.359
-     - 0.323
-     - 0.380
-     - 0.329
+     - 0.348
+     - 0.408
+     - 0.324
+     - 0.395
    * - ``scan_in`` in
-     - slow
-     - 4.5
-     - 4.348
-     - 4.467
-     - 4.474
-     - **4.559** (over)
-   * - ``scan_in`` in
-     - fast
-     - 4.5
-     - 3.728
-     - 3.800
-     - 3.762
-     - 3.796
-   * - ``scan_out`` out
      - slow
      - 5.2
-     - 5.192
-     - 5.159
+     - 4.485
+     - 4.589
+     - 4.632
+     - 4.794
+   * - ``scan_in`` in
+     - fast
+     - 5.2
+     - 3.754
+     - 3.774
+     - 3.794
+     - 3.843
+   * - ``scan_out`` out
+     - slow
+     - 5.5
+     - 5.183
      - 5.122
-     - 5.160
+     - 5.232
+     - 5.175
    * - ``scan_out`` out
      - fast
-     - 5.2
-     - 4.597
-     - 4.579
-     - 4.581
-     - 4.580
+     - 5.5
+     - 4.623
+     - 4.599
+     - 4.636
+     - 4.613
 
 .. end of generated: budgets func
 
@@ -666,7 +650,7 @@ In shift:
 
 .. generated: budgets shift
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o3. Do not edit by hand.
+   from the bank budgets script of run o5. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -682,101 +666,101 @@ In shift:
    * - mean register arrival
      - slow
      -
-     - 2.696
-     - 2.682
-     - 2.672
-     - 2.680
+     - 2.923
+     - 2.926
+     - 2.926
+     - 2.925
    * - mean register arrival
      - fast
      -
-     - 1.213
-     - 1.208
-     - 1.199
-     - 1.202
+     - 1.223
+     - 1.224
+     - 1.224
+     - 1.222
    * - ``bc_`` in
      - slow
      - 20.0
-     - 1.373
-     - 1.401
-     - 1.443
-     - 1.455
+     - 1.364
+     - 1.374
+     - 1.407
+     - 1.428
    * - ``bc_`` in
      - fast
      - 20.0
-     - 0.485
-     - 0.494
-     - 0.533
-     - 0.541
+     - 0.482
+     - 0.490
+     - 0.487
+     - 0.504
    * - ``cfg_`` in
      - slow
      - 20.0
-     - 1.449
-     - 1.458
-     - 1.463
-     - 1.450
-   * - ``cfg_`` in
-     - fast
-     - 20.0
-     - 0.517
-     - 0.518
-     - 0.523
-     - 0.517
-   * - ``res_`` out
-     - slow
-     - 20.0
+     - 1.668
      - 1.664
-     - 1.403
-     - 2.039
-     - 1.759
+     - 1.267
+     - 1.259
+   * - ``cfg_`` in
+     - fast
+     - 20.0
+     - 0.569
+     - 0.567
+     - 0.460
+     - 0.458
+   * - ``res_`` out
+     - slow
+     - 20.0
+     - 1.653
+     - 1.501
+     - 2.141
+     - 1.650
    * - ``res_`` out
      - fast
      - 20.0
-     - 0.655
-     - 0.558
-     - 0.765
-     - 0.682
+     - 0.656
+     - 0.611
+     - 0.798
+     - 0.641
    * - ``rst_n`` in
      - slow
      - 20.0
-     - 12.156
-     - 12.175
-     - 12.147
-     - 12.196
+     - 12.247
+     - 12.294
+     - 12.204
+     - 12.223
    * - ``rst_n`` in
      - fast
      - 20.0
-     - 10.760
-     - 10.767
-     - 10.754
-     - 10.768
+     - 10.795
+     - 10.810
+     - 10.757
+     - 10.766
    * - ``scan_in`` in
      - slow
      - 20.0
-     - 11.048
-     - 11.167
-     - 11.174
-     - 11.259
+     - 11.185
+     - 11.289
+     - 11.332
+     - 11.494
    * - ``scan_in`` in
      - fast
      - 20.0
-     - 10.428
-     - 10.500
-     - 10.462
-     - 10.496
+     - 10.454
+     - 10.474
+     - 10.494
+     - 10.543
    * - ``scan_out`` out
      - slow
      - 20.0
-     - 10.992
-     - 10.959
+     - 10.983
      - 10.922
-     - 10.960
+     - 11.032
+     - 10.975
    * - ``scan_out`` out
      - fast
      - 20.0
-     - 10.397
-     - 10.379
-     - 10.381
-     - 10.380
+     - 10.423
+     - 10.399
+     - 10.436
+     - 10.413
 
 .. end of generated: budgets shift
 
@@ -797,7 +781,7 @@ over all sinks, and every placed copy must come within 150 ps of it.
 
 .. generated: latency sheet
    Written by scripts/integration_tables.py
-   from the latency sheet of run s8. Do not edit by hand.
+   from the latency sheet of run s12. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -812,45 +796,45 @@ over all sinks, and every placed copy must come within 150 ps of it.
    * - slow
      - all
      - 1957
-     - 1.446
-     - 1.314
-     - 1.609
-     - 0.295
+     - 1.480
+     - 1.401
+     - 1.723
+     - 0.322
    * - slow
      - flops
      - 1949
-     - 1.446
-     - 1.314
-     - 1.609
-     - 0.295
+     - 1.480
+     - 1.401
+     - 1.723
+     - 0.322
    * - slow
      - rams
      - 8
-     - 1.412
-     - 1.388
-     - 1.437
-     - 0.048
+     - 1.489
+     - 1.401
+     - 1.582
+     - 0.181
    * - fast
      - all
      - 1957
-     - 0.650
-     - 0.590
-     - 0.724
-     - 0.135
+     - 0.670
+     - 0.627
+     - 0.759
+     - 0.133
    * - fast
      - flops
      - 1949
-     - 0.650
-     - 0.590
-     - 0.724
-     - 0.135
+     - 0.670
+     - 0.628
+     - 0.759
+     - 0.131
    * - fast
      - rams
      - 8
-     - 0.632
-     - 0.619
-     - 0.644
-     - 0.025
+     - 0.666
+     - 0.627
+     - 0.706
+     - 0.079
 
 .. end of generated: latency sheet
 
@@ -859,7 +843,7 @@ layout, beside L_B (the difference in parentheses):
 
 .. generated: latency copies
    Written by scripts/integration_tables.py
-   from the clock metrics script of run o3. Do not edit by hand.
+   from the clock metrics script of run o5. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -874,31 +858,31 @@ layout, beside L_B (the difference in parentheses):
      - ``u_bank3`` (ns)
    * - func
      - slow
-     - 1.446
-     - 1.470 (+0.024)
-     - 1.469 (+0.023)
-     - 1.469 (+0.023)
-     - 1.470 (+0.024)
+     - 1.480
+     - 1.503 (+0.023)
+     - 1.502 (+0.022)
+     - 1.502 (+0.022)
+     - 1.504 (+0.024)
    * - func
      - fast
-     - 0.650
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
+     - 0.670
+     - 0.676 (+0.006)
+     - 0.675 (+0.005)
+     - 0.676 (+0.006)
+     - 0.676 (+0.006)
    * - shift
      - slow
-     - 1.446
-     - 1.470 (+0.024)
-     - 1.469 (+0.023)
-     - 1.469 (+0.023)
-     - 1.470 (+0.024)
+     - 1.480
+     - 1.503 (+0.023)
+     - 1.502 (+0.022)
+     - 1.502 (+0.022)
+     - 1.504 (+0.024)
    * - shift
      - fast
-     - 0.650
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
-     - 0.656 (+0.006)
+     - 0.670
+     - 0.676 (+0.006)
+     - 0.675 (+0.005)
+     - 0.676 (+0.006)
+     - 0.676 (+0.006)
 
 .. end of generated: latency copies
