@@ -107,8 +107,24 @@ top's GDS stamp read the bank's abstract before it was written, fixed in
 into its build folder, and two when k3's fixes and the emptied pending list
 were committed.
 
-Not run here: the ``--release`` runs and the long bench configuration
-(``signoff/prach_top_long.toml``), whose mutant figures are in
+Release runs (r1.0)
+~~~~~~~~~~~~~~~~~~~
+
+The same clone was then checked out at 7237b65, which commits s12's record
+and changes nothing that make or sign-off reads besides
+``runs/signoff.csv``. ``make gds-top gds-bank views-bank latency-bank``
+found nothing to redo. Then::
+
+   $ signoff run -j 4 signoff/prach_bank.toml --release --out build/release_bank
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 6 signoff/prach_top.toml --release --out build/release_top
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on the same build found all 19 views present and
+non-empty (runs/handoff_views.rst). Not run for the release: the long bench
+configuration (``signoff/prach_top_long.toml``), whose mutant figures are in
 runs/mutants.rst.
 
 Gate-level runs from random starts (w6, w7)

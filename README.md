@@ -20,8 +20,14 @@ lower banks, whose foot holds the 81 south pins.
 Both levels are signed off. `make signoff` on a clean checkout of commit
 afae0c9, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
 at `prach_top`, and every project script passed (run s12, own scripts o5).
-The release runs (`signoff run ... --release` at both levels) are still to
-be made on that commit, so release 1.0 is not declared yet.
+Release 1.0 is commit 7237b65, which records run s12 and whose flow,
+constraints and RTL equal afae0c9's. On a clean checkout of 7237b65, with
+s12's build (make found nothing to redo), `signoff run
+signoff/prach_bank.toml --release` and `signoff run signoff/prach_top.toml
+--release` both gave SIGNOFF PASS (30 and 31 checks passed, the record
+check included), and `make handoff` wrote and checked every view listed
+under Hand-off. Open in the release: review item F2 (below), which is no
+sign-off target.
 
 ## Targets and results
 
