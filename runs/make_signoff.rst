@@ -107,8 +107,8 @@ top's GDS stamp read the bank's abstract before it was written, fixed in
 into its build folder, and two when k3's fixes and the emptied pending list
 were committed.
 
-Release runs (r1.0)
-~~~~~~~~~~~~~~~~~~~
+Release runs (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same clone was then checked out at 7237b65, which commits s12's record
 and changes nothing that make or sign-off reads besides
