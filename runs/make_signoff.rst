@@ -90,6 +90,30 @@ Own scripts (o5), from ``build/signoff/scripts.log``::
    ok   utilization: 56.25% (cells 355182 um2 in 25416 instances, macros 602601 um2 in 4, core 1702771 um2), target 56% within 0.5 points
    ok   hold_share: flat 2101 hold cells, 33628 of 1950712 um2 = 1.72%, limit under 10%
 
+The worst setup path of each level at the slow corner (sign-off's
+``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+   prach_bank
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_peak.u_pass_gate.u_cell
+             (rising clock gating-check end-point clocked by clk)
+                                           8.1047   data arrival time
+                                           8.2446   data required time
+                                           0.1399   slack (MET)
+
+   prach_top
+   Startpoint: rpt_ready (input port clocked by clk)
+   Endpoint: u_egress.rpt_data[0]$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by clk)
+                                          10.2254   data arrival time
+                                          10.3661   data required time
+                                           0.1407   slack (MET)
+
+The bank's is the synchronized reset into the peak detector's clock gate,
+the top's the report port's ready fanning out to the 64 report registers'
+enables. Pictures of both routed levels of this run are
+``images/bank_routed.png`` and ``images/top_routed.png``.
+
 The flat setup figure (+0.091 ns) is below sign-off's top figure, since it
 includes paths inside the banks and counts the port budgets from the mean
 arrival of all registers, the banks' included. The flat skew is 0.562 ns at
