@@ -21,6 +21,7 @@ CTS_LEAF_SPREAD ?= 0.28
 CTS_TOP_TAPS ?= 16
 CTS_TOP_LEAF_SPREAD ?= 0.45
 CTS_TOP_GROUP_SPREAD ?= 0.35
+CTS_TOP_GATE_LATE ?= 0.15
 HOLD_MARGIN ?= 0.04
 CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN)
@@ -28,7 +29,7 @@ CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_C
 # hundred um apart, each with a local tree.
 CTS_TOP_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) CTS_NDR=$(CTS_NDR) CTS_LEAF_SPREAD=$(CTS_TOP_LEAF_SPREAD) HOLD_MARGIN=$(HOLD_MARGIN) \
-  CTS_TOP_TAPS=$(CTS_TOP_TAPS) CTS_TOP_GROUP_SPREAD=$(CTS_TOP_GROUP_SPREAD)
+  CTS_TOP_TAPS=$(CTS_TOP_TAPS) CTS_TOP_GROUP_SPREAD=$(CTS_TOP_GROUP_SPREAD) CTS_TOP_GATE_LATE=$(CTS_TOP_GATE_LATE)
 
 # routing
 ROUTE_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN)
@@ -342,6 +343,15 @@ $(TOP)/final.spef: $(TOP)/parasitics.stamp $(TOP)/final.odb
 # first (eco1) may add cells, the second (eco) only resizes, each on
 # sign-off's extraction of the database before it.
 ECO1 = $(TOP)/eco1
+# The first round pads the leaves of the strip's clock tree into a window
+# CLOCK_TRIM_SPREAD wide, the report and ingress-ready flops to
+# CLOCK_TRIM_PORT_LATEST at most; the second resizes the pads
+# (clock_trim.tcl).
+CLOCK_TRIM_SPREAD ?= 0.12
+CLOCK_TRIM_PORT_LATEST ?= 3.08
+TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST)
+TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
+  flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
 $(TOP)/rc.stamp: $(TOP)/final.odb $(BANK_VIEWS) FORCE
 	@scripts/content_stamp $@ signoff/prach_top.toml $(TOP)/final.odb
 $(TOP)/rc/done: $(TOP)/rc.stamp $(TOP)/final.odb $(BANK_VIEWS)
@@ -349,10 +359,9 @@ $(TOP)/rc/done: $(TOP)/rc.stamp $(TOP)/final.odb $(BANK_VIEWS)
 
 $(ECO1)/eco.stamp: $(TOP)/rc/done FORCE
 	@mkdir -p $(ECO1)
-	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/eco.tcl $(TOP_SDC) \
-	  $(TOP)/final.odb
+	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(TOP)/final.odb -- $(TRIM_SETTINGS)
 $(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(ECO1)/eco.stamp $(TOP)/rc/done
-	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(TOP),$(ECO1),1))
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(TOP),$(ECO1),1) $(TRIM_SETTINGS))
 
 $(ECO1)/rc.stamp: $(ECO1)/final.odb FORCE
 	@scripts/content_stamp $@ signoff/prach_top.toml $(ECO1)/final.odb
@@ -361,10 +370,9 @@ $(ECO1)/rc/done: $(ECO1)/rc.stamp $(ECO1)/final.odb
 
 $(ECO)/eco.stamp: $(ECO1)/rc/done FORCE
 	@mkdir -p $(ECO)
-	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/eco.tcl $(TOP_SDC) \
-	  $(ECO1)/final.odb
+	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(ECO1)/final.odb -- $(TRIM_SETTINGS)
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/eco.stamp $(ECO1)/rc/done
-	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(ECO1),$(ECO),2))
+	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(ECO1),$(ECO),2) $(TRIM_SETTINGS))
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(ECO1),$(ECO),2) SIGNOFF_MODE=shift)
 
 $(ECO)/rc.stamp: $(ECO)/final.odb FORCE

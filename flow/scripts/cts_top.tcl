@@ -365,14 +365,14 @@ set tap_names [lmap net $tap_nets {$net getName}]
 # A gate's group arrives after the ungated ones by its feed buffer, the gate
 # and its own tree, and the latest group (behind the sequencer's shadow gate)
 # set the strip's spread to 0.571 ns (flat clock metrics, run o3). A gate
-# whose group arrives more than 0.15 ns after the median group is fed from
-# the spine net above its tap, up to two levels up.
+# whose group arrives more than CTS_TOP_GATE_LATE after the median group is
+# fed from the spine net above its tap, up to two levels up.
 for {set level 0} {$level < 2} {incr level} {
   set means [clock_group_means $tap_names]
   set median [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
   set fed 0
   dict for {root time} $means {
-    if {$time - $median <= 0.15 || [$root getMTerm] eq "NULL" || [[$root getMTerm] getName] ne "CLK"} continue
+    if {$time - $median <= $::env(CTS_TOP_GATE_LATE) || [$root getMTerm] eq "NULL" || [[$root getMTerm] getName] ne "CLK"} continue
     set feed [[driver_iterm [$root getNet]] getInst]
     set input [$feed findITerm A]
     set spine ""
@@ -438,7 +438,18 @@ proc port_flop_insertion {} {
 }
 
 # RAMs, the early leaves, then the port flops
+# In run s12 the RAMs hung on nets 358 to 536 um away, two of them on the
+# feed nets of merge-slot gates, whose 54 flops each then came 0.05 to
+# 0.15 ns after the other slots on that tap and were the strip's latest
+# (3.30 ns at sign-off). Each RAM's buffer now stands beside the driver of
+# its source net, so that the long wire to the RAM is on a net of its own.
 hang_ram_clocks $rams {A_CLK}
+foreach ram $rams {
+  set buffer [[driver_iterm [[$ram findITerm A_CLK] getNet]] getInst]
+  lassign [iterm_center [driver_iterm [[$buffer findITerm A] getNet]]] x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
 pad_early_leaves $::env(CTS_LEAF_SPREAD) sg13g2_buf_2
 advance_sinks [port_flop_clock_pins] 3.1 sg13g2_buf_8
 

@@ -108,6 +108,21 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# clock trim of the top's strip (clock_trim.tcl): delay cells in the first
+# round, their sizes in the second
+if {$design eq "prach_top"} {
+  source flow/scripts/clock_tree.tcl
+  source flow/scripts/clock_trim.tcl
+  set port_flops [get_fanin -to [get_ports {rpt_valid rpt_data[*] rx_ready}] -startpoints_only -only_cells]
+  set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock"]
+  set bank_center [bank_sheet_center build/prach_bank/latency_sheet.csv]
+  if {$round == 1} {
+    trim_strip_clock $bank_center $port_clock_pins
+  } else {
+    retrim_strip_clock $bank_center $port_clock_pins
+  }
+}
+
 # loads and slews
 # Capacitance and slew misses at the slow corner with maximum RC, such as a
 # RAM output whose capture registers sit across a channel, get buffers.
