@@ -19,16 +19,16 @@ prach_top,bench_correlation_cycles,6365
 prach_top,bench_occasion_cycles,102957
 prach_top,bench_sustained_from_ns,16955.5
 prach_top,bench_sustained_to_ns,2.01712e+06
-prach_top,cell_area_um2,529986
+prach_top,cell_area_um2,537389
 prach_top,core_area_um2,8.53725e+06
 prach_top,die_area_um2,8.53725e+06
 prach_top,excepted_endpoints,292
 prach_top,exceptions,16
-prach_top,hold_slack_ns,0.031769
+prach_top,hold_slack_ns,0.042222
 prach_top,max_delays_ns,14
 prach_top,period_ns,8.333
-prach_top,power_mw,154.573
-prach_top,setup_slack_ns,0.140664
+prach_top,power_mw,155.938
+prach_top,setup_slack_ns,0.267157
 prach_top,synth_cells,17541
 prach_top,timed_endpoints,24682
-prach_top,wire_length_um,2.29075e+06
+prach_top,wire_length_um,2.30286e+06
