@@ -416,6 +416,72 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 355,182 / 529,986
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - v1
+     - ce7a848 with a tighter tree balance, not kept
+     - prach_top
+     - tree, placement estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - strip 3.30 to 3.81 ns
+     - `Strip clock spread <clock_trim.rst>`_
+   * - v2
+     - ce7a848 with 4232f68's RAM clock buffers
+     - prach_top
+     - global route
+     - +0.026
+     - 0
+     - +0.041
+     - 0
+     - -
+     - strip 2.738 to 3.198 ns
+     - `Strip clock spread <clock_trim.rst>`_
+   * - v3 to v6, v8
+     - drafts of 4232f68's trim on s12's routed top
+     - prach_top
+     - ECO rounds, sign-off extraction
+     - -
+     - -
+     - -
+     - -
+     - -
+     - strip 0.425 (v3) to 0.268 ns (v6)
+     - `Strip clock spread <clock_trim.rst>`_
+   * - v7
+     - v2 with a draft of 4232f68's trim, report flops' cap 3.15 ns
+     - prach_top
+     - both trim rounds, sign-off timing alone
+     - +0.231
+     - 0
+     - +0.041
+     - 0
+     - -
+     - strip 0.238 ns, flat skew 0.330 ns
+     - `Strip clock spread <clock_trim.rst>`_
+   * - v9
+     - v2 with late gates moved at 0.08 ns, not kept
+     - prach_top
+     - global route
+     - -0.010
+     - -0.010
+     - +0.042
+     - 0
+     - -
+     - strip 2.670 to 3.288 ns
+     - `Strip clock spread <clock_trim.rst>`_
+   * - s13, o6
+     - 4232f68, clean checkout
+     - both
+     - make signoff: SIGNOFF PASS at both levels, own scripts pass
+     - +0.140 / +0.267
+     - 0 / 0
+     - +0.041 / +0.042
+     - 0
+     - 0 / 0
+     - 355,182 / 537,389
+     - `Sign-off from make signoff <make_signoff.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
