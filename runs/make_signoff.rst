@@ -36,6 +36,132 @@ RTL changes after the freeze are listed in the README with their reasons:
 a reset register for each bank beside its pin, the bank's checks armed once
 reset has acted, and the peak detector's clock gate open during reset.
 
+Runs s13 and o6 (4232f68, clean checkout)
+-----------------------------------------
+
+Commit 4232f68 adds the strip's clock trim to the top's two ECO rounds and
+hangs each symbol-buffer RAM's clock buffer at its source (runs/clock_trim.rst).
+``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=8`` on a fresh clone of 4232f68 with an empty build folder,
+started 00:22 and done at 02:02 (1 h 41 min)::
+
+   SIGNOFF PASS prach_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   prach_bank: exit status 0
+   prach_top: exit status 0
+   scripts: exit status 0
+
+The bank's flow did not change, and its figures equal s12's to the last
+digit. The top's drc took 1,682 s and found nothing to judge; lvs passed
+with the bank's run of the same checkout. Figures (sign-off, slow corner
+with maximum RC for setup, fast with minimum RC for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+     - top in s12
+   * - setup slack
+     - +0.140 ns
+     - +0.267 ns
+     - +0.141 ns
+   * - hold slack
+     - +0.041 ns
+     - +0.042 ns
+     - +0.032 ns
+   * - slack after routing, before the ECO, on sign-off's extraction
+     - +0.131 ns
+     - +0.195 ns
+     - +0.030 ns
+   * - cell area
+     - 355,182 um2 (56.25% with the RAMs)
+     - 537,389 um2
+     - 529,986 um2
+   * - IR drop
+     - 0.073%
+     - 0.210%
+     - 0.228%
+   * - power, workload window
+     - 29.7 mW
+     - 155.9 mW (119.9 in macros, 19.3 in the clock)
+     - 154.6 mW (119.9, 17.9)
+   * - clock slew, typical
+     - 69 ps
+     - 110 ps
+     - 107 ps
+
+The trim's first round padded 538 leaves with 705 cells, 533 of them at the
+leaf's input, and the second made 135 resizes over five passes. Its own
+lines, from ``build/prach_top/logs/eco1.log`` and ``eco.log``::
+
+   clock trim, before: 4568 sinks on 763 leaves, 2.759 to 3.276 ns, mean 2.983 ns, spread 0.517 ns
+   clock trim window 3.156 to 3.276 ns, report and ingress-ready flops to 3.080 ns
+   clock trim: 538 leaves padded with 705 cells (533 at the leaf's input), predicted 3.028 to 3.276 ns, mean 3.206 ns
+   clock retrim, before: 4568 sinks on 763 leaves, 2.950 to 3.347 ns, mean 3.198 ns, spread 0.397 ns
+   clock retrim, after: 4568 sinks on 763 leaves, 3.061 to 3.280 ns, mean 3.202 ns, spread 0.220 ns
+
+Own scripts (o6), from ``build/signoff/scripts.log``::
+
+   ok   scan_shift prach_top: 21 chains, 12435 of 12435 scan flops shifted
+   ok   reset_xstate: PASS
+   ok   flat_timing func/slow: setup: worst slack 0.267 ns, total 0.000 ns
+   ok   flat_timing func/fast: hold: worst slack 0.038 ns, total 0.000 ns
+   ok   clock_metrics func/slow: insertion clk: 3.372 ns at most over 12396 sinks, limit 5.1 ns
+   ok   clock_metrics func/slow: skew clk: 0.330 ns (arrivals 3.043 to 3.372 ns), limit 0.8 ns
+   ok   clock_metrics func/fast: skew clk: 0.156 ns (arrivals 1.248 to 1.404 ns), limit 0.8 ns
+   ok   clock_metrics func/slow: output flops: insertion 3.172 ns at most over 66 registers driving rpt_ and rx_ready, limit 3.2 ns
+   ok   bank_budgets func/slow: u_bank0 scan_ output: top share 5.184 ns at scan_out[3], budget 5.500 ns, over 4 of 4 pins
+   ok   utilization: 56.25% (cells 355182 um2 in 25416 instances, macros 602601 um2 in 4, core 1702771 um2), target 56% within 0.5 points
+   ok   hold_share: flat 2489 hold cells, 39313 of 1958115 um2 = 2.01%, limit under 10%
+
+The strip alone, on the same extraction (the analysis script of
+runs/clock_trim.rst): 3.059 to 3.284 ns at slow (0.225 ns), 0.156 ns at
+fast; the report and ingress-ready flops at 3.060 to 3.172 ns.
+
+The worst setup path of each level at the slow corner (sign-off's
+``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+   prach_bank
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_peak.u_pass_gate.u_cell
+             (rising clock gating-check end-point clocked by clk)
+                                           8.1047   data arrival time
+                                           8.2446   data required time
+                                           0.1399   slack (MET)
+
+   prach_top
+   Startpoint: u_symbuf.g_ram[3].u_ram.u_macro
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_symbuf.g_ram[3].u_ram.rdata[1]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+                                          10.4886   data arrival time
+                                          10.7557   data required time
+                                           0.2672   slack (MET)
+
+The top's worst path is now a symbol-buffer RAM's read into its output
+register; s12's, the report port's ready, gained with the later strip.
+Pictures of both routed levels of this run are ``images/bank_routed.png``
+(unchanged from s12) and ``images/top_routed.png``.
+
+Release runs (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone, at 7f4904c, which commits s13's record and changes nothing
+that make or sign-off reads besides ``runs/signoff.csv``, then gave::
+
+   $ signoff run -j 4 --release signoff/prach_bank.toml --out build/release_bank
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 8 --release signoff/prach_top.toml --out build/release_top
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on the same build wrote and checked every view
+(runs/handoff_views.rst, Run s13). Not run for the release: the long bench
+configuration (``signoff/prach_top_long.toml``).
+
 Runs s12 and o5 (afae0c9, clean checkout)
 -----------------------------------------
 
