@@ -14,8 +14,9 @@ function and the ports are specified in the Wallowa-PRACH specification and
 the Wallowa-PRACH interface specification.
 
 Every figure here names the run that made it (see the run records). The bank
-and the top were signed off together in run s12, ``make signoff`` on a clean
-checkout, and run o5 is the project's own scripts on the same layouts. A
+and the top were signed off together in run s13, ``make signoff`` on a clean
+checkout of 4232f68, and run o6 is the project's own scripts on the same
+layouts. A
 few figures still come from earlier runs, which are named. Figures
 that rest on the bank's abstract or timing model, or on a typical-only
 model, are marked as estimates.
@@ -94,52 +95,53 @@ every flop and RAM clock pin of both levels (12,396 sinks on ``clk``).
 
    * - Clock
      - Corner
-     - Mean register arrival (ns, s12)
-     - Earliest to latest sink, flat (ns, o5)
-     - Skew, flat (ns, o5)
+     - Mean register arrival (ns, s13)
+     - Earliest to latest sink, flat (ns, o6)
+     - Skew, flat (ns, o6)
    * - ``clk``
      - slow
-     - 2.850
-     - 2.753 to 3.315
-     - 0.562
+     - 3.049
+     - 3.043 to 3.372
+     - 0.330
    * - ``clk``
      - typical
-     - 1.780
+     - 1.910
      - not measured
      -
    * - ``clk``
      - fast
-     - 1.171
-     - 1.128 to 1.375
-     - 0.247
+     - 1.252
+     - 1.248 to 1.404
+     - 0.156
    * - ``host_clk``
      - slow
-     - 1.455
-     - 1.409 to 1.903
-     - 0.494
+     - 1.711
+     - 1.679 to 2.180
+     - 0.501
    * - ``host_clk``
      - typical
-     - 0.897
+     - 1.050
      - not measured
      -
    * - ``host_clk``
      - fast
-     - 0.577
-     - 0.542 to 0.767
-     - 0.225
+     - 0.665
+     - 0.634 to 0.860
+     - 0.226
 
 Both modes use the same trees, and func and shift give the same figures at
-each corner (s12 and o5 measured both). The banks' own registers arrive at
-2.923 to 2.926 ns (slow) and 1.222 to 1.224 ns (fast) on average, close to
-the top's mean (o5). The figures take the clock pins as driven by
+each corner (s13 and o6 measured both). The banks' own registers arrive at
+2.974 to 2.981 ns (slow) and 1.240 to 1.247 ns (fast) on average (o6). The
+strip's clock is trimmed in the top's ECO so that its own sinks spread
+0.225 ns at slow (runs/clock_trim.rst). The figures take the clock pins as driven by
 ``sg13g2_buf_2``, like every input.
 
 The chip's tree must balance each copy's ``clk`` pin as a sink with an
-insertion of the mean register arrival: 2.850 ns at the slow corner,
-1.780 ns at typical and 1.171 ns at fast. The clock then reaches the pin that
+insertion of the mean register arrival: 3.049 ns at the slow corner,
+1.910 ns at typical and 1.252 ns at fast. The clock then reaches the pin that
 much earlier than the registers of the front end and the scheduler, and the
 block's registers see about the same edge as theirs. ``host_clk`` is
-balanced the same way to 1.455, 0.897 and 0.577 ns. Both copies take the same
+balanced the same way to 1.711, 1.050 and 0.665 ns. Both copies take the same
 targets. The chip must treat ``clk`` and ``host_clk`` as asynchronous, since
 the block's host bridge is the only place where they meet and is constrained
 inside the block.
@@ -153,7 +155,7 @@ not from the clock pin. An input budget is what the neighbour may take from
 that edge to our pin (its clock-to-output and wire), and an output budget is
 what the neighbour needs from our pin to its capture edge (wire and setup).
 The minimum delay is 0 ns on every port. The slack columns are the block's
-own margin at those budgets in run s12, setup at the slow corner and hold at
+own margin at those budgets in run s13, setup at the slow corner and hold at
 the fast corner, over the ports of the row, as the hand-off cross-check
 reads them from the top's netlist and sign-off SPEF.
 
@@ -173,64 +175,63 @@ reads them from the top's netlist and sign-off SPEF.
      - ``clk``
      - 3.3
      -
-     - 0.668
-     - 0.106
+     - 0.725
+     - 0.042
    * - ``rx_ready``
      - out
      - ``clk``
      - 3.3
      - 10
-     - 3.475
-     - 0.399
+     - 3.376
+     - 0.413
    * - ``rpt_ready``
      - in
      - ``clk``
      - 4.2
      -
-     - 0.142
-     - 0.228
+     - 0.360
+     - 0.224
    * - ``rpt_valid``, ``rpt_data``
      - out
      - ``clk``
      - 4.2
      - 50
-     - 2.237
-     - 0.190
+     - 2.094
+     - 0.191
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - in
      - ``host_clk``
      - 8.0
      -
-     - 9.578
-     - 0.092
+     - 9.576
+     - 0.042
    * - ``reg_ack``, ``reg_rdata``
      - out
      - ``host_clk``
      - 9.0
      - 20
-     - 9.121
-     - 0.314
+     - 9.155
+     - 0.302
    * - ``scan_in`` (bit 20 on ``host_clk``)
      - in
      - ``clk``
      - 3.3
      -
-     - 2.057
-     - 0.090
+     - 1.874
+     - 0.128
    * - ``scan_out`` (bit 20 on ``host_clk``)
      - out
      - ``clk``
      - 4.2
      - 20
-     - 0.838
-     - 0.373
+     - 1.058
+     - 0.393
 
 Inputs are timed as driven by ``sg13g2_buf_2``. In shift every port has a
 budget of 10 ns on its clock and a load of 20 fF. The scan rows are
 estimates, because their worst paths pass through a bank's timing model.
-Sign-off gives the top +0.141 ns of setup and +0.032 ns of hold (s12), and
-the flat run across both levels +0.091 ns and +0.032 ns (o5), its setup
-figure on a path inside a bank.
+Sign-off gives the top +0.267 ns of setup and +0.042 ns of hold (s13), and
+the flat run across both levels +0.267 ns and +0.038 ns (o6).
 
 With the chip's tree balanced as above, the neighbour's registers are
 clocked with our mean register arrival. The front end then has 3.3 ns from
@@ -239,11 +240,12 @@ that edge for its clock-to-output and wire into the ``rx_`` inputs, and
 way. These hold at the slow corner with the neighbour's own derates. For
 hold at chip level, the earliest change at an input pin (the neighbour's
 clock arrival, minimum clock-to-output and wire) must come no earlier than
-our mean register arrival less the hold slack above, which is 45 ps at the
-fast corner for ``rx_``. Our outputs change no earlier than the mean
-register arrival plus 0.226 ns at the fast corner (``rpt_data``), so the
-neighbour's capture register may need at most that much hold time beyond the
-delay of its own wire.
+our mean register arrival less the hold slack above, which is 42 ps at the
+fast corner for ``rx_`` (s13). Our outputs change no earlier than 1.247 ns
+after the ``clk`` pin at the fast corner (``rpt_data``, the flat early arc
+of the hand-off cross-check, s13), which is 5 ps before the mean register
+arrival, so the neighbour's capture register must meet its hold time with
+its own wire delay.
 
 A chip tree that treats the ``clk`` pin as an ordinary sink clocks the
 neighbour at about the edge of our pin, about 2.7 ns before our input
@@ -321,7 +323,7 @@ Scan
 ====
 
 Full scan is stitched in 21 chains, each on one clock, and all 12,435 scan
-flops shift in the own scan simulation (run o5).
+flops shift in the own scan simulation (run o6).
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,7 @@ flops shift in the own scan simulation (run o5).
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (o5)
+     - Flops per chain (o6)
    * - 4b to 4b+3, b = 0 to 3
      - ``u_bank0`` to ``u_bank3``, four each
      - ``clk``
@@ -423,17 +425,17 @@ ideal supplies on all of its pin shapes.
      - 1.5%
      - 0.068%
      - 0.073%
-     - s12
+     - s13
    * - top, from its TopMetal2 straps
      - 1.5%
-     - 0.214%
-     - 0.228%
-     - s12
+     - 0.204%
+     - 0.210%
+     - s13
 
 The chip's drop up to the straps is outside these shares. Because the
 block's analysis holds every strap ideal along its length, the chip's share
-includes the drop along the straps from the edges inward. With the 154.6 mW
-of run s12 (typical corner, over the workload's sustained window, each bank
+includes the drop along the straps from the edges inward. With the 155.9 mW
+of run s13 (typical corner, over the workload's sustained window, each bank
 counted at the 29.7 mW of its own run, so an estimate) spread evenly over
 the straps, and
 TopMetal2 at the kit's 0.0145 ohm per square, the straps add about 0.2% at
@@ -454,12 +456,12 @@ north and south edges, and in each bank an FFT RAM and a profile RAM meet the
 west or the east edge. The strip's rows run to the west and east edges too.
 The chip must therefore keep a halo of at least 5 um around the outline free
 of rows, cells and macros. That is the keep-out that the top holds around
-each bank, where the top's DRC (s12) found no marker. Two copies side by
+each bank, where the top's DRC (s13) found no marker. Two copies side by
 side then stand at least 10 um apart. Only the chip's wires to the pins and
 its TopMetal2 supply stubs cross the halo. The abstract carries no antenna gate
 areas, so antenna ratios on the chip's nets into the block must be checked
 with the block's GDS, or each input given a diode. Every input pin drives a
-buffer inside the block (s12).
+buffer inside the block (s13).
 
 
 Hand-off files
@@ -468,7 +470,7 @@ Hand-off files
 ``make handoff`` collects the views in ``build/handoff/``, one folder for
 each level, from the build that the last ``make signoff`` left, and each file
 is made by the step named in the table during that run. The files of record
-are those of run s12, from a clean checkout of afae0c9.
+are those of run s13, from a clean checkout of 4232f68.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +534,7 @@ the mean register arrival that each copy counts from.
 
 .. generated: budgets func
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o5. Do not edit by hand.
+   from the bank budgets script of run o6. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -548,101 +550,101 @@ the mean register arrival that each copy counts from.
    * - mean register arrival
      - slow
      -
-     - 2.923
-     - 2.926
-     - 2.926
-     - 2.925
+     - 2.978
+     - 2.981
+     - 2.974
+     - 2.975
    * - mean register arrival
      - fast
      -
-     - 1.223
-     - 1.224
-     - 1.224
-     - 1.222
+     - 1.246
+     - 1.247
+     - 1.240
+     - 1.241
    * - ``bc_`` in
      - slow
      - 4.5
-     - 1.364
-     - 1.374
-     - 1.407
-     - 1.428
+     - 1.447
+     - 1.461
+     - 1.741
+     - 1.751
    * - ``bc_`` in
      - fast
      - 4.5
-     - 0.481
-     - 0.490
-     - 0.487
-     - 0.504
+     - 0.510
+     - 0.521
+     - 0.614
+     - 0.622
    * - ``cfg_`` in
      - slow
      - 4.5
-     - 1.668
-     - 1.664
-     - 1.267
-     - 1.259
+     - 1.836
+     - 1.830
+     - 1.442
+     - 1.432
    * - ``cfg_`` in
      - fast
      - 4.5
-     - 0.569
-     - 0.567
-     - 0.460
-     - 0.458
+     - 0.635
+     - 0.631
+     - 0.537
+     - 0.531
    * - ``res_`` out
      - slow
      - 4.5
-     - 1.653
-     - 1.501
-     - 2.141
-     - 1.650
+     - 1.604
+     - 1.542
+     - 2.177
+     - 1.656
    * - ``res_`` out
      - fast
      - 4.5
-     - 0.656
-     - 0.611
-     - 0.798
-     - 0.641
+     - 0.650
+     - 0.628
+     - 0.813
+     - 0.646
    * - ``rst_n`` in
      - slow
      - 3.5
-     - 0.953
-     - 1.123
-     - 0.876
-     - 1.088
+     - 1.247
+     - 1.323
+     - 1.151
+     - 1.297
    * - ``rst_n`` in
      - fast
      - 3.5
-     - 0.348
-     - 0.408
-     - 0.324
-     - 0.395
+     - 0.457
+     - 0.482
+     - 0.431
+     - 0.479
    * - ``scan_in`` in
      - slow
      - 5.2
-     - 4.485
-     - 4.589
-     - 4.632
-     - 4.794
-   * - ``scan_in`` in
-     - fast
-     - 5.2
-     - 3.754
-     - 3.774
-     - 3.794
-     - 3.843
-   * - ``scan_out`` out
-     - slow
-     - 5.5
-     - 5.183
-     - 5.122
-     - 5.232
-     - 5.175
-   * - ``scan_out`` out
-     - fast
-     - 5.5
-     - 4.623
+     - 4.539
      - 4.599
-     - 4.636
-     - 4.613
+     - 4.625
+     - 4.876
+   * - ``scan_in`` in
+     - fast
+     - 5.2
+     - 3.790
+     - 3.781
+     - 3.795
+     - 3.869
+   * - ``scan_out`` out
+     - slow
+     - 5.5
+     - 5.184
+     - 5.098
+     - 5.150
+     - 5.145
+   * - ``scan_out`` out
+     - fast
+     - 5.5
+     - 4.617
+     - 4.583
+     - 4.602
+     - 4.598
 
 .. end of generated: budgets func
 
@@ -650,7 +652,7 @@ In shift:
 
 .. generated: budgets shift
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o5. Do not edit by hand.
+   from the bank budgets script of run o6. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -666,101 +668,101 @@ In shift:
    * - mean register arrival
      - slow
      -
-     - 2.923
-     - 2.926
-     - 2.926
-     - 2.925
+     - 2.978
+     - 2.981
+     - 2.974
+     - 2.975
    * - mean register arrival
      - fast
      -
-     - 1.223
-     - 1.224
-     - 1.224
-     - 1.222
+     - 1.246
+     - 1.247
+     - 1.240
+     - 1.241
    * - ``bc_`` in
      - slow
      - 20.0
-     - 1.364
-     - 1.374
-     - 1.407
-     - 1.428
+     - 1.447
+     - 1.461
+     - 1.741
+     - 1.750
    * - ``bc_`` in
      - fast
      - 20.0
-     - 0.482
-     - 0.490
-     - 0.487
-     - 0.504
+     - 0.510
+     - 0.521
+     - 0.614
+     - 0.623
    * - ``cfg_`` in
      - slow
      - 20.0
-     - 1.668
-     - 1.664
-     - 1.267
-     - 1.259
+     - 1.836
+     - 1.830
+     - 1.442
+     - 1.432
    * - ``cfg_`` in
      - fast
      - 20.0
-     - 0.569
-     - 0.567
-     - 0.460
-     - 0.458
+     - 0.635
+     - 0.631
+     - 0.537
+     - 0.531
    * - ``res_`` out
      - slow
      - 20.0
-     - 1.653
-     - 1.501
-     - 2.141
-     - 1.650
+     - 1.604
+     - 1.542
+     - 2.177
+     - 1.656
    * - ``res_`` out
      - fast
      - 20.0
-     - 0.656
-     - 0.611
-     - 0.798
-     - 0.641
+     - 0.650
+     - 0.628
+     - 0.813
+     - 0.646
    * - ``rst_n`` in
      - slow
      - 20.0
-     - 12.247
-     - 12.294
-     - 12.204
-     - 12.223
+     - 12.504
+     - 12.561
+     - 12.477
+     - 12.517
    * - ``rst_n`` in
      - fast
      - 20.0
-     - 10.795
-     - 10.810
-     - 10.757
-     - 10.766
+     - 10.895
+     - 10.913
+     - 10.867
+     - 10.882
    * - ``scan_in`` in
      - slow
      - 20.0
-     - 11.185
-     - 11.289
-     - 11.332
-     - 11.494
+     - 11.239
+     - 11.299
+     - 11.325
+     - 11.576
    * - ``scan_in`` in
      - fast
      - 20.0
-     - 10.454
-     - 10.474
-     - 10.494
-     - 10.543
+     - 10.490
+     - 10.481
+     - 10.495
+     - 10.569
    * - ``scan_out`` out
      - slow
      - 20.0
-     - 10.983
-     - 10.922
-     - 11.032
-     - 10.975
+     - 10.984
+     - 10.898
+     - 10.950
+     - 10.945
    * - ``scan_out`` out
      - fast
      - 20.0
-     - 10.423
-     - 10.399
-     - 10.436
-     - 10.413
+     - 10.417
+     - 10.383
+     - 10.402
+     - 10.398
 
 .. end of generated: budgets shift
 
@@ -781,7 +783,7 @@ over all sinks, and every placed copy must come within 150 ps of it.
 
 .. generated: latency sheet
    Written by scripts/integration_tables.py
-   from the latency sheet of run s12. Do not edit by hand.
+   from the latency sheet of run s13. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +845,7 @@ layout, beside L_B (the difference in parentheses):
 
 .. generated: latency copies
    Written by scripts/integration_tables.py
-   from the clock metrics script of run o5. Do not edit by hand.
+   from the clock metrics script of run o6. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1

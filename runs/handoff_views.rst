@@ -416,3 +416,134 @@ host_clk  no driver     0.318     0.335      0.576     0.549
 host_clk  sg13g2_buf_2  0.491     0.505      0.767     0.719
 ========  ============  ========  =========  ========  =========
 
+
+Run s13
+-------
+
+``make handoff`` ran on the clean checkout of run s13 (commit 4232f68 with
+its record) after its ``make signoff``, and found every view present and
+non-empty. The cross-check of s13's views, as written by
+``scripts/handoff_compare.tcl``, follows. The causes above still explain
+the gains. The largest setup gain is 0.342 ns (``scan_out``, slow) and the
+largest hold gain 0.334 ns (``scan_in``, slow), 0.116 and 0.171 ns at fast,
+beside the resets. The model's ``clk`` insertion is now wrong at the other
+corner: at slow its maximum is 0.847 ns without a driver against 2.546 ns
+flat, while at fast it is 1.145 against 1.202 ns (s12 had it the other way
+round, 0.402 against 1.174 ns at fast). Its clock latency therefore cannot
+be used at either corner; the chip's tree must be balanced to the flat
+figures of the integration notes.
+
+Port arcs at the slow corner, ns
+
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+reg_ack    output  1     2.417      2.395       2.090       2.283        0.022       0.193
+reg_addr   input   8     1.072      0.959       0.401       0.311        0.113       0.111
+reg_rdata  output  30    2.485      2.474       1.773       1.952        0.026       0.205
+reg_req    input   1     1.019      0.908       -0.537      -0.633       0.111       0.096
+reg_wdata  input   29    1.141      1.031       0.061       -0.050       0.118       0.112
+reg_we     input   1     0.824      0.728       -0.381      -0.470       0.096       0.089
+rpt_data   output  64    4.252      4.290       2.843       3.187        -0.039      0.404
+rpt_ready  input   1     0.969      0.724       1.488       1.339        0.245       0.149
+rpt_valid  output  1     3.192      3.264       2.852       3.197        -0.072      0.345
+rx_data    input   32    -0.856     -1.016      1.870       1.742        0.160       0.160
+rx_last    input   1     0.839      0.599       1.618       1.472        0.239       0.146
+rx_ready   output  1     3.870      3.732       3.412       3.634        0.138       0.221
+rx_valid   input   1     1.497      1.226       1.457       1.303        0.271       0.154
+scan_in    input   21    0.396      0.282       1.692       1.548        0.169       0.164
+scan_out   output  21    5.288      5.131       1.952       2.137        0.157       0.328
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+
+Worst slack with the budgets at the slow corner, ns
+
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+host_rst_n  input   1     6.880       8.152        1.272       -          -           -
+reg_ack     output  1     9.224       9.456        0.232       1.234      1.304       0.070
+reg_addr    input   8     9.663       9.675        0.012       0.292      0.577       0.306
+reg_rdata   output  30    9.155       9.376        0.235       0.918      0.974       0.082
+reg_req     input   1     9.710       9.723        0.013       1.242      1.529       0.287
+reg_wdata   input   29    9.576       9.601        0.026       0.634      0.938       0.306
+reg_we      input   1     9.917       9.910        -0.007      1.077      1.360       0.283
+rpt_data    output  64    2.094       2.240        0.146       0.565      0.795       0.290
+rpt_ready   input   1     0.360       0.506        0.147       0.640      0.960       0.319
+rpt_valid   output  1     3.153       3.266        0.113       0.574      0.805       0.231
+rst_n       input   1     6.048       8.513        2.466       -          -           -
+rx_data     input   32    3.082       3.144        0.067       0.260      0.559       0.329
+rx_last     input   1     1.384       1.527        0.143       0.513      0.829       0.316
+rx_ready    output  1     3.376       3.698        0.322       1.134      1.241       0.107
+rx_valid    input   1     0.725       0.900        0.175       0.674      0.998       0.324
+scan_in     input   21    1.874       1.886        0.074       0.442      0.755       0.334
+scan_out    output  21    1.058       1.399        0.342       1.063      1.158       0.213
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+
+Clock insertion at the slow corner, ns
+
+========  ============  ========  =========  ========  =========
+clock     clock port    flat min  model min  flat max  model max
+========  ============  ========  =========  ========  =========
+clk       no driver     2.100     0.839      2.546     0.847
+clk       sg13g2_buf_2  2.768     1.392      3.284     1.400
+host_clk  no driver     0.699     0.736      1.274     1.213
+host_clk  sg13g2_buf_2  1.519     1.433      2.180     1.910
+========  ============  ========  =========  ========  =========
+
+Port arcs at the fast corner, ns
+
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+reg_ack    output  1     1.046      1.035       0.915       0.998        0.011       0.083
+reg_addr   input   8     0.266      0.218       0.300       0.260        0.050       0.049
+reg_rdata  output  30    1.056      1.045       0.760       0.836        0.012       0.086
+reg_req    input   1     0.280      0.236       -0.107      -0.152       0.044       0.045
+reg_wdata  input   29    0.326      0.280       0.152       0.115        0.050       0.049
+reg_we     input   1     0.185      0.145       -0.022      -0.059       0.040       0.038
+rpt_data   output  64    1.770      1.784       1.247       1.393        -0.014      0.168
+rpt_ready  input   1     0.253      0.150       0.721       0.656        0.103       0.065
+rpt_valid  output  1     1.401      1.427       1.252       1.398        -0.026      0.145
+rx_data    input   32    -0.479     -0.549      0.902       0.845        0.070       0.070
+rx_last    input   1     0.129      0.031       0.801       0.738        0.098       0.063
+rx_ready   output  1     1.654      1.595       1.469       1.564        0.059       0.095
+rx_valid   input   1     0.362      0.253       0.744       0.678        0.109       0.066
+scan_in    input   21    0.062      0.012       0.817       0.750        0.075       0.074
+scan_out   output  21    2.253      2.186       0.875       0.956        0.067       0.141
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+
+Worst slack with the budgets at the fast corner, ns
+
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+host_rst_n  input   1     7.547       8.152        0.605       -          -           -
+reg_ack     output  1     10.155      10.182       0.027       0.457      0.547       0.090
+reg_addr    input   8     10.998      11.058       0.062       0.042      0.096       0.062
+reg_rdata   output  30    10.145      10.173       0.028       0.302      0.385       0.093
+reg_req     input   1     10.983      11.039       0.056       0.452      0.510       0.057
+reg_wdata   input   29    10.937      10.996       0.063       0.194      0.243       0.061
+reg_we      input   1     11.080      11.133       0.052       0.365      0.415       0.050
+rpt_data    output  64    3.225       3.228        0.002       0.191      0.339       0.171
+rpt_ready   input   1     2.492       2.602        0.110       0.224      0.301       0.077
+rpt_valid   output  1     3.594       3.585        -0.009      0.196      0.344       0.148
+rst_n       input   1     7.256       8.365        1.109       -          -           -
+rx_data     input   32    4.122       4.200        0.080       0.042      0.112       0.081
+rx_last     input   1     3.514       3.619        0.105       0.143      0.219       0.076
+rx_ready    output  1     4.241       4.317        0.075       0.413      0.510       0.098
+rx_valid    input   1     3.281       3.397        0.116       0.201      0.280       0.079
+scan_in     input   21    3.709       3.760        0.083       0.128      0.208       0.085
+scan_out    output  21    2.742       2.826        0.084       0.393      0.504       0.143
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+
+Clock insertion at the fast corner, ns
+
+========  ============  ========  =========  ========  =========
+clock     clock port    flat min  model min  flat max  model max
+========  ============  ========  =========  ========  =========
+clk       no driver     0.947     0.997      1.202     1.145
+clk       sg13g2_buf_2  1.129     1.181      1.404     1.330
+host_clk  no driver     0.349     0.368      0.612     0.583
+host_clk  sg13g2_buf_2  0.573     0.599      0.860     0.814
+========  ============  ========  =========  ========  =========
+
