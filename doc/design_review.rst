@@ -207,11 +207,19 @@ working cases through the specification alone.
        more than 0.15 ns after the median group are now fed one or two
        spine levels up, which took the latest group from 3.68 to 3.45 ns at
        the tree stage, and the flat skew from 0.686 to 0.562 ns (run o5).
-       The strip's own spread is still 0.555 ns on sign-off's extraction,
-       since the report flops are advanced to meet 3.2 ns and the ungated
-       groups sit early. Taps placed by flop count, or a gate tree balanced
-       with its tap, remain to be tried.
-     - flat clock metrics script, 0.562 ns slow and 0.247 ns fast in run o5
+       The strip's own spread was still 0.555 ns on sign-off's extraction
+       (s12): the tree balances on placement estimates that place a group
+       up to 0.27 ns off, and two RAMs loaded two slot gates' feed nets. A
+       rule against the ungated groups' mean stopped the tree stage
+       (EST-0104); feeding all late gates from the spine at 0.08 ns over
+       the median (run v9) left far-sink flops latest. The RAM buffers now
+       stand at their source, and the top's ECO rounds trim the strip on
+       sign-off's extraction (runs/clock_trim.rst): in run s13 the strip
+       spreads 0.225 ns at slow and 0.156 ns at fast, and the flat skew is
+       0.330 and 0.156 ns. Still open against the 0.15 ns: the latest merge
+       slots (3.28 ns) and the report flops, held under 3.2 ns, bound it.
+     - flat clock metrics script, 0.330 ns slow and 0.156 ns fast in run
+       o6; strip 0.225 ns (runs/clock_trim.rst)
    * - F3
      - The skew budget adds to 0.70 ns in the worst case, not 0.65 ns.
      - low
@@ -250,6 +258,7 @@ working cases through the specification alone.
 Open
 ----
 
-F2 stays open: the flat skew meets its 0.8 ns limit at both corners (run
-o5), but the strip's own spread is 0.555 ns against the 0.15 ns planned.
-F4 and F6 are closed. Both levels pass whole sign-off in run s12.
+F2 stays open: the flat skew meets its 0.8 ns limit at both corners (0.330
+and 0.156 ns, run o6), but the strip's own spread is 0.225 ns against the
+0.15 ns planned (0.555 ns in s12). F4 and F6 are closed. Both levels pass
+whole sign-off in runs s12 and s13.

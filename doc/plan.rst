@@ -874,7 +874,16 @@ nets to the tree builder.
   flops, that is the bank pin arrival plus L_B from the latency sheet, or
   toward the latest group less 0.35 ns where that is later. The bank branches
   are then delayed to meet the strip, and the four symbol-buffer RAMs are
-  hung on the finished tree.
+  hung on the finished tree, each on a buffer beside the driver of the net
+  it hangs from.
+* Trim. The tree stage balances on placement estimates, which place a group
+  up to 0.27 ns off against another. The top's two ECO rounds therefore trim
+  the strip on sign-off's own extraction of the routed top. The first pads
+  each leaf of the tree whose sinks arrive before a window 0.12 ns wide that
+  ends at the strip's latest sink, with the report and ingress-ready flops'
+  leaves held to 3.08 ns at most; it also pads each bank's clock pin where
+  that centres the bank's flops on the strip. The second only resizes the
+  pads, in passes timed again on the extraction.
 
 A first build with one H-tree over the whole strip added 2.4 ns below the
 root and left the strip flops at 3.3 ns with nine balance buffers on every
@@ -894,7 +903,8 @@ same insertion leaves it about 1.6 ns for the same path. Since the strip is
 balanced to the banks' flops, the bank tree may take about 1.8 ns, and L_B
 is well inside that. The clock-tree stage moves these 66 flops to earlier
 taps, aiming at 3.1 ns, and reports their insertion. After extraction (run
-t5) they arrive at 2.74 to 2.80 ns at the slow corner. The sign-off counts
+t5) they arrive at 2.74 to 2.80 ns at the slow corner. The trim holds their
+leaves to 3.08 ns; in run s13 they arrive at 3.060 to 3.172 ns. The sign-off counts
 port budgets from the mean clock arrival, so it does not see this rule. The
 project's clock metrics script holds these flops to 3.2 ns at every corner
 and mode.
@@ -968,6 +978,18 @@ The strip misses its own 0.15 ns spread and sits about 0.1 ns after the
 banks' flops. Its latest sinks are the 411 flops behind the sequencer's
 shadow gate and two crowded taps near the centre. The flat skew still meets
 the 0.8 ns limit with 0.19 ns to spare.
+
+With the trim (run s13, sign-off's own per-corner extraction, maximum RC at
+slow), the strip spreads 3.059 to 3.284 ns at slow (0.225 ns) and 0.156 ns
+at fast, the flat skew is 0.330 ns at slow and 0.156 ns at fast, the
+largest insertion 3.372 and 1.404 ns, and the report and ingress-ready flops
+arrive at 3.172 ns at most. The strip still misses its 0.15 ns: its latest
+sinks are the merge slots behind their gates, which the trim can only pad
+toward, and its earliest the report and ingress-ready flops, which the
+3.2 ns rule holds down. Its mean (3.202 ns) sits 0.22 ns after the banks'
+flops (2.974 to 2.981 ns), since the trim centres the bank's skewed spread
+(0.08 ns before its mean to 0.24 ns after) on the strip's, which gives the
+least flat skew.
 
 Scan
 ====
