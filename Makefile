@@ -50,7 +50,8 @@ TOP_SDC ?= flow/constraints/prach_top.sdc
 
 SETUP_SCRIPTS = flow/scripts/setup.tcl flow/scripts/checks.tcl
 FLOORPLAN_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/floorplan_util.tcl flow/scripts/floorplan_sizes.tcl
-PLACE_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl
+PLACE_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
+  flow/scripts/floorplan_sizes.tcl
 BANK_VIEWS = $(BANK)/views/prach_bank.lef $(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank_typ.lib \
   $(BANK)/views/prach_bank_fast.lib
 

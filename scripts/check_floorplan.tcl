@@ -494,19 +494,23 @@ proc flop_clock {inst} {
   return [lsort -unique [lmap clock $clocks {get_full_name $clock}]]
 }
 
+# Spare flops stay out of scan, tied and unclocked.
 set scan_flops {}
 set other_flops {}
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match *_sdf* $master]} {
     dict set scan_flops $inst 1
+  } elseif {[string match *_df* $master] && [regexp {^spare_c\d+_dfrbpq$} [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match *_df* $master]} {
     lappend other_flops [$inst getName]
   }
 }
 check "scan flops" {
   result [expr {[llength $other_flops] == 0}] "full scan" \
-    [expr {[llength $other_flops] ? "[llength $other_flops] flops without scan: [lrange $other_flops 0 4]" : "[dict size $scan_flops] scan flops, no other flip-flop"}]
+    [expr {[llength $other_flops] ? "[llength $other_flops] flops without scan: [lrange $other_flops 0 4]" : "[dict size $scan_flops] scan flops, $spare_flops spare flops, no other flip-flop"}]
 }
 
 set on_chain {}

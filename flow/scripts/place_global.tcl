@@ -17,6 +17,10 @@ source flow/scripts/scan_stitch.tcl
 
 # flow checks
 check_constraints
+
+# Spare clusters come after the timing checks, since their flops are
+# unclocked on purpose.
+source flow/scripts/spare_cells.tcl
 check_supply_pins
 
 save_stage place_global

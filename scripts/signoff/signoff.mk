@@ -5,9 +5,9 @@ SIGNOFF_THREADS ?= 3
 SIGNOFF_MODES ?= func shift
 SIGNOFF_CORNERS ?= slow fast
 
-.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets
+.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells
 
-signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets
+signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells
 
 scan-shift:
 	@status=0; \
@@ -43,5 +43,14 @@ bank-budgets:
 	    MODE=$$mode CORNER=$$corner sta -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit \
 	      scripts/signoff/bank_budgets.tcl || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# spare clusters of each level's final database against its placement; the
+# bank's four copies share the bank's database
+spare-cells:
+	@status=0; \
+	for level in prach_bank prach_top; do \
+	  LEVEL=$$level openroad -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit scripts/signoff/spare_cells.tcl || status=1; \
 	done; \
 	exit $$status
