@@ -187,7 +187,8 @@ proc trim_strip_clock {bank_center port_pins} {
         set leaf_top [expr {min($top, $port_latest)}]
       }
     }
-    set low [expr {$bottom - [tcl::mathfunc::min {*}$times]}]
+    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
+    set low [expr {$leaf_bottom - [tcl::mathfunc::min {*}$times]}]
     set high [expr {$leaf_top - [tcl::mathfunc::max {*}$times]}]
     set cells {}
     if {$low > 0} {
@@ -412,6 +413,10 @@ proc retrim_strip_clock {bank_center port_pins} {
   }
   set top [tcl::mathfunc::max {*}$natural]
   set bottom [expr {$top - $spread}]
+  # A port leaf's window ends at its cap, so no pass pushes it up towards
+  # the strip's window: in run s13 that, and the reroute after it, took
+  # these flops from 3.053 ns to 3.172.
+  set leaf_bottoms [dict create]
   dict for {leaf sinks} $leaves {
     dict set leaf_tops $leaf $top
     foreach sink $sinks {
@@ -419,6 +424,7 @@ proc retrim_strip_clock {bank_center port_pins} {
         dict set leaf_tops $leaf [expr {min($top, $port_latest)}]
       }
     }
+    dict set leaf_bottoms $leaf [expr {min($bottom, [dict get $leaf_tops $leaf] - $spread)}]
   }
   puts [format "clock retrim window %.3f to %.3f ns" $bottom $top]
   # history: leaf -> list of {cells of its chain, least and latest arrival}
@@ -440,7 +446,8 @@ proc retrim_strip_clock {bank_center port_pins} {
       set latest [tcl::mathfunc::max {*}$times]
       dict lappend history $leaf [list $config $least $latest]
       set leaf_top [dict get $leaf_tops $leaf]
-      set low [expr {$bottom - $least}]
+      set leaf_bottom [dict get $leaf_bottoms $leaf]
+      set low [expr {$leaf_bottom - $least}]
       set high [expr {$leaf_top - $latest}]
       if {$low <= 1e-9 && $high >= -1e-9} continue
       incr outside
@@ -458,7 +465,7 @@ proc retrim_strip_clock {bank_center port_pins} {
         }
         continue
       }
-      set best [clock_trim_best_config $config $least $latest [dict get $history $leaf] $bottom $leaf_top]
+      set best [clock_trim_best_config $config $least $latest [dict get $history $leaf] $leaf_bottom $leaf_top]
       if {$best ne $config} {
         foreach inst $chain cell $best now $config {
           if {$cell ne $now} {
@@ -504,12 +511,13 @@ proc retrim_strip_clock {bank_center port_pins} {
     if {[llength $chain] == 0 || ![dict exists $history $leaf]} continue
     set times [lmap sink $sinks {lindex $sink 1}]
     set leaf_top [dict get $leaf_tops $leaf]
+    set leaf_bottom [dict get $leaf_bottoms $leaf]
     set config [lmap inst $chain {[$inst getMaster] getName}]
     set best $config
-    set best_distance [clock_trim_distance $times $bottom $leaf_top]
+    set best_distance [clock_trim_distance $times $leaf_bottom $leaf_top]
     foreach entry [dict get $history $leaf] {
       lassign $entry cells entry_least entry_latest
-      set distance [clock_trim_distance [list $entry_least $entry_latest] $bottom $leaf_top]
+      set distance [clock_trim_distance [list $entry_least $entry_latest] $leaf_bottom $leaf_top]
       if {$distance < $best_distance - 0.005} {
         set best $cells
         set best_distance $distance
@@ -528,7 +536,7 @@ proc retrim_strip_clock {bank_center port_pins} {
   set leaves [clock_trim_leaves]
   dict for {leaf sinks} $leaves {
     set times [lmap sink $sinks {lindex $sink 1}]
-    set distance [clock_trim_distance $times $bottom [dict get $leaf_tops $leaf]]
+    set distance [clock_trim_distance $times [dict get $leaf_bottoms $leaf] [dict get $leaf_tops $leaf]]
     if {$distance <= 0.0} continue
     set chain [dict get $pads $leaf]
     puts [format "clock retrim: leaf %s outside by %.3f ns, %.3f to %.3f ns, pads %s" $leaf $distance \
