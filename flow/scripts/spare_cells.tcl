@@ -35,10 +35,10 @@ proc spare_regions {design} {
     set south [expr {$south + $keepout}]
     set north [expr {$north - $keepout}]
     set east [expr {$east + $keepout}]
+    # The corner east of the FFT RAMs holds no logic.
     return [list \
       band [list 0.0 $south $::bank_width $north 6 3] \
-      east_south [list $east 0.0 $::bank_width $south 1 1] \
-      east_north [list $east $north $::bank_width $::bank_height 1 1]]
+      east_south [list $east 0.0 $::bank_width $south 1 1]]
   }
 
   set keepout 20.0
