@@ -56,7 +56,7 @@ BANK_VIEWS = $(BANK)/views/prach_bank.lef $(BANK)/views/prach_bank_slow.lib $(BA
 
 .PHONY: all synth-bank place-bank cts-bank route-bank eco-bank latency-bank gds-bank views-bank synth-top place-top \
   cts-top route-top gds-top eco-top check-floorplan check-floorplan-top \
-  ci-flow early early-bank early-top early-top-netlist clean FORCE
+  ci-flow early early-bank early-top early-top-netlist images image-top image-bank clean FORCE
 
 all: place-top
 
@@ -290,14 +290,29 @@ $(BANK)/eco/final.gds: $(BANK)/eco/gds.stamp $(BANK)/eco/final.def
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-# Layout picture for the run records
-runs/images/bank_routed.png: $(BANK)/eco/final.gds scripts/layout_image.py
-	klayout -zz -rd gds=$(BANK)/eco/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=900 \
-	  -r scripts/layout_image.py
+# Floorplan pictures for the README and the run records. The rules have no
+# prerequisites, so that they draw the final databases of any run's folder
+# (IMAGE_RUN=/path/to/build) and never start the flow.
+IMAGE_RUN ?= build
+IMAGE_DIR ?= build/images
+IMAGE_WIDTH ?= 900
 
-runs/images/top_routed.png: $(ECO)/final.gds scripts/layout_image.py
-	klayout -zz -rd gds=$(ECO)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=900 \
-	  -r scripts/layout_image.py
+# $(call floorplan_image,LEVEL,PICTURE)
+define floorplan_image
+	@mkdir -p $(IMAGE_DIR)
+	DATABASE=$(IMAGE_RUN)/$(1)/eco/final.odb BOXES=$(IMAGE_DIR)/$(1).boxes \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_dump.tcl > $(IMAGE_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(IMAGE_DIR)/$(1).log; exit 1; }
+	python3 scripts/floorplan_image.py --width $(IMAGE_WIDTH) $(IMAGE_DIR)/$(1).boxes $(2)
+endef
+
+images: image-top image-bank
+
+image-top:
+	$(call floorplan_image,prach_top,runs/images/top_routed.png)
+
+image-bank:
+	$(call floorplan_image,prach_bank,runs/images/bank_routed.png)
 
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.
