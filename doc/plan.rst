@@ -727,6 +727,19 @@ faces the logic band between them, about 604 um tall before halos. Both RAM
 rows start at the outer edge and leave the 214 um next to the inner corner
 free of RAMs.
 
+.. image:: ../runs/images/bank_routed.png
+
+The picture shows the final bank of run s13 in R0, drawn from its database
+by ``make images``. The FFT RAMs are along the north edge and the profile
+RAMs along the strip edge to the south, with the pin corner at the lower
+right. The cells are coloured by unit. The FFT engine (``u_fft``) fills the
+middle of the logic band and the power and profile unit (``u_power``) lies
+west of it. The input and alignment unit (``u_input``) and the peak detector
+(``u_peak``) sit in and beside the free corner next to the pins. Only the
+flops, clock gates and their tie cells carry a unit in their names, so
+every other logic cell is coloured with the unit of its nearest named cells
+in the netlist.
+
 Pins
 ----
 

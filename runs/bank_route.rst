@@ -10,6 +10,9 @@ written SPEF.
 
 .. image:: images/bank_routed.png
 
+The picture is the final bank of run s13 with its cells coloured by unit
+(``make images``), not the layout of these runs.
+
 Run r1 was clean on its first pass: no global-route overflow, setup met at
 global route, 0 router violations and 0 antenna violations after one round
 of diodes (7 nets), and +0.160 ns of setup and +0.026 ns of hold once

@@ -142,8 +142,17 @@ The worst setup path of each level at the slow corner (sign-off's
 
 The top's worst path is now a symbol-buffer RAM's read into its output
 register; s12's, the report port's ready, gained with the later strip.
-Pictures of both routed levels of this run are ``images/bank_routed.png``
-(unchanged from s12) and ``images/top_routed.png``.
+``images/top_routed.png`` and ``images/bank_routed.png`` are the floorplan
+pictures of this run, which ``make images IMAGE_RUN=<s13 build>`` drew from
+the two final databases. They show the macros and the placed cells coloured
+by unit, without power grid or routing. Names give the unit of 8,124 cells
+at the top and 4,828 in the bank (the flops, clock gates and their tie
+cells), and output nets of 822 and 101 more. The other 14,793 and 19,815,
+numbered by synthesis or named by the repair steps, take the unit of their
+nearest named cells in the netlist. At the top 85 buffers reach no unit, because their nets join only
+ports and bank pins, and they are drawn in light grey. The run has no spare
+cells. On a copy of the bank's dump with 176 cells renamed ``spare_``, they
+were drawn in black with their own legend entry.
 
 Release runs (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +246,9 @@ The worst setup path of each level at the slow corner (sign-off's
 
 The bank's is the synchronized reset into the peak detector's clock gate,
 the top's the report port's ready fanning out to the 64 report registers'
-enables. Pictures of both routed levels of this run are
-``images/bank_routed.png`` and ``images/top_routed.png``.
+enables. The routed layouts of this run were pictured in
+``images/bank_routed.png`` and ``images/top_routed.png`` until s13's
+floorplan pictures replaced them.
 
 The flat setup figure (+0.091 ns) is below sign-off's top figure, since it
 includes paths inside the banks and counts the port budgets from the mean
@@ -365,13 +375,11 @@ kit's deck found no marker, so the gap cures the markers of s9.
 The floorplan went back to that of s8 and s9 (cd249af), whose one sign-off
 miss is the DRC at the RAM-bank edges; the gap needs the register port's
 logic kept in the channel (or its south pins spread) before it can stand.
-The pictures ``images/bank_routed.png`` and ``images/top_routed.png``, also
-shown in the earlier bank and top routing records, are now of the bank of
-s8 and s10 (the same layout, as make rebuilt nothing of the bank between
-them) and of s11's top, whose RAMs stand 7.56 um further from the banks
-than s9's; at this scale the two tops look the same.
-
-.. image:: images/top_routed.png
+The pictures ``images/bank_routed.png`` and ``images/top_routed.png`` were
+then redrawn from the bank of s8 and s10 (the same layout, as make rebuilt
+nothing of the bank between them) and from s11's top, whose RAMs stand
+7.56 um further from the banks than s9's. At that scale the two tops looked
+the same. Both files now hold run s13's floorplan pictures.
 
 Runs s6 and s7 (be5ddd5)
 ------------------------

@@ -214,6 +214,9 @@ the bank's GDS and the four symbol-buffer RAMs.
 
 .. image:: images/top_routed.png
 
+The picture is the final top of run s13 with its cells coloured by unit
+(``make images``), not the layout of this run.
+
 Extracted (nominal RC for both corners, the banks by their views, and the
 flat checks of ``make flat-timing clock-metrics hold-share`` in mode func):
 

@@ -11,11 +11,16 @@ hypothesis bank `prach_bank` is hardened once and placed four times. The
 specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![routed top, run s13](runs/images/top_routed.png)
+![floorplan of the routed top, run s13](runs/images/top_routed.png)
 
-The routed top of run s13: the four banks in the corners, the symbol-buffer
-RAMs at the ends of the strip between them, and the channel between the two
-lower banks, whose foot holds the 81 south pins.
+The top of run s13, drawn from its final database by `make images`: the
+four banks in the corners, the symbol-buffer RAMs at the ends of the strip
+between them, and the channel between the two lower banks, whose foot holds
+the 81 south pins. The strip's cells are coloured by unit. The coefficient
+generator fills the west half of the strip between the RAMs and the merge
+the east half, and most of the clock tree runs in the capture band between
+the two RAM rows. The bank's own picture is in the specification, under
+Floorplan.
 
 Both levels are signed off. `make signoff` on a clean checkout of commit
 4232f68, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
@@ -92,6 +97,7 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make gds-bank views-bank latency-bank` | the bank routed, its ECO on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
 | `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make images IMAGE_RUN=build` | the floorplan pictures `runs/images/top_routed.png` and `runs/images/bank_routed.png` from each level's `eco/final.odb` in the run folder, without starting the flow |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty and LEF timed in a wrapper against flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 | `signoff run signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants` | the top's function checks with the bench runs too long for CI (the `counters` run, 3.6 million cycles) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -101,8 +107,8 @@ content of its inputs changes. `build` may be a link to a cache folder.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+read_slang, Verilator, Icarus Verilog, KLayout with its Python module,
+Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
