@@ -181,10 +181,13 @@ proc place_spare_cluster {prefix x y} {
     incr row_y $height
   }
 
+  # A tie net named like its cell leaves sign-off's extraction check
+  # without the net's parasitics, since the SPEF name map then holds the
+  # name twice.
   set ties {}
   foreach inst $insts {
     if {[[$inst getMaster] getName] ne "sg13g2_tielo"} continue
-    set net [odb::dbNet_create $block [$inst getName]]
+    set net [odb::dbNet_create $block [$inst getName]_low]
     [$inst findITerm L_LO] connect $net
     lappend ties $net
   }
