@@ -864,11 +864,16 @@ nets to the tree builder.
 * Spine. From a buffer at the root, four levels split the strip in halves, so
   that 16 taps about 206 um apart lie along the middle of the strip, each at
   the same wire length from the root.
+* Host clock. A 16x buffer 20 um above the ``host_clk`` pin drives the
+  1.3 mm run up the lower channel to the root that the tree builder places at
+  the centre of the 75 host flops. Driven by the port alone, that run's delay
+  followed the layers that the router gave it (0.26 ns between runs s12 and
+  s13).
 * Local trees. Every flop goes to its nearest tap, and the tree builder runs
-  on the 16 tap nets, the 41 gated nets and ``host_clk``. Each clock gate is
-  then hung on an 8x buffer of its own from its tap, because the builder
-  would otherwise put the gates on a tree of their own ahead of their gated
-  trees.
+  on the 16 tap nets, the 41 gated nets and the host clock's foot net. Each
+  clock gate is then hung on an 8x buffer of its own from its tap, because
+  the builder would otherwise put the gates on a tree of their own ahead of
+  their gated trees.
 * Balance. Each group of flops (those behind one gate, or behind one load of
   a tap net) that arrives early is delayed at its root pin toward the banks'
   flops, that is the bank pin arrival plus L_B from the latency sheet, or

@@ -151,6 +151,26 @@ foreach y $trunk_y {
 }
 set root_net [clock_stage clock_root $net $center_x $center_y]
 
+# host clock foot
+# Left to the tree builder, the host clock's root buffer sat at the centre
+# of its flops and the port's buf_2 drove the 1.3 mm run up the channel
+# alone. That run's delay then followed the layers the router gave it: with
+# 730 um on Metal2 instead of Metal4 the host clock arrived 0.26 ns later in
+# run s13 than in s12. A buf_16 just above the pin drives the run instead.
+set host_port_net [[$block findBTerm host_clk] getNet]
+set host_loads {}
+foreach iterm [$host_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend host_loads $iterm
+  }
+}
+set host_pin [lindex [[$block findBTerm host_clk] getBPins] 0]
+set host_x [um [[$host_pin getBBox] xMin]]
+set host_net [clock_stage host_clk_foot $host_port_net $host_x 20.0]
+foreach iterm $host_loads {
+  $iterm connect $host_net
+}
+
 # bank branches
 # Four equal branches from the root, each with a buffer beside its bank's
 # clock pin, which sits at the bank's inner corner on the strip edge.
@@ -211,7 +231,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-lappend tree_nets [[[$block findBTerm host_clk] getNet] getName]
+lappend tree_nets [$host_net getName]
 set_dont_use [get_lib_cells $dont_use_cells]
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -223,6 +243,13 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets
+
+# The tree builder's wire repair pulls the host clock's foot buffer 770 um
+# up the channel toward the flops, which leaves the port's buf_2 half the
+# run again. It goes back beside the pin.
+set host_foot [$block findInst host_clk_foot_buffer]
+$host_foot setLocation [$block micronsToDbu $host_x] [$block micronsToDbu 20.0]
+$host_foot setPlacementStatus PLACED
 
 # host clock leaves
 # The tree builder left a host_clk leaf buffer at its branch point in the
