@@ -482,6 +482,28 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 355,182 / 537,389
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - h1
+     - 4232f68 on a copy of s13's placed top
+     - prach_top
+     - global route
+     - +0.026
+     - 0
+     - +0.041
+     - 0
+     - -
+     - ``host_clk`` late mean 1.692 ns
+     - `Host clock insertion <host_clk_insertion.rst>`_
+   * - h2
+     - h1 with the host clock's foot buffer
+     - prach_top
+     - global route
+     - +0.034
+     - 0
+     - +0.040
+     - 0
+     - -
+     - ``host_clk`` late mean 1.155 ns
+     - `Host clock insertion <host_clk_insertion.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal
