@@ -119,7 +119,7 @@ module prach_top_tb;
   function automatic void fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s (at %0t ns, cycle %0d)", reason, $time, cycle);
+      $display("BENCH FAIL %s (at %0.3f ns, cycle %0d)", reason, $realtime, cycle);
     end
     $fatal(1, "BENCH FAIL %s", reason);
   endfunction
