@@ -104,6 +104,14 @@ early-top-netlist: $(TOP)/synth.v
 clean:
 	rm -rf $(BANK) $(TOP)
 
+# Top function checks with the bench runs too long for CI (the counters run).
+# Sign-off empties its out folder, so this one has its own.
+BENCH_LONG_CORES ?= 4
+.PHONY: bench-long
+bench-long:
+	signoff run -j $(BENCH_LONG_CORES) signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants \
+	  --out build/bench_long
+
 # Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts. Every part runs, and any failure fails the target.
 # The bank's run goes first, as the top's levels check reads it; with make -j
