@@ -116,6 +116,10 @@ module prach_top_tb;
   logic [31:0] random_state = 32'h1;
   logic [31:0] ready_random_state = 32'h2;
 
+  // The time stamp that the simulator puts on $fatal follows $timeformat,
+  // whose unit is otherwise the 1 ps precision.
+  initial $timeformat(-9, 3, " ns", 0);
+
   function automatic void fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
