@@ -1059,7 +1059,7 @@ live in every run.
        and each occasion drops 1,984 results, repeated until DROPPED
        saturates in the 34th occasion. DROPPED is read after every occasion.
        It takes 3.6 million cycles and runs from its own configuration,
-       ``signoff/prach_top_long.toml``.
+       ``signoff/prach_top_long.toml``, by ``make bench-long``.
    * - floorplan check (CI)
      - Placed utilization bound, outline and channels, keep-outs, pin sides
        and layers, the bank's clock pin at its corner, macro orientations,

@@ -482,6 +482,17 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 355,182 / 537,389
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - b1, b2
+     - 31a9669 (b1), 7b7fbc7 (b2)
+     - prach_top
+     - make bench-long: lock, design, bench, coverage and mutants pass (29 of 30, 19 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Long top bench <long_bench.rst>`_
 
 Placed timing uses placement parasitics, the slow corner, scan flops and
 clock gates in, 5% derates and 250 ps of setup uncertainty, with ideal

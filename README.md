@@ -93,7 +93,7 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
 | `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty and LEF timed in a wrapper against flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)) |
-| `signoff run signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants` | the top's function checks with the bench runs too long for CI (the `counters` run, 3.6 million cycles) |
+| `make bench-long` | the top's function checks with the bench run too long for CI (the `counters` run, 3.6 million cycles), by `signoff run` of `signoff/prach_top_long.toml` into `build/bench_long/` with `-j $(BENCH_LONG_CORES)`, 4 by default ([runs/long_bench.rst](runs/long_bench.rst)) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Every stage saves a database in `build/LEVEL/` and is redone only when the
@@ -135,7 +135,8 @@ merge slots behind their gates stay latest at about 3.28 ns, and the report
 flops, held under 3.2 ns, earliest ([runs/clock_trim.rst](runs/clock_trim.rst)). Three mutants of the
 top survive CI's bench (runs/mutants.rst); the `dropped[14]` survivor is
 killed by the `counters` run of `signoff/prach_top_long.toml`, which is too
-long for CI.
+long for CI and runs by `make bench-long` (runs b1 and b2, 29 of 30 and 19
+of 20 mutants caught).
 
 ## Hand-off
 
