@@ -110,7 +110,9 @@ foreach iterm [$clock_net getITerms] {
 # trunk
 # Buffers from the south clock pin up the lower channel, one every 600 um
 # on the rows that the floorplan leaves open there, to the root at the die
-# centre.
+# centre. Only hard blockages close a row: counting the channel's soft
+# blockage too left no row open, and the port drove the 1.05 mm run up the
+# channel alone.
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set center_x [expr {$die_width / 2}]
@@ -118,7 +120,7 @@ set center_y [expr {[um [$die yMax]] / 2}]
 set channel_blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage getInstance] eq "NULL" && [um [$box xMin]] < $center_x && [um [$box xMax]] > $center_x} {
+  if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft] && [um [$box xMin]] < $center_x && [um [$box xMax]] > $center_x} {
     lappend channel_blockages [list [$box yMin] [$box yMax]]
   }
 }
