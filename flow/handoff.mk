@@ -48,6 +48,18 @@ handoff-views:
 	$(call handoff_session,prach_bank_func,DESIGN=prach_bank SIGNOFF_MODE=func)
 	$(call handoff_session,prach_bank_shift,DESIGN=prach_bank SIGNOFF_MODE=shift)
 
+	@# The bounded late and early models of the top, from its raw model and
+	@# flat timing. The driver delays of the model need a session of their own.
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for step in drivers bound; do \
+	    log=$(HANDOFF_DIR)/logs/model_$${step}_$$corner.log; \
+	    echo "== handoff model $$step $$corner"; \
+	    STEP=$$step CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	      sta -threads $(HANDOFF_CORES) -no_init -no_splash -exit scripts/handoff_model.tcl > $$log 2>&1 \
+	      || { tail -n 20 $$log; echo "   FAILED: handoff model $$step $$corner"; exit 1; }; \
+	  done; \
+	done
+
 	scripts/check_handoff.sh $(HANDOFF_DIR)
 
 	@# The top's model against flat timing of the same top, one sta session

@@ -12,6 +12,8 @@ views=(
   prach_top/prach_top.lef '^MACRO prach_top$'
   prach_top/prach_top_slow.lib '^library \(prach_top_slow\)'
   prach_top/prach_top_fast.lib '^library \(prach_top_fast\)'
+  prach_top/prach_top_slow_early.lib '^library \(prach_top_slow_early\)'
+  prach_top/prach_top_fast_early.lib '^library \(prach_top_fast_early\)'
   prach_top/prach_top.v '^module prach_top '
   prach_top/prach_top_slow.spef '^\*DESIGN "prach_top"'
   prach_top/prach_top_fast.spef '^\*DESIGN "prach_top"'

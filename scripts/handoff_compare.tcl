@@ -12,6 +12,19 @@ proc miss {text} {
   incr ::misses
 }
 
+# A model gain above half a picosecond, the tables' resolution, is optimism.
+# The model's clock tree paths must match flat insertion within the latency
+# sheet's tolerance.
+set gain_limit 0.0005
+set insertion_limit 0.150
+set optimism 0
+proc optimistic {corner table port side gain} {
+  if {$gain ne "" && $gain > $::gain_limit} {
+    miss [format "%s %s: %s %s gain %.4f ns, the model is optimistic" $corner $table $port $side $gain]
+    incr ::optimism
+  }
+}
+
 # {port {direction setup period hold period}} and the clock latency lines of one report
 proc read_report {name} {
   set in [open $name]
@@ -93,7 +106,7 @@ foreach corner {slow fast} {
       lassign $result ports($view,$check) latency($view,$check)
     }
   }
-  if {$misses > 0} {
+  if {$misses > $optimism} {
     break
   }
 
@@ -115,7 +128,7 @@ foreach corner {slow fast} {
       }
     }
   }
-  if {$misses > 0} {
+  if {$misses > $optimism} {
     break
   }
 
@@ -153,9 +166,10 @@ foreach corner {slow fast} {
       set flat_slack [set flat_$side]
       set model_slack [set model_$side]
       if {$flat_slack eq "-"} continue
-      set optimism [expr {$model_slack - $flat_slack}]
+      set gain [expr {$model_slack - $flat_slack}]
+      optimistic $corner arcs $port $side $gain
       set old [expr {[dict exists $arcs $group $side] ? [dict get $arcs $group $side] : ""}]
-      dict set arcs $group $side [expr {$old eq "" ? $optimism : max($old, $optimism)}]
+      dict set arcs $group $side [expr {$old eq "" ? $gain : max($old, $gain)}]
     }
   }
   set rows {}
@@ -187,9 +201,11 @@ foreach corner {slow fast} {
         dict set budgets $group $view,$side [expr {$old eq "" ? $slack : min($old, $slack)}]
       }
       if {[set flat_$side] eq "-"} continue
-      set optimism [expr {[set model_$side] - [set flat_$side]}]
+      if {[set model_$side] eq "-"} continue
+      set gain [expr {[set model_$side] - [set flat_$side]}]
+      optimistic $corner budgets $port $side $gain
       set old [expr {[dict exists $budgets $group gain,$side] ? [dict get $budgets $group gain,$side] : ""}]
-      dict set budgets $group gain,$side [expr {$old eq "" ? $optimism : max($old, $optimism)}]
+      dict set budgets $group gain,$side [expr {$old eq "" ? $gain : max($old, $gain)}]
     }
   }
   set rows {}
@@ -215,6 +231,18 @@ foreach corner {slow fast} {
       }
       lassign [dict get $latency(flat,$check) $clock] flat_min flat_max
       lassign [dict get $latency(model,$check) $clock] model_min model_max
+      # With a driver on the clock port, the model adds the driver's delay into
+      # its lumped pin capacitance, so only the ideal edge shows the attributes.
+      if {$check eq "arcs"} {
+        foreach side {min max} {
+          set error [expr {[set model_$side] - [set flat_$side]}]
+          if {abs($error) > $insertion_limit} {
+            miss [format "%s: %s clock tree path %s %.3f ns against %.3f ns flat, more than %.3f ns off" \
+              $corner $clock $side [set model_$side] [set flat_$side] $insertion_limit]
+            incr optimism
+          }
+        }
+      }
       lappend rows [list $clock $label [figure $flat_min] [figure $model_min] [figure $flat_max] [figure $model_max]]
     }
   }
@@ -222,7 +250,9 @@ foreach corner {slow fast} {
     [table {clock "clock port" "flat min" "model min" "flat max" "model max"} $rows] ""
 }
 
-if {$misses > 0} {
+# The tables are written whenever every report was read, also when the
+# model is optimistic, so that the misses can be looked up in them.
+if {$misses > $optimism} {
   exit 1
 }
 set out [open $report_dir/cross_check.rst w]
@@ -231,3 +261,7 @@ puts $out [join $text \n]
 close $out
 puts [join $text \n]
 puts "wrote $report_dir/cross_check.rst"
+if {$misses > 0} {
+  puts "FAIL handoff_compare: $misses misses"
+  exit 1
+}

@@ -54,7 +54,11 @@ if {$view eq "flat"} {
     error "read_spef: $first"
   }
 } else {
-  read_liberty $top_dir/prach_top_$corner.lib
+  # The early view carries the hold side: hold constraints, early
+  # clock-to-output and clock insertion. Read alone, the late view is
+  # optimistic for hold at the outputs.
+  read_liberty -max $top_dir/prach_top_$corner.lib
+  read_liberty -min $top_dir/prach_top_${corner}_early.lib
 
   # The wrapper's ports are those of the top's netlist, each joined to the
   # macro's pin of the same name.

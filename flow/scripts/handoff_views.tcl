@@ -77,7 +77,11 @@ foreach line [split $constraints \n] {
 close $out
 read_constraints $work_dir/${design}_model.sdc
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# The raw model goes to the work folder. scripts/handoff_model.tcl bounds it
+# with flat timing and writes the handed-off late and early views. Each
+# corner is written in a session of its own, because with both corners
+# loaded the fast view got slow delays.
+write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/${design}_${corner}_raw.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
