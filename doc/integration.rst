@@ -488,10 +488,17 @@ are those of run s13, from a clean checkout of 4232f68.
        chip's floorplan and routing.
      - ``write_abstract_lef`` on the ECO'd top
    * - ``prach_top/prach_top_slow.lib``, ``prach_top_fast.lib``
-     - Timing models with the block's insertion inside the arcs, for chip
-       timing.
+     - Late timing models with the block's insertion inside the arcs, for
+       setup. Their min and max clock tree paths are the flat insertion of
+       ``clk`` and ``host_clk``.
      - ``write_timing_model`` on the ECO'd top with sign-off's extraction of
-       the corner
+       the corner, one corner a session, bounded by
+       ``scripts/handoff_model.tcl`` with flat timing of the same run
+   * - ``prach_top/prach_top_slow_early.lib``, ``prach_top_fast_early.lib``
+     - Early timing models for hold, read with ``read_liberty -min`` beside
+       the late model of the corner. The late model alone is optimistic for
+       hold at the outputs, because it holds the late clock-to-output.
+     - As the late models
    * - ``prach_top/prach_top.v``
      - Final netlist, the banks as instances of ``prach_bank``, for LVS and
        gate-level simulation with the bank's netlist.

@@ -147,7 +147,7 @@ top's timing model against flat timing in
 
 | level | files |
 |---|---|
-| `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
+| `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top_slow_early.lib`, `prach_top_fast_early.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
 | `prach_bank` | `prach_bank.gds`, `prach_bank.lef`, `prach_bank_slow.lib`, `prach_bank_fast.lib`, `prach_bank.v`, `prach_bank_slow.spef`, `prach_bank_fast.spef`, `prach_bank_func.sdc`, `prach_bank_shift.sdc`, `latency_sheet.csv` |
 
 The Liberty models are written one corner a session, without a driving
