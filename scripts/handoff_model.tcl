@@ -39,22 +39,81 @@ proc read_constraints {sdc} {
   }
 }
 
-# The handed-off func constraints, joined lines
+# The handed-off func constraints, joined lines, and their drivers
 set constraints [split [regsub -all {\\\n\s*} [read_text $top_dir/prach_top_func.sdc] { }] \n]
-set driver_lines [lsearch -all -inline -regexp $constraints {^set_driving_cell}]
-if {[llength $driver_lines] == 0} {
-  error "$top_dir/prach_top_func.sdc: no set_driving_cell"
+set clock_ports [dict create]
+foreach line $constraints {
+  if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]$} $line -> clock port]} {
+    dict set clock_ports $clock $port
+  }
 }
+set data_drivers {}
+set clock_drivers [dict create]
+foreach line [lsearch -all -inline -regexp $constraints {^set_driving_cell}] {
+  set line [regsub -- {-library \S+ } $line {}]
+  set port ""
+  regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port
+  set clock ""
+  dict for {name clock_port} $clock_ports {
+    if {$clock_port eq $port} {
+      set clock $name
+    }
+  }
+  if {$clock ne ""} {
+    dict set clock_drivers $clock $line
+  } else {
+    lappend data_drivers $line
+  }
+}
+if {[llength $data_drivers] == 0 || [dict size $clock_drivers] != [dict size $clock_ports]} {
+  error "$top_dir/prach_top_func.sdc: no driving cell on the data inputs or on every clock port"
+}
+
+# Clock drivers
+# Every arc is characterized over the clock edge at the model's pin, from
+# an ideal edge to that of the weakest cell below, each driving the clock
+# port alone from a sharp input edge, with the constraints' own clock
+# driver added. The same cells with slow input edges, up to about the
+# library's maximum transition (2.507 ns at slow), give edges between those
+# points, which measure the error of the tables between them. The data
+# inputs keep the constraints' driver throughout.
+set clock_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set grid [lmap cell $clock_cells {string cat $cell :0.0}]
+set probes {}
+foreach transition {1.0 2.5} {
+  lappend probes {*}[lmap cell $clock_cells {string cat $cell : $transition}]
+}
+dict for {clock line} $clock_drivers {
+  if {![regexp -- {-lib_cell (\S+) -pin \{?(\w+)\}?} $line -> cell driver_pin]} {
+    error "unparsed driving cell: $line"
+  }
+  set transition 0.0
+  regexp -- {-input_transition_rise (\S+)} $line -> transition
+  set condition $cell:[format %.1f $transition]
+  if {$condition ni $grid} {
+    lappend grid $condition
+  }
+}
+
+proc driver_constraints {condition} {
+  lassign [split $condition :] cell transition
+  set lines $::data_drivers
+  dict for {clock port} $::clock_ports {
+    lappend lines "set_driving_cell -lib_cell $cell -pin $::driver_pin -input_transition_rise $transition -input_transition_fall $transition \[get_ports \{$port\}\]"
+  }
+  return "[join $lines \n]\n"
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
 
 # Driver delays of the model
-# The model's pins are lumped capacitances, so the constraints' driving cell
-# reaches them with another delay than it reaches the flat nets. This step
-# times a copy of the raw model, renamed so that it cannot be mistaken for
-# the top, with those drivers and without derates, as the model is timed.
-# A design cannot be linked twice in one session, so the step runs alone.
+# The model's pins are lumped capacitances, so a driver reaches them with
+# another delay and edge than it reaches the flat nets. This step times a
+# copy of the raw model, renamed so that it cannot be mistaken for the top,
+# without derates, as the model is timed. A design cannot be linked twice
+# in one session, so the step runs alone.
 if {$step eq "drivers"} {
   set pins_lib $work_dir/prach_top_${corner}_pins.lib
   set text [read_text $raw_lib]
@@ -82,10 +141,10 @@ if {$step eq "drivers"} {
   read_verilog $wrapper
   link_design prach_top_pins_wrapper
 
-  set sdc $work_dir/prach_top_${corner}_drivers.sdc
-  set out [open $sdc w]
   # Every clock gets the same period, so that an arrival across clocks
   # counts from an edge at zero. Only delays are read here.
+  set sdc $work_dir/prach_top_${corner}_clocks.sdc
+  set out [open $sdc w]
   foreach line $constraints {
     if {[regexp {^create_clock} $line]} {
       if {![regsub -- {-period \S+} $line {-period 10.0} line]} {
@@ -96,18 +155,18 @@ if {$step eq "drivers"} {
       puts $out $line
     }
   }
-  foreach line $driver_lines {
-    puts $out [regsub -- {-library \S+ } $line {}]
-  }
   close $out
   read_constraints $sdc
   set clocks [lmap clock [all_clocks] {get_name $clock}]
   set_input_delay 0.0 -clock [lindex $clocks 0] [all_inputs -no_clocks]
 
-  # Each input's arrival at the model pin and each clock's arrival at its pin
+  # Each input's arrival at the model pin with the constraints' drivers
   set out [open $drivers_file w]
   puts $out "# generated by scripts/handoff_model.tcl, STEP=drivers CORNER=$corner; ns"
-  set found [dict create]
+  set sdc $work_dir/prach_top_${corner}_drivers.sdc
+  write_text $sdc [driver_constraints [lindex $grid 0]]
+  read_constraints $sdc
+  set checked [dict create]
   foreach port [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
     set delays {}
     foreach edge {rise fall} {
@@ -118,15 +177,27 @@ if {$step eq "drivers"} {
       }
       set end [lindex $ends 0]
       lappend delays [format %.5f [expr {[$end data_arrival_time] * 1e9}]]
-      dict set found [get_name [$end target_clk]] [format %.5f [expr {[$end target_clk_delay] * 1e9}]]
+      dict set checked [get_name [$end target_clk]] [list $port $edge]
     }
     puts $out "input $port [join $delays { }]"
   }
-  foreach clock $clocks {
-    if {![dict exists $found $clock]} {
-      error "no check of the model against $clock, so no driver delay for it"
+
+  # Each clock's arrival and edge at its pin, for every clock driver
+  foreach condition [concat $grid $probes] {
+    write_text $sdc [driver_constraints $condition]
+    read_constraints $sdc
+    foreach clock $clocks {
+      if {![dict exists $checked $clock]} {
+        error "no check of the model against $clock, so no driver delay for it"
+      }
+      lassign [dict get $checked $clock] port edge
+      set end [lindex [find_timing_paths -${edge}_to [get_pins u_top/$port] -path_delay max] 0]
+      if {[get_name [$end target_clk]] ne $clock} {
+        error "u_top/$port is no longer checked against $clock"
+      }
+      set slew [get_property [get_pins u_top/[dict get $clock_ports $clock]] slew_max_rise]
+      puts $out [format "clock %s %s %.5f %.5f" $clock $condition [expr {[$end target_clk_delay] * 1e9}] $slew]
     }
-    puts $out "clock $clock [dict get $found $clock]"
   }
   close $out
   puts "wrote $drivers_file"
@@ -148,6 +219,7 @@ if {[regexp -line {^.*(?:Warning|Error).*$} $messages first]} {
 }
 
 set driver_delay [dict create]
+set clock_edge [dict create]
 foreach line [split [read_text $drivers_file] \n] {
   if {[regexp {^(#|$)} $line]} {
     continue
@@ -155,8 +227,8 @@ foreach line [split [read_text $drivers_file] \n] {
   if {[regexp {^input (\S+) (\S+) (\S+)$} $line -> port rise fall]} {
     dict set driver_delay $port rise $rise
     dict set driver_delay $port fall $fall
-  } elseif {[regexp {^clock (\S+) (\S+)$} $line -> clock delay]} {
-    dict set driver_delay $clock rise $delay
+  } elseif {[regexp {^clock (\S+) (\S+) (\S+) (\S+)$} $line -> clock condition delay slew]} {
+    dict set clock_edge $clock $condition [list $delay $slew]
   } else {
     error "$drivers_file: unparsed line: $line"
   }
@@ -262,16 +334,19 @@ foreach line [split $latency_text \n] {
 }
 
 # Arcs of the raw model
-# pin, type, related pin and edge of every table, with its load index and
-# values and the pin's own capacitance
+# pin, type, related pin, table name, load index and values of every table,
+# with the line numbers of its header and values, and each pin's own
+# capacitance
 set raw [split [read_text $raw_lib] \n]
 set tables {}
 set pin ""
 set type ""
 set related ""
 set table ""
+set header 0
 set indices {}
 set capacitance [dict create]
+set number 0
 foreach line $raw {
   if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
     set type ""
@@ -292,6 +367,7 @@ foreach line $raw {
       error "$raw_lib: $pin has a $sense arc"
     }
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\((\S+)\) \{$} $line -> table]} {
+    set header $number
     set indices {}
   } elseif {[regexp {^\s*index_1\("([^"]*)"\);$} $line -> text]} {
     set indices [lmap value [split $text ,] {string trim $value}]
@@ -299,27 +375,18 @@ foreach line $raw {
     if {$type eq ""} {
       error "$raw_lib: values of $pin outside a known arc"
     }
+    if {![regexp {^\s*\}$} [lindex $raw [expr {$number + 1}]]]} {
+      error "$raw_lib: table of $pin does not close after its values"
+    }
     set values [lmap value [split $text ,] {string trim $value}]
-    lappend tables [list $pin $type $related $table $indices $values]
+    lappend tables [list $pin $type $related $table $indices $values $header $number]
   }
+  incr number
 }
 
-# Bounding figures
-# Each arc is measured twice, with ideal port edges and with the
-# constraints' driving cells. The second is referred to the model's own
-# driver delays, and the arc takes whichever of the two is the more
-# pessimistic, so that the model bounds flat timing in both conditions.
-proc driver_of {port edge} {
-  if {![dict exists $::driver_delay $port $edge]} {
-    error "$port: no $edge driver delay of the model in $::drivers_file"
-  }
-  set delay [dict get $::driver_delay $port $edge]
-  if {$delay eq "-"} {
-    error "$port: the model has no $edge path from its driver"
-  }
-  return $delay
-}
-
+# Flat arcs in every condition
+# First with ideal port edges, then with each clock driver on the clock
+# ports and the constraints' driver on the data inputs.
 proc measure {tables} {
   set figures [dict create]
   foreach entry $tables {
@@ -350,11 +417,76 @@ proc measure {tables} {
   return $figures
 }
 
-set ideal [measure $tables]
+set measured(ideal) [measure $tables]
 set driven_sdc $work_dir/prach_top_${corner}_driven.sdc
-write_text $driven_sdc "[join $driver_lines \n]\n"
-read_constraints $driven_sdc
-set driven [measure $tables]
+foreach condition [concat $grid $probes] {
+  write_text $driven_sdc [driver_constraints $condition]
+  read_constraints $driven_sdc
+  set measured($condition) [measure $tables]
+}
+
+proc driver_of {port edge} {
+  if {![dict exists $::driver_delay $port $edge]} {
+    error "$port: no $edge driver delay of the model in $::drivers_file"
+  }
+  set delay [dict get $::driver_delay $port $edge]
+  if {$delay eq "-"} {
+    error "$port: the model has no $edge path from its driver"
+  }
+  return $delay
+}
+
+# Edge at the model's clock pin and the clock's delay from its driver
+proc clock_edge_of {clock condition} {
+  if {$condition eq "ideal"} {
+    return {0.0 0.0}
+  }
+  if {![dict exists $::clock_edge $clock $condition]} {
+    error "$clock: no edge of $condition in $::drivers_file"
+  }
+  lassign [dict get $::clock_edge $clock $condition] delay slew
+  return [list $slew $delay]
+}
+
+# The grid of one clock, sharpest edge first, as {slew condition}
+proc clock_grid {clock} {
+  set points {}
+  foreach condition [concat ideal $::grid] {
+    lappend points [list [format %.5f [lindex [clock_edge_of $clock $condition] 0]] $condition]
+  }
+  set points [lsort -real -index 0 $points]
+  set previous -1.0
+  foreach point $points {
+    if {[lindex $point 0] <= $previous} {
+      error "$clock: two clock drivers give the same edge at the model's pin"
+    }
+    set previous [lindex $point 0]
+  }
+  return $points
+}
+
+# Flat figure of one arc in one condition, referred to the model's own
+# driver delays: a constraint, or the late and early clock-to-output.
+proc referred {type key pin edge related condition} {
+  lassign [dict get $::measured($condition) $key] first second
+  lassign [clock_edge_of $related $condition] slew clock_delay
+  if {$condition eq "ideal"} {
+    set data_delay 0.0
+  } elseif {$type ne "rising_edge"} {
+    set data_delay [driver_of $pin $edge]
+  }
+  switch -- $type {
+    setup_rising {
+      return [expr {$first - $data_delay + ($second ? 0.0 : $clock_delay)}]
+    }
+    hold_rising {
+      return [expr {$first + $data_delay - $clock_delay}]
+    }
+    rising_edge {
+      return [list [expr {$first - $clock_delay}] [expr {$second - $clock_delay}]]
+    }
+  }
+}
 
 proc interpolate {indices values load} {
   set last [expr {[llength $indices] - 1}]
@@ -376,91 +508,178 @@ proc figures {values side} {
   return [join [lmap value $values {format %.5f [expr {floor($value * $step + 1e-6) / $step}]}] ,]
 }
 
-# Values of the late and early views, table by table
-# Output tables keep the raw model's slope over load, scaled by the derate
-# of their side, and are moved to the bounding figure at the port's load
-# plus the pin's own capacitance, which the model adds to every load.
-set late_values {}
-set early_values {}
+# Grid rows and their error between grid points
+# Each arc's row holds its referred figures at the grid's edges. At every
+# probe edge the row, read as the timer reads it, is compared with the
+# probe's own figure. The worst shortfall of each clock and side, never
+# below zero, becomes that side's margin.
+set rows [dict create]
+set margin [dict create]
 foreach entry $tables {
-  lassign $entry pin type related table indices values
+  lassign $entry pin type related table indices values header
+  if {$type ni {setup_rising hold_rising} && ($type ne "rising_edge" || [string match *transition $table])} {
+    continue
+  }
   set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
   set key $pin,$type,$related,$edge
-  switch -- $type {
-    setup_rising {
-      lassign [dict get $ideal $key] ideal_value
-      lassign [dict get $driven $key] driven_value path_delay
-      set driven_value [expr {$driven_value - [driver_of $pin $edge]}]
-      if {!$path_delay} {
-        set driven_value [expr {$driven_value + [driver_of $related rise]}]
+  set points [clock_grid $related]
+  set slews [lmap point $points {lindex $point 0}]
+  set row {}
+  foreach point $points {
+    lappend row [referred $type $key $pin $edge $related [lindex $point 1]]
+  }
+  dict set rows $header [list $slews $row]
+  foreach side [dict get {setup_rising {setup} hold_rising {hold} rising_edge {late early}} $type] {
+    set index [expr {$side eq "early" ? 1 : 0}]
+    set sides [lmap figure $row {lindex $figure $index}]
+    foreach condition $probes {
+      set slew [lindex [clock_edge_of $related $condition] 0]
+      set figure [lindex [referred $type $key $pin $edge $related $condition] $index]
+      set read [interpolate $slews $sides $slew]
+      set shortfall [expr {$side eq "early" ? $read - $figure : $figure - $read}]
+      if {![dict exists $margin $related $side] || $shortfall > [dict get $margin $related $side]} {
+        dict set margin $related $side [expr {max(0.0, $shortfall)}]
       }
-      set late [list [expr {max($ideal_value, $driven_value)}]]
-      set early $late
     }
+  }
+}
+set margins_file $work_dir/prach_top_${corner}_margins.txt
+set out [open $margins_file w]
+puts $out "# generated by scripts/handoff_model.tcl, STEP=bound CORNER=$corner; margin between grid edges, ns"
+dict for {clock sides} $margin {
+  dict for {side value} $sides {
+    puts $out [format "margin %s %s %.5f" $clock $side $value]
+    puts [format "margin %s %s %.5f ns" $clock $side $value]
+  }
+}
+close $out
+
+# Tables of the late and early views
+# Constraints and clock-to-output are tables over the clock edge at the
+# model's pin, with the margin of their side. Output rows keep the raw
+# model's slope over load, scaled by the derate of their side, moved to
+# the figure at the port's load plus the pin's own capacitance, which the
+# model adds to every load. Output slews stay as written. Clock tree paths
+# are the flat insertion with an ideal edge.
+set late_tables [dict create]
+set early_tables [dict create]
+set slew_rows {}
+set load_row {}
+foreach entry $tables {
+  lassign $entry pin type related table indices values header
+  set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  if {[dict exists $rows $header]} {
+    lassign [dict get $rows $header] slews row
+    if {$slew_rows eq ""} {
+      set slew_rows $slews
+    }
+  }
+  switch -- $type {
+    setup_rising -
     hold_rising {
-      lassign [dict get $ideal $key] ideal_value
-      lassign [dict get $driven $key] driven_value
-      set driven_value [expr {$driven_value + [driver_of $pin $edge] - [driver_of $related rise]}]
-      set late [list [expr {max($ideal_value, $driven_value)}]]
-      set early $late
+      set side [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+      set row [lmap value $row {expr {$value + [dict get $margin $related $side]}}]
+      set lines [list "$table\(clock_slew\) \{" "  index_1(\"[join $slews {, }]\");" "  values(\"[figures $row late]\");"]
+      dict set late_tables $header $lines
+      dict set early_tables $header $lines
     }
     rising_edge {
       if {[string match *transition $table]} {
-        set late $values
-        set early $values
-      } else {
-        if {![dict exists $port_load $pin]} {
-          error "$pin: no load in the func constraints"
-        }
-        set load [expr {[dict get $port_load $pin] + [dict get $capacitance $pin]}]
-        set at_load [interpolate $indices $values $load]
-        lassign [dict get $ideal $key] ideal_late ideal_early
-        lassign [dict get $driven $key] driven_late driven_early
-        set clock_driver [driver_of $related rise]
-        set bound_late [expr {max($ideal_late, $driven_late - $clock_driver)}]
-        set bound_early [expr {min($ideal_early, $driven_early - $clock_driver)}]
-        set late [lmap value $values {expr {$bound_late + $late_derate * ($value - $at_load)}}]
-        set early [lmap value $values {expr {$bound_early + $early_derate * ($value - $at_load)}}]
+        continue
       }
+      if {![dict exists $port_load $pin]} {
+        error "$pin: no load in the func constraints"
+      }
+      if {$load_row eq ""} {
+        set load_row $indices
+      }
+      set load [expr {[dict get $port_load $pin] + [dict get $capacitance $pin]}]
+      set at_load [interpolate $indices $values $load]
+      set late_rows {}
+      set early_rows {}
+      foreach figure $row {
+        set late [expr {[lindex $figure 0] + [dict get $margin $related late]}]
+        set early [expr {[lindex $figure 1] - [dict get $margin $related early]}]
+        lappend late_rows "\"[figures [lmap value $values {expr {$late + $late_derate * ($value - $at_load)}}] late]\""
+        lappend early_rows "\"[figures [lmap value $values {expr {$early + $early_derate * ($value - $at_load)}}] early]\""
+      }
+      set head [list "$table\(clock_slew_load\) \{" "  index_1(\"[join $slews {, }]\");" "  index_2(\"[join $indices {, }]\");"]
+      dict set late_tables $header [concat $head [list "  values([join $late_rows {, }]);"]]
+      dict set early_tables $header [concat $head [list "  values([join $early_rows {, }]);"]]
     }
     min_clock_tree_path -
     max_clock_tree_path {
       if {![dict exists $insertion $pin $edge]} {
         error "$pin: no flat clock insertion for a $edge edge"
       }
-      set index [expr {$type eq "min_clock_tree_path" ? 0 : 1}]
-      set late [list [lindex [dict get $insertion $pin $edge] $index]]
-      set early $late
+      set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
+      set value [lindex [dict get $insertion $pin $edge] [expr {$side eq "early" ? 0 : 1}]]
+      set lines [list "$table\(scalar\) \{" "  values(\"[figures [list $value] $side]\");"]
+      dict set late_tables $header $lines
+      dict set early_tables $header $lines
     }
   }
-  set round [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
-  lappend late_values [figures $late $round]
-  lappend early_values [figures $early [expr {$type eq "rising_edge" ? "early" : $round}]]
+}
+if {[dict size $late_tables] == 0 || $slew_rows eq ""} {
+  error "$raw_lib: no arcs"
 }
 
 # Both views, written over the raw model's lines
-set late_lines [list "/* generated by scripts/handoff_model.tcl from the raw model and flat timing of prach_top, late view */"]
-set early_lines [list "/* generated by scripts/handoff_model.tcl from the raw model and flat timing of prach_top, early view */"]
-set index 0
-foreach line $raw {
-  set late_line $line
-  set early_line $line
-  if {[regexp {^library \((\S+)\) \{$} $line -> name]} {
-    if {$name ne "prach_top_$corner"} {
-      error "$raw_lib: library $name, expected prach_top_$corner"
+# The table templates go in ahead of the first bus type or cell.
+set templates [list \
+  "  lu_table_template(clock_slew) \{" \
+  "    variable_1 : related_pin_transition;" \
+  "    index_1(\"[join $slew_rows {, }]\");" \
+  "  \}"]
+if {$load_row ne ""} {
+  lappend templates \
+    "  lu_table_template(clock_slew_load) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"[join $slew_rows {, }]\");" \
+    "    index_2(\"[join $load_row {, }]\");" \
+    "  \}"
+}
+set table_ends [dict create]
+foreach entry $tables {
+  dict set table_ends [lindex $entry 6] [lindex $entry 7]
+}
+foreach view {late early} {
+  set lines [list "/* generated by scripts/handoff_model.tcl from the raw model and flat timing of prach_top, $view view */"]
+  set skip -1
+  set number 0
+  set placed 0
+  foreach line $raw {
+    if {$number <= $skip} {
+      incr number
+      continue
     }
-    set early_line "library (prach_top_${corner}_early) \{"
-  } elseif {[regexp {^(\s*)values\(} $line -> indent]} {
-    set late_line "${indent}values(\"[lindex $late_values $index]\");"
-    set early_line "${indent}values(\"[lindex $early_values $index]\");"
-    incr index
+    if {[regexp {^library \((\S+)\) \{$} $line -> name]} {
+      if {$name ne "prach_top_$corner"} {
+        error "$raw_lib: library $name, expected prach_top_$corner"
+      }
+      if {$view eq "early"} {
+        set line "library (prach_top_${corner}_early) \{"
+      }
+    } elseif {!$placed && [regexp {^\s*(type|cell) \(} $line]} {
+      lappend lines {*}$templates
+      set placed 1
+    }
+    if {[dict exists [set ${view}_tables] $number]} {
+      regexp {^(\s*)} $line -> indent
+      foreach table_line [dict get [set ${view}_tables] $number] {
+        lappend lines "$indent$table_line"
+      }
+      set skip [dict get $table_ends $number]
+    } else {
+      lappend lines $line
+    }
+    incr number
   }
-  lappend late_lines $late_line
-  lappend early_lines $early_line
+  if {!$placed} {
+    error "$raw_lib: no cell"
+  }
+  set name [expr {$view eq "late" ? "prach_top_$corner.lib" : "prach_top_${corner}_early.lib"}]
+  write_text $top_dir/$name "[join $lines \n]"
 }
-if {$index == 0 || $index != [llength $tables]} {
-  error "$raw_lib: $index value lines against [llength $tables] tables"
-}
-write_text $top_dir/prach_top_$corner.lib [join $late_lines \n]
-write_text $top_dir/prach_top_${corner}_early.lib [join $early_lines \n]
-puts "wrote $top_dir/prach_top_$corner.lib and prach_top_${corner}_early.lib, $index tables, derates $early_derate and $late_derate"
+puts "wrote $top_dir/prach_top_$corner.lib and prach_top_${corner}_early.lib, [llength $tables] tables, [llength $slew_rows] clock edges, derates $early_derate and $late_derate"
