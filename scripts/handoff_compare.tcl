@@ -13,8 +13,8 @@ proc miss {text} {
 }
 
 # A model gain above half a picosecond, the tables' resolution, is optimism.
-# The model's clock tree paths must match flat insertion within the latency
-# sheet's tolerance.
+# The model's clock insertion, with and without a driver on the clock port,
+# must match flat insertion within the latency sheet's tolerance.
 set gain_limit 0.0005
 set insertion_limit 0.150
 set optimism 0
@@ -231,16 +231,12 @@ foreach corner {slow fast} {
       }
       lassign [dict get $latency(flat,$check) $clock] flat_min flat_max
       lassign [dict get $latency(model,$check) $clock] model_min model_max
-      # With a driver on the clock port, the model adds the driver's delay into
-      # its lumped pin capacitance, so only the ideal edge shows the attributes.
-      if {$check eq "arcs"} {
-        foreach side {min max} {
-          set error [expr {[set model_$side] - [set flat_$side]}]
-          if {abs($error) > $insertion_limit} {
-            miss [format "%s: %s clock tree path %s %.3f ns against %.3f ns flat, more than %.3f ns off" \
-              $corner $clock $side [set model_$side] [set flat_$side] $insertion_limit]
-            incr optimism
-          }
+      foreach side {min max} {
+        set error [expr {[set model_$side] - [set flat_$side]}]
+        if {abs($error) > $insertion_limit} {
+          miss [format "%s: %s insertion %s %.3f ns in the model against %.3f ns flat (%s), more than %.3f ns off" \
+            $corner $clock $side [set model_$side] [set flat_$side] $label $insertion_limit]
+          incr optimism
         }
       }
       lappend rows [list $clock $label [figure $flat_min] [figure $model_min] [figure $flat_max] [figure $model_max]]

@@ -104,6 +104,35 @@ proc driver_constraints {condition} {
   return "[join $lines \n]\n"
 }
 
+# Earliest and latest clock arrival at any clock pin, per clock and edge.
+# The top's own insertion, macros' internal latency included, or the
+# driver's delay to the model's pin.
+proc clock_latency {args} {
+  sta::redirect_string_begin
+  report_clock_latency {*}$args -digits 5
+  set text [sta::redirect_string_end]
+  set latency [dict create]
+  set clock ""
+  set edge ""
+  foreach line [split $text \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      set edge ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+      set edge [expr {$from eq $to ? $from : ""}]
+    } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> least largest]} {
+      dict set latency $clock $edge [list $least $largest]
+    }
+  }
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach edge {rise fall} {
+      if {![dict exists $latency $clock $edge]} {
+        error "no $edge latency of $clock in report_clock_latency"
+      }
+    }
+  }
+  return $latency
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
@@ -166,7 +195,6 @@ if {$step eq "drivers"} {
   set sdc $work_dir/prach_top_${corner}_drivers.sdc
   write_text $sdc [driver_constraints [lindex $grid 0]]
   read_constraints $sdc
-  set checked [dict create]
   foreach port [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
     set delays {}
     foreach edge {rise fall} {
@@ -175,28 +203,23 @@ if {$step eq "drivers"} {
         lappend delays -
         continue
       }
-      set end [lindex $ends 0]
-      lappend delays [format %.5f [expr {[$end data_arrival_time] * 1e9}]]
-      dict set checked [get_name [$end target_clk]] [list $port $edge]
+      lappend delays [format %.5f [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]]
     }
     puts $out "input $port [join $delays { }]"
   }
 
-  # Each clock's arrival and edge at its pin, for every clock driver
+  # Each clock's delay and edge at its pin, for every clock driver
   foreach condition [concat $grid $probes] {
     write_text $sdc [driver_constraints $condition]
     read_constraints $sdc
+    set latency [clock_latency]
     foreach clock $clocks {
-      if {![dict exists $checked $clock]} {
-        error "no check of the model against $clock, so no driver delay for it"
+      set pin [get_pins u_top/[dict get $clock_ports $clock]]
+      set figures {}
+      foreach edge {rise fall} {
+        lappend figures [lindex [dict get $latency $clock $edge] 1] [get_property $pin slew_max_$edge]
       }
-      lassign [dict get $checked $clock] port edge
-      set end [lindex [find_timing_paths -${edge}_to [get_pins u_top/$port] -path_delay max] 0]
-      if {[get_name [$end target_clk]] ne $clock} {
-        error "u_top/$port is no longer checked against $clock"
-      }
-      set slew [get_property [get_pins u_top/[dict get $clock_ports $clock]] slew_max_rise]
-      puts $out [format "clock %s %s %.5f %.5f" $clock $condition [expr {[$end target_clk_delay] * 1e9}] $slew]
+      puts $out [format "clock %s %s %.5f %.5f %.5f %.5f" $clock $condition {*}$figures]
     }
   }
   close $out
@@ -227,8 +250,9 @@ foreach line [split [read_text $drivers_file] \n] {
   if {[regexp {^input (\S+) (\S+) (\S+)$} $line -> port rise fall]} {
     dict set driver_delay $port rise $rise
     dict set driver_delay $port fall $fall
-  } elseif {[regexp {^clock (\S+) (\S+) (\S+) (\S+)$} $line -> clock condition delay slew]} {
-    dict set clock_edge $clock $condition [list $delay $slew]
+  } elseif {[regexp {^clock (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock condition rise rise_slew fall fall_slew]} {
+    dict set clock_edge $clock $condition rise [list $rise $rise_slew]
+    dict set clock_edge $clock $condition fall [list $fall $fall_slew]
   } else {
     error "$drivers_file: unparsed line: $line"
   }
@@ -317,21 +341,7 @@ proc output_arrival {port edge clock side} {
 # Clock insertion
 # The earliest and latest clock arrival at any register or macro clock pin,
 # each macro's own insertion included, for a rising and a falling edge
-sta::redirect_string_begin
-report_clock_latency -include_internal_latency -digits 5
-set latency_text [sta::redirect_string_end]
-set insertion [dict create]
-set clock ""
-set edge ""
-foreach line [split $latency_text \n] {
-  if {[regexp {^Clock (\S+)} $line -> clock]} {
-    set edge ""
-  } elseif {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
-    set edge [expr {$from eq $to ? $from : ""}]
-  } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> least largest]} {
-    dict set insertion $clock $edge [list $least $largest]
-  }
-}
+set insertion(ideal) [clock_latency -include_internal_latency]
 
 # Arcs of the raw model
 # pin, type, related pin, table name, load index and values of every table,
@@ -423,6 +433,7 @@ foreach condition [concat $grid $probes] {
   write_text $driven_sdc [driver_constraints $condition]
   read_constraints $driven_sdc
   set measured($condition) [measure $tables]
+  set insertion($condition) [clock_latency -include_internal_latency]
 }
 
 proc driver_of {port edge} {
@@ -437,22 +448,22 @@ proc driver_of {port edge} {
 }
 
 # Edge at the model's clock pin and the clock's delay from its driver
-proc clock_edge_of {clock condition} {
+proc clock_edge_of {clock condition {edge rise}} {
   if {$condition eq "ideal"} {
     return {0.0 0.0}
   }
-  if {![dict exists $::clock_edge $clock $condition]} {
-    error "$clock: no edge of $condition in $::drivers_file"
+  if {![dict exists $::clock_edge $clock $condition $edge]} {
+    error "$clock: no $edge edge of $condition in $::drivers_file"
   }
-  lassign [dict get $::clock_edge $clock $condition] delay slew
+  lassign [dict get $::clock_edge $clock $condition $edge] delay slew
   return [list $slew $delay]
 }
 
 # The grid of one clock, sharpest edge first, as {slew condition}
-proc clock_grid {clock} {
+proc clock_grid {clock {edge rise}} {
   set points {}
   foreach condition [concat ideal $::grid] {
-    lappend points [list [format %.5f [lindex [clock_edge_of $clock $condition] 0]] $condition]
+    lappend points [list [format %.5f [lindex [clock_edge_of $clock $condition $edge] 0]] $condition]
   }
   set points [lsort -real -index 0 $points]
   set previous -1.0
@@ -488,6 +499,13 @@ proc referred {type key pin edge related condition} {
   }
 }
 
+# Flat insertion of a clock in one condition, referred to the model's own
+# driver delay, as {min max}
+proc referred_insertion {clock edge condition} {
+  lassign [clock_edge_of $clock $condition $edge] slew clock_delay
+  return [lmap value [dict get $::insertion($condition) $clock $edge] {expr {$value - $clock_delay}}]
+}
+
 proc interpolate {indices values load} {
   set last [expr {[llength $indices] - 1}]
   for {set i 0} {$i < $last - 1 && $load > [lindex $indices [expr {$i + 1}]]} {incr i} {}
@@ -513,14 +531,40 @@ proc figures {values side} {
 # probe edge the row, read as the timer reads it, is compared with the
 # probe's own figure. The worst shortfall of each clock and side, never
 # below zero, becomes that side's margin.
+set port_clock [dict create]
+dict for {clock port} $clock_ports {
+  dict set port_clock $port $clock
+}
 set rows [dict create]
 set margin [dict create]
 foreach entry $tables {
   lassign $entry pin type related table indices values header
+  set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  if {[string match *clock_tree_path $type]} {
+    if {![dict exists $port_clock $pin]} {
+      error "$raw_lib: clock tree path on $pin, which no clock reaches"
+    }
+    set clock [dict get $port_clock $pin]
+    set side [expr {$type eq "min_clock_tree_path" ? "insertion_min" : "insertion_max"}]
+    set index [expr {$side eq "insertion_min" ? 0 : 1}]
+    set points [clock_grid $clock $edge]
+    set slews [lmap point $points {lindex $point 0}]
+    set row [lmap point $points {lindex [referred_insertion $clock $edge [lindex $point 1]] $index}]
+    dict set rows $header [list $slews $row]
+    foreach condition $probes {
+      set slew [lindex [clock_edge_of $clock $condition $edge] 0]
+      set figure [lindex [referred_insertion $clock $edge $condition] $index]
+      set read [interpolate $slews $row $slew]
+      set shortfall [expr {$index == 0 ? $read - $figure : $figure - $read}]
+      if {![dict exists $margin $clock $side] || $shortfall > [dict get $margin $clock $side]} {
+        dict set margin $clock $side [expr {max(0.0, $shortfall)}]
+      }
+    }
+    continue
+  }
   if {$type ni {setup_rising hold_rising} && ($type ne "rising_edge" || [string match *transition $table])} {
     continue
   }
-  set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
   set key $pin,$type,$related,$edge
   set points [clock_grid $related]
   set slews [lmap point $points {lindex $point 0}]
@@ -560,7 +604,8 @@ close $out
 # model's slope over load, scaled by the derate of their side, moved to
 # the figure at the port's load plus the pin's own capacitance, which the
 # model adds to every load. Output slews stay as written. Clock tree paths
-# are the flat insertion with an ideal edge.
+# are the flat insertion over the clock edge in the same way, so that with
+# an ideal edge they read as the flat figures.
 set late_tables [dict create]
 set early_tables [dict create]
 set slew_rows {}
@@ -609,12 +654,15 @@ foreach entry $tables {
     }
     min_clock_tree_path -
     max_clock_tree_path {
-      if {![dict exists $insertion $pin $edge]} {
-        error "$pin: no flat clock insertion for a $edge edge"
+      set clock [dict get $port_clock $pin]
+      if {$type eq "min_clock_tree_path"} {
+        set row [lmap value $row {expr {$value - [dict get $margin $clock insertion_min]}}]
+        set side early
+      } else {
+        set row [lmap value $row {expr {$value + [dict get $margin $clock insertion_max]}}]
+        set side late
       }
-      set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
-      set value [lindex [dict get $insertion $pin $edge] [expr {$side eq "early" ? 0 : 1}]]
-      set lines [list "$table\(scalar\) \{" "  values(\"[figures [list $value] $side]\");"]
+      set lines [list "$table\(clock_edge\) \{" "  index_1(\"[join $slews {, }]\");" "  values(\"[figures $row $side]\");"]
       dict set late_tables $header $lines
       dict set early_tables $header $lines
     }
@@ -629,6 +677,10 @@ if {[dict size $late_tables] == 0 || $slew_rows eq ""} {
 set templates [list \
   "  lu_table_template(clock_slew) \{" \
   "    variable_1 : related_pin_transition;" \
+  "    index_1(\"[join $slew_rows {, }]\");" \
+  "  \}" \
+  "  lu_table_template(clock_edge) \{" \
+  "    variable_1 : input_net_transition;" \
   "    index_1(\"[join $slew_rows {, }]\");" \
   "  \}"]
 if {$load_row ne ""} {
