@@ -489,8 +489,10 @@ are those of run s13, from a clean checkout of 4232f68.
      - ``write_abstract_lef`` on the ECO'd top
    * - ``prach_top/prach_top_slow.lib``, ``prach_top_fast.lib``
      - Late timing models with the block's insertion inside the arcs, for
-       setup. Their min and max clock tree paths are the flat insertion of
-       ``clk`` and ``host_clk``.
+       setup. Every arc and both clock tree paths are tables over the clock
+       edge at the pin, bounding flat timing from an ideal edge to that of
+       ``sg13g2_buf_1`` driving the pin. Apply no OCV derate to them, since
+       they carry the block's own.
      - ``write_timing_model`` on the ECO'd top with sign-off's extraction of
        the corner, one corner a session, bounded by
        ``scripts/handoff_model.tcl`` with flat timing of the same run

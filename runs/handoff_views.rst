@@ -56,24 +56,24 @@ with::
      HANDOFF_BANK_DIR=<s13>/prach_bank HANDOFF_CORES=3
 
 ``make handoff`` itself was not run, because its prerequisites would
-rebuild the layout. ``handoff-views`` took 2 min 50 s on 3 threads, of
-which the bounding of both corners' models took about 55 s.
+rebuild the layout. ``handoff-views`` took about 7 min on 3 threads, of
+which the bounding of both corners' models took 4 min 40 s.
 
 Bounded timing model of the top
 -------------------------------
 
 ``write_timing_model`` is optimistic in four ways, and release 1.1 handed
-its output off unchanged. We now write it to ``work/prach_top_<corner>_raw.lib``
-and ``scripts/handoff_model.tcl`` rewrites every value of it from flat
-timing of the same run, the top's netlist and sign-off SPEF with the banks
-as their Liberty models. The raw model only supplies the arcs, the pin
-capacitances and the slope of each output table over load. Nothing in the
-generator depends on the run, so it works on the folders of any signed-off
-run.
+its output off unchanged. We now write it to
+``work/prach_top_<corner>_raw.lib``, and ``scripts/handoff_model.tcl``
+rewrites every value in it from flat timing of the same run: the top's
+netlist and sign-off SPEF, with the banks as their Liberty models. The raw
+model only supplies the arcs, the pin capacitances and each output table's
+slope over load. Nothing in the generator is tuned to a run, so it works on
+the folders of any signed-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 25 30 45
 
    * - cause
      - raw model (s13, slow)
@@ -95,23 +95,47 @@ run.
    * - ``min_clock_tree_path`` stops at the banks' clock pins, and in s13
        the maximum did too.
      - ``clk`` 0.839 / 0.847 ns against 2.100 / 2.546 flat
-     - Both attributes are the flat insertion of each clock with the banks'
-       own insertion, from ``report_clock_latency -include_internal_latency``.
+     - Both are the flat insertion of each clock, the banks' own insertion
+       included (``report_clock_latency -include_internal_latency``).
 
 A fifth effect appeared once the four were fixed. With ``sg13g2_buf_2`` on
 the clock port, as the constraints drive it, flat timing sees the clock
-net's resistance and the slow edge at the first clock buffer, while the
-model sees one lumped pin capacitance. At slow the driver delays ``clk`` by
-0.553 ns into the model, and the flat registers by 0.668 to 0.738 ns. So
-the generator measures every arc twice, with ideal port edges and with the
-constraints' drivers on every input. The driven figures are referred to the
-model's own driver delays, which a separate ``sta`` session measures on a
-renamed copy of the raw model (a second design cannot be linked in the
-same session). Each arc takes the more pessimistic of the two. No margin is
-added beyond these measurements.
+net's resistance and a slow edge at the first clock buffer, while the model
+sees one lumped pin capacitance. At slow the driver delays ``clk`` by 0.553
+ns into the model, but the flat registers by 0.668 to 0.738 ns. The chip's
+own driver will differ again, so a bound for ``sg13g2_buf_2`` alone is not
+enough (see Other clock drivers below).
 
-The top's model is still written one corner a session. With both corners
-loaded, ``write_timing_model`` gave the fast view slow delays.
+So every constraint, clock-to-output and clock tree path is now a table
+over the clock edge at the model's pin, as a characterized cell's would be.
+The points are an ideal edge and ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2``
+and ``_1`` driving the clock port from a sharp input edge (at slow, 0.116
+to 1.570 ns at the ``clk`` pin). Each flat figure is referred to the
+model's own driver delay, which a separate ``sta`` session measures on a
+renamed copy of the raw model, because a second design cannot be linked in
+the same session. The same five cells with 1.0 and 2.5 ns input edges give
+ten edges between the points, where the tables are read as the timer reads
+them and compared with flat timing. The worst shortfall of each clock and
+side is added as a margin, and written to
+``work/prach_top_<corner>_margins.txt``. In run s13, ns:
+
+========  =================  =====  =====  =====  =====  =========  =========
+corner    clock              setup  hold   late   early  insertion  insertion
+                                                         min        max
+========  =================  =====  =====  =====  =====  =========  =========
+slow      ``clk``            0.003  0.017  0.017  0.003  0.003      0.019
+slow      ``host_clk``       0.002  0.014  0.014  0.002  0.002      0.017
+fast      ``clk``            0.003  0.013  0.013  0.003  0.003      0.014
+fast      ``host_clk``       0.003  0.012  0.012  0.003  0.003      0.012
+========  =================  =====  =====  =====  =====  =========  =========
+
+The data inputs are characterized with an ideal edge and with the
+constraints' ``sg13g2_buf_2`` only, so a chip driver on a data pin that is
+much weaker than that is not covered.
+
+The top's model is still written one corner a session, as the bank's is.
+With both corners loaded, ``write_timing_model`` gave the fast view slow
+delays.
 
 Cross-check
 -----------
@@ -128,92 +152,131 @@ the func constraints, each port delay moved by the flat latency of the
 register that it counts from. A gain is the model's slack minus the flat
 slack on the worst bit, so a positive gain is optimism.
 ``scripts/handoff_compare.tcl`` writes the tables to
-``build/handoff/reports/cross_check.rst`` and fails on a gain above 0.5 ps
-or a clock tree path more than 150 ps from flat insertion.
+``build/handoff/reports/cross_check.rst``. It fails on a gain above 0.5 ps
+or on a model insertion more than 150 ps from flat, with or without the
+driver.
 
 Run s13 passes at both corners. An excerpt of its tables at slow:
 
 ==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
 port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
 ==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
-rpt_data    output  64    2.094       2.094        0.000       0.565      0.451       -0.114
-rst_n       input   1     6.048       6.048        0.000       -          -           -
-rx_data     input   32    3.082       2.985        -0.092      0.260      0.260       0.000
-scan_out    output  21    1.058       1.058        0.000       1.063      0.948       -0.114
+rpt_data    output  64    2.094       2.077        -0.016      0.565      0.562       -0.003
+rst_n       input   1     6.048       6.045        -0.003      -          -           -
+rx_data     input   32    3.082       3.079        -0.003      0.260      0.243       -0.016
+scan_out    output  21    1.058       1.041        -0.014      1.063      1.060       -0.002
 ==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
 
 =========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
 port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
 =========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
-rpt_data   output  64    4.252      4.436       2.843       2.843        -0.185      0.000
-rx_data    input   32    -0.856     -0.856      1.870       2.041        0.000       -0.165
+rpt_data   output  64    4.252      4.268       2.843       2.840        -0.016      -0.003
+rx_data    input   32    -0.856     -0.854      1.870       1.887        -0.003      -0.016
 =========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
 
 ========  ============  ========  =========  ========  =========
 clock     clock port    flat min  model min  flat max  model max
 ========  ============  ========  =========  ========  =========
-clk       no driver     2.100     2.100      2.546     2.546
-clk       sg13g2_buf_2  2.768     2.653      3.284     3.100
-host_clk  no driver     0.699     0.699      1.274     1.274
-host_clk  sg13g2_buf_2  1.519     1.396      2.180     1.970
+clk       no driver     2.100     2.097      2.546     2.566
+clk       sg13g2_buf_2  2.768     2.765      3.284     3.304
+host_clk  no driver     0.699     0.698      1.274     1.291
+host_clk  sg13g2_buf_2  1.519     1.517      2.180     2.197
 ========  ============  ========  =========  ========  =========
 
 Remaining pessimism
 ~~~~~~~~~~~~~~~~~~~
 
-Because each arc bounds both the ideal and the driven condition, the one
-that does not set it shows pessimism. The figures are how much less slack
-the model gives than flat timing in run s13, over the ports of each class.
+What is left is the margins above and the rounding of the Liberty values
+away from optimism (under 0.01 ps). The figures are how much less slack the
+model gives than flat timing in run s13, over the ports of each class, and
+they are the same in both tables.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 15 15 15 15
 
    * - ports
-     - slow, port arcs
-     - slow, with budgets
-     - fast, port arcs
-     - fast, with budgets
-   * - inputs (``rx_``, ``rpt_ready``, ``reg_`` inputs, ``scan_in``)
-     - setup 0, hold 0.165 to 0.194
-     - setup 0.089 to 0.103, hold 0
-     - setup 0.007 to 0.013, hold 0.010 to 0.013
-     - 0
-   * - outputs (``rx_ready``, ``rpt_``, ``reg_ack``, ``reg_rdata``, ``scan_out``)
-     - setup 0.185 to 0.209, hold 0
-     - setup 0, hold 0.114 to 0.123
-     - setup 0.016 to 0.017, hold 0.003 to 0.007
-     - 0
+     - slow, setup
+     - slow, hold
+     - fast, setup
+     - fast, hold
+   * - ``clk`` inputs (``rx_``, ``rpt_ready``, ``scan_in``)
+     - 0.002 to 0.003
+     - 0.014 to 0.017
+     - 0.003
+     - 0.012 to 0.013
+   * - ``host_clk`` inputs (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``)
+     - 0.002
+     - 0.014
+     - 0.003
+     - 0.012
+   * - ``clk`` outputs (``rx_ready``, ``rpt_``, ``scan_out``)
+     - 0.014 to 0.017
+     - 0.002 to 0.003
+     - 0.012 to 0.013
+     - 0.003
+   * - ``host_clk`` outputs (``reg_ack``, ``reg_rdata``)
+     - 0.014
+     - 0.002
+     - 0.012
+     - 0.003
    * - resets (``rst_n``, ``host_rst_n``)
-     - no arcs
-     - 0
-     - no arcs
-     - 0
+     - 0.002 to 0.003
+     - no check
+     - 0.003
+     - no check
 
-The clock tree paths equal flat insertion with an ideal edge. With
-``sg13g2_buf_2`` on the clock port, the model's insertion stays 0.115 to
-0.210 ns under flat at slow, because the model adds only the driver's delay
-into its pin capacitance. That gap is carried by the arcs, not by the
-attributes, so the chip's tree should still be balanced to the latency
-figures of the integration notes. A chip driver with a slower edge than
-``sg13g2_buf_2`` is not covered by this measurement, and neither is a chip
-that applies its own derates to the model (that only adds pessimism).
+``scan_in[20]`` and ``scan_out[20]`` belong to ``host_clk`` and the other
+scan bits to ``clk``. The model's insertion is 1 to 4 ps early at its
+minimum and 12 to 20 ps late at its maximum, with and without the driver.
+A chip that applies its own derates to the model times it twice derated,
+which only adds pessimism.
+
+Other clock drivers
+~~~~~~~~~~~~~~~~~~~
+
+The cross-check drives the clock ports with ``sg13g2_buf_2`` only. We timed
+the final model once more by hand with other drivers on both clock ports,
+flat and through the model with the budgets at both corners, from a scratch
+copy of the constraints (not part of ``make``). The worst gain over all
+ports was:
+
+=============================================  ======  ======
+clock driver                                   slow    fast
+=============================================  ======  ======
+``sg13g2_buf_8``                               -0.002  -0.003
+``sg13g2_buf_1``                               -0.002  -0.003
+``sg13g2_buf_4``, 1.8 ns input edge            -0.002  -0.003
+``sg13g2_buf_16``, 2.0 ns input edge           -0.002  -0.002
+``sg13g2_buf_2``, 0.5 ns input edge            -0.001  -0.003
+``sg13g2_buf_1``, 0.8 ns input edge            -0.001  -0.002
+=============================================  ======  ======
+
+The same trials decided the method. The worse of the ideal and the
+``sg13g2_buf_2`` figure was 25 ps optimistic with ``sg13g2_buf_8`` and
+176 ps with ``sg13g2_buf_1`` at slow. Tables without a margin were 5.8 ps
+optimistic with ``sg13g2_buf_4`` and a 1.0 ns input edge at fast. With
+probes at 0.5 and 1.5 ns, ``sg13g2_buf_16`` with a 2.0 ns input edge was
+still 3.2 ps optimistic at slow, outside the probes, so they now reach
+2.5 ns.
 
 Release 1.1's model
 ~~~~~~~~~~~~~~~~~~~
 
-The new check was run on run s13's released reports (``handoff/reports`` of
-the release build, copied to a scratch folder) and failed with 1483 misses,
-among them::
+``make handoff`` ran on the clean checkout of run s13 (commit 4232f68 with
+its record) after its ``make signoff`` and found every view present. Its
+cross-check then only recorded the gains. The new check was run on that
+build's reports (``handoff/reports``, copied to a scratch folder) and failed
+with 1486 misses, among them::
 
    MISS handoff_compare: slow arcs: reg_ack hold gain 0.1928 ns, the model is optimistic
    MISS handoff_compare: slow arcs: rpt_data[0] hold gain 0.3461 ns, the model is optimistic
    MISS handoff_compare: slow budgets: rst_n setup gain 2.4656 ns, the model is optimistic
    MISS handoff_compare: slow budgets: scan_out[0] setup gain 0.3032 ns, the model is optimistic
-   MISS handoff_compare: slow: clk clock tree path min 0.839 ns against 2.100 ns flat, more than 0.150 ns off
-   MISS handoff_compare: slow: clk clock tree path max 0.847 ns against 2.546 ns flat, more than 0.150 ns off
+   MISS handoff_compare: slow: clk insertion min 0.839 ns in the model against 2.100 ns flat (no driver), more than 0.150 ns off
+   MISS handoff_compare: slow: clk insertion max 0.847 ns in the model against 2.546 ns flat (no driver), more than 0.150 ns off
    MISS handoff_compare: fast budgets: rst_n setup gain 1.1092 ns, the model is optimistic
-   FAIL handoff_compare: 1483 misses
+   FAIL handoff_compare: 1486 misses
 
 Largest gains of run s13, raw model (release 1.1) against bounded model, ns:
 
@@ -225,25 +288,25 @@ Largest gains of run s13, raw model (release 1.1) against bounded model, ns:
      - bounded
    * - setup gain, slow (``scan_out``)
      - 0.342
-     - 0.000
+     - -0.014
    * - hold gain, slow (``rpt_data``)
      - 0.404
-     - 0.000
+     - -0.003
    * - setup gain, fast (``rx_valid``)
      - 0.116
-     - 0.000
+     - -0.003
    * - hold gain, fast (``rpt_data``)
      - 0.171
-     - 0.000
+     - -0.003
    * - reset setup gain, slow / fast (``rst_n``)
      - 2.466 / 1.109
-     - 0.000 / 0.000
-   * - ``clk`` clock tree path min / max, slow (flat 2.100 / 2.546)
+     - -0.003 / -0.003
+   * - ``clk`` insertion min / max, slow (flat 2.100 / 2.546)
      - 0.839 / 0.847
-     - 2.100 / 2.546
-   * - ``clk`` clock tree path min / max, fast (flat 0.947 / 1.202)
+     - 2.097 / 2.566
+   * - ``clk`` insertion min / max, fast (flat 0.947 / 1.202)
      - 0.997 / 1.145
-     - 0.947 / 1.202
+     - 0.943 / 1.216
 
 Runs s11 and s12 showed the same four causes with gains of the same size
 (s12: 0.338 ns of setup and 0.317 ns of hold at slow). Their tables are in
@@ -262,8 +325,8 @@ bank's latency sheet emptied in a copy of the bank folder it printed::
 
 ``scripts/handoff_compare.tcl`` fails on a missing report, an unparsed
 line, a port that is checked in one view only, a gain above 0.5 ps (the
-tables' resolution) in either table, or a clock tree path more than 150 ps
-from the flat insertion. Run on a folder without reports, it printed four
+tables' resolution) in either table, or a model insertion more than 150 ps
+from flat insertion. Run on a folder without reports, it printed four
 ``cannot read`` misses and exited with 1. Its failure on release 1.1's
 model is shown above.
 

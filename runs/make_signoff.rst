@@ -159,7 +159,7 @@ that make or sign-off reads besides ``runs/signoff.csv``, then gave::
    SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make handoff`` on the same build wrote and checked every view
-(runs/handoff_views.rst, Run s13). Not run for the release: the long bench
+(runs/handoff_views.rst, Release 1.1's model). Not run for the release: the long bench
 configuration (``signoff/prach_top_long.toml``).
 
 Runs s12 and o5 (afae0c9, clean checkout)
