@@ -92,7 +92,7 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make gds-bank views-bank latency-bank` | the bank routed, its ECO on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
 | `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty and LEF timed in a wrapper against flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty characterized from flat timing and timed in a wrapper against it, failing where it is optimistic ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 | `signoff run signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants` | the top's function checks with the bench runs too long for CI (the `counters` run, 3.6 million cycles) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
