@@ -48,7 +48,6 @@ files need neither ``SIGNOFF_MODE`` nor the sign-off library that the source
 constraints source. The typical corner is not handed off, since sign-off
 times slow and fast only.
 
-
 Every figure below comes from run s13's databases (release 1.1), built
 with::
 
@@ -57,7 +56,7 @@ with::
 
 ``make handoff`` itself was not run, because its prerequisites would
 rebuild the layout. ``handoff-views`` took about 7 min on 3 threads, of
-which the bounding of both corners' models took 4 min 40 s.
+which the bounding of both corners' models took about 5 min.
 
 Bounded timing model of the top
 -------------------------------
@@ -83,6 +82,7 @@ the folders of any signed-off run.
      - ``rx_valid`` setup constraint 1.226 ns against 1.497 flat
      - Each arc is measured in flat timing with the derates. Output tables
        keep the raw slope over load, scaled by 1.05 (late) or 0.95 (early).
+       Output slews move to the flat port slew where that is the worse.
    * - One clock-to-output table, from the late paths, serves hold too.
      - ``rpt_data`` early 3.187 ns against 2.843 flat
      - A separate early view (``prach_top_<corner>_early.lib``) holds the
@@ -130,8 +130,8 @@ fast      ``host_clk``       0.003  0.012  0.012  0.003  0.003      0.012
 ========  =================  =====  =====  =====  =====  =========  =========
 
 The data inputs are characterized with an ideal edge and with the
-constraints' ``sg13g2_buf_2`` only, so a chip driver on a data pin that is
-much weaker than that is not covered.
+constraints' ``sg13g2_buf_2`` only. A weaker driver on a data pin was not
+tried.
 
 The top's model is still written one corner a session, as the bank's is.
 With both corners loaded, ``write_timing_model`` gave the fast view slow
