@@ -488,10 +488,19 @@ are those of run s13, from a clean checkout of 4232f68.
        chip's floorplan and routing.
      - ``write_abstract_lef`` on the ECO'd top
    * - ``prach_top/prach_top_slow.lib``, ``prach_top_fast.lib``
-     - Timing models with the block's insertion inside the arcs, for chip
-       timing.
+     - Late timing models with the block's insertion inside the arcs, for
+       setup. Every arc and both clock tree paths are tables over the clock
+       edge at the pin, bounding flat timing from an ideal edge to that of
+       ``sg13g2_buf_1`` driving the pin. Apply no OCV derate to them, since
+       they carry the block's own.
      - ``write_timing_model`` on the ECO'd top with sign-off's extraction of
-       the corner
+       the corner, one corner a session, bounded by
+       ``scripts/handoff_model.tcl`` with flat timing of the same run
+   * - ``prach_top/prach_top_slow_early.lib``, ``prach_top_fast_early.lib``
+     - Early timing models for hold, read with ``read_liberty -min`` beside
+       the late model of the corner. The late model alone is optimistic for
+       hold at the outputs, because it holds the late clock-to-output.
+     - As the late models
    * - ``prach_top/prach_top.v``
      - Final netlist, the banks as instances of ``prach_bank``, for LVS and
        gate-level simulation with the bank's netlist.

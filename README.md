@@ -98,7 +98,7 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
 | `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make images IMAGE_RUN=build` | the floorplan pictures `runs/images/top_routed.png` and `runs/images/bank_routed.png` from each level's `eco/final.odb` in the run folder, without starting the flow |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty and LEF timed in a wrapper against flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty characterized from flat timing and timed in a wrapper against it, failing where it is optimistic ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 | `make bench-long` | the top's function checks with the bench run too long for CI (the `counters` run, 3.6 million cycles), by `signoff run` of `signoff/prach_top_long.toml` into `build/bench_long/` with `-j $(BENCH_LONG_CORES)`, 4 by default ([runs/long_bench.rst](runs/long_bench.rst)) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
@@ -154,7 +154,7 @@ top's timing model against flat timing in
 
 | level | files |
 |---|---|
-| `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
+| `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top_slow_early.lib`, `prach_top_fast_early.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
 | `prach_bank` | `prach_bank.gds`, `prach_bank.lef`, `prach_bank_slow.lib`, `prach_bank_fast.lib`, `prach_bank.v`, `prach_bank_slow.spef`, `prach_bank_fast.spef`, `prach_bank_func.sdc`, `prach_bank_shift.sdc`, `latency_sheet.csv` |
 
 The Liberty models are written one corner a session, without a driving
