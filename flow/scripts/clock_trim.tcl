@@ -89,8 +89,10 @@ proc clock_trim_leaves {} {
   foreach pin [clock_sinks] {
     set time [pin_arrival $pin slow]
     if {$time eq ""} {
-      # the host clock's flops are not the strip's
+      # the host clock's flops are not the strip's, and spare flops are
+      # unclocked
       if {[pin_arrival $pin slow host_clk] ne ""} continue
+      if {[regexp {^spare_c\d+_dfrbpq/CLK$} [get_full_name $pin]]} continue
       error "no clk arrival at [get_full_name $pin]"
     }
     set iterm [sta::sta_to_db_pin $pin]

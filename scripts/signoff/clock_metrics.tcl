@@ -38,11 +38,13 @@ proc result {ok text} {
 }
 
 # Sinks are the clock pins of flops, latches and RAMs. A clock gate is a
-# node of the tree, not a sink.
+# node of the tree, not a sink, and a spare flop's clock pin is tied low
+# until an ECO uses it.
 sta::worst_slack_cmd max
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   if {[string match *gcp* [get_name [[$pin instance] cell]]]} continue
+  if {[regexp {(^|/)spare_c\d+_dfrbpq/CLK$} [get_full_name $pin]]} continue
   lappend sinks $pin
 }
 if {[llength $sinks] == 0} {
