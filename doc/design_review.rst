@@ -255,6 +255,71 @@ working cases through the specification alone.
        flow repair its paths as sign-off sees them.
      - the top's DRC (s12), floorplan check (RAM separation)
 
+Review of release 1.1
+---------------------
+
+Release 1.1 (run s13) was checked again against what chip integration takes
+from us: the hand-off views, the pictures, and the clock figures that the
+chip balances to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The top's Liberty model is optimistic against flat timing, by up to
+       0.36 ns of setup (``scan_out``) and 0.41 ns of hold (``rpt_data``),
+       and its ``clk`` insertion reads 0.895 / 2.782 ns against 2.101 /
+       2.921 ns flat at slow.
+     - high
+     - Closed. ``scripts/handoff_model.tcl`` rewrites the model from flat
+       timing of the same run into a late and an early view, with the
+       derates, the early clock-to-output, the resets' maximum delay and
+       the full insertion (runs/handoff_views.rst).
+     - the hand-off cross-check, which fails on any positive gain
+   * - G2
+     - The layout pictures show the power grid over everything, so the
+       banks, RAMs, strip and channels cannot be told apart.
+     - low
+     - Closed. ``make images`` draws each level's final database: macro
+       outlines with their names and the cells coloured by unit.
+     - the pictures of each release run
+   * - G3
+     - ``host_clk``'s mean insertion rose from 1.455 ns (s12) to 1.711 ns
+       (s13) with no change aimed at it.
+     - medium
+     - Closed. The port drove a 1.3 mm run up the channel alone, and the
+       router moved it to Metal2. A ``buf_16`` now stands at the pin. The
+       clock trunk had the same fault, because it took the channel's soft
+       blockage for a closed row, and is buffered again
+       (runs/host_clk_insertion.rst).
+     - flat clock metrics script
+   * - G4
+     - The report and ``rx_ready`` flops reached 3.172 ns against their own
+       3.2 ns limit.
+     - medium
+     - Closed. The trim no longer pushes their leaves up, and caps them at
+       3.05 ns. With the trunk buffered they arrive at 2.700 ns at most
+       (run o8).
+     - flat clock metrics script
+   * - G5
+     - The testbench's failure lines print ps labelled as ns, and no make
+       target runs the long bench configuration.
+     - low
+     - Closed. The lines print ns, and ``make bench-long`` runs it (runs b1
+       and b2).
+     - runs/long_bench.rst
+   * - G6
+     - F2, the strip's own clock spread.
+     - medium
+     - Open, as below.
+     - flat clock metrics script
+
 Open
 ----
 

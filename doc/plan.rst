@@ -828,6 +828,140 @@ and the routing layers. The top has no utilization target, and its placed
 cells may fill at most 60% of its rows.
 
 
+Spare cells
+-----------
+
+Once the base layers are frozen, a change reaches the layout only as a
+metal-only ECO, which needs cells that are already placed. We plan the spares
+for the change that a block like this usually meets: a new control register
+or two with its decode and its use in one unit, for example a new RW register
+that acts on the merge or on a bank's peak test. Such a change needs a few
+register bits in the design's own reset style (asynchronous, active low),
+two-input gates for the address decode and the enable, inverters for
+polarity, a 2-to-1 mux to switch between the old and the new behaviour, an
+XOR for a compare and an AND-OR-invert for a gated term. Every cluster holds
+the same mix, at the smallest drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in an ECO
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - register bit with asynchronous reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - decode and enable
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - old or new behaviour
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - gated term
+   * - ``sg13g2_buf_1``
+     - 1
+     - fanout or a hold fix
+   * - ``sg13g2_tielo``
+     - 3
+     - ties, six inputs each
+
+A cluster takes 145.2 um2 in two rows about 20 um wide. Its 18 inputs are
+tied low through its own tie cells, six to a cell because the kit's Liberty
+allows a fanout of 8, and its outputs are left open. The flop's clock and
+reset are tied low as well, so the flop is held in reset, sits on no clock
+tree and is left out of scan, and a four-state simulation sees a known value
+on every spare output. An ECO flop is clocked from a nearby leaf of the tree,
+so the spare report lists the three clock leaf nets nearest each cluster
+with their clock.
+
+``flow/scripts/spare_cells.tcl`` places the clusters at the end of global
+placement, after the chains are stitched and the stage's timing checks have
+run. Each level has regions where its logic lives, each with a regular grid
+of cluster centres, and every cluster goes to the free two-row footprint
+nearest its centre, found by querying the rows, the hard blockages and the
+fixed instances. The regions leave out the macro keep-outs and the channel
+parts kept free for the bank pins' nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - clusters
+     - pitch
+   * - ``prach_bank``
+     - logic band between the RAM rows' keep-outs (1,626 x 564 um)
+     - 6 x 3
+     - 271 x 188 um
+   * - ``prach_bank``
+     - column east of the profile RAMs (195 x 240 um)
+     - 1
+     -
+   * - ``prach_top``
+     - strip between the symbol-buffer RAMs' keep-outs (1,603 x 499 um)
+     - 10 x 3
+     - 160 x 166 um
+   * - ``prach_top``
+     - capture band west and east of the middle, between the RAM rows
+     - 4 + 4
+     - 211 um
+   * - ``prach_top``
+     - lower channel below its blocked upper 350 um
+     - 1 x 4
+     - 174 um
+
+The corner east of the bank's FFT RAMs holds no logic and gets no cluster.
+Spares are placed FIRM, which the detailed placer, the tree stage and the ECO
+rounds leave in place (the rounds lock only PLACED cells around their own
+legalization). Their gates, ties and tie nets are ``dont_touch``, so resizing,
+buffering and repair leave them alone. The flops are not, because the tree
+builder stops on a ``dont_touch`` flop (ODB-0370). They have no timing path,
+so no repair sees them, and FIRM keeps them where they were placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area
+     - share
+     - farthest cell from a cluster
+   * - ``prach_bank``
+     - 19
+     - 228
+     - 2,758 um2
+     - 0.16 points of utilization
+     - 164 um
+   * - ``prach_top``
+     - 42
+     - 504
+     - 6,096 um2
+     - 1.1% of its own cells
+     - 114 um
+
+The outlines do not change. The routed bank stood at 56.25% before the
+spares (run s13), which leaves about 0.2 points under the 56.5% bound, so
+the bank's clusters are spaced to that budget and the bank ends at 56.42%
+(run s15), 0.08 points under the bound. Three rows of six in the band put
+every bank cell within 164 um of a full cluster. Within about 100 um would
+take four rows of twelve, 48 clusters or 0.41 points, which the 56% target
+does not leave. The top has no utilization target, and its 42 clusters,
+about 1.1% of its own cell area, put every top cell within 114 um of one.
+The project's ``spare_cells`` script checks every spare on each level's
+final database against the placement that made it (present, unmoved, tied
+and unloaded), lists them with the nearest clock leaves, and gives these
+figures (runs s15 and o8).
+
+
 Clock tree
 ==========
 
@@ -899,7 +1033,7 @@ nets to the tree builder.
   the strip on sign-off's own extraction of the routed top. The first pads
   each leaf of the tree whose sinks arrive before a window 0.12 ns wide that
   ends at the strip's latest sink, with the report and ingress-ready flops'
-  leaves held to 3.08 ns at most; it also pads each bank's clock pin where
+  leaves held to 3.05 ns at most; it also pads each bank's clock pin where
   that centres the bank's flops on the strip. The second only resizes the
   pads, in passes timed again on the extraction.
 
@@ -921,8 +1055,14 @@ same insertion leaves it about 1.6 ns for the same path. Since the strip is
 balanced to the banks' flops, the bank tree may take about 1.8 ns, and L_B
 is well inside that. The clock-tree stage moves these 66 flops to earlier
 taps, aiming at 3.1 ns, and reports their insertion. After extraction (run
-t5) they arrive at 2.74 to 2.80 ns at the slow corner. The trim holds their
-leaves to 3.08 ns; in run s13 they arrive at 3.060 to 3.172 ns. The sign-off counts
+t5) they arrive at 2.74 to 2.80 ns at the slow corner. The ECO's clock trim
+caps their leaves at 3.05 ns, each in a window of its own below the cap, so
+that no trim round pushes them up. Reroutes after the trim have moved leaves
+by up to 0.06 ns, and in run s13 a second round that pushed them up to the
+former 3.08 ns cap left them at 3.172 ns. Since the trunk has its two
+buffers again (run s15) the whole strip arrives by about 2.7 ns, the cap no
+longer binds, and these flops arrive at 2.700 ns at most, 0.5 ns inside the
+limit. The sign-off counts
 port budgets from the mean clock arrival, so it does not see this rule. The
 project's clock metrics script holds these flops to 3.2 ns at every corner
 and mode.

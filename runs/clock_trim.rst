@@ -232,3 +232,51 @@ means, and the flat skew (0.330 ns) is what that leaves.
 
 Not done: a trim that also advances late leaves (it only adds delay), and a
 tree stage that balances on the global route's final parasitics.
+
+Report flops under their cap (runs s14 and s15)
+-----------------------------------------------
+
+In run s13 the report and ingress-ready flops reached 3.172 ns against
+their 3.2 ns limit, although the first round had left them at 3.053 ns at
+most (own clock metrics script on run s13's ``eco1`` extraction). The
+second round's window started at 3.159 ns, above their 3.08 ns cap, so
+every pass moved their pads up toward the cap, and the reroute after the
+resizes took them another 0.09 ns. Each port leaf now has a window of its
+own that ends at its cap, so no pass pushes it up, and the cap
+(``CLOCK_TRIM_PORT_LATEST``) is 3.05 ns, 0.15 ns under the limit, which
+covers the 0.06 ns that reroutes have moved leaves (v7, s13).
+
+The same release buffers the clock trunk again (runs/host_clk_insertion.rst),
+which brings the whole strip 0.47 ns earlier. The cap then no longer binds,
+and the second round's window simply ends at the strip's latest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow
+     - s13
+     - s15
+   * - round one, window
+     - 3.156 to 3.276 ns, port leaves to 3.080 ns
+     - 2.587 to 2.707 ns, port leaves to 2.707 ns
+   * - round two, last pass
+     - 3.061 to 3.280 ns (0.220)
+     - 2.472 to 2.664 ns (0.192)
+   * - strip on sign-off's extraction
+     - 3.059 to 3.284 ns (0.225)
+     - 2.473 to 2.702 ns (0.229)
+   * - strip, fast
+     - 0.156 ns
+     - 0.122 ns
+   * - report and ingress-ready flops
+     - 3.172 ns
+     - 2.700 ns
+   * - flat skew, slow and fast
+     - 0.330 and 0.156 ns
+     - 0.356 and 0.161 ns
+
+The strip's own spread stays open (review item F2). Its earliest sink is
+now one sequencer control flop at 2.473 ns, 0.04 ns before the next, and
+its latest the merge state flops at 2.702 ns. The top's worst setup path
+runs between those groups, from ``u_merge.state[2]`` to ``rpt_data[38]``,
+at +0.025 ns.

@@ -175,6 +175,41 @@ With the fix the host clock arrives about 0.5 ns earlier, so the integration
 notes' ``host_clk`` figures (1.711, 1.050 and 0.665 ns) will change at the
 next full build.
 
+The clock trunk
+---------------
+
+The tree stage meant to buffer ``clk``'s run up the channel too, with a
+16x buffer every 600 um on the channel's open rows. It counted the lower
+channel's soft blockage as closing its rows, so after that blockage went in
+(run s11) it found none, and the only trunk buffer stood at the strip's
+first row (``trunk of 1 buffers`` in s13's tree log). Only hard blockages
+now close a row. Run e2 built the tree and global route with both fixes on
+run e1's placed top (the spares in), and the tree log reads ``trunk of 2
+buffers``. The strip's flops then arrive 0.466 ns earlier at slow and 0.125
+ns at fast, with the same spread, and the banks move with them because they
+hang below the same trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route
+     - s13
+     - e2 (both fixes)
+   * - ``clk`` sinks, slow: mean (min to max)
+     - 2.948 (2.738 to 3.198)
+     - 2.482 (2.279 to 2.741)
+   * - ``clk`` sinks, fast: mean (min to max)
+     - 1.200 (1.108 to 1.326)
+     - 1.075 (0.991 to 1.200)
+   * - slack, setup / hold
+     - +0.026 / +0.041
+     - +0.003 / +0.041
+   * - global route overflow
+     - 0
+     - 0
+
+Run s14 is the first full build with both fixes.
+
 Not checked
 -----------
 
@@ -183,6 +218,5 @@ rounds, sign-off and the flat clock metrics were not run with the fix. The
 same goes for the fast corner and shift mode, and for the foot buffer's
 effect on detailed routing at the channel's foot under the south pins. The
 0.076 ns left between the two routes is a driver substitution on the
-extracted nets, not a routed result. ``clk``'s pin-to-trunk run was left as
-it is. We did not find out why the global router ordered the channel's
+extracted nets, not a routed result. We did not find out why the global router ordered the channel's
 layers differently in the two runs.
