@@ -14,12 +14,11 @@ function and the ports are specified in the Wallowa-PRACH specification and
 the Wallowa-PRACH interface specification.
 
 Every figure here names the run that made it (see the run records). The bank
-and the top were signed off together in run s13, ``make signoff`` on a clean
-checkout of 4232f68, and run o6 is the project's own scripts on the same
-layouts. A
-few figures still come from earlier runs, which are named. Figures
-that rest on the bank's abstract or timing model, or on a typical-only
-model, are marked as estimates.
+and the top were signed off together in run s15 (release 1.2), ``make
+signoff`` on a clean checkout, and run o8 is the project's own scripts on the
+same layouts. A few figures still come from earlier runs, which are named.
+Figures that rest on the bank's abstract or timing model, or on a
+typical-only model, are marked as estimates.
 
 
 Outline and pins
@@ -67,7 +66,8 @@ The single pins of the south row are ``clk`` at x 1,645.92 um (Metal2),
 row fills the mouth of the 39.84 um channel between the two lower banks. The
 positions are read from the DEF of run s11, and s12 has the same pins,
 since the capture band's centre did not move when the RAMs stood off the
-banks. The DEF of run s12 is the reference.
+banks. The DEF of run s12 is the reference, and the pins of s13 and s15,
+supply straps included, match it exactly.
 
 The block's tracks start at its origin: Metal1 to Metal5 every 0.48 um
 across and 0.42 um up, TopMetal2 every 4.0 um from 2.0 um. A copy placed
@@ -95,53 +95,62 @@ every flop and RAM clock pin of both levels (12,396 sinks on ``clk``).
 
    * - Clock
      - Corner
-     - Mean register arrival (ns, s13)
-     - Earliest to latest sink, flat (ns, o6)
-     - Skew, flat (ns, o6)
+     - Mean register arrival (ns, s15)
+     - Earliest to latest sink, flat (ns, o8)
+     - Skew, flat (ns, o8)
    * - ``clk``
      - slow
-     - 3.049
-     - 3.043 to 3.372
-     - 0.330
+     - 2.458
+     - 2.463 to 2.819
+     - 0.356
    * - ``clk``
      - typical
-     - 1.910
+     - 1.575
      - not measured
      -
    * - ``clk``
      - fast
-     - 1.252
-     - 1.248 to 1.404
-     - 0.156
+     - 1.069
+     - 1.078 to 1.239
+     - 0.161
    * - ``host_clk``
      - slow
-     - 1.711
-     - 1.679 to 2.180
-     - 0.501
+     - 1.152
+     - 1.099 to 1.564
+     - 0.465
    * - ``host_clk``
      - typical
-     - 1.050
+     - 0.771
      - not measured
      -
    * - ``host_clk``
      - fast
-     - 0.665
-     - 0.634 to 0.860
-     - 0.226
+     - 0.549
+     - 0.511 to 0.742
+     - 0.231
 
 Both modes use the same trees, and func and shift give the same figures at
-each corner (s13 and o6 measured both). The banks' own registers arrive at
-2.974 to 2.981 ns (slow) and 1.240 to 1.247 ns (fast) on average (o6). The
+each corner (s15 and o8 measured both). The banks' own registers arrive at
+2.423 to 2.427 ns (slow) and 1.084 to 1.086 ns (fast) on average (o8). The
 strip's clock is trimmed in the top's ECO so that its own sinks spread
-0.225 ns at slow (runs/clock_trim.rst). The figures take the clock pins as driven by
-``sg13g2_buf_2``, like every input.
+0.229 ns at slow (runs/clock_trim.rst). The figures take the clock pins as
+driven by ``sg13g2_buf_2``, like every input.
+
+Both clocks arrive earlier than in release 1.1 (run s13: 3.049 ns for
+``clk`` and 1.711 ns for ``host_clk`` at slow). ``host_clk`` now has a
+``sg13g2_buf_16`` beside its pin, and ``clk`` has its two trunk buffers up
+the lower channel again, so neither long net hangs on the input driver
+alone (runs/host_clk_insertion.rst). At slow the mean register arrival of
+``host_clk`` moves 0.56 ns earlier and that of ``clk`` 0.59 ns, of which the
+trunk gives about 0.47 ns and the strip's trim the rest (runs/clock_trim.rst).
+The chip's targets below move with them.
 
 The chip's tree must balance each copy's ``clk`` pin as a sink with an
-insertion of the mean register arrival: 3.049 ns at the slow corner,
-1.910 ns at typical and 1.252 ns at fast. The clock then reaches the pin that
+insertion of the mean register arrival: 2.458 ns at the slow corner,
+1.575 ns at typical and 1.069 ns at fast. The clock then reaches the pin that
 much earlier than the registers of the front end and the scheduler, and the
 block's registers see about the same edge as theirs. ``host_clk`` is
-balanced the same way to 1.711, 1.050 and 0.665 ns. Both copies take the same
+balanced the same way to 1.152, 0.771 and 0.549 ns. Both copies take the same
 targets. The chip must treat ``clk`` and ``host_clk`` as asynchronous, since
 the block's host bridge is the only place where they meet and is constrained
 inside the block.
@@ -155,7 +164,7 @@ not from the clock pin. An input budget is what the neighbour may take from
 that edge to our pin (its clock-to-output and wire), and an output budget is
 what the neighbour needs from our pin to its capture edge (wire and setup).
 The minimum delay is 0 ns on every port. The slack columns are the block's
-own margin at those budgets in run s13, setup at the slow corner and hold at
+own margin at those budgets in run s15, setup at the slow corner and hold at
 the fast corner, over the ports of the row, as the hand-off cross-check
 reads them from the top's netlist and sign-off SPEF.
 
@@ -175,63 +184,68 @@ reads them from the top's netlist and sign-off SPEF.
      - ``clk``
      - 3.3
      -
-     - 0.725
-     - 0.042
+     - 0.785
+     - 0.036
    * - ``rx_ready``
      - out
      - ``clk``
      - 3.3
      - 10
-     - 3.376
-     - 0.413
+     - 3.228
+     - 0.478
    * - ``rpt_ready``
      - in
      - ``clk``
      - 4.2
      -
-     - 0.360
-     - 0.224
+     - 0.442
+     - 0.192
    * - ``rpt_valid``, ``rpt_data``
      - out
      - ``clk``
      - 4.2
      - 50
-     - 2.094
-     - 0.191
+     - 2.061
+     - 0.208
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - in
      - ``host_clk``
      - 8.0
      -
-     - 9.576
-     - 0.042
+     - 9.672
+     - 0.045
    * - ``reg_ack``, ``reg_rdata``
      - out
      - ``host_clk``
      - 9.0
      - 20
-     - 9.155
-     - 0.302
+     - 9.048
+     - 0.257
    * - ``scan_in`` (bit 20 on ``host_clk``)
      - in
      - ``clk``
      - 3.3
      -
-     - 1.874
-     - 0.128
+     - 1.906
+     - 0.190
    * - ``scan_out`` (bit 20 on ``host_clk``)
      - out
      - ``clk``
      - 4.2
      - 20
-     - 1.058
-     - 0.393
+     - 0.966
+     - 0.423
 
 Inputs are timed as driven by ``sg13g2_buf_2``. In shift every port has a
 budget of 10 ns on its clock and a load of 20 fF. The scan rows are
 estimates, because their worst paths pass through a bank's timing model.
-Sign-off gives the top +0.267 ns of setup and +0.042 ns of hold (s13), and
-the flat run across both levels +0.267 ns and +0.038 ns (o6).
+Sign-off gives the top +0.025 ns of setup and +0.037 ns of hold (s15), and
+the flat run across both levels +0.025 ns and +0.041 ns (o8). The setup
+figure was +0.267 ns in s13. It now sits on a path inside the strip, from
+``u_merge.state[2]`` to the ``rpt_data[38]`` register, launched at the
+strip's latest sink (2.702 ns) and captured 0.40 ns earlier (2.303 ns, the
+early arrival with its derate). It is set by the strip's own spread, not by
+a port (runs/clock_trim.rst).
 
 With the chip's tree balanced as above, the neighbour's registers are
 clocked with our mean register arrival. The front end then has 3.3 ns from
@@ -240,23 +254,25 @@ that edge for its clock-to-output and wire into the ``rx_`` inputs, and
 way. These hold at the slow corner with the neighbour's own derates. For
 hold at chip level, the earliest change at an input pin (the neighbour's
 clock arrival, minimum clock-to-output and wire) must come no earlier than
-our mean register arrival less the hold slack above, which is 42 ps at the
-fast corner for ``rx_`` (s13). Our outputs change no earlier than 1.247 ns
+our mean register arrival less the hold slack above, which is 36 ps at the
+fast corner for ``rx_`` (s15). Our outputs change no earlier than 1.240 ns
 after the ``clk`` pin at the fast corner (``rpt_data``, the flat early arc
-of the hand-off cross-check, s13), which is 5 ps before the mean register
-arrival, so the neighbour's capture register must meet its hold time with
-its own wire delay.
+of the hand-off cross-check, s15), which is about 0.17 ns after the mean
+register arrival, so the neighbour's capture register may need up to that
+much hold time beyond the delay of its own wire.
 
 A chip tree that treats the ``clk`` pin as an ordinary sink clocks the
-neighbour at about the edge of our pin, about 2.7 ns before our input
-registers at the slow corner. Inputs then fail hold by about 2.65 ns (design
-review, item F4), far more than hold buffers on the 55 ``clk`` input pins
-should carry. A chip run with ideal clocks reports the same failure unless
+neighbour at about the edge of our pin, about 2.5 ns before our input
+registers at the slow corner (s15). Inputs then fail hold by more than 2 ns
+(design review, item F4), far more than hold buffers on the 55 ``clk`` input
+pins should carry. A chip run with ideal clocks reports the same failure unless
 the block's clock pins are given their mean register arrival as a negative
 latency, or the neighbours' registers as a positive one. The hand-off Liberty
-views give every input and output arc relative to the
-clock pins, with the block's insertion inside them, so a propagated chip
-clock is timed correctly as it stands.
+views give every input and output arc relative to the clock pins, with the
+block's insertion inside them, so a propagated chip clock is timed correctly
+as it stands. The views are bounded from flat timing of the same run. In
+s15 they give up to 4 ps less slack than flat timing at the ports and never
+more, to the cross-check's 0.5 ps (runs/handoff_views.rst).
 
 
 Resets
@@ -323,7 +339,7 @@ Scan
 ====
 
 Full scan is stitched in 21 chains, each on one clock, and all 12,435 scan
-flops shift in the own scan simulation (run o6).
+flops shift in the own scan simulation (run o8).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +348,7 @@ flops shift in the own scan simulation (run o6).
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (o6)
+     - Flops per chain (o8)
    * - 4b to 4b+3, b = 0 to 3
      - ``u_bank0`` to ``u_bank3``, four each
      - ``clk``
@@ -370,9 +386,8 @@ In shift the clock gates pass the clock through their test enable. The tester
 drives and samples every port 10 ns from its clock edge. Only func and shift
 are timed, and capture cycles (``scan_en`` low with ``test_mode`` high) are
 not constrained as a mode of their own. In mission mode the chip holds
-``scan_en`` and ``test_mode`` at 0. The ``scan_in`` pins carry no data then,
-and the one bank budget that is not met is on such a path (Bank port
-budgets, below).
+``scan_en`` and ``test_mode`` at 0, and the ``scan_in`` pins carry no data
+then.
 
 
 Power
@@ -423,19 +438,19 @@ ideal supplies on all of its pin shapes.
      - Run
    * - bank, from its TopMetal1 pins
      - 1.5%
-     - 0.068%
-     - 0.073%
-     - s13
+     - 0.089%
+     - 0.082%
+     - s15
    * - top, from its TopMetal2 straps
      - 1.5%
+     - 0.207%
      - 0.204%
-     - 0.210%
-     - s13
+     - s15
 
 The chip's drop up to the straps is outside these shares. Because the
 block's analysis holds every strap ideal along its length, the chip's share
 includes the drop along the straps from the edges inward. With the 155.9 mW
-of run s13 (typical corner, over the workload's sustained window, each bank
+of run s15 (typical corner, over the workload's sustained window, each bank
 counted at the 29.7 mW of its own run, so an estimate) spread evenly over
 the straps, and
 TopMetal2 at the kit's 0.0145 ohm per square, the straps add about 0.2% at
@@ -456,12 +471,13 @@ north and south edges, and in each bank an FFT RAM and a profile RAM meet the
 west or the east edge. The strip's rows run to the west and east edges too.
 The chip must therefore keep a halo of at least 5 um around the outline free
 of rows, cells and macros. That is the keep-out that the top holds around
-each bank, where the top's DRC (s13) found no marker. Two copies side by
+each bank, where the top's DRC (s15) found no marker. Two copies side by
 side then stand at least 10 um apart. Only the chip's wires to the pins and
 its TopMetal2 supply stubs cross the halo. The abstract carries no antenna gate
 areas, so antenna ratios on the chip's nets into the block must be checked
 with the block's GDS, or each input given a diode. Every input pin drives a
-buffer inside the block (s13).
+buffer or a hold delay cell inside the block, except ``reg_wdata[31:29]``,
+which the block does not read (s15).
 
 
 Hand-off files
@@ -470,7 +486,7 @@ Hand-off files
 ``make handoff`` collects the views in ``build/handoff/``, one folder for
 each level, from the build that the last ``make signoff`` left, and each file
 is made by the step named in the table during that run. The files of record
-are those of run s13, from a clean checkout of 4232f68.
+are those of run s15 (release 1.2), from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +559,7 @@ the mean register arrival that each copy counts from.
 
 .. generated: budgets func
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o6. Do not edit by hand.
+   from the bank budgets script of run o8. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -559,101 +575,101 @@ the mean register arrival that each copy counts from.
    * - mean register arrival
      - slow
      -
-     - 2.978
-     - 2.981
-     - 2.974
-     - 2.975
+     - 2.423
+     - 2.424
+     - 2.426
+     - 2.427
    * - mean register arrival
      - fast
      -
-     - 1.246
-     - 1.247
-     - 1.240
-     - 1.241
+     - 1.084
+     - 1.085
+     - 1.086
+     - 1.085
    * - ``bc_`` in
      - slow
      - 4.5
-     - 1.447
-     - 1.461
-     - 1.741
-     - 1.751
+     - 1.380
+     - 1.378
+     - 1.678
+     - 1.684
    * - ``bc_`` in
      - fast
      - 4.5
-     - 0.510
-     - 0.521
-     - 0.614
-     - 0.622
+     - 0.492
+     - 0.494
+     - 0.584
+     - 0.590
    * - ``cfg_`` in
      - slow
      - 4.5
-     - 1.836
-     - 1.830
-     - 1.442
-     - 1.432
+     - 1.794
+     - 1.791
+     - 1.375
+     - 1.372
    * - ``cfg_`` in
      - fast
      - 4.5
-     - 0.635
-     - 0.631
-     - 0.537
-     - 0.531
-   * - ``res_`` out
-     - slow
-     - 4.5
-     - 1.604
-     - 1.542
-     - 2.177
-     - 1.656
-   * - ``res_`` out
-     - fast
-     - 4.5
-     - 0.650
-     - 0.628
-     - 0.813
-     - 0.646
-   * - ``rst_n`` in
-     - slow
-     - 3.5
-     - 1.247
-     - 1.323
-     - 1.151
-     - 1.297
-   * - ``rst_n`` in
-     - fast
-     - 3.5
-     - 0.457
+     - 0.610
+     - 0.609
+     - 0.483
      - 0.482
-     - 0.431
-     - 0.479
+   * - ``res_`` out
+     - slow
+     - 4.5
+     - 1.739
+     - 1.613
+     - 2.261
+     - 1.673
+   * - ``res_`` out
+     - fast
+     - 4.5
+     - 0.695
+     - 0.647
+     - 0.850
+     - 0.666
+   * - ``rst_n`` in
+     - slow
+     - 3.5
+     - 1.160
+     - 1.213
+     - 1.101
+     - 1.127
+   * - ``rst_n`` in
+     - fast
+     - 3.5
+     - 0.430
+     - 0.434
+     - 0.413
+     - 0.406
    * - ``scan_in`` in
      - slow
      - 5.2
-     - 4.539
-     - 4.599
-     - 4.625
-     - 4.876
+     - 4.709
+     - 4.736
+     - 4.726
+     - 4.443
    * - ``scan_in`` in
      - fast
      - 5.2
-     - 3.790
-     - 3.781
-     - 3.795
-     - 3.869
+     - 3.835
+     - 3.835
+     - 3.830
+     - 3.728
    * - ``scan_out`` out
      - slow
      - 5.5
-     - 5.184
-     - 5.098
-     - 5.150
-     - 5.145
+     - 5.126
+     - 5.092
+     - 5.227
+     - 5.138
    * - ``scan_out`` out
      - fast
      - 5.5
-     - 4.617
-     - 4.583
+     - 4.592
+     - 4.584
+     - 4.635
      - 4.602
-     - 4.598
 
 .. end of generated: budgets func
 
@@ -661,7 +677,7 @@ In shift:
 
 .. generated: budgets shift
    Written by scripts/integration_tables.py
-   from the bank budgets script of run o6. Do not edit by hand.
+   from the bank budgets script of run o8. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -677,107 +693,108 @@ In shift:
    * - mean register arrival
      - slow
      -
-     - 2.978
-     - 2.981
-     - 2.974
-     - 2.975
+     - 2.423
+     - 2.424
+     - 2.426
+     - 2.427
    * - mean register arrival
      - fast
      -
-     - 1.246
-     - 1.247
-     - 1.240
-     - 1.241
+     - 1.084
+     - 1.085
+     - 1.086
+     - 1.085
    * - ``bc_`` in
      - slow
      - 20.0
-     - 1.447
-     - 1.461
-     - 1.741
-     - 1.750
+     - 1.380
+     - 1.378
+     - 1.678
+     - 1.684
    * - ``bc_`` in
      - fast
      - 20.0
-     - 0.510
-     - 0.521
-     - 0.614
-     - 0.623
+     - 0.492
+     - 0.494
+     - 0.584
+     - 0.590
    * - ``cfg_`` in
      - slow
      - 20.0
-     - 1.836
-     - 1.830
-     - 1.442
-     - 1.432
+     - 1.794
+     - 1.791
+     - 1.375
+     - 1.372
    * - ``cfg_`` in
      - fast
      - 20.0
-     - 0.635
-     - 0.631
-     - 0.537
-     - 0.531
+     - 0.610
+     - 0.609
+     - 0.483
+     - 0.482
    * - ``res_`` out
      - slow
      - 20.0
-     - 1.604
-     - 1.542
-     - 2.177
-     - 1.656
+     - 1.739
+     - 1.613
+     - 2.261
+     - 1.673
    * - ``res_`` out
      - fast
      - 20.0
-     - 0.650
-     - 0.628
-     - 0.813
-     - 0.646
+     - 0.695
+     - 0.647
+     - 0.850
+     - 0.666
    * - ``rst_n`` in
      - slow
      - 20.0
-     - 12.504
-     - 12.561
-     - 12.477
-     - 12.517
+     - 12.456
+     - 12.512
+     - 12.422
+     - 12.448
    * - ``rst_n`` in
      - fast
      - 20.0
-     - 10.895
-     - 10.913
-     - 10.867
-     - 10.882
+     - 10.879
+     - 10.897
+     - 10.845
+     - 10.858
    * - ``scan_in`` in
      - slow
      - 20.0
-     - 11.239
-     - 11.299
-     - 11.325
-     - 11.576
+     - 11.409
+     - 11.436
+     - 11.426
+     - 11.143
    * - ``scan_in`` in
      - fast
      - 20.0
-     - 10.490
-     - 10.481
-     - 10.495
-     - 10.569
+     - 10.535
+     - 10.535
+     - 10.530
+     - 10.428
    * - ``scan_out`` out
      - slow
      - 20.0
-     - 10.984
-     - 10.898
-     - 10.950
-     - 10.945
+     - 10.926
+     - 10.892
+     - 11.027
+     - 10.938
    * - ``scan_out`` out
      - fast
      - 20.0
-     - 10.417
-     - 10.383
+     - 10.392
+     - 10.384
+     - 10.435
      - 10.402
-     - 10.398
 
 .. end of generated: budgets shift
 
-The one miss is ``scan_in`` of ``u_bank3`` in func, 59 ps over its budget at
-the slow corner. ``scan_en`` holds that path's data out in func, and in shift
-the same path meets its 20 ns budget with 8.7 ns to spare. The bank reads
+Every copy meets every budget in both modes (o8). The closest is
+``scan_out`` of ``u_bank2`` in func at the slow corner, 0.273 ns inside its
+5.5 ns, and among the other groups ``scan_in`` of ``u_bank1``, 0.464 ns
+inside its 5.2 ns. The bank reads
 neither ``test_mode`` nor bits 7, 8, 9 and 11 of ``bc_ctrl``, so those pins
 have no path to budget.
 
@@ -792,7 +809,7 @@ over all sinks, and every placed copy must come within 150 ps of it.
 
 .. generated: latency sheet
    Written by scripts/integration_tables.py
-   from the latency sheet of run s13. Do not edit by hand.
+   from the latency sheet of run s15. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -807,45 +824,45 @@ over all sinks, and every placed copy must come within 150 ps of it.
    * - slow
      - all
      - 1957
-     - 1.480
-     - 1.401
-     - 1.723
-     - 0.322
+     - 1.479
+     - 1.399
+     - 1.750
+     - 0.351
    * - slow
      - flops
      - 1949
-     - 1.480
-     - 1.401
-     - 1.723
-     - 0.322
+     - 1.479
+     - 1.399
+     - 1.750
+     - 0.351
    * - slow
      - rams
      - 8
-     - 1.489
-     - 1.401
-     - 1.582
-     - 0.181
+     - 1.494
+     - 1.399
+     - 1.599
+     - 0.200
    * - fast
      - all
      - 1957
-     - 0.670
-     - 0.627
-     - 0.759
-     - 0.133
+     - 0.671
+     - 0.629
+     - 0.770
+     - 0.141
    * - fast
      - flops
      - 1949
-     - 0.670
-     - 0.628
-     - 0.759
-     - 0.131
+     - 0.671
+     - 0.631
+     - 0.770
+     - 0.139
    * - fast
      - rams
      - 8
-     - 0.666
-     - 0.627
-     - 0.706
-     - 0.079
+     - 0.670
+     - 0.629
+     - 0.713
+     - 0.084
 
 .. end of generated: latency sheet
 
@@ -854,7 +871,7 @@ layout, beside L_B (the difference in parentheses):
 
 .. generated: latency copies
    Written by scripts/integration_tables.py
-   from the clock metrics script of run o6. Do not edit by hand.
+   from the clock metrics script of run o8. Do not edit by hand.
 
 .. list-table::
    :header-rows: 1
@@ -869,31 +886,31 @@ layout, beside L_B (the difference in parentheses):
      - ``u_bank3`` (ns)
    * - func
      - slow
-     - 1.480
-     - 1.503 (+0.023)
-     - 1.502 (+0.022)
-     - 1.502 (+0.022)
-     - 1.504 (+0.024)
+     - 1.479
+     - 1.503 (+0.024)
+     - 1.501 (+0.022)
+     - 1.502 (+0.023)
+     - 1.504 (+0.025)
    * - func
      - fast
-     - 0.670
-     - 0.676 (+0.006)
-     - 0.675 (+0.005)
-     - 0.676 (+0.006)
-     - 0.676 (+0.006)
+     - 0.671
+     - 0.677 (+0.006)
+     - 0.676 (+0.005)
+     - 0.677 (+0.006)
+     - 0.677 (+0.006)
    * - shift
      - slow
-     - 1.480
-     - 1.503 (+0.023)
-     - 1.502 (+0.022)
-     - 1.502 (+0.022)
-     - 1.504 (+0.024)
+     - 1.479
+     - 1.503 (+0.024)
+     - 1.501 (+0.022)
+     - 1.502 (+0.023)
+     - 1.504 (+0.025)
    * - shift
      - fast
-     - 0.670
-     - 0.676 (+0.006)
-     - 0.675 (+0.005)
-     - 0.676 (+0.006)
-     - 0.676 (+0.006)
+     - 0.671
+     - 0.677 (+0.006)
+     - 0.676 (+0.005)
+     - 0.677 (+0.006)
+     - 0.677 (+0.006)
 
 .. end of generated: latency copies
