@@ -546,12 +546,14 @@ Bank port budgets
 The bank is signed off alone against budgets in its constraints, and each
 placed copy must keep its share of every boundary path within them. A budget
 is the top's share of the path, counted from the mean register arrival of
-the copy, with a minimum of 0 ns. The broadcast, configuration, result and
-scan budgets are 4.5 ns of the 8.083 ns left after setup uncertainty, since
-the top's registers sit 50 to 300 um from the bank pins. The reset takes
-3.5 ns and leaves the bank 4.583 ns for its own reset tree. ``scan_out``
-crosses the strip to the east edge, where the top's port keeps the reports'
-4.2 ns, so its budget is 5.2 ns. In shift every budget is 20 ns of the 40 ns
+the copy, with a minimum of 0 ns. The broadcast, configuration and result
+budgets are 4.5 ns of the 8.083 ns left after setup uncertainty, since the
+top's registers sit 50 to 300 um from the bank pins. The reset takes 3.5 ns
+and leaves the bank 4.583 ns for its own reset tree. ``scan_in`` comes from
+the west edge, where the top's port keeps the ingress's 3.3 ns, and crosses
+the strip to the far banks, so its budget is 5.2 ns. ``scan_out`` crosses
+the strip to the east edge, where the top's port keeps the reports' 4.2 ns,
+so its budget is 5.5 ns. In shift every budget is 20 ns of the 40 ns
 period. The bank budgets script measures the top's share flat, on each
 level's final netlist and sign-off's extraction, at the worst pin of each
 group. The tables give that share in each copy, and their first rows give
