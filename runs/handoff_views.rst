@@ -1,5 +1,5 @@
-Hand-off views and their cross-check (run s13)
-==============================================
+Hand-off views and their cross-check (runs s13 and s15)
+=======================================================
 
 Chip integration places two copies of Wallowa-PRACH on the payload die, and
 takes from us the views below. ``make handoff`` gathers them into
@@ -48,8 +48,9 @@ files need neither ``SIGNOFF_MODE`` nor the sign-off library that the source
 constraints source. The typical corner is not handed off, since sign-off
 times slow and fast only.
 
-Every figure below comes from run s13's databases (release 1.1), built
-with::
+The method was worked out on run s13's databases (release 1.1), and every
+figure below comes from them, except in the section on release 1.2 (run
+s15). The s13 views were built with::
 
    make handoff-views HANDOFF_TOP_DIR=<s13>/prach_top/eco \
      HANDOFF_BANK_DIR=<s13>/prach_bank HANDOFF_CORES=3
@@ -311,6 +312,90 @@ Largest gains of run s13, raw model (release 1.1) against bounded model, ns:
 Runs s11 and s12 showed the same four causes with gains of the same size
 (s12: 0.338 ns of setup and 0.317 ns of hold at slow). Their tables are in
 this record's history.
+
+Release 1.2 (run s15)
+---------------------
+
+The same checks were run on the folders of the release 1.2 build (run s15),
+with the method and scripts described above and nothing tuned to the run::
+
+   make handoff-views HANDOFF_TOP_DIR=<s15>/prach_top/eco \
+     HANDOFF_BANK_DIR=<s15>/prach_bank HANDOFF_DIR=<scratch> HANDOFF_CORES=3
+
+It took about 7 min on 3 threads, of which the bounding of both corners'
+models took about 5 min. ``scripts/check_handoff.sh`` found all 21 views,
+and the cross-check passed at both corners with no miss.
+
+The model is now closer to flat timing than in s13. The largest gains over
+all ports of both tables, and the most pessimism, in ps (a negative gain is
+pessimism):
+
+========  ==========  =========  ==============================
+corner    setup gain  hold gain  most pessimism
+========  ==========  =========  ==============================
+slow      -0.4        -0.4       4.3 (``reg_addr`` setup)
+fast      0.0         -0.1       1.6 (``reg_addr`` setup)
+========  ==========  =========  ==============================
+
+The fast setup gain of 0.0 ps is ``reg_rdata[28]`` in the budget table,
+where the model and flat timing agree to 0.1 ps. The margins that the
+bounding added, from ``work/prach_top_<corner>_margins.txt``, in ps:
+
+========  ============  =====  =====  =====  =====  =========  =========
+corner    clock         setup  hold   late   early  insertion  insertion
+                                                    min        max
+========  ============  =====  =====  =====  =====  =========  =========
+slow      ``clk``       1.2    0.8    0.8    1.2    1.2        1.8
+slow      ``host_clk``  4.3    0.4    0.4    4.3    4.3        1.7
+fast      ``clk``       0.3    1.1    1.1    0.3    0.3        1.2
+fast      ``host_clk``  1.5    0.1    0.1    1.5    1.5        0.8
+========  ============  =====  =====  =====  =====  =========  =========
+
+The hold, late and maximum insertion margins, 12 to 19 ps in s13, are now
+2 ps at most. The setup, early and minimum insertion margins stay at a few
+ps, and those of ``host_clk`` at slow rose from 2 to 4.3 ps. We put the
+change down to the clock ports, though we did not test it. With the trunk
+buffered and a ``buf_16`` at the ``host_clk`` pin
+(runs/host_clk_insertion.rst), the ``sg13g2_buf_2`` driver adds only 88 ps
+to ``clk``'s flat insertion at slow, against 668 ps in s13. The model's
+tables then change little from one clock edge to the next, and the
+shortfall between the grid's points is small. The host clock's ports carry
+the largest margin, so they show the most pessimism (``reg_addr`` setup and
+``reg_rdata`` hold at slow, 4.3 ps).
+
+The model's clock insertion is 0 to 4 ps early at its minimum and 1 to 2 ps
+late at its maximum, at both corners, with and without the driver, well
+inside the 150 ps limit. Excerpts of s15's tables at slow:
+
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+port        dir     bits  flat setup  model setup  setup gain  flat hold  model hold  hold gain
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+reg_addr    input   8     9.846       9.842        -0.004      0.338      0.337       -0.000
+rpt_data    output  64    2.061       2.060        -0.001      0.590      0.589       -0.001
+rst_n       input   1     6.030       6.029        -0.001      -          -           -
+rx_data     input   32    3.289       3.288        -0.001      0.200      0.199       -0.001
+scan_out    output  21    0.966       0.965        -0.000      1.140      1.139       -0.001
+==========  ======  ====  ==========  ===========  ==========  =========  ==========  =========
+
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+port       dir     bits  flat late  model late  flat early  model early  setup gain  hold gain
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+rpt_data   output  64    4.305      4.306       2.886       2.885        -0.001      -0.001
+rx_data    input   32    -1.024     -1.023      2.009       2.010        -0.001      -0.001
+=========  ======  ====  =========  ==========  ==========  ===========  ==========  =========
+
+========  ============  ========  =========  ========  =========
+clock     clock port    flat min  model min  flat max  model max
+========  ============  ========  =========  ========  =========
+clk       no driver     2.150     2.149      2.614     2.616
+clk       sg13g2_buf_2  2.238     2.237      2.711     2.713
+host_clk  no driver     0.896     0.892      1.456     1.457
+host_clk  sg13g2_buf_2  0.994     0.990      1.564     1.566
+========  ============  ========  =========  ========  =========
+
+Not repeated on s15: the trials with other clock drivers and the per-class
+table of remaining pessimism above. ``make handoff`` itself was not run,
+for the same reason as in s13.
 
 Checks of the hand-off
 ----------------------
