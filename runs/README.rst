@@ -504,6 +504,61 @@ A dash means the stage did not produce the figure.
      - -
      - ``host_clk`` late mean 1.155 ns
      - `Host clock insertion <host_clk_insertion.rst>`_
+   * - e1
+     - 43e5079 on s13's floorplan and grid, stage by stage
+     - both
+     - global route, 20 bank and 42 top spare clusters
+     - +0.002 / +0.005
+     - 0 / 0
+     - +0.053 / +0.040
+     - 0
+     - -
+     - spares present, unmoved, tied
+     - `Spare cells <spare_cells.rst>`_
+   * - e2
+     - e1's placed top with the host clock's foot buffer and the trunk's two buffers
+     - prach_top
+     - global route
+     - +0.003
+     - 0
+     - +0.041
+     - 0
+     - -
+     - ``clk`` mean 2.482 ns (s13 2.948)
+     - `Host clock insertion <host_clk_insertion.rst>`_
+   * - s14a
+     - 14d977c, clean checkout
+     - prach_bank
+     - make signoff: stopped at the bank's sign-off extraction, 57 tie nets without parasitics
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Spare cells <spare_cells.rst>`_
+   * - s14
+     - 27d82a9, clean checkout; the top from its first ECO round on at 8103b87
+     - both
+     - make signoff: the top's first ECO round stopped on an unclocked spare flop; after the fix, both levels pass every check but the record comparison, own scripts pass
+     - +0.141 / +0.025
+     - 0 / 0
+     - +0.041 / +0.037
+     - 0
+     - 0 / 0
+     - 358,036 / 542,319
+     - `Sign-off from make signoff <make_signoff.rst>`_
+   * - s15, o8
+     - 8103b87, clean checkout
+     - both
+     - make signoff: SIGNOFF PASS at both levels, own scripts pass
+     - +0.141 / +0.025
+     - 0 / 0
+     - +0.041 / +0.037
+     - 0
+     - 0 / 0
+     - 358,036 / 542,319
+     - `Sign-off from make signoff <make_signoff.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

@@ -36,6 +36,121 @@ RTL changes after the freeze are listed in the README with their reasons:
 a reset register for each bank beside its pin, the bank's checks armed once
 reset has acted, and the peak detector's clock gate open during reset.
 
+Runs s14, s15 and o8 (release 1.2)
+----------------------------------
+
+Release 1.2 puts spare clusters into both levels (runs/spare_cells.rst),
+buffers the clock trunk and the host clock at their pins
+(runs/host_clk_insertion.rst), gives the report flops' trim leaves a window
+of their own under a 3.05 ns cap (runs/clock_trim.rst), and bounds the
+top's hand-off model (runs/handoff_views.rst).
+
+Run s14 was ``make signoff`` on a clean checkout of 27d82a9. The bank passed
+whole sign-off, and the top's first ECO round stopped::
+
+   Error: eco.tcl, 124 no clk arrival at spare_c00_dfrbpq/CLK
+
+The trim collects the strip's clock sinks from every register's clock pin,
+and the spare flops' pins are tied low. Commit 8103b87 leaves them out of
+the trim and of the flat clock metrics script. Make then went on in the same
+build from the first ECO round, and the top's sign-off and the own scripts
+were run by hand. Every check passed except sign-off's record comparison,
+which found the top's setup slack at +0.025 ns against the +0.267 ns
+recorded in s13 (its window is 0.167 ns), since that run did not record.
+
+Run s15 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8
+ECO_CORES=8 SIGNOFF_CORES=6`` on a fresh clone of 8103b87 with an empty
+build folder, started @S15_START@ and done at @S15_END@::
+
+@S15_LINES@
+
+With the same thread counts, its bank is the same as s14's to the byte
+(``eco/final.def``), and so are the top's figures below. Sign-off, slow
+corner with maximum RC for setup, fast with minimum RC for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+     - top in s13
+   * - setup slack
+     - +0.141 ns
+     - +0.025 ns
+     - +0.267 ns
+   * - hold slack
+     - +0.041 ns
+     - +0.037 ns
+     - +0.042 ns
+   * - slack after routing, before the ECO, on sign-off's extraction
+     - +0.077 ns
+     - -0.038 ns
+     - +0.195 ns
+   * - cell area
+     - 358,036 um2 (56.42% with the RAMs)
+     - 542,319 um2
+     - 537,389 um2
+   * - IR drop
+     - 0.089%
+     - 0.208%
+     - 0.210%
+   * - power, workload window
+     - 29.7 mW
+     - 155.9 mW (120.0 in macros, 19.2 in the clock)
+     - 155.9 mW (119.9, 19.3)
+   * - clock slew, typical
+     - 83 ps
+     - 101 ps
+     - 110 ps
+
+The spares cost the bank 2,758 um2 and took its slack before the ECO from
++0.131 to +0.077 ns, which the ECO brought back to +0.141 ns. The top's
+worst path now runs from the merge state to the report register::
+
+   Startpoint: u_merge.state[2]$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_egress.rpt_data[38]$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by clk)
+                                          10.1050   data arrival time
+                                          10.1301   data required time
+                                           0.0250   slack (MET)
+
+Its launch flop is among the strip's latest sinks (2.702 ns), and the data
+crosses two ``buf_1`` fanout buffers of 0.83 and 0.91 ns that the ECO's
+resize-only second round left alone. In s13 the same launch flop's worst
+report path, to ``rpt_data[17]``, had +0.268 ns. Its capture clock (early,
+derated) came 0.376 ns before the launch clock (late, derated), against
+0.399 ns now, so the clocks take about the same from the path as in s13,
+and the loss is in the repaired data path. We did not trace why the repair
+came out slower.
+
+Own scripts (o8), from ``build/signoff/scripts.log``::
+
+   ok   scan_shift prach_top: 21 chains, 12435 of 12435 scan flops shifted
+   ok   reset_xstate: PASS
+   ok   flat_timing func/slow: setup: worst slack 0.025 ns, total 0.000 ns
+   ok   flat_timing func/fast: hold: worst slack 0.041 ns, total 0.000 ns
+   ok   clock_metrics func/slow: insertion clk: 2.819 ns at most over 12396 sinks, limit 5.1 ns
+   ok   clock_metrics func/slow: skew clk: 0.356 ns (arrivals 2.463 to 2.819 ns), limit 0.8 ns
+   ok   clock_metrics func/fast: skew clk: 0.161 ns (arrivals 1.078 to 1.239 ns), limit 0.8 ns
+   ok   clock_metrics func/slow: insertion host_clk: 1.564 ns at most over 75 sinks, limit 5.1 ns
+   ok   clock_metrics func/slow: output flops: insertion 2.700 ns at most over 66 registers driving rpt_ and rx_ready, limit 3.2 ns
+   ok   bank_budgets func/slow: u_bank2 scan_ output: top share 5.227 ns at scan_out[3], budget 5.500 ns, over 4 of 4 pins
+   ok   utilization: 56.42% (cells 358036 um2 in 25661 instances, macros 602601 um2 in 4, core 1702771 um2), target 56% within 0.5 points
+   ok   hold_share: flat 2480 hold cells, 39334 of 1974461 um2 = 1.99%, limit under 10%
+   ok   spare_cells prach_bank: present, unmoved, tied and unloaded; 19 clusters, 228 cells, 2758 um2 (0.162% of the core, 0.78% of the other cells), every cell within 164 um of a cluster centre (farthest _25442_), report build/signoff/spare_cells_prach_bank.rpt
+   ok   spare_cells prach_top: present, unmoved, tied and unloaded; 42 clusters, 504 cells, 6096 um2 (0.071% of the core, 1.14% of the other cells), every cell within 114 um of a cluster centre (farthest u_sequencer.control_line\[260\]$_DFF_PN0_), report build/signoff/spare_cells_prach_top.rpt
+
+``images/top_routed.png`` and ``images/bank_routed.png`` are this run's
+pictures, drawn by ``make images IMAGE_RUN=<s15 build>``, with the spare
+clusters in black.
+
+Release runs (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@RELEASE@
+
 Runs s13 and o6 (4232f68, clean checkout)
 -----------------------------------------
 

@@ -11,66 +11,76 @@ hypothesis bank `prach_bank` is hardened once and placed four times. The
 specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![floorplan of the routed top, run s13](runs/images/top_routed.png)
+![floorplan of the routed top, run s15](runs/images/top_routed.png)
 
-The top of run s13, drawn from its final database by `make images`: the
+The top of run s15, drawn from its final database by `make images`: the
 four banks in the corners, the symbol-buffer RAMs at the ends of the strip
 between them, and the channel between the two lower banks, whose foot holds
-the 81 south pins. The strip's cells are coloured by unit. The coefficient
-generator fills the west half of the strip between the RAMs and the merge
-the east half, and most of the clock tree runs in the capture band between
-the two RAM rows. The bank's own picture is in the specification, under
-Floorplan.
+the 81 south pins. The strip's cells are coloured by unit, and the spare
+clusters are the black marks on their regular pitch across the strip, the
+capture band and the channel. The coefficient generator fills the west half
+of the strip between the RAMs and the merge the east half, and most of the
+clock tree runs in the capture band between the two RAM rows. The bank's
+own picture is in the specification, under Floorplan.
 
 Both levels are signed off. `make signoff` on a clean checkout of commit
-4232f68, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
-at `prach_top`, and every project script passed (run s13, own scripts o6).
-Release 1.1 is commit 7f4904c, which records run s13 and whose flow,
-constraints and RTL equal 4232f68's. On that checkout, with s13's build,
-`signoff run signoff/prach_bank.toml --release` and `signoff run
-signoff/prach_top.toml --release` both gave SIGNOFF PASS (30 and 31 checks
-passed, the record check included), and `make handoff` wrote and checked
-every view listed under Hand-off. Open in the release: review item F2
-(below), which is no sign-off target.
+8103b87, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
+at `prach_top`, and every project script passed (run s15, own scripts o8).
+Release 1.2 is the commit that records run s15, whose flow, constraints and
+RTL equal 8103b87's. On that checkout, with s15's build, `signoff run
+signoff/prach_bank.toml --release` and `signoff run signoff/prach_top.toml
+--release` both gave SIGNOFF PASS, and `make handoff` wrote every view listed
+under Hand-off and found the top's timing model nowhere optimistic against
+flat timing. Open in the release: review item F2 (below), which is no
+sign-off target.
 
-Release 1.0 was commit 7237b65 (run s12, flow of afae0c9). Since then the
-top's ECO trims the strip's clock on sign-off's extraction, and each
-symbol-buffer RAM's clock buffer stands at its source
-([runs/clock_trim.rst](runs/clock_trim.rst)); the bank is unchanged.
+Release 1.2 adds spare cells for metal-only ECOs to both levels (below), so
+that later changes need no new base layers. It also buffers the top's clock
+trunk and the host clock at their pins, which makes both clocks about
+0.5 ns earlier and no longer dependent on the layers that the router gives
+the channel ([runs/host_clk_insertion.rst](runs/host_clk_insertion.rst)),
+keeps the trim from pushing the report flops up to their cap
+([runs/clock_trim.rst](runs/clock_trim.rst)), bounds the top's Liberty model
+by flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)), and draws
+the pictures from the databases. Release 1.1 was commit 7f4904c (run s13,
+flow of 4232f68), and release 1.0 commit 7237b65 (run s12, flow of
+afae0c9).
 
 ## Targets and results
 
-Every figure comes from run s13 (`make signoff` on a clean checkout of
-commit 4232f68) or from the own scripts of the same run (o6), unless the
+Every figure comes from run s15 (`make signoff` on a clean checkout of
+commit 8103b87) or from the own scripts of the same run (o8), unless the
 row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s13) |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s13) |
-| bank cells (planned 20,500) | about 17,000 in the requirements | 20,567 synthesized (19,544 without buffers) | s13 |
-| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized (16,446 without buffers) | s13 |
-| bank setup and hold, every mode and corner, sign-off | met | setup +0.140 ns (slow, maximum RC), hold +0.041 ns (fast) | s13 |
-| top setup and hold, every mode and corner, sign-off | met | setup +0.267 ns, hold +0.042 ns | s13 |
-| flat timing across both levels, both modes and corners | met | setup +0.267 ns (func, slow), hold +0.038 ns (fast) | o6 |
-| slack after routing, before the ECO, against sign-off | within about 0.1 ns | bank +0.131 against +0.140 ns, top +0.195 against +0.267 ns | s13 |
-| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s13 |
-| static IR drop | 1.5% per level | bank 0.073%, top 0.210% | s13 |
-| power, sustained workload, typical | reported | top 155.9 mW with its four banks (119.9 mW in macros), bank 29.7 mW | s13 |
-| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 3.372 ns slow, 1.404 ns fast | o6 |
-| flat skew, func and shift | at most 0.8 ns | 0.330 ns slow, 0.156 ns fast | o6 |
-| the strip's own clock spread (plan, review item F2) | 0.15 ns | 0.225 ns slow, 0.156 ns fast: not met | s13, [runs/clock_trim.rst](runs/clock_trim.rst) |
-| clock slew, typical | at most 150 ps | 110 ps at the top | s13 |
-| report and rx_ready flops' insertion | at most 3.2 ns | 3.172 ns | o6 |
-| bank copies against the latency sheet's L_B (1.480 ns slow, 0.670 ns fast) | within 150 ps | +22 to +24 ps slow, +5 to +6 ps fast | o6 |
-| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.184 of 5.5 ns, scan_in 4.876 of 5.2 ns, rst_n 1.323 of 3.5 ns | o6 |
-| hold buffers, flat | under 10% of cell area | 2.01% | o6 |
-| bank utilization, routed | 56%, within half a point | 56.25% | o6 |
-| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s13 |
-| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s13 |
-| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 4 of 1,141 on clk and 1 of 75 on host_clk, 12,435 flops shifted | o6 |
-| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o6 |
-| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control | s13 |
+| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s15) |
+| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s15) |
+| bank cells (planned 20,500) | about 17,000 in the requirements | 20,567 synthesized (19,544 without buffers) | s15 |
+| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized (16,446 without buffers) | s15 |
+| bank setup and hold, every mode and corner, sign-off | met | setup +0.141 ns (slow, maximum RC), hold +0.041 ns (fast) | s15 |
+| top setup and hold, every mode and corner, sign-off | met | setup +0.025 ns, hold +0.037 ns | s15 |
+| flat timing across both levels, both modes and corners | met | setup +0.025 ns (func, slow), hold +0.041 ns (fast) | o8 |
+| slack after routing, before the ECO, against sign-off | within about 0.1 ns | bank +0.077 against +0.141 ns, top -0.038 against +0.025 ns | s15 |
+| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s15 |
+| static IR drop | 1.5% per level | bank 0.089%, top 0.208% | s15 |
+| power, sustained workload, typical | reported | top 155.9 mW with its four banks (120.0 mW in macros, 19.2 mW in the clock), bank 29.7 mW | s15 |
+| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 2.819 ns slow, 1.239 ns fast | o8 |
+| flat skew, func and shift | at most 0.8 ns | 0.356 ns slow, 0.161 ns fast | o8 |
+| the strip's own clock spread (plan, review item F2) | 0.15 ns | 0.229 ns slow, 0.122 ns fast: not met | s15, [runs/clock_trim.rst](runs/clock_trim.rst) |
+| clock slew, typical | at most 150 ps | 101 ps at the top, 83 ps in the bank | s15 |
+| report and rx_ready flops' insertion | at most 3.2 ns | 2.700 ns | o8 |
+| bank copies against the latency sheet's L_B (1.479 ns slow, 0.671 ns fast) | within 150 ps | +22 to +25 ps slow, +5 to +6 ps fast | o8 |
+| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.227 of 5.5 ns, scan_in 4.736 of 5.2 ns, rst_n 1.213 of 3.5 ns | o8 |
+| hold buffers, flat | under 10% of cell area | 1.99% | o8 |
+| bank utilization, routed | 56%, within half a point | 56.42% with the spares | o8 |
+| spare cells, every spare present, unmoved, tied and unloaded | plan (specification, Spare cells) | bank 19 clusters, 2,758 um2, every cell within 164 um of one; top 42 clusters, 6,096 um2 (1.1% of its cells), within 114 um | o8 |
+| top timing model against flat timing, every port | never optimistic | no positive gain: largest -0.4 ps at slow and 0.0 ps at fast, the pessimism at most 4.3 ps; clock insertion within 4 ps of flat | s15 hand-off |
+| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s15 |
+| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s15 |
+| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 4 of 1,141 on clk and 1 of 75 on host_clk, 12,435 flops shifted | o8 |
+| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o8 |
+| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control | s15 |
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
@@ -123,31 +133,57 @@ Changes after the freeze:
 | The FFT engine's and the profile port's checks in `prach_bank` apply once the bank has been in reset at a clock edge | The top's gate-level runs from random starts (sign-off's gatesim, run w6) fired them at the first edge, before reset had acted. The flag drives only the checks, and synthesis removes it. |
 | The peak detector's clock gate in `prach_bank` also opens while `rst_n` is low | In the same gate-level runs the bank, simulated as its RTL inside the top's netlist, could find its `rst_n` low from the start with no falling edge, so the registers behind the gate kept their random state and sent a result word out of reset. All 20 gate-level runs pass with the change (run w7). |
 
-Both levels are signed off by run s13, as they were by s12 (records in
-[runs/make_signoff.rst](runs/make_signoff.rst)). `signoff/pending` is empty.
-The symbol-buffer RAMs now stand NW.b1's 1.8 um off the banks, which ends
-the top's DRC markers of run s9 ([runs/ram_separation.rst](runs/ram_separation.rst)),
-and every stage estimates wires as sign-off extracts them, so each level
-reaches routing within about 0.1 ns of its sign-off slack
+Both levels are signed off by run s15, as they were by s12 and s13 (records
+in [runs/make_signoff.rst](runs/make_signoff.rst)). `signoff/pending` is
+empty. The symbol-buffer RAMs stand NW.b1's 1.8 um off the banks
+([runs/ram_separation.rst](runs/ram_separation.rst)), and every stage
+estimates wires as sign-off extracts them, so each level reaches routing
+within about 0.1 ns of its sign-off slack
 ([runs/rc_correlation.rst](runs/rc_correlation.rst)). The bank's `scan_in`
 and `scan_out` budgets are derived from the top's floorplan (5.2 and 5.5 ns,
 specification, Ports).
 
 Open, and not a sign-off target: review item F2. The strip's own clock
-spread is 0.225 ns at slow on sign-off's extraction against the 0.15 ns
-planned (0.555 ns in s12), while the flat skew meets its 0.8 ns limit
-(0.330 ns slow, 0.156 ns fast). The ECO's clock trim only adds delay: the
-merge slots behind their gates stay latest at about 3.28 ns, and the report
-flops, held under 3.2 ns, earliest ([runs/clock_trim.rst](runs/clock_trim.rst)). Three mutants of the
+spread is 0.229 ns at slow on sign-off's extraction against the 0.15 ns
+planned (0.225 ns in s13), while the flat skew meets its 0.8 ns limit
+(0.356 ns slow, 0.161 ns fast). The ECO's clock trim only adds delay, and
+the spares' placement did not change the picture: one sequencer control
+flop stays earliest at 2.473 ns and the merge state flops latest at
+2.702 ns ([runs/clock_trim.rst](runs/clock_trim.rst)). The top's setup
+margin at sign-off is small, +0.025 ns, on the path from the merge state to
+the report register, which crosses those two groups. Three mutants of the
 top survive CI's bench (runs/mutants.rst); the `dropped[14]` survivor is
 killed by the `counters` run of `signoff/prach_top_long.toml`, which is too
 long for CI and runs by `make bench-long` (runs b1 and b2, 29 of 30 and 19
 of 20 mutants caught).
 
+## Spare cells
+
+Both levels carry spare clusters for metal-only ECOs, placed at global
+placement and fixed from then on (specification, Floorplan, Spare cells).
+Each cluster holds one `sg13g2_dfrbpq_1`, one `nand2_1`, one `nor2_1`, two
+`inv_1`, one `mux2_1`, one `xor2_1`, one `a21oi_1`, one `buf_1` and three
+`tielo`, 145.2 um2. Every input is tied low through the cluster's own tie
+cells, the outputs are open, and the flop is held in reset, off the clock
+tree and out of scan.
+
+| level | clusters | cells | area | placed in | farthest cell from a cluster |
+|---|---|---|---|---|---|
+| `prach_bank` (each of the four copies) | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
+| `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
+
+`make spare-cells` (part of `make signoff`) checks every spare on each
+level's final database against the placement that made it, and writes
+`build/signoff/spare_cells_LEVEL.rpt` with every spare's location and the
+three clock leaf nets nearest each cluster. An excerpt of run s15's is in
+[runs/spare_cells.rst](runs/spare_cells.rst). The bank's reach misses the
+100 um aimed at, because its 56% target leaves 0.2 points for spares and
+100 um would take 48 clusters (0.41 points).
+
 ## Hand-off
 
 `make handoff` writes the views below to `build/handoff/` from the
-signed-off databases, and was run on s13's. The integration notes are in
+signed-off databases, and was run on s15's. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
 [runs/handoff_views.rst](runs/handoff_views.rst).
@@ -157,7 +193,11 @@ top's timing model against flat timing in
 | `prach_top` | `prach_top.gds` (with the four banks merged in), `prach_top.lef`, `prach_top_slow.lib`, `prach_top_fast.lib`, `prach_top_slow_early.lib`, `prach_top_fast_early.lib`, `prach_top.v`, `prach_top_slow.spef`, `prach_top_fast.spef`, `prach_top_func.sdc`, `prach_top_shift.sdc` |
 | `prach_bank` | `prach_bank.gds`, `prach_bank.lef`, `prach_bank_slow.lib`, `prach_bank_fast.lib`, `prach_bank.v`, `prach_bank_slow.spef`, `prach_bank_fast.spef`, `prach_bank_func.sdc`, `prach_bank_shift.sdc`, `latency_sheet.csv` |
 
-The Liberty models are written one corner a session, without a driving
-cell on the clock. They read the ports 0.1 to 0.34 ns better than flat
-timing (no derates, one clock-to-output for both checks), so chip sign-off
-should time the block's ports from the netlist and SPEF.
+The top's Liberty models are written one corner a session, without a
+driving cell on the clock, and then rewritten from flat timing of the same
+run into a late view and an early view (`_early`, read with `read_liberty
+-min`). Against flat timing they are never optimistic on any port at either
+corner, and their clock insertion agrees within 150 ps
+([runs/handoff_views.rst](runs/handoff_views.rst)). The bank's own views are
+still `write_timing_model`'s output, which the top's sign-off and flat timing
+use for the bank copies.
