@@ -1,5 +1,5 @@
-Spare cells for metal-only ECOs (runs e1, s14a and s14)
-=======================================================
+Spare cells for metal-only ECOs (runs e1, s14a, s14 and s15)
+============================================================
 
 Release 1.2 puts spare clusters into both levels, so that a later change can
 be made by a metal-only ECO on frozen base layers. The mix, the regions and
@@ -88,3 +88,56 @@ printed::
 and exited with 1. The move needed the cell set PLACED first and the
 connection needed ``dont_touch`` lifted, because the database refuses both
 on a FIRM, ``dont_touch`` spare (ODB-0359, ODB-0373).
+
+Release run s15
+---------------
+
+In run s15 (own scripts o8) the check passed on both final databases::
+
+   ok   spare_cells prach_bank: present, unmoved, tied and unloaded; 19 clusters, 228 cells, 2758 um2 (0.162% of the core, 0.78% of the other cells), every cell within 164 um of a cluster centre (farthest _25442_), report build/signoff/spare_cells_prach_bank.rpt
+   ok   spare_cells prach_top: present, unmoved, tied and unloaded; 42 clusters, 504 cells, 6096 um2 (0.071% of the core, 1.14% of the other cells), every cell within 114 um of a cluster centre (farthest u_sequencer.control_line\[260\]$_DFF_PN0_), report build/signoff/spare_cells_prach_top.rpt
+
+The bank's utilization went from 56.25% (s13) to 56.42%, and its slack
+after routing from +0.131 to +0.077 ns, which its ECO brought back to
++0.141 ns. The reports list every spare and, for each cluster, the three
+nearest clock leaf nets with their clock. A net named ``clk gated`` lies
+behind a clock gate, so an ECO register that must run every cycle takes an
+ungated ``clk`` leaf. The start of the bank's report, from
+``build/signoff/spare_cells_prach_bank.rpt``::
+
+   cluster      x (um)     y (um)  nearest clock-tree leaf nets (clock, distance in um)
+   c0           135.60     332.64  clknet_leaf_2_clk_regs (clk, 58), clknet_leaf_1_u_power.gated_clk (clk gated, 60), clknet_leaf_0_u_power.gated_clk (clk gated, 68)
+   c1           406.80     332.64  clknet_leaf_3_u_power.gated_clk (clk gated, 11), clknet_leaf_52_u_power.gated_clk (clk gated, 22), clknet_leaf_51_u_power.gated_clk (clk gated, 39)
+   c2           677.52     332.64  clknet_leaf_6_u_peak.gated_clk (clk gated, 6), clknet_leaf_41_u_power.gated_clk (clk gated, 18), clknet_leaf_1_u_peak.gated_clk (clk gated, 25)
+   c3           948.72     332.64  clknet_leaf_32_u_power.gated_clk (clk gated, 17), clknet_leaf_31_u_power.gated_clk (clk gated, 17), clknet_leaf_8_u_peak.gated_clk (clk gated, 39)
+   c4          1219.92     332.64  clknet_4_6__leaf_u_input.coef_clk (clk gated, 8), clknet_4_0__leaf_u_input.coef_clk (clk gated, 9), clknet_leaf_42_clk_regs (clk, 14)
+   c5          1490.64     332.64  clknet_leaf_24_u_peak.gated_clk (clk gated, 10), clknet_leaf_27_u_peak.gated_clk (clk gated, 15), clknet_leaf_30_u_peak.gated_clk (clk gated, 15)
+   c6           135.60     521.64  clknet_leaf_14_u_power.gated_clk (clk gated, 31), clknet_leaf_12_u_power.gated_clk (clk gated, 43), clknet_leaf_15_u_power.gated_clk (clk gated, 44)
+   c7           406.80     521.64  clknet_leaf_19_u_power.gated_clk (clk gated, 26), clknet_leaf_24_u_power.gated_clk (clk gated, 29), clknet_leaf_20_u_power.gated_clk (clk gated, 36)
+   c8           677.52     521.64  clknet_leaf_28_u_power.gated_clk (clk gated, 11), clknet_leaf_27_u_power.gated_clk (clk gated, 15), clknet_leaf_29_u_power.gated_clk (clk gated, 30)
+   c9           948.72     521.64  clknet_leaf_85_u_fft.gated_clk (clk gated, 40), clknet_leaf_86_u_fft.gated_clk (clk gated, 42), clknet_1_0__leaf_clk (clk, 53)
+   c10         1219.92     521.64  clknet_leaf_66_u_fft.gated_clk (clk gated, 6), clknet_leaf_63_u_fft.gated_clk (clk gated, 15), clknet_leaf_64_u_fft.gated_clk (clk gated, 31)
+   c11         1490.64     521.64  clknet_5_19__leaf_u_input.data_clk (clk gated, 8), clknet_leaf_33_clk_regs (clk, 11), clknet_5_22__leaf_u_input.data_clk (clk gated, 14)
+   c12          135.60     710.64  clknet_leaf_9_clk_regs (clk, 82), clknet_leaf_15_u_power.gated_clk (clk gated, 149), clknet_leaf_16_u_power.gated_clk (clk gated, 154)
+   c13          406.80     710.64  clknet_leaf_11_clk_regs (clk, 55), clknet_leaf_12_u_fft.gated_clk (clk gated, 77), clknet_leaf_11_u_fft.gated_clk (clk gated, 86)
+   c14          677.52     710.64  clknet_leaf_19_u_fft.gated_clk (clk gated, 6), clknet_leaf_18_u_fft.gated_clk (clk gated, 12), clknet_leaf_8_u_fft.gated_clk (clk gated, 13)
+   c15          948.72     710.64  clknet_leaf_30_u_fft.gated_clk (clk gated, 8), clknet_leaf_31_u_fft.gated_clk (clk gated, 12), clknet_leaf_29_u_fft.gated_clk (clk gated, 17)
+   c16         1219.92     710.64  clknet_leaf_50_u_fft.gated_clk (clk gated, 19), clknet_leaf_51_u_fft.gated_clk (clk gated, 25), clknet_leaf_49_u_fft.gated_clk (clk gated, 27)
+   c17         1490.64     710.64  clknet_leaf_30_clk_regs (clk, 35), clknet_leaf_27_clk_regs (clk, 36), clknet_leaf_28_clk_regs (clk, 49)
+   c18         1529.04     120.96  clknet_leaf_48_u_peak.gated_clk (clk gated, 6), clknet_leaf_53_clk_regs (clk, 18), clknet_leaf_49_u_peak.gated_clk (clk gated, 18)
+
+and of the top's::
+
+   cluster      x (um)     y (um)  nearest clock-tree leaf nets (clock, distance in um)
+   c0           924.72    1130.22  clknet_leaf_34_clock_spine_3_4 (clk, 24), clknet_leaf_31_clock_spine_3_4 (clk, 25), clknet_leaf_30_clock_spine_3_4 (clk, 27)
+   c1          1085.04    1130.22  clknet_leaf_46_clock_spine_3_5 (clk, 8), clknet_leaf_43_clock_spine_3_5 (clk, 17), clknet_leaf_47_clock_spine_3_5 (clk, 19)
+   c2          1245.36    1130.22  clknet_leaf_46_clock_spine_3_6 (clk, 22), clknet_leaf_36_clock_spine_3_5 (clk, 26), clknet_leaf_43_clock_spine_3_6 (clk, 57)
+   c38         1646.16      86.94  clock_sink_net7526 (host_clk, 36), clock_sink_net7532 (host_clk, 51), clock_sink_net7531 (host_clk, 55)
+   c39         1646.16     260.82  net6646 (host_clk, 28), net6647 (host_clk, 55), clock_sink_net7529 (host_clk, 115)
+   c40         1646.16     434.70  net6647 (host_clk, 40), clock_sink_net7528 (host_clk, 51), net6646 (host_clk, 123)
+   c41         1646.16     608.58  clock_sink_net7525 (clk, 63), clock_sink_net7527 (host_clk, 85), clock_sink_net7528 (host_clk, 123)
+
+In the bank picture the clusters c12 and c13 stand where the placer left
+the band's north-west corner almost empty. The pitch is regular, so a
+cluster can fall where there is little logic, and their nearest clock leaves
+are 55 to 82 um away.
