@@ -60,9 +60,14 @@ recorded in s13 (its window is 0.167 ns), since that run did not record.
 
 Run s15 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8
 ECO_CORES=8 SIGNOFF_CORES=6`` on a fresh clone of 8103b87 with an empty
-build folder, started @S15_START@ and done at @S15_END@::
+build folder, started 06:51 and done at 07:55 (1 h 4 min; the top's detailed
+route took 13 min against 31 in s13)::
 
-@S15_LINES@
+   SIGNOFF PASS prach_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   prach_bank: exit status 0
+   prach_top: exit status 0
+   scripts: exit status 0
 
 With the same thread counts, its bank is the same as s14's to the byte
 (``eco/final.def``), and so are the top's figures below. Sign-off, slow
