@@ -154,7 +154,22 @@ clusters in black.
 Release runs (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@RELEASE@
+The same clone, at 10efb59, which commits s15's record and changes nothing
+that make or sign-off reads besides ``runs/signoff.csv``, then gave::
+
+   $ signoff run -j 5 --release signoff/prach_bank.toml --out build/release_bank
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS prach_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 6 --release signoff/prach_top.toml --out build/release_top
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_CORES=3`` on the same build rebuilt nothing of the
+layout, wrote and checked every view, and its cross-check found no port on
+which the top's model is optimistic. Its tables equal those of
+runs/handoff_views.rst, Release 1.2, line for line. The long bench
+configuration was run by ``make bench-long`` on the release's testbench
+(runs b1 and b2), not on this build.
 
 Runs s13 and o6 (4232f68, clean checkout)
 -----------------------------------------

@@ -26,8 +26,8 @@ own picture is in the specification, under Floorplan.
 Both levels are signed off. `make signoff` on a clean checkout of commit
 8103b87, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
 at `prach_top`, and every project script passed (run s15, own scripts o8).
-Release 1.2 is the commit that records run s15, whose flow, constraints and
-RTL equal 8103b87's. On that checkout, with s15's build, `signoff run
+Release 1.2 is commit 10efb59, which records run s15 and whose flow,
+constraints and RTL equal 8103b87's. On that checkout, with s15's build, `signoff run
 signoff/prach_bank.toml --release` and `signoff run signoff/prach_top.toml
 --release` both gave SIGNOFF PASS, and `make handoff` wrote every view listed
 under Hand-off and found the top's timing model nowhere optimistic against
