@@ -215,11 +215,13 @@ working cases through the specification alone.
        the median (run v9) left far-sink flops latest. The RAM buffers now
        stand at their source, and the top's ECO rounds trim the strip on
        sign-off's extraction (runs/clock_trim.rst): in run s13 the strip
-       spreads 0.225 ns at slow and 0.156 ns at fast, and the flat skew is
-       0.330 and 0.156 ns. Still open against the 0.15 ns: the latest merge
-       slots (3.28 ns) and the report flops, held under 3.2 ns, bound it.
-     - flat clock metrics script, 0.330 ns slow and 0.156 ns fast in run
-       o6; strip 0.225 ns (runs/clock_trim.rst)
+       spread 0.225 ns at slow. In run s15, with the trunk buffered and the
+       spares in, it spreads 0.229 ns at slow and 0.122 ns at fast, and
+       the flat skew is 0.356 and 0.161 ns. Still open against the
+       0.15 ns: the latest merge state flops (2.702 ns) and one early
+       sequencer control flop (2.473 ns) bound it.
+     - flat clock metrics script, 0.356 ns slow and 0.161 ns fast in run
+       o8; strip 0.229 ns (runs/clock_trim.rst)
    * - F3
      - The skew budget adds to 0.70 ns in the worst case, not 0.65 ns.
      - low
@@ -323,7 +325,8 @@ chip balances to.
 Open
 ----
 
-F2 stays open: the flat skew meets its 0.8 ns limit at both corners (0.330
-and 0.156 ns, run o6), but the strip's own spread is 0.225 ns against the
-0.15 ns planned (0.555 ns in s12). F4 and F6 are closed. Both levels pass
-whole sign-off in runs s12 and s13.
+F2 stays open: the flat skew meets its 0.8 ns limit at both corners (0.356
+and 0.161 ns, run o8), but the strip's own spread is 0.229 ns against the
+0.15 ns planned (0.555 ns in s12, 0.225 ns in s13). The spares' fixed
+placement did not change it. F4 and F6 and the release 1.1 findings G1 to
+G5 are closed. Both levels pass whole sign-off in runs s12, s13 and s15.

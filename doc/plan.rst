@@ -729,7 +729,7 @@ free of RAMs.
 
 .. image:: ../runs/images/bank_routed.png
 
-The picture shows the final bank of run s13 in R0, drawn from its database
+The picture shows the final bank of run s15 in R0, drawn from its database
 by ``make images``. The FFT RAMs are along the north edge and the profile
 RAMs along the strip edge to the south, with the pin corner at the lower
 right. The cells are coloured by unit. The FFT engine (``u_fft``) fills the
@@ -1137,17 +1137,17 @@ banks' flops. Its latest sinks are the 411 flops behind the sequencer's
 shadow gate and two crowded taps near the centre. The flat skew still meets
 the 0.8 ns limit with 0.19 ns to spare.
 
-With the trim (run s13, sign-off's own per-corner extraction, maximum RC at
-slow), the strip spreads 3.059 to 3.284 ns at slow (0.225 ns) and 0.156 ns
-at fast, the flat skew is 0.330 ns at slow and 0.156 ns at fast, the
-largest insertion 3.372 and 1.404 ns, and the report and ingress-ready flops
-arrive at 3.172 ns at most. The strip still misses its 0.15 ns: its latest
-sinks are the merge slots behind their gates, which the trim can only pad
-toward, and its earliest the report and ingress-ready flops, which the
-3.2 ns rule holds down. Its mean (3.202 ns) sits 0.22 ns after the banks'
-flops (2.974 to 2.981 ns), since the trim centres the bank's skewed spread
-(0.08 ns before its mean to 0.24 ns after) on the strip's, which gives the
-least flat skew.
+With the trim and the buffered trunk (run s15, sign-off's own per-corner
+extraction, maximum RC at slow), the strip spreads 2.473 to 2.702 ns at slow
+(0.229 ns) and 0.122 ns at fast, the flat skew is 0.356 ns at slow and
+0.161 ns at fast, the largest insertion 2.819 and 1.239 ns, and the report
+and ingress-ready flops arrive at 2.700 ns at most. The strip still misses
+its 0.15 ns: its latest sinks are the merge state flops, which the trim can
+only pad toward, and its earliest one sequencer control flop, 0.04 ns before
+the next. Its mean (2.581 ns) sits 0.16 ns after the banks' flops (2.423 to
+2.427 ns), since the trim centres the bank's skewed spread on the strip's,
+which gives the least flat skew. In run s13 the strip spread 0.225 ns, at
+3.059 to 3.284 ns.
 
 Scan
 ====
