@@ -13,31 +13,7 @@ if {$step ni {drivers bound} || $corner ni {slow fast}} {
   error "unknown step $step or corner $corner"
 }
 
-proc read_text {name} {
-  set in [open $name]
-  set text [read $in]
-  close $in
-  return $text
-}
-
-proc write_text {name text} {
-  set out [open $name w]
-  puts -nonewline $out $text
-  close $out
-}
-
-# Stops on any warning, so that no constraint is lost.
-proc read_constraints {sdc} {
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} error]
-  set messages [sta::redirect_string_end]
-  if {$failed} {
-    error "read_sdc $sdc: $error"
-  }
-  if {[regexp -line {^.*(?:Warning|WARNING|Error|ERROR).*$} $messages first]} {
-    error "read_sdc $sdc: $first"
-  }
-}
+source scripts/handoff_common.tcl
 
 # Func constraints and their drivers
 set constraints [split [regsub -all {\\\n\s*} [read_text $top_dir/prach_top_func.sdc] { }] \n]

@@ -13,26 +13,7 @@ if {$view ni {flat model} || $check ni {arcs budgets} || $corner ni {slow fast}}
   error "unknown view $view, check $check or corner $corner"
 }
 
-proc read_text {name} {
-  set in [open $name]
-  set text [read $in]
-  close $in
-  return $text
-}
-
-# Reads constraints and stops on any warning, so that no constraint is lost.
-proc read_constraints {sdc} {
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} error]
-  set messages [sta::redirect_string_end]
-  if {$failed} {
-    error "read_sdc $sdc: $error"
-  }
-  set warnings [regexp -all -inline -line {^.*(?:Warning|WARNING|Error|ERROR).*$} $messages]
-  if {[llength $warnings] > 0} {
-    error "[llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
-  }
-}
+source scripts/handoff_common.tcl
 
 # libraries of the corner
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
