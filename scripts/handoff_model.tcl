@@ -199,18 +199,7 @@ if {$step eq "drivers"} {
 }
 
 # Flat design of the corner
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
-read_liberty $handoff_dir/prach_bank/prach_bank_$corner.lib
-read_verilog $top_dir/prach_top.v
-link_design prach_top
-sta::redirect_string_begin
-read_spef $top_dir/prach_top_$corner.spef
-set messages [sta::redirect_string_end]
-if {[regexp -line {^.*(?:Warning|Error).*$} $messages first]} {
-  error "read_spef: $first"
-}
+read_flat_top $handoff_dir $corner
 
 set driver_delay [dict create]
 set clock_edge [dict create]

@@ -17,23 +17,12 @@ source scripts/handoff_common.tcl
 
 # libraries of the corner
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set stdcell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
 
 # design
 if {$view eq "flat"} {
-  read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
-  read_liberty $handoff_dir/prach_bank/prach_bank_$corner.lib
-  read_verilog $top_dir/prach_top.v
-  link_design prach_top
-  sta::redirect_string_begin
-  read_spef $top_dir/prach_top_$corner.spef
-  set messages [sta::redirect_string_end]
-  if {[regexp -line {^.*(?:Warning|Error).*$} $messages first]} {
-    error "read_spef: $first"
-  }
+  read_flat_top $handoff_dir $corner
 } else {
   # The early view carries the hold side: hold constraints, early
   # clock-to-output and clock insertion. Read alone, the late view is
