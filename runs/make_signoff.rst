@@ -167,7 +167,10 @@ that make or sign-off reads besides ``runs/signoff.csv``, then gave::
 ``make handoff HANDOFF_CORES=3`` on the same build rebuilt nothing of the
 layout, wrote and checked every view, and its cross-check found no port on
 which the top's model is optimistic. Its tables equal those of
-runs/handoff_views.rst, Release 1.2, line for line. The long bench
+runs/handoff_views.rst, Release 1.2, line for line. After the hand-off
+scripts' shared readers moved into ``scripts/handoff_common.tcl`` (48ef7c2),
+``make handoff-views`` on the same folders wrote the same four top Liberty
+views byte for byte and the same cross-check. The long bench
 configuration was run by ``make bench-long`` on the release's testbench
 (runs b1 and b2), not on this build.
 
