@@ -348,6 +348,17 @@ listed fields read as 0 and ignore writes.
      - RO
      - [15:0] discarded occasions, saturates at 0xFFFF.
      - 0x00000000
+   * - 0x0B
+     - BANK_ENABLE
+     - RW
+     - [3:0] one bit per bank instance, ``u_bank0`` in bit 0. The results of
+       a bank whose bit is clear in the occasion's shadow never reach the
+       merge: they replace no entry and are counted neither in DROPPED nor
+       in the occasion's drop count. The bank itself still runs, so its
+       timing, its power and the broadcast are unchanged, and every
+       occasion still ends with its end-of-occasion word. With all four bits
+       clear, each occasion sends that word and no reports.
+     - 0x0000000F
    * - 0x10 + r
      - ROOT_U[r]
      - RW
@@ -371,8 +382,8 @@ end-of-occasion word.
 Shadow rule
 -----------
 
-ROOTS, NCS, THRESHOLD, SCALE, DOPPLER and all ROOT_U and ROOT_WIN registers
-are copied into a shadow at the start of each occasion's first correlation,
+ROOTS, NCS, THRESHOLD, SCALE, DOPPLER, BANK_ENABLE and all ROOT_U and
+ROOT_WIN registers are copied into a shadow at the start of each occasion's first correlation,
 and the occasion uses only the shadow. A write therefore takes effect from
 the next occasion that starts after it has been performed. Reading a register
 returns the written value at once. To change several registers as one set,
@@ -423,6 +434,19 @@ resource, and the outcome.
    * - A write performed on the same ``clk`` edge at which an occasion takes
        its shadow.
      - That occasion takes the old value, and the next one the new value.
+       This holds for BANK_ENABLE too: the occasion merges its banks'
+       results under the old mask.
+   * - A BANK_ENABLE change between two occasions.
+     - Each occasion's results are merged under the mask of its own shadow.
+       An occasion takes its shadow only while the merge is not collecting,
+       and the merge collects a pass until every bank's done word is in, so
+       the last pass of the occasion before has been merged whole by then.
+       The results of two occasions therefore never meet in the merge, and
+       no result is judged under the next occasion's mask. Only the reports
+       of the occasion before may still be waiting at the report port.
+   * - A masked bank's done word.
+     - It is taken as from an enabled bank, so the pass ends when all four
+       banks are done, whatever the mask.
    * - A write to CTRL.enable during ingress.
      - Clearing it drops ``rx_ready`` and pauses the occasion being received,
        which resumes where it stopped when enable is set again. Occasions

@@ -447,6 +447,12 @@ dropped and counted, as is any result above preamble 63. Once all four banks'
 done words and results are in, the table is sent in slot order as detection
 reports and is empty again.
 
+BANK_ENABLE takes a bank out of the merge, for example when one of its RAMs
+is suspect. A masked bank still runs and still sends its done word, so the
+pass ends as before, but its results are never taken. They replace no entry
+and are not counted as dropped. The mask is shadowed with the rest of the
+configuration, so it changes only between occasions.
+
 Each report is one 64-bit word. A detection report carries the preamble, the
 Doppler hypothesis of the winning bank, its timing advance in 1/1024 sample
 and its metric (the window peak). After the final root's reports, an
