@@ -42,6 +42,14 @@ BANK = build/prach_bank
 TOP = build/prach_top
 ECO = $(TOP)/eco
 
+# Release 1.3 patches release 1.2 (eco/bank_enable): its patched RTL copy,
+# the synthesis of that copy, and the patched top layout
+PATCH_DIR = eco/bank_enable
+PATCH_BUILD = build/bank_enable
+PATCH_SOURCE = $(PATCH_BUILD)/src
+PATCH_LAYOUT = $(PATCH_BUILD)/patch
+PATCH_TOP = $(PATCH_BUILD)/prach_top
+
 COMMON_RTL = rtl/prach_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 BANK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
 TOP_RTL ?= $(BANK_RTL) $(sort $(wildcard rtl/top/*.sv))
@@ -115,6 +123,8 @@ bench-long:
 
 # Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts. Every part runs, and any failure fails the target.
+# The frozen sources rebuild release 1.2's bank and top, and the top that is
+# signed off is that top with release 1.3's patch (eco/bank_enable).
 # The bank's run goes first, as the top's levels check reads it; with make -j
 # it runs while the top is built, and the own scripts run beside the top's.
 # SIGNOFF_ARGS may add --record, which writes the runs' figures to
@@ -138,14 +148,15 @@ signoff-bank: $(BANK)/eco/final.gds $(BANK_VIEWS) $(BANK)/latency_sheet.csv
 	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_bank.toml || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/prach_bank
 
-signoff-top: signoff-bank $(ECO)/final.gds $(ECO)/rc/done
+signoff-top: signoff-bank $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/prach_top
-	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_top.toml || status=$$?; \
+	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_top_eco.toml || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/prach_top
 
-signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(ECO)/final.gds $(ECO)/rc/done
+signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/scripts
-	@status=0; $(MAKE) --no-print-directory -k signoff-scripts 2>&1 | tee build/signoff/scripts.log || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k signoff-scripts TOP_LAYOUT=$(PATCH_LAYOUT) SPARE_TABLE=$(PATCH_DIR)/patch.csv \
+	  2>&1 | tee build/signoff/scripts.log || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/scripts
 
 include scripts/signoff/signoff.mk
@@ -306,22 +317,22 @@ IMAGE_RUN ?= build
 IMAGE_DIR ?= build/images
 IMAGE_WIDTH ?= 900
 
-# $(call floorplan_image,LEVEL,PICTURE)
+# $(call floorplan_image,LEVEL,DATABASE,PICTURE)
 define floorplan_image
 	@mkdir -p $(IMAGE_DIR)
-	DATABASE=$(IMAGE_RUN)/$(1)/eco/final.odb BOXES=$(IMAGE_DIR)/$(1).boxes \
+	DATABASE=$(IMAGE_RUN)/$(2) BOXES=$(IMAGE_DIR)/$(1).boxes \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_dump.tcl > $(IMAGE_DIR)/$(1).log 2>&1 \
 	  || { tail -n 20 $(IMAGE_DIR)/$(1).log; exit 1; }
-	python3 scripts/floorplan_image.py --width $(IMAGE_WIDTH) $(IMAGE_DIR)/$(1).boxes $(2)
+	python3 scripts/floorplan_image.py --width $(IMAGE_WIDTH) $(IMAGE_DIR)/$(1).boxes $(3)
 endef
 
 images: image-top image-bank
 
 image-top:
-	$(call floorplan_image,prach_top,runs/images/top_routed.png)
+	$(call floorplan_image,prach_top,bank_enable/patch/final.odb,runs/images/top_routed.png)
 
 image-bank:
-	$(call floorplan_image,prach_bank,runs/images/bank_routed.png)
+	$(call floorplan_image,prach_bank,prach_bank/eco/final.odb,runs/images/bank_routed.png)
 
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.
@@ -412,3 +423,58 @@ $(ECO)/gds.stamp: $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
 	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
 $(ECO)/final.gds: $(ECO)/gds.stamp $(ECO)/final.def
 	scripts/stream_gds.sh prach_top $(ECO) $(ECO)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)
+
+# Release 1.3: BANK_ENABLE as a metal-only ECO on release 1.2
+#
+# The frozen RTL, bench and flow above still build release 1.2's layout. The
+# change lives in eco/bank_enable: patches that make applies to a copy of the
+# RTL, bench and model, and a table of spare cells that a scripted stage
+# connects on release 1.2's final top. bank-enable-flow builds the patched
+# RTL from scratch, as a later base-layer release would; sign-off judges the
+# patched layout.
+
+.PHONY: bank-enable-source bank-enable-synth bank-enable-patch bank-enable-flow
+bank-enable-source: $(PATCH_SOURCE)/done
+bank-enable-synth: $(PATCH_TOP)/synth.v
+bank-enable-patch: $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
+
+PATCH_FILES = $(PATCH_DIR)/rtl.patch $(PATCH_DIR)/bench.patch
+PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(TOP_RTL))
+BENCH_SOURCES = $(sort $(wildcard tb/*.sv tb/*/* model/*.py tests/cases/*/*))
+
+# patched copy of the RTL, bench and model, with the cases of the patched model
+$(PATCH_SOURCE)/source.stamp: FORCE
+	@scripts/content_stamp $@ $(TOP_RTL) $(BENCH_SOURCES) $(PATCH_FILES)
+$(PATCH_SOURCE)/done: $(PATCH_SOURCE)/source.stamp
+	rm -rf $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $@
+	mkdir -p $(PATCH_SOURCE)
+	cp -r rtl tb model tests $(PATCH_SOURCE)/
+	for file in $(PATCH_FILES); do [ ! -s $$file ] || patch -s -p1 -d $(PATCH_SOURCE) < $$file; done
+	python3 $(PATCH_SOURCE)/model/gen_cases.py
+	touch $@
+
+$(PATCH_TOP)/synth.stamp: $(PATCH_SOURCE)/done FORCE
+	@scripts/content_stamp $@ $(PATCH_RTL) $(TOP_SDC) flow/prach_top/config.mk -- "$(PATCH_RTL)"
+$(PATCH_TOP)/synth.v: $(PATCH_TOP)/synth.stamp $(PATCH_SOURCE)/done
+	$(call synthesize,$(PATCH_TOP),prach_top,$(PATCH_RTL),$(TOP_SDC))
+
+# The patched RTL through the whole flow in its own folder
+bank-enable-flow: $(PATCH_SOURCE)/done
+	$(MAKE) --no-print-directory TOP=$(PATCH_TOP) TOP_RTL="$(PATCH_RTL)" gds-top
+
+# The patch on release 1.2's final top, in metal only
+PATCH_SCRIPTS = $(SETUP_SCRIPTS) $(PATCH_DIR)/apply.tcl $(PATCH_DIR)/patch.csv $(TOP_SDC)
+$(PATCH_LAYOUT)/patch.stamp: $(ECO)/final.odb FORCE
+	@scripts/content_stamp $@ $(PATCH_SCRIPTS) $(ECO)/final.odb
+$(PATCH_LAYOUT)/final.odb $(PATCH_LAYOUT)/final.def $(PATCH_LAYOUT)/final.v &: $(PATCH_LAYOUT)/patch.stamp $(ECO)/final.odb
+	$(call stage,$(PATCH_LAYOUT),prach_top,$(TOP_SDC),$(PATCH_DIR)/apply.tcl,apply,NUM_CORES=$(ECO_CORES) PATCH_BASE=$(ECO) PATCH_OUTPUT=$(PATCH_LAYOUT))
+
+$(PATCH_LAYOUT)/rc.stamp: $(PATCH_LAYOUT)/final.odb FORCE
+	@scripts/content_stamp $@ signoff/prach_top_eco.toml signoff/prach_top_checks.toml $(PATCH_LAYOUT)/final.odb
+$(PATCH_LAYOUT)/rc/done: $(PATCH_LAYOUT)/rc.stamp $(PATCH_LAYOUT)/final.odb $(PATCH_TOP)/synth.v $(PATCH_SOURCE)/done
+	$(call extraction,$(PATCH_LAYOUT),prach_top_eco,$(PATCH_LAYOUT),$(PATCH_LAYOUT)/rc)
+
+$(PATCH_LAYOUT)/gds.stamp: $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
+	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
+$(PATCH_LAYOUT)/final.gds: $(PATCH_LAYOUT)/gds.stamp $(PATCH_LAYOUT)/final.def
+	scripts/stream_gds.sh prach_top $(PATCH_LAYOUT) $(PATCH_LAYOUT)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)
