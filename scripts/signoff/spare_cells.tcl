@@ -1,12 +1,14 @@
 # Spare clusters of a level's final database against the placement that made them
 # usage: LEVEL=prach_bank|prach_top openroad -no_init -no_splash -exit scripts/signoff/spare_cells.tcl
-#   (DATABASE, REFERENCE and REPORT to override the final database, the placement and the report)
+#   (BUILD for the build folder, DATABASE, REFERENCE and REPORT to override the final database, the
+#   placement and the report, TABLE for an ECO's table of used spares and moved pins)
 
 set level $::env(LEVEL)
-set final_dir [dict get {prach_bank build/prach_bank/eco prach_top build/prach_top/eco} $level]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$final_dir/final.odb"}]
-set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "build/$level/place_global.odb"}]
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/signoff/spare_cells_$level.rpt"}]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/$level/eco/final.odb"}]
+set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$build/$level/place_global.odb"}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/signoff/spare_cells_$level.rpt"}]
+set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 
 # the roles of one cluster
 set cluster_roles {dfrbpq nand2 nor2 tie0 mux2 xor2 a21oi inv0 inv1 buf tie1 tie2}
@@ -63,6 +65,38 @@ proc signal_iterms {inst direction} {
   return $iterms
 }
 
+# ECO table: kind, instance, cluster, cell, function, signal, connections
+set used {}
+set moves {}
+if {$table ne ""} {
+  if {![file readable $table]} {
+    miss "cannot read $table"
+    exit 1
+  }
+  set in [open $table]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "kind,*" $line]} continue
+    if {![regexp {^(spare|move),([^,]+),([^,]*),([^,]+),([^,]*),("[^"]*"|[^,]*),(.+)$} $line \
+        -> kind name cluster cell function signal connections]} {
+      miss "cannot read line of $table: $line"
+      continue
+    }
+    set pins {}
+    foreach connection [split $connections " "] {
+      lassign [split $connection =] pin net
+      dict set pins $pin $net
+    }
+    if {$kind eq "move"} {
+      lappend moves [list $name $cell $pins]
+    } elseif {[dict exists $used $name]} {
+      miss "$name is listed twice in $table"
+    } else {
+      dict set used $name [list $cluster $cell $function [string trim $signal \"] $pins]
+    }
+  }
+  close $in
+}
+
 set placed [load $reference]
 set block [load $database]
 set placed_spares [spares $placed]
@@ -114,16 +148,69 @@ dict for {name info} $final_spares {
   }
 }
 
-# tied and unloaded
+# used spares as the table lists them
+dict for {name row} $used {
+  lassign $row cluster cell function signal pins
+  if {![dict exists $placed_spares $name]} {
+    miss "$name of $table is not a spare of $reference"
+    continue
+  }
+  if {[lindex [dict get $placed_spares $name] 0] != $cluster} {
+    miss "$name is listed in cluster $cluster of $table"
+  }
+  if {![dict exists $final_spares $name]} continue
+  set inst [lindex [dict get $final_spares $name] 2]
+  if {[[$inst getMaster] getName] ne $cell} {
+    miss "$name is [[$inst getMaster] getName], listed as $cell"
+  }
+  dict for {pin_name net_name} $pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      miss "$name has no pin $pin_name"
+    } elseif {[$iterm getNet] eq "NULL"} {
+      miss "$name/$pin_name is open, listed on $net_name"
+    } elseif {[[$iterm getNet] getName] ne $net_name} {
+      miss "$name/$pin_name is on [[$iterm getNet] getName], listed on $net_name"
+    }
+  }
+}
+
+# moved pins
+foreach move $moves {
+  lassign $move name cell pins
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    miss "$name of $table is missing"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $cell} {
+    miss "$name is [[$inst getMaster] getName], listed as $cell"
+  }
+  dict for {pin_name net_name} $pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      miss "$name has no pin $pin_name"
+    } elseif {[$iterm getNet] eq "NULL"} {
+      miss "$name/$pin_name is open, listed on $net_name"
+    } elseif {[[$iterm getNet] getName] ne $net_name} {
+      miss "$name/$pin_name is on [[$iterm getNet] getName], listed on $net_name"
+    }
+  }
+}
+
+# tied and unloaded, except the pins that the table lists
 dict for {name info} $final_spares {
   lassign $info cluster role inst
   if {![dict exists $placed_spares $name]} continue
   set prefix [format "spare_c%02d_" $cluster]
+  set listed [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 4] : {}}]
   if {$role ne $flop_role && ![$inst isDoNotTouch]} {
     miss "$name is not dont_touch"
   }
+  set faults [llength $misses]
 
   foreach iterm [signal_iterms $inst INPUT] {
+    if {[dict exists $listed [[$iterm getMTerm] getName]]} continue
     set pin "$name/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -148,13 +235,18 @@ dict for {name info} $final_spares {
     }
   }
 
-  if {[string match tie* $role]} continue
-  foreach iterm [signal_iterms $inst OUTPUT] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-      miss "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+  if {![string match tie* $role]} {
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      if {[dict exists $listed [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        miss "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
     }
+  }
+  if {$table ne "" && ![dict exists $used $name] && [llength $misses] > $faults} {
+    miss "$name is connected, but $table does not list it"
   }
 }
 
@@ -275,6 +367,16 @@ foreach cluster [lsort -integer [dict keys $cluster_boxes]] {
   puts $out [format "%-8s %10.2f %10.2f  %s" c$cluster $cx $cy \
     [join [lmap {net distance} $ranked {format "%s (%s, %.0f)" $net [clock_source [$block findNet $net]] $distance}] ", "]]
 }
+if {$table ne ""} {
+  puts $out ""
+  puts $out "Spares used by $table"
+  puts $out ""
+  puts $out [format "%-24s %-18s %-20s %s" instance master function signal]
+  foreach name [lsort [dict keys $used]] {
+    lassign [dict get $used $name] cluster cell function signal
+    puts $out [format "%-24s %-18s %-20s %s" $name $cell $function $signal]
+  }
+}
 puts $out ""
 puts $out [format "%-24s %-18s %10s %10s %-6s %s" instance master "x (um)" "y (um)" orient status]
 foreach name [lsort [dict keys $final_spares]] {
@@ -292,4 +394,9 @@ if {[llength $misses] > 0} {
   puts "MISS spare_cells $level: [llength $misses] faults; $summary"
   exit 1
 }
-puts "ok   spare_cells $level: present, unmoved, tied and unloaded; $summary"
+if {$table ne ""} {
+  set moved_pins [tcl::mathop::+ 0 {*}[lmap move $moves {expr {[dict size [lindex $move 2]]}}]]
+  puts "ok   spare_cells $level: present and unmoved, [dict size $used] used and $moved_pins pins moved as $table lists them, the others tied and unloaded; $summary"
+} else {
+  puts "ok   spare_cells $level: present, unmoved, tied and unloaded; $summary"
+}
