@@ -20,6 +20,7 @@ CLASS_COLOURS = {
     "tap, tie and end cells": "#9a9a9a",
     "no unit": "#dcdcdc",
     "spare cells": "#000000",
+    "used spare cells": "#ff0000",
 }
 BANK_FILL = "#f3f3f3"
 RAM_FILL = "#dde5ee"
@@ -40,6 +41,12 @@ def fail(message):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def spare_of(name):
+    """Cluster and role of a spare cell, or None."""
+    match = re.match(r"spare_c(\d+)_(\w+)$", plain(name))
+    return (int(match.group(1)), match.group(2)) if match else None
 
 
 def unit_of(name):
@@ -108,10 +115,20 @@ def is_clock_tree(cell, nets):
 
 def classify(cells, nets):
     counts = collections.Counter()
+
+    # A spare is used once one of its inputs leaves its own cluster's tie nets.
+    tie_nets = collections.defaultdict(set)
+    for cell in cells:
+        spare = spare_of(cell["name"])
+        if spare and spare[1].startswith("tie"):
+            tie_nets[spare[0]].update(net for direction, net in cell["pins"] if direction == "OUTPUT")
+
     for cell in cells:
         cell["unit"] = None
-        if plain(cell["name"]).startswith("spare_"):
-            cell["class"] = "spare cells"
+        spare = spare_of(cell["name"])
+        if spare:
+            used = any(direction == "INPUT" and net not in tie_nets[spare[0]] for direction, net in cell["pins"])
+            cell["class"] = "used spare cells" if used else "spare cells"
         elif cell["type"] == "CORE_ANTENNACELL":
             cell["class"] = "antenna diodes"
         elif cell["type"] != "CORE":
@@ -247,14 +264,14 @@ def main():
     for cell in cells:
         if cell["class"] == "unit":
             add_box(unit_layers[cell["unit"]], cell["box"])
-    # A spare cell is drawn at least 3 pixels wide, so that it shows at this scale.
-    least = 3 / scale
+    # A spare cell is drawn at least 3 pixels wide, and a used one 6, so that they show at this scale.
     for name in present:
+        least = {"spare cells": 3, "used spare cells": 6}.get(name, 0) / scale
         for cell in cells:
             if cell["class"] != name:
                 continue
             x0, y0, x1, y1 = cell["box"]
-            if name == "spare cells":
+            if least:
                 x0, x1 = min(x0, (x0 + x1 - least) / 2), max(x1, (x0 + x1 + least) / 2)
                 y0, y1 = min(y0, (y0 + y1 - least) / 2), max(y1, (y0 + y1 + least) / 2)
             add_box(class_layers[name], (x0, y0, x1, y1))
