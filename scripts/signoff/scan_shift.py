@@ -12,6 +12,11 @@ CHAIN_COUNT = {"prach_bank": 4, "prach_top": 21}
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*$")
 INVERTERS = re.compile(r"sg13g2_inv\w*$")
 LATCHES = re.compile(r"sg13g2_dllrq\w*$")
+FLOPS = re.compile(r"sg13g2_s?df\w*$")
+MUXES = re.compile(r"sg13g2_mux2_\d+$")
+GATES = re.compile(r"sg13g2_(n?and|n?or)\d_\d+$")
+TIES = {"sg13g2_tielo": ("L_LO", 0), "sg13g2_tiehi": ("L_HI", 1)}
+SHIFT_PORTS = ("scan_en", "test_mode")
 
 
 def fail(text):
@@ -97,6 +102,69 @@ def loads_of(modules, module):
     return loads
 
 
+def evaluate(cell, connections, values):
+    """Output net and value of a buffer, inverter, simple gate or mux2 from known inputs, else None."""
+    def value(pin):
+        return values.get(connections.get(pin))
+
+    if cell == "assign" or BUFFERS.match(cell):
+        return connections.get("X"), value("A")
+    if INVERTERS.match(cell):
+        return connections.get("Y"), None if value("A") is None else 1 - value("A")
+    if MUXES.match(cell):
+        select = value("S")
+        return connections.get("X"), None if select is None else value("A1" if select else "A0")
+    gate = GATES.match(cell)
+    if not gate:
+        return None, None
+    kind = gate.group(1)
+    output = "Y" if kind.startswith("n") else "X"
+    inputs = [values.get(net) for pin, net in connections.items() if pin != output]
+    controlling = 0 if kind.endswith("and") else 1
+    if controlling in inputs:
+        result = controlling
+    elif None in inputs:
+        return connections.get(output), None
+    else:
+        result = 1 - controlling
+    return connections.get(output), result ^ kind.startswith("n")
+
+
+def shift_constants(modules, name, cache):
+    """Nets of a module that hold a constant in shift mode, from scan_en, test_mode and the tie cells."""
+    key = ("constants", name)
+    if key in cache:
+        return cache[key]
+    module = modules[name]
+    loads = cache.setdefault(("loads", name), loads_of(modules, module))
+    values = {port: 1 for port in SHIFT_PORTS if port in module["inputs"]}
+    values.update({"1'b0": 0, "1'b1": 1})
+    for cell, _, connections in module["instances"]:
+        if cell in TIES and TIES[cell][0] in connections:
+            pin, value = TIES[cell]
+            values[connections[pin]] = value
+    pending = list(values)
+    while pending:
+        net = pending.pop()
+        for cell, _, _, connections in loads.get(net, []):
+            output, value = evaluate(cell, connections, values)
+            if output is not None and value is not None and output not in values:
+                values[output] = value
+                pending.append(output)
+    cache[key] = values
+    return values
+
+
+def is_counted_flop(cell, connections, constants):
+    """A scan flop, or a plain flop whose clock is not constant in shift mode."""
+    if not FLOPS.match(cell):
+        return False
+    if "SCD" in connections:
+        return True
+    clock = connections.get("CLK")
+    return clock is not None and clock not in constants
+
+
 def trace(modules, name, port, cache):
     """Flops from an input port of a module to the scan output it reaches: (length, output port)."""
     key = (name, port)
@@ -104,6 +172,7 @@ def trace(modules, name, port, cache):
         return cache[key]
     module = modules[name]
     loads = cache.setdefault(("loads", name), loads_of(modules, module))
+    constants = shift_constants(modules, name, cache)
     net = port
     flops = 0
     inversions = 0
@@ -127,7 +196,9 @@ def trace(modules, name, port, cache):
                     pending.append((connections.get("Y"), inverted ^ 1))
                 elif LATCHES.match(cell) and pin == "D":
                     pending.append((connections.get("Q"), inverted))
-                elif pin == "SCD":
+                elif MUXES.match(cell) and pin in ("A0", "A1") and constants.get(connections.get("S")) == int(pin[1]):
+                    pending.append((connections.get("X"), inverted))
+                elif pin == "SCD" or (FLOPS.match(cell) and pin == "D" and "SCD" not in connections):
                     ends.append(("flop", connections.get("Q"), inverted))
                 elif cell in modules and pin.startswith("scan_in"):
                     ends.append(("block", (cell, instance, pin, connections), inverted))
@@ -153,13 +224,14 @@ def trace(modules, name, port, cache):
     fail(f"{name}: the chain from {port} does not end")
 
 
-def flat_flops(modules, name):
-    """Scan flops of a module, its blocks' included."""
+def flat_flops(modules, name, cache):
+    """Flops of a module that shift, its blocks' included."""
+    constants = shift_constants(modules, name, cache)
     count = 0
     for cell, _, connections in modules[name]["instances"]:
         if cell in modules:
-            count += flat_flops(modules, cell)
-        elif "SCD" in connections:
+            count += flat_flops(modules, cell, cache)
+        elif is_counted_flop(cell, connections, constants):
             count += 1
     return count
 
@@ -193,9 +265,9 @@ def main():
             fail(f"{level}: scan_in[{chain}] reaches {out_port} through {length} flops"
                  f"{' inverted' if inverted else ''}")
         lengths.append(length)
-    flops = flat_flops(modules, level)
+    flops = flat_flops(modules, level, cache)
     if sum(lengths) != flops:
-        fail(f"{level}: the chains hold {sum(lengths)} of its {flops} scan flops")
+        fail(f"{level}: the chains hold {sum(lengths)} of its {flops} flops")
     print(f"info scan_shift {level}: {len(lengths)} chains traced, lengths {' '.join(map(str, lengths))}")
 
     # cell models from the kit's Liberty, with the clock gate's own model
@@ -245,7 +317,7 @@ def main():
             print(f"MISS scan_shift {level}: {line[10:]}")
     if not passed:
         fail(f"{level}: {results[-1] if results else 'no result from the simulation'}")
-    print(f"ok   scan_shift {level}: {len(lengths)} chains, {sum(lengths)} of {flops} scan flops shifted")
+    print(f"ok   scan_shift {level}: {len(lengths)} chains, {sum(lengths)} of {flops} flops shifted")
 
 
 if __name__ == "__main__":
