@@ -439,12 +439,13 @@ bank-enable-synth: $(PATCH_TOP)/synth.v
 bank-enable-patch: $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
 
 PATCH_FILES = $(PATCH_DIR)/rtl.patch $(PATCH_DIR)/bench.patch
-PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(TOP_RTL))
+FROZEN_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(FROZEN_RTL))
 BENCH_SOURCES = $(sort $(wildcard tb/*.sv tb/*/* model/*.py tests/cases/*/*))
 
 # patched copy of the RTL, bench and model, with the cases of the patched model
 $(PATCH_SOURCE)/source.stamp: FORCE
-	@scripts/content_stamp $@ $(TOP_RTL) $(BENCH_SOURCES) $(PATCH_FILES)
+	@scripts/content_stamp $@ $(FROZEN_RTL) $(BENCH_SOURCES) $(PATCH_FILES)
 $(PATCH_SOURCE)/done: $(PATCH_SOURCE)/source.stamp
 	rm -rf $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $@
 	mkdir -p $(PATCH_SOURCE)
@@ -458,9 +459,17 @@ $(PATCH_TOP)/synth.stamp: $(PATCH_SOURCE)/done FORCE
 $(PATCH_TOP)/synth.v: $(PATCH_TOP)/synth.stamp $(PATCH_SOURCE)/done
 	$(call synthesize,$(PATCH_TOP),prach_top,$(PATCH_RTL),$(TOP_SDC))
 
-# The patched RTL through the whole flow in its own folder
+# The patched RTL through the whole flow from scratch, in a copy of the
+# project with a build folder of its own. The bank is built again too, since
+# it reads the changed package.
+PATCH_TREE = $(PATCH_BUILD)/tree
 bank-enable-flow: $(PATCH_SOURCE)/done
-	$(MAKE) --no-print-directory TOP=$(PATCH_TOP) TOP_RTL="$(PATCH_RTL)" gds-top
+	rm -rf $(PATCH_TREE)/Makefile $(PATCH_TREE)/flow $(PATCH_TREE)/scripts $(PATCH_TREE)/signoff $(PATCH_TREE)/designs \
+	  $(PATCH_TREE)/rtl $(PATCH_TREE)/tb $(PATCH_TREE)/model $(PATCH_TREE)/tests
+	mkdir -p $(PATCH_TREE)/build
+	cp -r Makefile flow scripts signoff designs $(PATCH_TREE)/
+	cp -r $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $(PATCH_TREE)/
+	$(MAKE) --no-print-directory -C $(PATCH_TREE) gds-top
 
 # The patch on release 1.2's final top, in metal only
 PATCH_SCRIPTS = $(SETUP_SCRIPTS) $(PATCH_DIR)/apply.tcl $(PATCH_DIR)/patch.csv $(TOP_SDC)

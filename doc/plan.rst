@@ -1218,6 +1218,16 @@ live in every run.
    * - ``reset_min``
      - Both resets at their minimum length, alone and together, from a random
        state.
+   * - ``bank_enable`` (release 1.3)
+     - One R = 1 occasion for each of the 16 masks, in Gray-code order, whose
+       arrivals appear in every bank, so that each mask leaves a different
+       set of reports and drops. Each mask is written while the occasion
+       before runs, early, in its final pass or while its reports wait at
+       the port. Two R = 2 occasions put results above preamble 63. A write
+       on the clk edge at which an occasion takes its shadow, found by a
+       search from idle, gives that occasion the old mask, with DOPPLER
+       written on the same edge as a cross-check. A core reset returns
+       0xF.
    * - ``counters`` (outside CI)
      - Eight roots of 64 windows at THRESHOLD 0, so that every window detects
        and each occasion drops 1,984 results, repeated until DROPPED

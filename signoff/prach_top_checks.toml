@@ -28,14 +28,6 @@ name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_2"
 
-# Activity for power from the workload's two whole periods of R = 8 occasions
-# at one occasion per millisecond, as the workload run marks them. The reset,
-# the closing R = 1 occasion and the drain after it are left out.
-[power]
-workload = "test=workload"
-from_ns = "sustained_from_ns"
-to_ns = "sustained_to_ns"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -16,6 +16,14 @@ synth = "build/bank_enable/prach_top/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# Activity for power from the workload's two whole periods of R = 8 occasions
+# at one occasion per millisecond, as the workload run marks them. The reset,
+# the closing R = 1 occasion and the drain after it are left out.
+[power]
+workload = "test=workload,case=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [frozen]
 start = "build/prach_top/eco/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
