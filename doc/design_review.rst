@@ -322,6 +322,65 @@ chip balances to.
      - Open, as below.
      - flat clock metrics script
 
+Review of release 1.2
+---------------------
+
+Release 1.2 (run s15) was checked for what a change after the freeze would
+need, and its thin margins were traced. Release 1.3 answers it (run s16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - A bank with a suspect RAM cannot be kept out of the merge. Its
+       results replace entries and count as drops, and a new register would
+       take a new mask set.
+     - medium
+     - Closed. BANK_ENABLE at 0x0B (interface specification, Register map),
+       made in 66 spare cells and metal only on release 1.2's top
+       (specification, Floorplan, Release 1.3 in spare cells). Sign-off's
+       ``frozen`` check finds no cell added, removed, resized or moved.
+     - ``bank_enable`` run, ``equiv``, ``frozen``, the spare check against
+       the patch table, scan shift
+   * - H2
+     - The top signs off at +0.025 ns setup, from ``u_merge.state[2]`` to
+       ``u_egress.rpt_data[38]``, through two ``buf_1`` fanout buffers of
+       0.91 and 0.83 ns.
+     - medium
+     - Closed. The second ECO round stopped at its 0.1 ns margin after a pin
+       swap, before any resize, and the reroute took 0.108 ns back. Two
+       spare buffers take the off-path loads of both fanout nets, and the
+       top signs off at +0.159 ns (run e2). A base-layer release would give
+       the round a 0.2 ns margin (runs/bank_enable_eco.rst).
+     - sign-off slack, flat timing script
+   * - H3
+     - The maximal deck's M3.d marker at ``u_bank2``'s ``bc_data[26]`` stub
+       was never judged.
+     - low
+     - Closed, no fault. It is a router patch seen without its via pads in
+       the black-box GDS. The merged polygon in the full GDS is 0.1459 um2
+       against 0.144 um2, and the kit's area rules find nothing there
+       (runs/bank_enable_eco.rst).
+     - the bank's own DRC
+   * - H4
+     - The bank's spares reach 164 um against about 100 um planned.
+     - low
+     - Open. 100 um would take 48 clusters, 0.41 points of utilization,
+       which the 56% target does not leave (specification, Floorplan, Spare
+       cells).
+     - spare check
+   * - H5
+     - F2, the strip's own clock spread.
+     - medium
+     - Open, as below.
+     - flat clock metrics script
+
 Open
 ----
 

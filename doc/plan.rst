@@ -967,6 +967,80 @@ final database against the placement that made it (present, unmoved, tied
 and unloaded), lists them with the nearest clock leaves, and gives these
 figures (runs s15 and o8).
 
+Release 1.3 in spare cells
+--------------------------
+
+Release 1.3 adds BANK_ENABLE (interface specification, Register map) after
+release 1.2's base layers were frozen. The register lets the host take a
+bank out of the merge, for example when one of its RAMs is suspect, and it
+is wanted without a new mask set, so it is made in the top's spare cells and
+metal only. The bank does not change. The RTL and bench changes stand as
+patches in ``eco/bank_enable`` that make applies to a copy of the frozen
+sources, which still build release 1.2's layout. The patched RTL also goes
+through the whole flow from scratch (``make bank-enable-flow``), as the next
+base-layer release would, but it is release 1.2's top with the patch that is
+signed off.
+
+The RTL keeps the change easy to map. BANK_ENABLE and its shadow are plain
+registers on the ungated ``clk`` with the core reset, the shadow loads on the
+sequencer's ``shadow_load``, and the merge sees each bank's valid as
+``res_valid && (shadow_bank_enable || done)``. The spare flops reset to 0,
+so both registers hold the complement of the mask, as the synthesis of the
+RTL does for a reset value of 1. The patch netlist (``netlist.txt``) uses
+66 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares
+   * - address decode of 0x0B with ``access_valid`` and ``access_write``
+     - 4 ``nand2``, 6 ``nor2``, 3 ``inv``
+   * - BANK_ENABLE, four bits
+     - 4 ``dfrbpq``, 8 ``mux2`` (hold and scan), 4 ``inv``
+   * - its shadow
+     - 4 ``dfrbpq``, 4 ``mux2``, 1 ``nor2``, 1 ``inv``
+   * - read data into ``core_rdata[3:0]``
+     - 4 ``a21oi``, 8 ``inv``
+   * - valid of each bank into the merge
+     - 4 ``a21oi``, 8 ``inv``
+   * - load split on the report path (below)
+     - 2 ``buf``
+   * - antenna load on one new net
+     - 1 ``xor2``
+
+A plan script assigns each cell to the free spare of its kind nearest the
+pins that it joins and writes the table ``patch.csv``, which is committed. A
+new flop is clocked from the nearest ungated ``clk`` leaf with room for one
+more sink and reset from the nearest leaf of the core reset tree. The
+stage on the released top connects the table's pins, takes the wires off the
+nets whose pins changed, and routes them again by incremental global and
+detailed routing. It adds, moves, resizes and removes no cell, filler
+included, and the flow draws no metal fill, so the fill stays as released.
+One new net, the decode's inverted select, reached a ``nor2`` gate through a
+long Metal4 run that joins its driver only on Metal5, an antenna ratio of 211
+against 200. A diode would be a new cell, so the spare XOR beside that gate
+takes the net on both inputs as an antenna load, and its output stays open.
+
+All eight flops are scanned, in top chain 18, which grows from 1,141 to
+1,149 flops. Each BANK_ENABLE bit has a spare ``mux2`` on its scan input.
+Each shadow bit shifts from its own BANK_ENABLE bit instead, because its
+hold select is ``!shadow_load && !scan_en`` and so takes the BANK_ENABLE bit
+in shift. No flop is left out of scan.
+
+The read path ORs ``bank_enable[i]`` into the next state of
+``core_rdata[i]`` when the read of 0x0B is loaded, which leaves the existing
+read multiplexer as it is. The merge's valid of a masked bank is gated with
+the bank's done bit, so its done word still ends the pass.
+
+The patch also takes load off the release's thinnest setup path, from the
+merge state to ``u_egress.rpt_data[38]``. Two ``buf_1`` fanout buffers
+inserted by placement's fanout repair drive that path's next stage and
+several off-path gates, and the top's second ECO round, which stops once a
+path clears its 0.1 ns margin, never resized them. A spare buffer beside
+each now drives the off-path gates. A base-layer release would instead give
+the second round a margin of 0.2 ns, which resizes the first buffer there.
+
 
 Clock tree
 ==========

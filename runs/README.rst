@@ -559,6 +559,28 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 358,036 / 542,319
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - e1
+     - 980bac1, on s15's top
+     - prach_top
+     - BANK_ENABLE patch in 63 spares: routed with no violation, frozen and equiv pass, one antenna violation (ratio 211)
+     - -
+     - -
+     - -
+     - 0
+     - 0 / -
+     - 0 cells added
+     - `BANK_ENABLE in spare cells <bank_enable_eco.rst>`_
+   * - e2, o9
+     - 980bac1 with the antenna load and load split, on s15's top
+     - prach_top
+     - patch in 66 spares: every sign-off check passes but power and IR (run name) and record; own scripts pass
+     - +0.159
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 0 cells added
+     - `BANK_ENABLE in spare cells <bank_enable_eco.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top
