@@ -460,8 +460,9 @@ $(PATCH_TOP)/synth.v: $(PATCH_TOP)/synth.stamp $(PATCH_SOURCE)/done
 	$(call synthesize,$(PATCH_TOP),prach_top,$(PATCH_RTL),$(TOP_SDC))
 
 # The patched RTL through the whole flow from scratch, in a copy of the
-# project with a build folder of its own. The bank is built again too, since
-# it reads the changed package.
+# project with a build folder of its own, as the next base-layer release
+# would build it: flow.patch holds that release's script fixes. The bank is
+# built again too, since it reads the changed package.
 PATCH_TREE = $(PATCH_BUILD)/tree
 bank-enable-flow: $(PATCH_SOURCE)/done
 	rm -rf $(PATCH_TREE)/Makefile $(PATCH_TREE)/flow $(PATCH_TREE)/scripts $(PATCH_TREE)/signoff $(PATCH_TREE)/designs \
@@ -469,6 +470,7 @@ bank-enable-flow: $(PATCH_SOURCE)/done
 	mkdir -p $(PATCH_TREE)/build
 	cp -r Makefile flow scripts signoff designs $(PATCH_TREE)/
 	cp -r $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $(PATCH_TREE)/
+	patch -s -p1 -d $(PATCH_TREE) < $(PATCH_DIR)/flow.patch
 	$(MAKE) --no-print-directory -C $(PATCH_TREE) gds-top
 
 # The patch on release 1.2's final top, in metal only
