@@ -13,12 +13,19 @@ a copy is a block with 224 signal pins, two clocks (``clk`` at 120 MHz and
 function and the ports are specified in the Wallowa-PRACH specification and
 the Wallowa-PRACH interface specification.
 
-Every figure here names the run that made it (see the run records). The bank
-and the top were signed off together in run s15 (release 1.2), ``make
-signoff`` on a clean checkout, and run o8 is the project's own scripts on the
-same layouts. A few figures still come from earlier runs, which are named.
-Figures that rest on the bank's abstract or timing model, or on a
-typical-only model, are marked as estimates.
+Every figure here names the run that made it (see the run records). Release
+1.3 is release 1.2 with one register more, BANK_ENABLE at word address 0x0B,
+made in the top's spare cells and metal only. For the chip it adds no port
+and changes no pin, outline, layer, clock or supply, and the bank is release
+1.2's to the byte. The top's views come from the patched layout, rerun as
+for every release. The bank and the patched top were signed off together in
+run s16 (release 1.3), ``make signoff`` on a clean checkout, and run o10 is
+the project's own scripts on the same layouts. Figures of release 1.2's runs
+s15 and o8 still stand where they are named, since the patch changed the
+top's metal only, and the figures that it moved are given from s16 and o10.
+A few figures come from earlier runs, which are named. Figures that rest on
+the bank's abstract or timing model, or on a typical-only model, are marked
+as estimates.
 
 
 Outline and pins
@@ -333,13 +340,18 @@ wire may take 8 ns of the 20 ns period into the inputs, and its capture may
 need 9 ns from the outputs, both counted from the mean ``host_clk`` register
 arrival. The register map, the shadow rule and the cases where accesses meet
 resets are in the interface specification (Register port, Register map).
+Release 1.3 adds BANK_ENABLE (0x0B, reset 0xF), which takes a bank's results
+out of the merge from the next occasion on. Software that never writes it
+sees release 1.2's behaviour, and 0x0B no longer reads 0.
 
 
 Scan
 ====
 
-Full scan is stitched in 21 chains, each on one clock, and all 12,435 scan
-flops shift in the own scan simulation (run o8).
+Full scan is stitched in 21 chains, each on one clock, and all 12,443 flops
+shift in the own scan simulation (run o10). Release 1.3's eight new flops
+are plain flops with spare multiplexers in top chain 18, so that chain is
+eight flops longer and every pattern set for it must be generated again.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +360,7 @@ flops shift in the own scan simulation (run o8).
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (o8)
+     - Flops per chain (o10)
    * - 4b to 4b+3, b = 0 to 3
      - ``u_bank0`` to ``u_bank3``, four each
      - ``clk``
@@ -356,7 +368,7 @@ flops shift in the own scan simulation (run o8).
    * - 16 to 19
      - top
      - ``clk``
-     - 1,141
+     - 1,141, and 1,149 in chain 18
    * - 20
      - top
      - ``host_clk``

@@ -141,3 +141,48 @@ In the bank picture the clusters c12 and c13 stand where the placer left
 the band's north-west corner almost empty. The pitch is regular, so a
 cluster can fall where there is little logic, and their nearest clock leaves
 are 55 to 82 um away.
+
+Release 1.3
+===========
+
+Release 1.3 uses 66 of the top's 504 spares for BANK_ENABLE
+(runs/bank_enable_eco.rst). With ``TABLE`` set to ``eco/bank_enable/patch.csv``,
+the spare check holds every used spare to its row: placed as a spare, in its
+cluster, of its cell, each listed pin on the listed net, its other inputs on
+its own cluster's tie nets and its other outputs open. Each moved pin must be
+on its listed net, and every spare that the table does not list is checked
+as before. On e2's top (run o9)::
+
+   ok   spare_cells prach_top: present and unmoved, 66 used and 24 pins moved as eco/bank_enable/patch.csv lists them, the others tied and unloaded; 42 clusters, 504 cells, 6096 um2 (0.071% of the core, 1.14% of the other cells), every cell within 114 um of a cluster centre
+
+The report lists the used spares::
+
+   instance                 master             function             signal
+   spare_c03_inv0           sg13g2_inv_1       res_done_n[2]        !res_data[2][RES_DONE]
+   spare_c03_inv1           sg13g2_inv_1       res_valid_n[2]       !res_valid[2]
+   spare_c03_nor2           sg13g2_nor2_1      addr_middle          access_addr[5:4] == 0
+   spare_c04_a21oi          sg13g2_a21oi_1     merge_valid[2]       merge_valid[2]
+
+The check was seen to fail on e2's top with a copy of the table that leaves
+out the row of ``spare_c14_nand2``::
+
+   MISS spare_cells prach_top: spare_c14_nand2/A is on eco_addr_low, not on a tie cell of its own cluster
+   MISS spare_cells prach_top: spare_c14_nand2/Y drives eco_access_low_n
+   MISS spare_cells prach_top: spare_c14_nand2 is connected, but build/h4/patch_missing_row.csv does not list it
+   MISS spare_cells prach_top: 9 faults; ...
+
+and with copies that give one spare pin or one moved pin a wrong net::
+
+   MISS spare_cells prach_top: spare_c05_inv1/A is on access_addr\[2\], listed on access_addr\[3\]
+   MISS spare_cells prach_top: _18437_/A is on eco_split_3899, listed on eco_split_4083
+
+The scan shift script now follows the patch's scan muxes. It propagates the
+shift-mode constants (``scan_en`` and ``test_mode`` high, the tie cells)
+through buffers, inverters, simple gates and muxes, lets a mux with a
+constant select pass its selected input, and ends a step at a plain flop's D
+as at a scan flop's SCD. It counts plain flops whose clock is not constant,
+which leaves out the unused spare flops. On e2's top it traced chain 18 at
+1,149 flops and shifted all 12,443. With one new scan mux's A1 moved to the
+wrong net in a copy of the netlist it failed::
+
+   MISS scan_shift: prach_top: the chain from scan_in[18] reaches 2 scan inputs at net eco_enable_n_0 ([('flop', 'eco_shadow_enable_n_0', 0), ('flop', 'eco_enable_n_1', 0)])
