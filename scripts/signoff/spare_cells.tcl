@@ -97,6 +97,23 @@ if {$table ne ""} {
   close $in
 }
 
+# a listed cell's master and the nets of its listed pins
+proc check_listed {name inst cell pins} {
+  if {[[$inst getMaster] getName] ne $cell} {
+    miss "$name is [[$inst getMaster] getName], listed as $cell"
+  }
+  dict for {pin_name net_name} $pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      miss "$name has no pin $pin_name"
+    } elseif {[$iterm getNet] eq "NULL"} {
+      miss "$name/$pin_name is open, listed on $net_name"
+    } elseif {[[$iterm getNet] getName] ne $net_name} {
+      miss "$name/$pin_name is on [[$iterm getNet] getName], listed on $net_name"
+    }
+  }
+}
+
 set placed [load $reference]
 set block [load $database]
 set placed_spares [spares $placed]
@@ -160,19 +177,7 @@ dict for {name row} $used {
   }
   if {![dict exists $final_spares $name]} continue
   set inst [lindex [dict get $final_spares $name] 2]
-  if {[[$inst getMaster] getName] ne $cell} {
-    miss "$name is [[$inst getMaster] getName], listed as $cell"
-  }
-  dict for {pin_name net_name} $pins {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      miss "$name has no pin $pin_name"
-    } elseif {[$iterm getNet] eq "NULL"} {
-      miss "$name/$pin_name is open, listed on $net_name"
-    } elseif {[[$iterm getNet] getName] ne $net_name} {
-      miss "$name/$pin_name is on [[$iterm getNet] getName], listed on $net_name"
-    }
-  }
+  check_listed $name $inst $cell $pins
 }
 
 # moved pins
@@ -183,19 +188,7 @@ foreach move $moves {
     miss "$name of $table is missing"
     continue
   }
-  if {[[$inst getMaster] getName] ne $cell} {
-    miss "$name is [[$inst getMaster] getName], listed as $cell"
-  }
-  dict for {pin_name net_name} $pins {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      miss "$name has no pin $pin_name"
-    } elseif {[$iterm getNet] eq "NULL"} {
-      miss "$name/$pin_name is open, listed on $net_name"
-    } elseif {[[$iterm getNet] getName] ne $net_name} {
-      miss "$name/$pin_name is on [[$iterm getNet] getName], listed on $net_name"
-    }
-  }
+  check_listed $name $inst $cell $pins
 }
 
 # tied and unloaded, except the pins that the table lists

@@ -11,40 +11,57 @@ hypothesis bank `prach_bank` is hardened once and placed four times. The
 specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![floorplan of the routed top, run s15](runs/images/top_routed.png)
+![floorplan of the routed top, run s16](runs/images/top_routed.png)
 
-The top of run s15, drawn from its final database by `make images`: the
+The top of run s16, drawn from its final database by `make images`: the
 four banks in the corners, the symbol-buffer RAMs at the ends of the strip
 between them, and the channel between the two lower banks, whose foot holds
-the 81 south pins. The strip's cells are coloured by unit, and the spare
+the 81 south pins. The strip's cells are coloured by unit. The spare
 clusters are the black marks on their regular pitch across the strip, the
-capture band and the channel. The coefficient generator fills the west half
-of the strip between the RAMs and the merge the east half, and most of the
-clock tree runs in the capture band between the two RAM rows. The bank's
-own picture is in the specification, under Floorplan.
+capture band and the channel, and the spares that release 1.3 uses are red.
+The coefficient generator fills the west half of the strip between the RAMs
+and the merge the east half, and most of the clock tree runs in the capture
+band between the two RAM rows. The bank's own picture is in the
+specification, under Floorplan.
 
-Both levels are signed off. `make signoff` on a clean checkout of commit
-8103b87, with an empty build folder, gave SIGNOFF PASS at `prach_bank` and
-at `prach_top`, and every project script passed (run s15, own scripts o8).
-Release 1.2 is commit 10efb59, which records run s15 and whose flow,
-constraints and RTL equal 8103b87's. On that checkout, with s15's build, `signoff run
-signoff/prach_bank.toml --release` and `signoff run signoff/prach_top.toml
---release` both gave SIGNOFF PASS, and `make handoff` wrote every view listed
-under Hand-off and found the top's timing model nowhere optimistic against
-flat timing. Open in the release: review item F2 (below), which is no
-sign-off target.
+Release 1.3 is release 1.2 with one register more. BANK_ENABLE (word
+address 0x0B) takes a bank's results out of the merge, for example when one
+of its RAMs is suspect, and it is made in the top's spare cells and metal
+only, so it needs no new base layers (interface specification, Register
+map; specification, Floorplan, Release 1.3 in spare cells). The bank is
+release 1.2's. Both levels are signed off. `make signoff` on a clean
+checkout of commit S16_COMMIT, with an empty build folder, rebuilt release
+1.2's bank and top from the frozen sources, applied the patch to the top and
+gave SIGNOFF PASS at `prach_bank` and at the patched `prach_top`, and every
+project script passed (run s16, own scripts o10). Sign-off's frozen check,
+against release 1.2's top as rebuilt, reads cells_added 0, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted S16_NETS. Release 1.3 is
+commit RELEASE_COMMIT, which records run s16. RELEASE_RUNS
 
-Release 1.2 adds spare cells for metal-only ECOs to both levels (below), so
-that later changes need no new base layers. It also buffers the top's clock
-trunk and the host clock at their pins, which makes both clocks about
-0.5 ns earlier and no longer dependent on the layers that the router gives
-the channel ([runs/host_clk_insertion.rst](runs/host_clk_insertion.rst)),
-keeps the trim from pushing the report flops up to their cap
-([runs/clock_trim.rst](runs/clock_trim.rst)), bounds the top's Liberty model
-by flat timing ([runs/handoff_views.rst](runs/handoff_views.rst)), and draws
-the pictures from the databases. Release 1.1 was commit 7f4904c (run s13,
-flow of 4232f68), and release 1.0 commit 7237b65 (run s12, flow of
-afae0c9).
+The frozen RTL, bench, model and flow (`rtl/`, `tb/`, `model/`, `tests/`,
+`flow/`) are release 1.2's and still build its layout, which is how `make
+signoff` rebuilds the base, and release 1.2 (commit 10efb59) stays buildable
+as released. The change lives in `eco/bank_enable/`:
+
+| file | what it is |
+|---|---|
+| `rtl.patch`, `bench.patch` | the RTL change and the model, testbench and `bank_enable` run, applied by make to a copy in `build/bank_enable/src` |
+| `netlist.txt` | the change in spare cells, with the RTL signal of every cell |
+| `plan.tcl`, `patch.csv` | the plan that assigns each cell to a spare near the pins it joins, and its output table (generated, committed): cluster, cell, function, RTL signal and connections of every used spare, and every moved pin |
+| `apply.tcl` | the stage on release 1.2's final top that connects the table and reroutes the touched nets, adding, moving and resizing no cell |
+| `flow.patch` | the script fixes that the next base-layer release takes, applied only when `make bank-enable-flow` builds the patched RTL from scratch |
+
+`signoff/prach_top_eco.toml` signs off the patched top with the top's
+limits, a `[frozen]` table against release 1.2's top and goals of zero
+cells added, removed, moved or resized. `signoff/prach_top.toml` stays
+release 1.2's configuration, and CI runs the function checks of both.
+
+Release 1.2 (commit 10efb59, run s15) added the spare clusters for such
+changes, buffered the top's clock trunk and the host clock at their pins,
+kept the trim from pushing the report flops up to their cap, bounded the
+top's Liberty model by flat timing and drew the pictures from the databases.
+Release 1.1 was commit 7f4904c (run s13, flow of 4232f68), and release 1.0
+commit 7237b65 (run s12, flow of afae0c9).
 
 ## Targets and results
 
@@ -94,9 +111,11 @@ run); each bank copy counts with its own level's power over the same window.
 
 The test command is `bash .ci/run`. It installs what it needs, then runs the
 reference model's self-test, checks that the committed bench cases equal the
-generator's output, runs the bench and the mutants at both levels, takes the
-bank through placement with the stage checks, holds the placed bank to its
-floorplan and scan targets, and runs the early sign-off of both levels.
+generator's output, runs the bench and the mutants at both levels, makes the
+patched copy and runs its model self-test, bench and mutants at the top,
+takes the bank through placement with the stage checks, holds the placed
+bank to its floorplan and scan targets, and runs the early sign-off of both
+levels and of the patched top's synthesis.
 
 | command | result |
 |---|---|
@@ -106,11 +125,15 @@ floorplan and scan targets, and runs the early sign-off of both levels.
 | `make early` | early sign-off of both levels |
 | `make gds-bank views-bank latency-bank` | the bank routed, its ECO on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
-| `make -j3 signoff` | both levels rebuilt to GDS, `signoff run` whole at `prach_bank` and then at `prach_top`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make images IMAGE_RUN=build` | the floorplan pictures `runs/images/top_routed.png` and `runs/images/bank_routed.png` from each level's `eco/final.odb` in the run folder, without starting the flow |
+| `make bank-enable-source` | the patched copy of the RTL, bench and model in `build/bank_enable/src`, with the cases of the patched model |
+| `make bank-enable-synth` | the synthesis of the patched RTL, `build/bank_enable/prach_top/synth.v`, which is the patched top's `files.synth` |
+| `make bank-enable-patch` | release 1.2's top with the patch (`build/bank_enable/patch/`): the stage, sign-off's extraction and the GDS |
+| `make bank-enable-flow NUM_CORES=4` | the patched RTL through the whole flow from scratch, bank included, in a copy of the project under `build/bank_enable/tree`, with `flow.patch` applied |
+| `make -j3 signoff` | release 1.2's bank and top rebuilt to GDS from the frozen sources, the patch applied to the top, `signoff run` whole at `prach_bank` and then at the patched top (`signoff/prach_top_eco.toml`), and the own scripts (`make signoff-scripts`) on the bank and the patched top; fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make images IMAGE_RUN=build` | the floorplan pictures `runs/images/top_routed.png` (the patched top, used spares in red) and `runs/images/bank_routed.png` from the final databases in the run folder, without starting the flow |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty characterized from flat timing and timed in a wrapper against it, failing where it is optimistic ([runs/handoff_views.rst](runs/handoff_views.rst)) |
 | `make bench-long` | the top's function checks with the bench run too long for CI (the `counters` run, 3.6 million cycles), by `signoff run` of `signoff/prach_top_long.toml` into `build/bench_long/` with `-j $(BENCH_LONG_CORES)`, 4 by default ([runs/long_bench.rst](runs/long_bench.rst)) |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model (release 1.2's; the patched model writes its cases into the copy) |
 
 Every stage saves a database in `build/LEVEL/` and is redone only when the
 content of its inputs changes. `build` may be a link to a cache folder.
@@ -118,7 +141,7 @@ content of its inputs changes. `build` may be a link to a cache folder.
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout with its Python module,
-Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Python 3 with numpy, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
@@ -132,9 +155,12 @@ Changes after the freeze:
 | A reset register and test-mode multiplexer for each bank in `prach_top`, between the core reset synchronizer and the bank's `rst_n`, placed beside the bank's pin | The bank budgets script on the routed top (run t5) found the top's share of each bank's `rst_n` at 4.28 to 4.51 ns against the bank's 3.5 ns budget, with the bank's reset tree taking 3.05 ns. The banks now leave reset one `clk` cycle after the top's own registers, all four in the same cycle. |
 | The FFT engine's and the profile port's checks in `prach_bank` apply once the bank has been in reset at a clock edge | The top's gate-level runs from random starts (sign-off's gatesim, run w6) fired them at the first edge, before reset had acted. The flag drives only the checks, and synthesis removes it. |
 | The peak detector's clock gate in `prach_bank` also opens while `rst_n` is low | In the same gate-level runs the bank, simulated as its RTL inside the top's netlist, could find its `rst_n` low from the start with no falling edge, so the registers behind the gate kept their random state and sent a result word out of reset. All 20 gate-level runs pass with the change (run w7). |
+| Release 1.3: BANK_ENABLE at 0x0B, its shadow and the merge's valid gated by it, in `prach_top` only, as `eco/bank_enable/rtl.patch` | A bank with a suspect RAM could not be kept out of the merge: its results replaced entries and counted as drops. The change is made after the base layers were frozen, in spare cells and metal only (review item H1). |
 
-Both levels are signed off by run s15, as they were by s12 and s13 (records
-in [runs/make_signoff.rst](runs/make_signoff.rst)). `signoff/pending` is
+Both levels are signed off by run s16, the patched top with release 1.2's
+bank, as release 1.2 was by s15 and earlier releases by s12 and s13 (records
+in [runs/make_signoff.rst](runs/make_signoff.rst) and
+[runs/bank_enable_eco.rst](runs/bank_enable_eco.rst)). `signoff/pending` is
 empty. The symbol-buffer RAMs stand NW.b1's 1.8 um off the banks
 ([runs/ram_separation.rst](runs/ram_separation.rst)), and every stage
 estimates wires as sign-off extracts them, so each level reaches routing
@@ -149,10 +175,14 @@ planned (0.225 ns in s13), while the flat skew meets its 0.8 ns limit
 (0.356 ns slow, 0.161 ns fast). The ECO's clock trim only adds delay, and
 the spares' placement did not change the picture: one sequencer control
 flop stays earliest at 2.473 ns and the merge state flops latest at
-2.702 ns ([runs/clock_trim.rst](runs/clock_trim.rst)). The top's setup
-margin at sign-off is small, +0.025 ns, on the path from the merge state to
-the report register, which crosses those two groups. Three mutants of the
-top survive CI's bench (runs/mutants.rst); the `dropped[14]` survivor is
+2.702 ns ([runs/clock_trim.rst](runs/clock_trim.rst)). Release 1.2's top
+signed off at +0.025 ns setup, on the path from the merge state to the
+report register, through two `buf_1` fanout buffers that the second ECO
+round never resized. Two spare buffers in the patch take the off-path loads
+of both, and the top signs off at S16_SETUP ns (review item H2). The bank's
+spares reach 164 um against about 100 um planned (review item H4, below).
+Three mutants of the top survive CI's bench, release 1.2's and the patched
+top's alike (runs/mutants.rst); the `dropped[14]` survivor is
 killed by the `counters` run of `signoff/prach_top_long.toml`, which is too
 long for CI and runs by `make bench-long` (runs b1 and b2, 29 of 30 and 19
 of 20 mutants caught).
@@ -179,6 +209,14 @@ three clock leaf nets nearest each cluster. An excerpt of run s15's is in
 [runs/spare_cells.rst](runs/spare_cells.rst). The bank's reach misses the
 100 um aimed at, because its 56% target leaves 0.2 points for spares and
 100 um would take 48 clusters (0.41 points).
+
+Release 1.3 uses 66 of the top's spares in 17 clusters: 8 flops, 12
+`mux2`, 7 `nor2`, 4 `nand2`, 8 `a21oi`, 24 `inv`, 2 `buf` and 1 `xor2`,
+which is left as an antenna load. The spare check then reads
+`eco/bank_enable/patch.csv`: each used spare must be connected as its row
+says and each moved pin must be on its listed net, and every other spare
+must still be tied, unloaded and unmoved. It was seen to fail on a table
+that leaves out one used spare.
 
 ## Hand-off
 
