@@ -1,6 +1,6 @@
-======================================================
-BANK_ENABLE in spare cells (runs e1, e2 and s16)
-======================================================
+=====================================================
+BANK_ENABLE in spare cells (runs e1, e2, f1, f2, s17)
+=====================================================
 
 Release 1.3 adds BANK_ENABLE to release 1.2's top as a metal-only change
 (specification, Floorplan, Release 1.3 in spare cells). The stage
@@ -8,7 +8,7 @@ Release 1.3 adds BANK_ENABLE to release 1.2's top as a metal-only change
 on release 1.2's final top, takes the wires off the nets whose pins
 changed, and routes them again by incremental global and detailed routing.
 Runs e1 and e2 were made on run s15's top, rebuilt in the working folder;
-s16 is the clean ``make signoff`` of the release.
+s17 is the clean ``make signoff`` of the release.
 
 Base
 ====
@@ -178,7 +178,43 @@ bank's ``res_data[47]`` stack (0.1459 um2 each in the full GDS). Sign-off
 counts no marker inside a black box, and the bank's own DRC, which has the
 vias, reports none.
 
-Run s16
-=======
+The patched RTL from scratch (runs f1 and f2)
+=============================================
 
-Filled in below once the clean run has ended.
+``make bank-enable-flow`` builds the patched RTL through the whole flow, bank
+included, in a copy of the project under ``build/bank_enable/tree``, as the
+next base-layer release would. Two earlier forms of the target wrote into
+the main build folder, because the flow scripts write ``build/DESIGN``
+whatever make's folder variables say, and their outputs there were restored
+from run s15's folder before any later stage read them. The target now
+copies the project.
+
+Run f1 built the bank and the top through placement and stopped in the top's
+tree stage::
+
+   gate u_sequencer.u_shadow_gate.u_cell at 3.409 ns, median 2.973 ns: fed from clock_spine_2_4
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: cts_top.tcl, 425 EST-0104
+
+The new netlist moved twelve late clock gates onto the spine, where release
+1.2 moved nine, and one spine net went over the fanout limit. The split
+buffers were then inserted on estimates that the moved gates had made
+stale. ``eco/bank_enable/flow.patch`` estimates the parasitics again before
+that split, and gives the top's second ECO round the 0.2 ns setup margin of
+the finding above. It is applied to the copy only, so release 1.2's scripts
+and layout stay as they are. Run f2, with the patch, split one spine net and
+went on to GDS in about 82 minutes of stages at four threads (the top's
+detailed route 36 min). Sign-off's extraction and slack check of f2's top::
+
+   PASS  parasitics   3 of 3 items passed, 94 s
+   PASS  slack        42 of 42 items passed, 94 s
+   figures: period_ns=8.333 setup_slack_ns=0.13673 hold_slack_ns=0.007045
+
+The synthesized top has 17,598 cells against release 1.2's 17,541. f2 was
+not signed off whole. Its hold slack of 7 ps is thin, so a base-layer
+release from this RTL would want a larger hold margin in the top's ECO.
+
+Runs s16 and s17
+================
+
+See runs/make_signoff.rst.

@@ -36,6 +36,29 @@ RTL changes after the freeze are listed in the README with their reasons:
 a reset register for each bank beside its pin, the bank's checks armed once
 reset has acted, and the peak detector's clock gate open during reset.
 
+Runs s16, s17 and o11 (release 1.3)
+-----------------------------------
+
+Release 1.3 rebuilds release 1.2's bank and top from the frozen sources,
+applies the BANK_ENABLE patch to the top and signs off the patched top
+(runs/bank_enable_eco.rst).
+
+Run s16 was ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8
+ECO_CORES=8 SIGNOFF_CORES=6`` on a fresh clone of 062daee with an empty
+build folder, started with ``HOME`` unset. The rebuilt bank and release
+1.2's top equal s15's ``eco/final.def`` byte for byte, and the patched top
+equals e2's. Magic, which sign-off runs for the LVS extraction, crashes
+without ``HOME``::
+
+   ERROR lvs          4 of 5 items passed, 176 s
+           error run: magic exited with -11: Switching to BOX tool.; see .../signoff/prach_bank/lvs/extract.log
+
+The same script ran through with ``HOME`` set to an empty folder. Every
+other check of the bank passed, and of the patched top all but ``drc``,
+which was stopped unfinished along with the run.
+
+S17_TEXT
+
 Runs s14, s15 and o8 (release 1.2)
 ----------------------------------
 
@@ -127,8 +150,9 @@ resize-only second round left alone. In s13 the same launch flop's worst
 report path, to ``rpt_data[17]``, had +0.268 ns. Its capture clock (early,
 derated) came 0.376 ns before the launch clock (late, derated), against
 0.399 ns now, so the clocks take about the same from the path as in s13,
-and the loss is in the repaired data path. We did not trace why the repair
-came out slower.
+and the loss is in the repaired data path. Why the repair came out slower
+was traced for release 1.3 (runs/bank_enable_eco.rst, Setup margin of
+release 1.2).
 
 Own scripts (o8), from ``build/signoff/scripts.log``::
 
