@@ -326,7 +326,7 @@ Review of release 1.2
 ---------------------
 
 Release 1.2 (run s15) was checked for what a change after the freeze would
-need, and its thin margins were traced. Release 1.3 answers it (run s16).
+need, and its thin margins were traced. Release 1.3 answers it (run s17).
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ need, and its thin margins were traced. Release 1.3 answers it (run s16).
      - Closed. The second ECO round stopped at its 0.1 ns margin after a pin
        swap, before any resize, and the reroute took 0.108 ns back. Two
        spare buffers take the off-path loads of both fanout nets, and the
-       top signs off at +0.159 ns (run e2). A base-layer release would give
+       top signs off at +0.159 ns (runs e2 and s17). A base-layer release would give
        the round a 0.2 ns margin (runs/bank_enable_eco.rst).
      - sign-off slack, flat timing script
    * - H3

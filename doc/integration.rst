@@ -19,10 +19,10 @@ made in the top's spare cells and metal only. For the chip it adds no port
 and changes no pin, outline, layer, clock or supply, and the bank is release
 1.2's to the byte. The top's views come from the patched layout, rerun as
 for every release. The bank and the patched top were signed off together in
-run s16 (release 1.3), ``make signoff`` on a clean checkout, and run o10 is
+run s17 (release 1.3), ``make signoff`` on a clean checkout, and run o11 is
 the project's own scripts on the same layouts. Figures of release 1.2's runs
 s15 and o8 still stand where they are named, since the patch changed the
-top's metal only, and the figures that it moved are given from s16 and o10.
+top's metal only, and the figures that it moved are given from s17 and o11.
 A few figures come from earlier runs, which are named. Figures that rest on
 the bank's abstract or timing model, or on a typical-only model, are marked
 as estimates.
@@ -246,13 +246,13 @@ reads them from the top's netlist and sign-off SPEF.
 Inputs are timed as driven by ``sg13g2_buf_2``. In shift every port has a
 budget of 10 ns on its clock and a load of 20 fF. The scan rows are
 estimates, because their worst paths pass through a bank's timing model.
-Sign-off gives the top +0.025 ns of setup and +0.037 ns of hold (s15), and
-the flat run across both levels +0.025 ns and +0.041 ns (o8). The setup
-figure was +0.267 ns in s13. It now sits on a path inside the strip, from
+Sign-off gives the patched top +0.159 ns of setup and +0.039 ns of hold
+(s17), and the flat run across both levels +0.141 ns and +0.041 ns (o11).
+Release 1.2 had +0.025 ns of setup (s15), on a path inside the strip from
 ``u_merge.state[2]`` to the ``rpt_data[38]`` register, launched at the
-strip's latest sink (2.702 ns) and captured 0.40 ns earlier (2.303 ns, the
-early arrival with its derate). It is set by the strip's own spread, not by
-a port (runs/clock_trim.rst).
+strip's latest sink and slowed by two ``buf_1`` fanout buffers. Release
+1.3's spare buffers take the off-path loads of both, and neither figure is
+set by a port (runs/bank_enable_eco.rst).
 
 With the chip's tree balanced as above, the neighbour's registers are
 clocked with our mean register arrival. The front end then has 3.3 ns from
@@ -349,7 +349,7 @@ Scan
 ====
 
 Full scan is stitched in 21 chains, each on one clock, and all 12,443 flops
-shift in the own scan simulation (run o10). Release 1.3's eight new flops
+shift in the own scan simulation (run o11). Release 1.3's eight new flops
 are plain flops with spare multiplexers in top chain 18, so that chain is
 eight flops longer and every pattern set for it must be generated again.
 
@@ -360,7 +360,7 @@ eight flops longer and every pattern set for it must be generated again.
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (o10)
+     - Flops per chain (o11)
    * - 4b to 4b+3, b = 0 to 3
      - ``u_bank0`` to ``u_bank3``, four each
      - ``clk``
@@ -498,7 +498,9 @@ Hand-off files
 ``make handoff`` collects the views in ``build/handoff/``, one folder for
 each level, from the build that the last ``make signoff`` left, and each file
 is made by the step named in the table during that run. The files of record
-are those of run s15 (release 1.2), from a clean checkout.
+are those of run s17 (release 1.3), from a clean checkout. The bank's views
+come from a layout equal to run s15's (release 1.2), and the top's from the
+patched top.
 
 .. list-table::
    :header-rows: 1

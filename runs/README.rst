@@ -581,6 +581,39 @@ A dash means the stage did not produce the figure.
      - 0
      - 0 cells added
      - `BANK_ENABLE in spare cells <bank_enable_eco.rst>`_
+   * - f1, f2
+     - 062daee (f1), 58e4db8 (f2), ``make bank-enable-flow``
+     - both, patched RTL
+     - f1 stopped in the top's tree stage (EST-0104); f2 with flow.patch to GDS, sign-off slack only
+     - +0.137 (f2)
+     - 0
+     - +0.007 (f2)
+     - 0
+     - -
+     - -
+     - `BANK_ENABLE in spare cells <bank_enable_eco.rst>`_
+   * - s16
+     - 062daee, clean checkout, HOME unset
+     - both
+     - make signoff: LVS crashed in Magic at both levels for want of HOME; every other check passed, the top's DRC stopped unfinished
+     - +0.141 / +0.159
+     - 0 / 0
+     - +0.041 / +0.039
+     - 0
+     - - / -
+     - 358,036 / 542,319
+     - `Sign-off from make signoff <make_signoff.rst>`_
+   * - s17, o11
+     - a347d1c, clean checkout
+     - both, the patched top
+     - make signoff: SIGNOFF PASS at both levels, own scripts pass; frozen 0 cells added, removed, resized or moved, 215 nets rerouted
+     - +0.141 / +0.159
+     - 0 / 0
+     - +0.041 / +0.039
+     - 0
+     - 0 / 0
+     - 358,036 / 542,319
+     - `Sign-off from make signoff <make_signoff.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

@@ -214,7 +214,12 @@ The synthesized top has 17,598 cells against release 1.2's 17,541. f2 was
 not signed off whole. Its hold slack of 7 ps is thin, so a base-layer
 release from this RTL would want a larger hold margin in the top's ECO.
 
-Runs s16 and s17
-================
+Run s17
+=======
 
-See runs/make_signoff.rst.
+Run s17, the clean ``make signoff`` of the release, rebuilt the same base
+and the same patched top as e2, byte for byte in ``final.def``, and gave
+SIGNOFF PASS at both levels with every project script passing
+(runs/make_signoff.rst). Its frozen check reads::
+
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 215

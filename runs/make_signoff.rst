@@ -57,7 +57,85 @@ The same script ran through with ``HOME`` set to an empty folder. Every
 other check of the bank passed, and of the patched top all but ``drc``,
 which was stopped unfinished along with the run.
 
-S17_TEXT
+Run s17 is the same command on a fresh clone of a347d1c with an empty build
+folder and ``HOME`` set to an empty folder, started 11:51 and done at 13:09
+(1 h 17 min, beside other runs at four threads)::
+
+   SIGNOFF PASS prach_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   prach_bank: exit status 0
+   prach_top: exit status 0
+   scripts: exit status 0
+
+The bank and release 1.2's top equal s15's ``eco/final.def`` byte for byte,
+and the patched top equals e2's. The bank's recorded figures equal s15's
+rows in ``runs/signoff.csv``, and the patched top's are new rows under
+``prach_top_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - patched top (s17)
+     - release 1.2's top (s15)
+   * - setup slack
+     - +0.159 ns
+     - +0.025 ns
+   * - hold slack
+     - +0.039 ns
+     - +0.037 ns
+   * - frozen check against release 1.2's top
+     - 0 cells added, removed, resized or moved; 215 nets rerouted
+     - -
+   * - cell area
+     - 542,319 um2
+     - 542,319 um2
+   * - IR drop
+     - 0.208%
+     - 0.208%
+   * - power, workload window
+     - 156.0 mW (120.0 in macros, 19.2 in the clock)
+     - 155.9 mW (120.0, 19.2)
+   * - clock slew, typical
+     - 102 ps
+     - 101 ps
+   * - mutants, all and control
+     - 96.7% and 90%
+     - 96.7% and 90%
+
+Own scripts (o11), from ``build/signoff/scripts.log``::
+
+   ok   scan_shift prach_top: 21 chains, 12443 of 12443 flops shifted
+   ok   reset_xstate: PASS
+   ok   flat_timing func/slow: setup: worst slack 0.141 ns, total 0.000 ns
+   ok   flat_timing func/fast: hold: worst slack 0.041 ns, total 0.000 ns
+   ok   clock_metrics func/slow: insertion clk: 2.819 ns at most over 12396 sinks, limit 5.1 ns
+   ok   clock_metrics func/slow: skew clk: 0.356 ns (arrivals 2.463 to 2.819 ns), limit 0.8 ns
+   ok   clock_metrics func/fast: skew clk: 0.159 ns (arrivals 1.080 to 1.239 ns), limit 0.8 ns
+   ok   clock_metrics func/slow: output flops: insertion 2.711 ns at most over 66 registers driving rpt_ and rx_ready, limit 3.2 ns
+   ok   bank_budgets func/slow: u_bank2 scan_ output: top share 5.224 ns at scan_out[3], budget 5.500 ns, over 4 of 4 pins
+   ok   utilization: 56.42% (cells 358036 um2 in 25661 instances, macros 602601 um2 in 4, core 1702771 um2), target 56% within 0.5 points
+   ok   hold_share: flat 2480 hold cells, 39334 of 1974461 um2 = 1.99%, limit under 10%
+   ok   spare_cells prach_top: present and unmoved, 66 used and 24 pins moved as eco/bank_enable/patch.csv lists them, the others tied and unloaded; 42 clusters, 504 cells, 6096 um2
+
+The pictures were drawn from s17's databases by ``make images
+IMAGE_RUN=<s17 build>`` and equal those drawn from s16's.
+
+Release runs (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On s17's checkout and build, with the ``runs/signoff.csv`` that s17 recorded::
+
+   $ signoff run -j 4 --release signoff/prach_bank.toml --out build/release_bank
+   SIGNOFF PASS prach_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 6 --release signoff/prach_top_eco.toml --out build/release_top
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prach_top_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff HANDOFF_CORES=3`` on the same build rebuilt nothing of the
+layout, wrote and checked every view, and its cross-check found no positive
+gain at either corner. Against release 1.2's tables the figures moved by at
+most 13 ps.
 
 Runs s14, s15 and o8 (release 1.2)
 ----------------------------------

@@ -11,9 +11,9 @@ hypothesis bank `prach_bank` is hardened once and placed four times. The
 specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![floorplan of the routed top, run s16](runs/images/top_routed.png)
+![floorplan of the routed top, run s17](runs/images/top_routed.png)
 
-The top of run s16, drawn from its final database by `make images`: the
+The top of run s17, drawn from its final database by `make images`: the
 four banks in the corners, the symbol-buffer RAMs at the ends of the strip
 between them, and the channel between the two lower banks, whose foot holds
 the 81 south pins. The strip's cells are coloured by unit. The spare
@@ -30,13 +30,22 @@ of its RAMs is suspect, and it is made in the top's spare cells and metal
 only, so it needs no new base layers (interface specification, Register
 map; specification, Floorplan, Release 1.3 in spare cells). The bank is
 release 1.2's. Both levels are signed off. `make signoff` on a clean
-checkout of commit S16_COMMIT, with an empty build folder, rebuilt release
+checkout of commit a347d1c, with an empty build folder, rebuilt release
 1.2's bank and top from the frozen sources, applied the patch to the top and
 gave SIGNOFF PASS at `prach_bank` and at the patched `prach_top`, and every
-project script passed (run s16, own scripts o10). Sign-off's frozen check,
+project script passed (run s17, own scripts o11). Sign-off's frozen check,
 against release 1.2's top as rebuilt, reads cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0 and nets_rerouted S16_NETS. Release 1.3 is
-commit RELEASE_COMMIT, which records run s16. RELEASE_RUNS
+cells_resized 0, cells_moved 0 and nets_rerouted 215. Release 1.3 is
+the commit that records run s17, and its flow, constraints and RTL equal
+a347d1c's. On s17's checkout and build, with the `runs/signoff.csv` that
+s17 recorded and the release commit holds, `signoff run
+signoff/prach_bank.toml --release` and `signoff run
+signoff/prach_top_eco.toml --release` both gave SIGNOFF PASS, and `make
+handoff` wrote every view listed under Hand-off and found the top's timing
+model nowhere optimistic against flat timing. The bank as rebuilt equals
+release 1.2's, and so does release 1.2's top, to the byte of their final
+DEF. Open in the release: review items F2 and H4 (below), which are no
+sign-off targets.
 
 The frozen RTL, bench, model and flow (`rtl/`, `tb/`, `model/`, `tests/`,
 `flow/`) are release 1.2's and still build its layout, which is how `make
@@ -65,39 +74,40 @@ commit 7237b65 (run s12, flow of afae0c9).
 
 ## Targets and results
 
-Every figure comes from run s15 (`make signoff` on a clean checkout of
-commit 8103b87) or from the own scripts of the same run (o8), unless the
-row names another run.
+Every figure comes from run s17 (`make signoff` on a clean checkout of
+commit a347d1c, release 1.3) or from the own scripts of the same run (o11),
+unless the row names another run. The bank is release 1.2's, so its figures
+equal run s15's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s15) |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s15) |
+| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s17) |
+| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s17) |
 | bank cells (planned 20,500) | about 17,000 in the requirements | 20,567 synthesized (19,544 without buffers) | s15 |
-| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized (16,446 without buffers) | s15 |
+| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized in release 1.2's layout (16,446 without buffers); the patched RTL synthesizes to 17,598 | s15, s17 |
 | bank setup and hold, every mode and corner, sign-off | met | setup +0.141 ns (slow, maximum RC), hold +0.041 ns (fast) | s15 |
-| top setup and hold, every mode and corner, sign-off | met | setup +0.025 ns, hold +0.037 ns | s15 |
-| flat timing across both levels, both modes and corners | met | setup +0.025 ns (func, slow), hold +0.041 ns (fast) | o8 |
+| top setup and hold, every mode and corner, sign-off | met | setup +0.159 ns, hold +0.039 ns (release 1.2: +0.025 and +0.037 ns) | s17 |
+| flat timing across both levels, both modes and corners | met | setup +0.141 ns (func, slow), hold +0.041 ns (fast) | o11 |
 | slack after routing, before the ECO, against sign-off | within about 0.1 ns | bank +0.077 against +0.141 ns, top -0.038 against +0.025 ns | s15 |
-| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s15 |
-| static IR drop | 1.5% per level | bank 0.089%, top 0.208% | s15 |
-| power, sustained workload, typical | reported | top 155.9 mW with its four banks (120.0 mW in macros, 19.2 mW in the clock), bank 29.7 mW | s15 |
-| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 2.819 ns slow, 1.239 ns fast | o8 |
-| flat skew, func and shift | at most 0.8 ns | 0.356 ns slow, 0.161 ns fast | o8 |
+| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s17 |
+| static IR drop | 1.5% per level | bank 0.089%, top 0.208% | s17 |
+| power, sustained workload, typical | reported | top 156.0 mW with its four banks (120.0 mW in macros, 19.2 mW in the clock), bank 29.7 mW | s17 |
+| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 2.819 ns slow, 1.239 ns fast | o11 |
+| flat skew, func and shift | at most 0.8 ns | 0.356 ns slow, 0.159 ns fast | o11 |
 | the strip's own clock spread (plan, review item F2) | 0.15 ns | 0.229 ns slow, 0.122 ns fast: not met | s15, [runs/clock_trim.rst](runs/clock_trim.rst) |
-| clock slew, typical | at most 150 ps | 101 ps at the top, 83 ps in the bank | s15 |
-| report and rx_ready flops' insertion | at most 3.2 ns | 2.700 ns | o8 |
-| bank copies against the latency sheet's L_B (1.479 ns slow, 0.671 ns fast) | within 150 ps | +22 to +25 ps slow, +5 to +6 ps fast | o8 |
-| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.227 of 5.5 ns, scan_in 4.736 of 5.2 ns, rst_n 1.213 of 3.5 ns | o8 |
-| hold buffers, flat | under 10% of cell area | 1.99% | o8 |
-| bank utilization, routed | 56%, within half a point | 56.42% with the spares | o8 |
-| spare cells, every spare present, unmoved, tied and unloaded | plan (specification, Spare cells) | bank 19 clusters, 2,758 um2, every cell within 164 um of one; top 42 clusters, 6,096 um2 (1.1% of its cells), within 114 um | o8 |
-| top timing model against flat timing, every port | never optimistic | no positive gain: largest -0.4 ps at slow and 0.0 ps at fast, the pessimism at most 4.3 ps; clock insertion within 4 ps of flat | s15 hand-off |
-| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s15 |
-| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s15 |
-| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 4 of 1,141 on clk and 1 of 75 on host_clk, 12,435 flops shifted | o8 |
-| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o8 |
-| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control | s15 |
+| clock slew, typical | at most 150 ps | 102 ps at the top, 83 ps in the bank | s17 |
+| report and rx_ready flops' insertion | at most 3.2 ns | 2.711 ns | o11 |
+| bank copies against the latency sheet's L_B (1.479 ns slow, 0.671 ns fast) | within 150 ps | +22 to +25 ps slow, +5 to +6 ps fast | o11 |
+| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.224 of 5.5 ns, scan_in 4.739 of 5.2 ns, rst_n 1.224 of 3.5 ns | o11 |
+| hold buffers, flat | under 10% of cell area | 1.99% | o11 |
+| bank utilization, routed | 56%, within half a point | 56.42% with the spares | o11 |
+| spare cells, every spare present, unmoved, tied and unloaded | plan (specification, Spare cells) | bank 19 clusters, 2,758 um2, every cell within 164 um of one; top 42 clusters, 6,096 um2 (1.1% of its cells), within 114 um; the 66 spares that release 1.3 uses are connected as its table lists | o11 |
+| top timing model against flat timing, every port | never optimistic | no positive gain at either corner; clock insertion within 4 ps of flat | s17 hand-off |
+| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s17 |
+| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s17 |
+| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 3 of 1,141 and 1 of 1,149 on clk and 1 of 75 on host_clk, 12,443 flops shifted | o11 |
+| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o11 |
+| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control, on the patched RTL and bench | s17 |
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
@@ -157,7 +167,7 @@ Changes after the freeze:
 | The peak detector's clock gate in `prach_bank` also opens while `rst_n` is low | In the same gate-level runs the bank, simulated as its RTL inside the top's netlist, could find its `rst_n` low from the start with no falling edge, so the registers behind the gate kept their random state and sent a result word out of reset. All 20 gate-level runs pass with the change (run w7). |
 | Release 1.3: BANK_ENABLE at 0x0B, its shadow and the merge's valid gated by it, in `prach_top` only, as `eco/bank_enable/rtl.patch` | A bank with a suspect RAM could not be kept out of the merge: its results replaced entries and counted as drops. The change is made after the base layers were frozen, in spare cells and metal only (review item H1). |
 
-Both levels are signed off by run s16, the patched top with release 1.2's
+Both levels are signed off by run s17, the patched top with release 1.2's
 bank, as release 1.2 was by s15 and earlier releases by s12 and s13 (records
 in [runs/make_signoff.rst](runs/make_signoff.rst) and
 [runs/bank_enable_eco.rst](runs/bank_enable_eco.rst)). `signoff/pending` is
@@ -179,7 +189,7 @@ flop stays earliest at 2.473 ns and the merge state flops latest at
 signed off at +0.025 ns setup, on the path from the merge state to the
 report register, through two `buf_1` fanout buffers that the second ECO
 round never resized. Two spare buffers in the patch take the off-path loads
-of both, and the top signs off at S16_SETUP ns (review item H2). The bank's
+of both, and the top signs off at +0.159 ns (review item H2). The bank's
 spares reach 164 um against about 100 um planned (review item H4, below).
 Three mutants of the top survive CI's bench, release 1.2's and the patched
 top's alike (runs/mutants.rst); the `dropped[14]` survivor is
@@ -221,7 +231,9 @@ that leaves out one used spare.
 ## Hand-off
 
 `make handoff` writes the views below to `build/handoff/` from the
-signed-off databases, and was run on s15's. The integration notes are in
+signed-off databases, the patched top and release 1.2's bank, and was run
+on s17's. Against release 1.2's views, the top's timing arcs moved by at
+most 13 ps, and no port, pin or view was added. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
 [runs/handoff_views.rst](runs/handoff_views.rst).
