@@ -36,8 +36,8 @@ gave SIGNOFF PASS at `prach_bank` and at the patched `prach_top`, and every
 project script passed (run s17, own scripts o11). Sign-off's frozen check,
 against release 1.2's top as rebuilt, reads cells_added 0, cells_removed 0,
 cells_resized 0, cells_moved 0 and nets_rerouted 215. Release 1.3 is
-the commit that records run s17, and its flow, constraints and RTL equal
-a347d1c's. On s17's checkout and build, with the `runs/signoff.csv` that
+commit 871a43c, which records run s17, and its flow, constraints and RTL
+equal a347d1c's. On s17's checkout and build, with the `runs/signoff.csv` that
 s17 recorded and the release commit holds, `signoff run
 signoff/prach_bank.toml --release` and `signoff run
 signoff/prach_top_eco.toml --release` both gave SIGNOFF PASS, and `make
