@@ -1,4 +1,4 @@
-# Wallowa-PRACH implementation flow
+# Wallowa-PRACH implementation flow, release 2.0 (the 135 MHz grade)
 #
 # Synthesis runs in ORFS, every later stage in the project's own openroad
 # scripts. Each stage keeps a stamp holding the hash of its inputs, so a stage
@@ -38,17 +38,9 @@ OPENROAD ?= openroad
 # ORFS runs its synthesis steps in order, so its make gets no job slots.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
-BANK = build/prach_bank
-TOP = build/prach_top
+BANK = build/prach_bank_135
+TOP = build/prach_top_135
 ECO = $(TOP)/eco
-
-# Release 1.3 patches release 1.2 (eco/bank_enable): its patched RTL copy,
-# the synthesis of that copy, and the patched top layout
-PATCH_DIR = eco/bank_enable
-PATCH_BUILD = build/bank_enable
-PATCH_SOURCE = $(PATCH_BUILD)/src
-PATCH_LAYOUT = $(PATCH_BUILD)/patch
-PATCH_TOP = $(PATCH_BUILD)/prach_top
 
 COMMON_RTL = rtl/prach_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 BANK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
@@ -102,13 +94,13 @@ check-floorplan-top: $(TOP)/placed.odb
 early: early-bank early-top
 
 early-bank: $(BANK)/placed.odb
-	signoff run signoff/prach_bank.toml --early $(BANK)/placed.odb
+	signoff run signoff/prach_bank_135.toml --early $(BANK)/placed.odb
 
 early-top: $(TOP)/placed.odb
-	signoff run signoff/prach_top.toml --early $(TOP)/placed.odb
+	signoff run signoff/prach_top_135.toml --early $(TOP)/placed.odb
 
 early-top-netlist: $(TOP)/synth.v
-	signoff run signoff/prach_top.toml --early $(TOP)/synth.v
+	signoff run signoff/prach_top_135.toml --early $(TOP)/synth.v
 
 clean:
 	rm -rf $(BANK) $(TOP)
@@ -118,25 +110,24 @@ clean:
 BENCH_LONG_CORES ?= 4
 .PHONY: bench-long
 bench-long:
-	signoff run -j $(BENCH_LONG_CORES) signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants \
-	  --out build/bench_long
+	signoff run -j $(BENCH_LONG_CORES) signoff/prach_top_135_long.toml --only lock,design,bench,coverage,mutants \
+	  --out build/bench_long_135
 
 # Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts. Every part runs, and any failure fails the target.
 # The frozen sources rebuild release 1.2's bank and top, and the top that is
-# signed off is that top with release 1.3's patch (eco/bank_enable).
 # The bank's run goes first, as the top's levels check reads it; with make -j
 # it runs while the top is built, and the own scripts run beside the top's.
 # SIGNOFF_ARGS may add --record, which writes the runs' figures to
 # runs/signoff.csv in place of comparing them.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_STATUS = build/signoff/status_135
 
 .PHONY: signoff signoff-bank signoff-top signoff-own
 signoff: signoff-bank signoff-top signoff-own
 	@status=0; \
-	for part in prach_bank prach_top scripts; do \
+	for part in prach_bank_135 prach_top_135 scripts; do \
 	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
 	  echo "$$part: exit status $$result"; \
 	  [ "$$result" = 0 ] || status=1; \
@@ -144,19 +135,19 @@ signoff: signoff-bank signoff-top signoff-own
 	exit $$status
 
 signoff-bank: $(BANK)/eco/final.gds $(BANK_VIEWS) $(BANK)/latency_sheet.csv
-	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/prach_bank
-	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_bank.toml || status=$$?; \
-	echo $$status > $(SIGNOFF_STATUS)/prach_bank
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/prach_bank_135
+	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_bank_135.toml || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/prach_bank_135
 
-signoff-top: signoff-bank $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
-	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/prach_top
-	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_top_eco.toml || status=$$?; \
-	echo $$status > $(SIGNOFF_STATUS)/prach_top
+signoff-top: signoff-bank $(ECO)/final.gds $(ECO)/rc/done
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/prach_top_135
+	@status=0; signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/prach_top_135.toml || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/prach_top_135
 
-signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
+signoff-own: $(BANK)/eco/rc/done $(BANK)/latency_sheet.csv $(ECO)/final.gds $(ECO)/rc/done
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/scripts
-	@status=0; $(MAKE) --no-print-directory -k signoff-scripts TOP_LAYOUT=$(PATCH_LAYOUT) SPARE_TABLE=$(PATCH_DIR)/patch.csv \
-	  2>&1 | tee build/signoff/scripts.log || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k signoff-scripts TOP_LAYOUT=$(ECO) \
+	  2>&1 | tee build/signoff/scripts_135.log || status=$$?; \
 	echo $$status > $(SIGNOFF_STATUS)/scripts
 
 include scripts/signoff/signoff.mk
@@ -269,7 +260,7 @@ $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.stamp $(BAN
 define extraction
 	@echo "== $(2) sign-off extraction of $(3)"
 	@rm -f $(4)/done
-	@if signoff run signoff/$(2).toml -D layout=$(3) --only parasitics --out $(4) -j $(ECO_CORES) \
+	@if signoff run signoff/$(2)_135.toml -D layout=$(3) --only parasitics --out $(4) -j $(ECO_CORES) \
 	    > $(1)/logs/$(notdir $(4)).log 2>&1; then \
 	  tail -n 2 $(1)/logs/$(notdir $(4)).log; touch $(4)/done; \
 	else \
@@ -282,7 +273,7 @@ ECO_CORES ?= 4
 eco_round = NUM_CORES=$(ECO_CORES) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ROUND=$(3) ECO_PARASITICS=$(1)/rc/parasitics
 
 $(BANK)/rc.stamp: $(BANK)/final.odb FORCE
-	@scripts/content_stamp $@ signoff/prach_bank.toml $(BANK)/final.odb
+	@scripts/content_stamp $@ signoff/prach_bank_135.toml $(BANK)/final.odb
 $(BANK)/rc/done: $(BANK)/rc.stamp $(BANK)/final.odb
 	$(call extraction,$(BANK),prach_bank,$(BANK),$(BANK)/rc)
 
@@ -296,7 +287,7 @@ $(BANK)/eco/final.odb $(BANK)/eco/final.def $(BANK)/eco/final.v $(BANK)/eco/fina
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(BANK),$(BANK)/eco,1) SIGNOFF_MODE=shift)
 
 $(BANK)/eco/rc.stamp: $(BANK)/eco/final.odb FORCE
-	@scripts/content_stamp $@ signoff/prach_bank.toml $(BANK)/eco/final.odb
+	@scripts/content_stamp $@ signoff/prach_bank_135.toml $(BANK)/eco/final.odb
 $(BANK)/eco/rc/done: $(BANK)/eco/rc.stamp $(BANK)/eco/final.odb
 	$(call extraction,$(BANK),prach_bank,$(BANK)/eco,$(BANK)/eco/rc)
 
@@ -307,8 +298,8 @@ $(BANK)/latency_sheet.csv: $(BANK)/latency.stamp $(BANK)/eco/rc/done
 # GDS: the routed DEF streamed by KLayout with the kit's cell and RAM layouts
 $(BANK)/eco/final.gds: $(BANK)/eco/gds.stamp $(BANK)/eco/final.def
 	scripts/stream_gds.sh prach_bank $(BANK)/eco $(BANK)/eco/final.def $@ \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
-	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  -- $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # Floorplan pictures for the README and the run records. The rules have no
 # prerequisites, so that they draw the final databases of any run's folder
@@ -329,10 +320,10 @@ endef
 images: image-top image-bank
 
 image-top:
-	$(call floorplan_image,prach_top,bank_enable/patch/final.odb,runs/images/top_routed.png)
+	$(call floorplan_image,prach_top,prach_top_135/eco/final.odb,runs/images/top_routed.png)
 
 image-bank:
-	$(call floorplan_image,prach_bank,prach_bank/eco/final.odb,runs/images/bank_routed.png)
+	$(call floorplan_image,prach_bank,prach_bank_135/eco/final.odb,runs/images/bank_routed.png)
 
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.
@@ -389,7 +380,7 @@ TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(
 TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
   flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
 $(TOP)/rc.stamp: $(TOP)/final.odb $(BANK_VIEWS) FORCE
-	@scripts/content_stamp $@ signoff/prach_top.toml $(TOP)/final.odb
+	@scripts/content_stamp $@ signoff/prach_top_135.toml $(TOP)/final.odb
 $(TOP)/rc/done: $(TOP)/rc.stamp $(TOP)/final.odb $(BANK_VIEWS)
 	$(call extraction,$(TOP),prach_top,$(TOP),$(TOP)/rc)
 
@@ -400,7 +391,7 @@ $(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(ECO1
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(TOP),$(ECO1),1) $(TRIM_SETTINGS))
 
 $(ECO1)/rc.stamp: $(ECO1)/final.odb FORCE
-	@scripts/content_stamp $@ signoff/prach_top.toml $(ECO1)/final.odb
+	@scripts/content_stamp $@ signoff/prach_top_135.toml $(ECO1)/final.odb
 $(ECO1)/rc/done: $(ECO1)/rc.stamp $(ECO1)/final.odb
 	$(call extraction,$(TOP),prach_top,$(ECO1),$(ECO1)/rc)
 
@@ -412,80 +403,29 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/eco
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(ECO1),$(ECO),2) SIGNOFF_MODE=shift)
 
 $(ECO)/rc.stamp: $(ECO)/final.odb FORCE
-	@scripts/content_stamp $@ signoff/prach_top.toml $(ECO)/final.odb
+	@scripts/content_stamp $@ signoff/prach_top_135.toml $(ECO)/final.odb
 $(ECO)/rc/done: $(ECO)/rc.stamp $(ECO)/final.odb
 	$(call extraction,$(TOP),prach_top,$(ECO),$(ECO)/rc)
 
 # Top GDS with the four bank instances from the bank's own GDS
-TOP_GDS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef
-TOP_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BANK)/eco/final.gds
+TOP_GDS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BANK)/views/prach_bank.lef
+TOP_GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(BANK)/eco/final.gds
 $(ECO)/gds.stamp: $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
 	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
 $(ECO)/final.gds: $(ECO)/gds.stamp $(ECO)/final.def
 	scripts/stream_gds.sh prach_top $(ECO) $(ECO)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)
 
-# Release 1.3: BANK_ENABLE as a metal-only ECO on release 1.2
-#
-# The frozen RTL, bench and flow above still build release 1.2's layout. The
-# change lives in eco/bank_enable: patches that make applies to a copy of the
-# RTL, bench and model, and a table of spare cells that a scripted stage
-# connects on release 1.2's final top. bank-enable-flow builds the patched
-# RTL from scratch, as a later base-layer release would; sign-off judges the
-# patched layout.
+# Release 1.3, the 120 MHz product, kept apart with its own make file: it
+# rebuilds release 1.2's bank and top from their frozen sources and applies
+# the BANK_ENABLE patch to the top (release/1.3/Makefile).
+RELEASE_1_3 = $(MAKE) --no-print-directory -f release/1.3/Makefile
 
-.PHONY: bank-enable-source bank-enable-synth bank-enable-patch bank-enable-flow
-bank-enable-source: $(PATCH_SOURCE)/done
-bank-enable-synth: $(PATCH_TOP)/synth.v
-bank-enable-patch: $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done
+.PHONY: signoff-1.3 handoff-1.3 images-1.3
+signoff-1.3:
+	$(RELEASE_1_3) signoff
 
-PATCH_FILES = $(PATCH_DIR)/rtl.patch $(PATCH_DIR)/bench.patch
-FROZEN_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(FROZEN_RTL))
-BENCH_SOURCES = $(sort $(wildcard tb/*.sv tb/*/* model/*.py tests/cases/*/*))
+handoff-1.3:
+	$(RELEASE_1_3) handoff
 
-# patched copy of the RTL, bench and model, with the cases of the patched model
-$(PATCH_SOURCE)/source.stamp: FORCE
-	@scripts/content_stamp $@ $(FROZEN_RTL) $(BENCH_SOURCES) $(PATCH_FILES)
-$(PATCH_SOURCE)/done: $(PATCH_SOURCE)/source.stamp
-	rm -rf $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $@
-	mkdir -p $(PATCH_SOURCE)
-	cp -r rtl tb model tests $(PATCH_SOURCE)/
-	for file in $(PATCH_FILES); do [ ! -s $$file ] || patch -s -p1 -d $(PATCH_SOURCE) < $$file; done
-	python3 $(PATCH_SOURCE)/model/gen_cases.py
-	touch $@
-
-$(PATCH_TOP)/synth.stamp: $(PATCH_SOURCE)/done FORCE
-	@scripts/content_stamp $@ $(PATCH_RTL) $(TOP_SDC) flow/prach_top/config.mk -- "$(PATCH_RTL)"
-$(PATCH_TOP)/synth.v: $(PATCH_TOP)/synth.stamp $(PATCH_SOURCE)/done
-	$(call synthesize,$(PATCH_TOP),prach_top,$(PATCH_RTL),$(TOP_SDC))
-
-# The patched RTL through the whole flow from scratch, in a copy of the
-# project with a build folder of its own, as the next base-layer release
-# would build it: flow.patch holds that release's script fixes. The bank is
-# built again too, since it reads the changed package.
-PATCH_TREE = $(PATCH_BUILD)/tree
-bank-enable-flow: $(PATCH_SOURCE)/done
-	rm -rf $(PATCH_TREE)/Makefile $(PATCH_TREE)/flow $(PATCH_TREE)/scripts $(PATCH_TREE)/signoff $(PATCH_TREE)/designs \
-	  $(PATCH_TREE)/rtl $(PATCH_TREE)/tb $(PATCH_TREE)/model $(PATCH_TREE)/tests
-	mkdir -p $(PATCH_TREE)/build
-	cp -r Makefile flow scripts signoff designs $(PATCH_TREE)/
-	cp -r $(PATCH_SOURCE)/rtl $(PATCH_SOURCE)/tb $(PATCH_SOURCE)/model $(PATCH_SOURCE)/tests $(PATCH_TREE)/
-	patch -s -p1 -d $(PATCH_TREE) < $(PATCH_DIR)/flow.patch
-	$(MAKE) --no-print-directory -C $(PATCH_TREE) gds-top
-
-# The patch on release 1.2's final top, in metal only
-PATCH_SCRIPTS = $(SETUP_SCRIPTS) $(PATCH_DIR)/apply.tcl $(PATCH_DIR)/patch.csv $(TOP_SDC)
-$(PATCH_LAYOUT)/patch.stamp: $(ECO)/final.odb FORCE
-	@scripts/content_stamp $@ $(PATCH_SCRIPTS) $(ECO)/final.odb
-$(PATCH_LAYOUT)/final.odb $(PATCH_LAYOUT)/final.def $(PATCH_LAYOUT)/final.v &: $(PATCH_LAYOUT)/patch.stamp $(ECO)/final.odb
-	$(call stage,$(PATCH_LAYOUT),prach_top,$(TOP_SDC),$(PATCH_DIR)/apply.tcl,apply,NUM_CORES=$(ECO_CORES) PATCH_BASE=$(ECO) PATCH_OUTPUT=$(PATCH_LAYOUT))
-
-$(PATCH_LAYOUT)/rc.stamp: $(PATCH_LAYOUT)/final.odb FORCE
-	@scripts/content_stamp $@ signoff/prach_top_eco.toml signoff/prach_top_checks.toml $(PATCH_LAYOUT)/final.odb
-$(PATCH_LAYOUT)/rc/done: $(PATCH_LAYOUT)/rc.stamp $(PATCH_LAYOUT)/final.odb $(PATCH_TOP)/synth.v $(PATCH_SOURCE)/done
-	$(call extraction,$(PATCH_LAYOUT),prach_top_eco,$(PATCH_LAYOUT),$(PATCH_LAYOUT)/rc)
-
-$(PATCH_LAYOUT)/gds.stamp: $(TOP_GDS_CELLS) $(TOP_GDS_LEFS) FORCE
-	@scripts/content_stamp $@ scripts/stream_gds.sh $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)
-$(PATCH_LAYOUT)/final.gds: $(PATCH_LAYOUT)/gds.stamp $(PATCH_LAYOUT)/final.def
-	scripts/stream_gds.sh prach_top $(PATCH_LAYOUT) $(PATCH_LAYOUT)/final.def $@ $(TOP_GDS_LEFS) -- $(TOP_GDS_CELLS)
+images-1.3:
+	$(RELEASE_1_3) images

@@ -1,16 +1,16 @@
 # Hand-off views of both levels from the signed-off databases
 
-HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_DIR ?= $(PATCH_LAYOUT)
+HANDOFF_DIR ?= build/handoff_135
+HANDOFF_TOP_DIR ?= $(ECO)
 HANDOFF_BANK_DIR ?= $(BANK)
 HANDOFF_CORES ?= 4
 HANDOFF_CORNERS = slow fast
 
 .PHONY: handoff handoff-views
 
-handoff: $(PATCH_LAYOUT)/final.odb $(PATCH_LAYOUT)/final.gds $(PATCH_LAYOUT)/rc/done $(BANK)/eco/final.odb \
+handoff: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/rc/done $(BANK)/eco/final.odb \
   $(BANK)/eco/final.gds $(BANK)/eco/rc/done $(BANK_VIEWS) $(BANK)/latency_sheet.csv
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_TOP_DIR=$(PATCH_LAYOUT) HANDOFF_BANK_DIR=$(BANK)
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_TOP_DIR=$(ECO) HANDOFF_BANK_DIR=$(BANK)
 
 # One openroad session with its log: $(call handoff_session,LOG_NAME,ENV)
 define handoff_session

@@ -26,6 +26,15 @@ OP_WAIT_REPORTS = 0x05
 OP_RPT_MODE = 0x06
 OP_START_AT = 0x07
 OP_SEND_MALFORMED = 0x08
+OP_RACE = 0x09
+OP_CORE_RESET = 0x0A
+OP_WAIT_OCCASIONS = 0x0B
+OP_WAIT_PENDING = 0x0C
+
+# where the bench places the write of a race against the occasion's last word
+RACE_SEARCH = 0
+RACE_BEFORE = 1
+RACE_ON_EDGE = 2
 
 RPT_ALWAYS = 0
 RPT_RANDOM = 1
@@ -34,7 +43,7 @@ RPT_HELD = 2
 REGISTER_NAMES = {pm.REG_ID: "ID", pm.REG_CTRL: "CTRL", pm.REG_STATUS: "STATUS", pm.REG_ROOTS: "ROOTS",
                   pm.REG_NCS: "NCS", pm.REG_THRESHOLD: "THRESHOLD", pm.REG_SCALE: "SCALE",
                   pm.REG_DOPPLER: "DOPPLER", pm.REG_OCCASIONS: "OCCASIONS", pm.REG_DROPPED: "DROPPED",
-                  pm.REG_RX_ERRORS: "RX_ERRORS"}
+                  pm.REG_RX_ERRORS: "RX_ERRORS", pm.REG_BANK_ENABLE: "BANK_ENABLE"}
 REGISTER_NAMES.update({pm.REG_ROOT_U + r: "ROOT_U[%d]" % r for r in range(8)})
 REGISTER_NAMES.update({pm.REG_ROOT_WIN + r: "ROOT_WIN[%d]" % r for r in range(8)})
 
@@ -69,6 +78,9 @@ class Case:
         self.weakest_detection = float("inf")
         self.strongest_rejection = 0.0
         self.send_roots = []
+        self.dropped_after = []
+        self.counters_known = True
+        self.raced = False
 
     # script operations
 
@@ -79,20 +91,38 @@ class Case:
         self.top.write(addr, data)
         self.op(OP_WRITE, addr, data, "write %s" % REGISTER_NAMES[addr])
 
-    def read(self, addr):
-        self.op(OP_READ, addr, self.top.read(addr), "read %s" % REGISTER_NAMES.get(addr, "0x%02x" % addr))
+    def read(self, addr, value=None):
+        if value is None:
+            assert self.counters_known or addr != pm.REG_DROPPED, "DROPPED depends on the outcome of a race"
+            value = self.top.read(addr)
+        self.op(OP_READ, addr, value, "read %s" % REGISTER_NAMES.get(addr, "0x%02x" % addr))
 
     def wait(self, cycles):
         self.op(OP_WAIT, 0, cycles, "wait")
 
     def wait_reports(self):
-        self.op(OP_WAIT_REPORTS, 0, len(self.expect), "wait for reports")
+        if self.raced:
+            self.wait_occasions(self.top.occasions)
+        else:
+            self.op(OP_WAIT_REPORTS, 0, len(self.expect), "wait for reports")
 
     def rpt_mode(self, mode):
         self.op(OP_RPT_MODE, 0, mode, "rpt_ready %s" % ["always", "random", "held"][mode])
 
     def start_at(self, cycle):
         self.op(OP_START_AT, 0, cycle, "start at cycle")
+
+    def wait_occasions(self, count):
+        self.op(OP_WAIT_OCCASIONS, 0, count, "wait for %d end words" % count)
+
+    def wait_pending(self):
+        self.op(OP_WAIT_PENDING, 0, 0, "wait for a report word at the port")
+
+    def core_reset(self):
+        self.top.reset()
+        self.dropped_after = []
+        self.counters_known = True
+        self.op(OP_CORE_RESET, 0, 0, "core reset")
 
     def end(self):
         self.op(OP_END, 0, 0, "end")
@@ -127,6 +157,7 @@ class Case:
     def send(self, index):
         self.send_roots.append(pm.Config(self.top.registers).roots)
         words = self.top.receive(self.occasion_data(index))
+        self.dropped_after.append(self.top.dropped)
         self.last = [pm.decode_word(w) for w in words if not w >> 63]
         self.check_margins(index)
         for word in words:
@@ -134,15 +165,44 @@ class Case:
             self.expect_notes.append(describe(word))
         self.op(OP_SEND, index, 0, "occasion %d: %s" % (index, self.rx_notes[index]))
 
+    def race(self, index, addr, value, placement):
+        """Occasion index with a write of addr timed against its shadow edge.
+
+        The expected words hold two groups, the occasion under the register's
+        old value and under the new one, and the bench tells which was taken."""
+        old = pm.PrachTop()
+        old.registers = dict(self.top.registers)
+        old.occasions = self.top.occasions
+        old.dropped = self.top.dropped
+        self.top.write(addr, value)
+        data = self.occasion_data(index)
+        self.send_roots.append(pm.Config(self.top.registers).roots)
+        groups = []
+        for name, top in (("old", old), ("new", self.top)):
+            words = top.receive(data)
+            self.check_margins(index, top.trace[-1])
+            groups.append(words)
+            for word in words:
+                self.expect.append(word)
+                self.expect_notes.append("%s value: %s" % (name, describe(word)))
+        assert groups[0] != groups[1], "old and new value of %s give the same reports" % REGISTER_NAMES[addr]
+        self.dropped_after.append(None)
+        self.counters_known = False
+        self.raced = True
+        placement_name = ["search", "cycle before the transition", "transition"][placement]
+        self.op(OP_RACE, (addr << 16) | (placement << 8) | index, value,
+                "occasion %d with a write of %s at the %s" % (index, REGISTER_NAMES[addr], placement_name))
+
     def send_malformed(self, index, length):
         assert length != pm.OCCASION_WORDS
         assert (index * pm.OCCASION_WORDS + length) <= len(self.rx)
         self.top.malformed()
         self.op(OP_SEND_MALFORMED, index, length, "malformed occasion of %d words" % length)
 
-    def check_margins(self, index):
+    def check_margins(self, index, record=None):
         """Every window's threshold decision must be clear of the limit."""
-        record = self.top.trace[-1]
+        if record is None:
+            record = self.top.trace[-1]
         threshold = record["config"].threshold
         for r, root in enumerate(record["roots"]):
             for bank, detail in enumerate(root["banks"]):
@@ -207,6 +267,20 @@ class Case:
             elif code == OP_WAIT_REPORTS:
                 done = [f[0] for f in finish]
                 now = max([now] + done)
+            elif code == OP_WAIT_OCCASIONS:
+                now = max([now] + [f[0] for f in finish[:data]])
+            elif code == OP_WAIT_PENDING:
+                now = max([now] + [f[0] for f in finish if f[1]][:1])
+            elif code == OP_RACE:
+                roots = send_roots.pop(0)
+                now = max([now] + [f[0] for f in finish]) + pm.OCCASION_WORDS + 100
+                core_free = now + 2 * roots * CORRELATION_CYCLES + PASS_CYCLES
+                finish.append([core_free, False])
+                now = core_free
+            elif code == OP_CORE_RESET:
+                now = max([now] + [f[0] for f in finish]) + 100
+                finish = []
+                core_free = now
         return max([now] + [f[0] for f in finish]) + 200
 
 
@@ -584,8 +658,121 @@ def case_counters():
     return case
 
 
+def case_bank_enable():
+    """BANK_ENABLE: every mask on one occasion, writes during occasions and on the shadow edge, then reset.
+
+    With u^-1 = 130 and 64 windows of 13 samples, an arrival with Doppler e shows
+    in the bank with hypothesis d ten windows down per subcarrier of e - d, at the
+    same delay. So every bank reports its own preambles, some windows hold
+    results of two banks, and all four banks together overflow the table."""
+    case = Case("bank_enable")
+    ncs = 13
+    u = inverse(130)
+    root = (u, 64, 0, 0)
+    case.rpt_mode(RPT_ALWAYS)
+    case.configure([root], ncs=ncs)
+    case.read(pm.REG_BANK_ENABLE)
+
+    # (window, delay, doppler, amplitude)
+    plan = [(57, 10.5, 0, 400), (49, 4.0, -1, 430), (34, 7.25, 0, 380), (47, 6.0, 0, 500), (51, 9.5, 0, 470),
+            (12, 2.5, -1, 440), (26, 10.75, -2, 380), (58, 2.0, -1, 470), (20, 8.25, -1, 470)]
+    arrivals = [Arrival(u, v * ncs, delay, doppler, amplitude, (0.3 * a, 1.2 + 0.5 * a))
+                for a, (v, delay, doppler, amplitude) in enumerate(plan)]
+    index = case.add_occasion(arrivals, 1000.0, seed=900, note="%d arrivals seen by every bank" % len(plan))
+    check_mask_effects(case, index)
+
+    # every mask in Gray code order from the reset value, each written while the
+    # occasion before runs: early in it, in its last pass, or while the reports
+    # of the occasion before that wait at the port
+    masks = [0xF ^ (n ^ (n >> 1)) for n in range(16)]
+    case.send(index)
+    for n, mask in enumerate(masks[1:], 1):
+        if n % 4 == 0:
+            case.wait_pending()
+            case.wait(2000)
+            case.write(pm.REG_BANK_ENABLE, mask)
+            case.rpt_mode(RPT_ALWAYS)
+        else:
+            case.wait_occasions(n - 1)
+            case.read(pm.REG_DROPPED, case.dropped_after[n - 2] if n >= 2 else 0)
+            case.wait(12900 if n % 4 == 2 else 3000)
+            case.write(pm.REG_BANK_ENABLE, mask)
+        case.send(index)
+        if n % 4 == 3 and n < len(masks) - 1:
+            case.rpt_mode(RPT_HELD)
+    case.wait_reports()
+    case.read(pm.REG_DROPPED)
+    case.read(pm.REG_OCCASIONS)
+
+    # a second root lies above preamble 63, so every result of an enabled bank there is dropped
+    case.write(pm.REG_ROOTS, 2)
+    case.write(pm.REG_ROOT_U + 1, pm.root_u_value(u, inverse(u)))
+    case.write(pm.REG_ROOT_WIN + 1, pm.root_win_value(64))
+    for mask in (0x5, 0xA):
+        case.write(pm.REG_BANK_ENABLE, mask)
+        case.send(index)
+        case.wait_reports()
+    case.read(pm.REG_DROPPED)
+    case.write(pm.REG_ROOTS, 1)
+
+    # writes around the shadow edge: the bench searches the edge with BANK_ENABLE,
+    # then DOPPLER must change on that same edge
+    for mask in (0x5, 0xE, 0x1, 0x6, 0x3):
+        case.race(index, pm.REG_BANK_ENABLE, mask, RACE_SEARCH)
+    swapped = pm.doppler_value((-2, 0, -1, 1))
+    case.race(index, pm.REG_DOPPLER, swapped, RACE_BEFORE)
+    case.race(index, pm.REG_DOPPLER, pm.RESET_VALUES[pm.REG_DOPPLER], RACE_ON_EDGE)
+    case.send(index)
+    case.wait_reports()
+    case.read(pm.REG_OCCASIONS)
+
+    # reset brings every bank back
+    case.core_reset()
+    case.read(pm.REG_BANK_ENABLE)
+    case.configure([root], ncs=ncs)
+    case.send(index)
+    case.wait_reports()
+    case.read(pm.REG_DROPPED)
+    case.read(pm.REG_OCCASIONS)
+    case.end()
+    return case
+
+
+def check_mask_effects(case, index):
+    """The occasion must give different reports under each of the 16 masks, and
+    for every bank some mask must leave out a result of it that would have been
+    dropped, and (bank 0 aside, which is taken first) one that would have
+    replaced an entry."""
+    config = pm.Config(case.top.registers)
+    x0, x1 = pm.split_occasion(case.occasion_data(index))
+    z_real, z_imag = pm.reference(config.u[0], config.q[0])
+    results = [pm.bank_root(x0, x1, z_real, z_imag, config.doppler[bank], config.scale, config.ncs,
+                            config.zones[0], config.group[0], config.dstart[0], config.threshold)[0]
+               for bank in range(4)]
+    tables = set()
+    effects = set()
+    for mask in range(16):
+        table, dropped = pm.merge_root(results, config.doppler, 0, mask)
+        tables.add((tuple(tuple(sorted(e.items())) for e in table), dropped))
+        for bank in range(4):
+            if (mask >> bank) & 1:
+                continue
+            for result in results[bank]:
+                alone = [[result] if b == bank else r for b, r in enumerate(results)]
+                with_it, dropped_with_it = pm.merge_root(alone, config.doppler, 0, mask | (1 << bank))
+                if with_it == table and dropped_with_it == dropped + 1:
+                    effects.add((bank, "dropped"))
+                elif len(with_it) == len(table) and with_it != table:
+                    effects.add((bank, "replaced"))
+    assert len(tables) == 16, "only %d different outcomes over the 16 masks" % len(tables)
+    wanted = {(bank, "dropped") for bank in range(4)} | {(bank, "replaced") for bank in range(1, 4)}
+    assert wanted <= effects, "masks leave out no %s" % sorted(wanted - effects)
+    counts = [pm.merge_root(results, config.doppler, 0, mask)[1] for mask in range(16)]
+    case.notes.append("results dropped under masks 0 to 15: %s" % " ".join(str(c) for c in counts))
+
+
 CASES = [case_workload, case_doppler, case_zones, case_stall, case_saturation, case_ingress, case_traffic,
-         case_counters]
+         case_counters, case_bank_enable]
 
 
 def generate(target, verbose=True):

@@ -332,16 +332,17 @@ REG_DOPPLER = 0x07
 REG_OCCASIONS = 0x08
 REG_DROPPED = 0x09
 REG_RX_ERRORS = 0x0A
+REG_BANK_ENABLE = 0x0B
 REG_ROOT_U = 0x10
 REG_ROOT_WIN = 0x18
 
 RW_MASKS = {REG_CTRL: 0x1, REG_ROOTS: 0xF, REG_NCS: 0x3FF, REG_THRESHOLD: 0xFFFF,
-            REG_SCALE: 0x3FF, REG_DOPPLER: 0x1F1F1F1F}
+            REG_SCALE: 0x3FF, REG_DOPPLER: 0x1F1F1F1F, REG_BANK_ENABLE: 0xF}
 RW_MASKS.update({REG_ROOT_U + r: 0x03FF03FF for r in range(8)})
 RW_MASKS.update({REG_ROOT_WIN + r: 0x03FF7F7F for r in range(8)})
 
 RESET_VALUES = {REG_CTRL: 0, REG_ROOTS: 8, REG_NCS: 13, REG_THRESHOLD: 0x0A00,
-                REG_SCALE: 0x3FF, REG_DOPPLER: 0x01001F1E}
+                REG_SCALE: 0x3FF, REG_DOPPLER: 0x01001F1E, REG_BANK_ENABLE: 0xF}
 RESET_VALUES.update({REG_ROOT_U + r: 0x00010001 for r in range(8)})
 RESET_VALUES.update({REG_ROOT_WIN + r: 0x00000008 for r in range(8)})
 
@@ -371,6 +372,7 @@ class Config:
         self.threshold = registers[REG_THRESHOLD] & 0xFFFF
         self.scale = registers[REG_SCALE] & 0x3FF
         self.doppler = [signed(registers[REG_DOPPLER] >> (8 * b), 5) for b in range(4)]
+        self.bank_enable = registers[REG_BANK_ENABLE] & 0xF
         self.u = [registers[REG_ROOT_U + r] & 0x3FF for r in range(8)]
         self.q = [(registers[REG_ROOT_U + r] >> 16) & 0x3FF for r in range(8)]
         self.zones = [registers[REG_ROOT_WIN + r] & 0x7F for r in range(8)]
@@ -386,12 +388,14 @@ def split_occasion(words):
     return antenna0, antenna1
 
 
-def merge_root(bank_results, doppler, base):
+def merge_root(bank_results, doppler, base, bank_enable=0xF):
     """Arrival table of one root.
 
     bank_results[b] is bank b's [(v, T, Pk)] in close order. All banks close a
     window on the same bin, so results of one window arrive in one cycle and
-    are taken in bank order. Returns (table entries, dropped count)."""
+    are taken in bank order. A bank whose bank_enable bit is clear is left out
+    before any test, so its results neither replace nor count as dropped.
+    Returns (table entries, dropped count)."""
     events = {}
     for bank, results in enumerate(bank_results):
         for v, position, metric in results:
@@ -406,6 +410,8 @@ def merge_root(bank_results, doppler, base):
     dropped = 0
     for v in zones_order:
         for bank, position, metric in sorted(events[v]):
+            if not (bank_enable >> bank) & 1:
+                continue
             preamble = base + v
             d = doppler[bank]
             if preamble > MAX_PREAMBLE:
@@ -482,7 +488,7 @@ class PrachTop:
                     config.zones[r], config.group[r], config.dstart[r], config.threshold, self.twiddle)
                 bank_results.append(results)
                 bank_detail.append({"bins": bins, "noise_sum": noise_sum, "peaks": peaks})
-            table, dropped = merge_root(bank_results, config.doppler, base)
+            table, dropped = merge_root(bank_results, config.doppler, base, config.bank_enable)
             for entry in table:
                 reports.append(detection_word(entry["preamble"], entry["doppler"],
                                               entry["position"], entry["metric"]))

@@ -86,7 +86,28 @@ def check_doppler_image(inject):
     return worst <= 0.5, "Doppler image at delay - C_v + (D - d) u^-1, worst distance %.2f samples" % worst
 
 
-CHECKS = [check_cordic, check_recursion, check_reference, check_fft, check_detection, check_doppler_image]
+def check_bank_enable(inject):
+    """With unrestricted windows one arrival shows in every bank; each mask leaves only its banks' reports."""
+    u, q = 129, 826
+    arrival = stimulus.Arrival(u, 13 * 5, 6.0, 0.0, 600.0, (0.3, 2.0))
+    words = stimulus.occasion_words([arrival], 1000.0, seed=9)
+    wrong = []
+    for mask in range(16):
+        top = pm.PrachTop()
+        top.write(pm.REG_ROOTS, 1)
+        top.write(pm.REG_ROOT_U, pm.root_u_value(u, q))
+        top.write(pm.REG_ROOT_WIN, pm.root_win_value(64))
+        top.write(pm.REG_BANK_ENABLE, 0xF if inject else mask)
+        reports = [pm.decode_word(w) for w in top.receive(words)]
+        dopplers = sorted(r["doppler"] for r in reports if not r["end"])
+        enabled = sorted(d for bank, d in enumerate((-2, -1, 0, 1)) if (mask >> bank) & 1)
+        if dopplers != enabled or reports[-1]["dropped"] != 0:
+            wrong.append(mask)
+    return not wrong, "reports of enabled banks only, masks wrong: %s" % (wrong or "none")
+
+
+CHECKS = [check_cordic, check_recursion, check_reference, check_fft, check_detection, check_doppler_image,
+          check_bank_enable]
 
 
 def main():

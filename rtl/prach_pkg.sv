@@ -55,6 +55,7 @@ package prach_pkg;
   localparam logic [7:0] REG_OCCASIONS = 8'h08;
   localparam logic [7:0] REG_DROPPED = 8'h09;
   localparam logic [7:0] REG_RX_ERRORS = 8'h0A;
+  localparam logic [7:0] REG_BANK_ENABLE = 8'h0B;
   localparam logic [7:0] REG_ROOT_U = 8'h10;
   localparam logic [7:0] REG_ROOT_WIN = 8'h18;
 

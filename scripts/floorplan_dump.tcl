@@ -1,5 +1,5 @@
 # Outline, macros and placed cells of a final database, for floorplan_image.py
-# DATABASE=build/prach_top/eco/final.odb BOXES=build/images/prach_top.boxes \
+# DATABASE=build/prach_top_135/eco/final.odb BOXES=build/images/prach_top.boxes \
 #   openroad -no_init -no_splash -exit scripts/floorplan_dump.tcl
 
 read_db $::env(DATABASE)

@@ -1,5 +1,5 @@
 # Bounded late and early timing models of the top, from its raw model and flat timing
-# usage: STEP=drivers|bound CORNER=slow|fast HANDOFF_DIR=build/handoff \
+# usage: STEP=drivers|bound CORNER=slow|fast HANDOFF_DIR=build/handoff_135 \
 #   sta -threads 3 -no_init -no_splash -exit scripts/handoff_model.tcl
 
 set step $::env(STEP)

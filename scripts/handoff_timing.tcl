@@ -1,5 +1,5 @@
 # Port timing of the handed-off top, flat or through its own timing model
-# usage: VIEW=flat|model CHECK=arcs|budgets CORNER=slow|fast HANDOFF_DIR=build/handoff \
+# usage: VIEW=flat|model CHECK=arcs|budgets CORNER=slow|fast HANDOFF_DIR=build/handoff_135 \
 #   sta -threads 4 -no_init -no_splash -exit scripts/handoff_timing.tcl
 
 set view $::env(VIEW)

@@ -3,7 +3,7 @@
 
 usage: integration_tables.py LOG SHEET RUN SHEET_RUN [DOC]
 e.g.   make signoff-scripts 2>&1 | tee build/signoff/scripts.log
-       python3 scripts/integration_tables.py build/signoff/scripts.log build/prach_bank/latency_sheet.csv o3 s8
+       python3 scripts/integration_tables.py build/signoff/scripts.log build/prach_bank_135/latency_sheet.csv o3 s8
 """
 
 import csv

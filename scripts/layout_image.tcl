@@ -1,5 +1,5 @@
 # Layout picture for the run records
-# DATABASE=build/prach_bank/placed.odb IMAGE=runs/images/NAME.png RESOLUTION=3 \
+# DATABASE=build/prach_bank_135/placed.odb IMAGE=runs/images/NAME.png RESOLUTION=3 \
 #   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 # RESOLUTION is in um per pixel.
 

@@ -22,6 +22,10 @@ module prach_top_tb;
   localparam logic [7:0] OP_READY_MODE = 8'h06;
   localparam logic [7:0] OP_START_AT = 8'h07;
   localparam logic [7:0] OP_SEND_MALFORMED = 8'h08;
+  localparam logic [7:0] OP_RACE = 8'h09;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0A;
+  localparam logic [7:0] OP_WAIT_OCCASIONS = 8'h0B;
+  localparam logic [7:0] OP_WAIT_PENDING = 8'h0C;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -31,6 +35,7 @@ module prach_top_tb;
   localparam logic [7:0] REG_OCCASIONS = 8'h08;
   localparam logic [7:0] REG_DROPPED = 8'h09;
   localparam logic [7:0] REG_RX_ERRORS = 8'h0A;
+  localparam logic [7:0] REG_BANK_ENABLE = 8'h0B;
   localparam logic [7:0] REG_ROOT_U = 8'h10;
   localparam logic [7:0] REG_ROOT_WIN = 8'h18;
   localparam logic [31:0] ID_VALUE = 32'h5052_4348;
@@ -180,6 +185,7 @@ module prach_top_tb;
     if (address == 8'h05) return 32'h0000_FFFF;
     if (address == 8'h06) return 32'h0000_03FF;
     if (address == 8'h07) return 32'h1F1F_1F1F;
+    if (address == REG_BANK_ENABLE) return 32'h0000_000F;
     if (address >= REG_ROOT_U && address < REG_ROOT_WIN) return 32'h03FF_03FF;
     if (address >= REG_ROOT_WIN && address < 8'h20) return 32'h03FF_7F7F;
     return 32'h0;
@@ -196,6 +202,7 @@ module prach_top_tb;
     if (address == 8'h05) return 32'h0000_0A00;
     if (address == 8'h06) return 32'h0000_03FF;
     if (address == 8'h07) return 32'h0100_1F1E;
+    if (address == REG_BANK_ENABLE) return 32'h0000_000F;
     if (address >= REG_ROOT_U && address < REG_ROOT_WIN) return 32'h0001_0001;
     if (address >= REG_ROOT_WIN && address < 8'h20) return 32'h0000_0008;
     return 32'h0;
@@ -241,10 +248,24 @@ module prach_top_tb;
                      word, word[62:57], $signed(word[56:52]), word[51:32], word[31:0]);
   endfunction
 
+  // The words of a race occasion are kept until its end word, then matched
+  // against the outcomes under the old and the new register value.
+  bit race_capture = 1'b0;
+  logic [63:0] race_words [$];
+
   function automatic void report_accepted(input logic [63:0] word);
     logic [63:0] expected;
     longint unsigned latency;
     words_received++;
+    if (race_capture) begin
+      race_words.push_back(word);
+      if (word[63]) begin
+        end_words_received++;
+        dropped_since_reset += word[31:24];
+        race_capture = 1'b0;
+      end
+      return;
+    end
     if (expect_queue.size() == 0) begin
       $display("unexpected report %s", describe(word));
       fail($sformatf("report word %0d arrived with none expected", words_received));
@@ -569,7 +590,8 @@ module prach_top_tb;
   // ingress driver
   longint unsigned last_rx_cycle = 0;
 
-  task automatic send_words(input int unsigned first, input int unsigned count, output bit done);
+  task automatic send_words(input int unsigned first, input int unsigned count, output bit done,
+                            input bit mark_last = 1'b1);
     int unsigned generation;
     int unsigned sent;
     generation = traffic_generation;
@@ -587,7 +609,7 @@ module prach_top_tb;
       end
       rx_valid = 1'b1;
       rx_data = rx_mem[first + sent];
-      rx_last = (sent == count - 1);
+      rx_last = mark_last && (sent == count - 1);
       forever begin
         @(posedge clk);
         if (generation != traffic_generation) begin
@@ -635,6 +657,21 @@ module prach_top_tb;
     end
   endfunction
 
+  // A case whose occasions can end in one of two ways takes its expected words
+  // group by group, in script order, with occasion numbers as written.
+  bit grouped_expect = 1'b0;
+  int unsigned next_group = 0;
+
+  function automatic void queue_next_group();
+    if (next_group >= group_count) begin
+      fail($sformatf("no expected reports for group %0d", next_group));
+    end
+    for (int unsigned n = 0; n < group_length[next_group]; n++) begin
+      expect_queue.push_back(expect_mem[1 + group_first[next_group] + n]);
+    end
+    next_group++;
+  endfunction
+
   // one whole occasion; returns when its last word is accepted
   task automatic send_occasion(input int unsigned index, input int group, output bit done);
     send_words(index * OCCASION_WORDS, OCCASION_WORDS, done);
@@ -659,7 +696,7 @@ module prach_top_tb;
       folder = "tests/cases/traffic";
     end else if (test_name == "workload" || test_name == "doppler" || test_name == "zones" ||
                  test_name == "stall" || test_name == "saturation" || test_name == "ingress" ||
-                 test_name == "counters") begin
+                 test_name == "counters" || test_name == "bank_enable") begin
       folder = {"tests/cases/", test_name};
     end else begin
       fail($sformatf("unknown test %s", test_name));
@@ -738,6 +775,7 @@ module prach_top_tb;
           end
           send_occasion(argument, -1, done);
           if (!done) fail($sformatf("occasion %0d was not sent", argument));
+          if (grouped_expect) queue_next_group();
           send_count++;
         end
         OP_WAIT: begin
@@ -758,6 +796,19 @@ module prach_top_tb;
           while (cycles_since_release < data) @(posedge clk);
           if (first_start_ns < 0.0) first_start_ns = $realtime;
           last_start_ns = $realtime;
+        end
+        OP_RACE: begin
+          race_occasion(argument[23:16], int'(argument[15:8]), argument[7:0], data);
+        end
+        OP_CORE_RESET: begin
+          wait_for_reports("before a core reset");
+          apply_reset(CORE_SIDE, 1'b1);
+        end
+        OP_WAIT_OCCASIONS: begin
+          while (end_words_received < data) @(posedge clk);
+        end
+        OP_WAIT_PENDING: begin
+          while (rpt_valid !== 1'b1) @(posedge clk);
         end
         OP_SEND_MALFORMED: begin
           send_words(argument * OCCASION_WORDS, data, done);
@@ -781,6 +832,227 @@ module prach_top_tb;
         fail($sformatf("%s: %0d expected report words never arrived", where, expect_queue.size()));
       end
     end
+  endtask
+
+  // A write raced against the shadow edge of an occasion that starts from idle.
+  // The bench raises reg_req just after a host_clk edge h0, so the host side
+  // takes it on the next edge h1 and the write is performed a fixed number of
+  // clk cycles after c1, the first clk edge after h1. From idle the shadow is
+  // taken a fixed number of cycles after the edge L on which the last word
+  // transfers. The offset c1 - L in clk cycles therefore sets the write against
+  // the shadow edge to the cycle. h1 is kept clear of every clk edge, so no
+  // synchronizer flop samples on a changing input.
+  localparam int RACE_SEARCH = 0;
+  localparam int RACE_BEFORE = 1;
+  localparam int RACE_ON_EDGE = 2;
+  localparam int RACE_LOW = -16;
+  localparam int RACE_HIGH = 16;
+  localparam longint EDGE_GUARD_PS = 500;
+  localparam longint HOST_PERIOD_PS = 20_000;
+  localparam longint DRIVE_DELAY_PS = 100;
+
+  // Offsets up to race_low have given the new value, from race_high on the old.
+  int race_low = RACE_LOW;
+  int race_high = RACE_HIGH;
+  bit race_low_seen = 1'b0;
+  bit race_high_seen = 1'b0;
+
+  // edge times
+  longint clk_edge_ps = 0;
+  longint clk_period_ps = 0;
+  longint host_edge_ps = 0;
+
+  // $realtime is read on its own, because inside a wider expression Verilator takes it in whole ns.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_edge_ps;
+    clk_edge_ps = now_ps();
+  end
+
+  always @(posedge host_clk) begin
+    host_edge_ps = now_ps();
+  end
+
+  function automatic bit race_matches(input int unsigned group);
+    if (race_words.size() != group_length[group]) return 1'b0;
+    foreach (race_words[n]) begin
+      if (race_words[n] !== expect_mem[1 + group_first[group] + n]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+`ifdef RTL_PROBES
+  // The clk edge on which the raced write is performed and the one on which
+  // the sequencer loads its shadow, as the design sees them. These look inside
+  // dut, which a flat netlist cannot give and sign-off's bench rules forbid,
+  // so only a build of the RTL with RTL_PROBES defined has them (for example
+  // verilator -DRTL_PROBES with the files of designs/prach_top.json, run with
+  // +test=bank_enable).
+  logic [7:0] probe_address = 8'h00;
+  longint probe_write_cycle = -1;
+  longint probe_load_cycle = -1;
+  longint race_low_distance = 0;
+  longint race_high_distance = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_regfile.access_valid && dut.u_regfile.access_write && dut.u_regfile.access_addr == probe_address) begin
+      probe_write_cycle = longint'(cycle) + 1;
+    end
+    if (dut.u_sequencer.shadow_load) begin
+      probe_load_cycle = longint'(cycle) + 1;
+    end
+  end
+`endif
+
+  task automatic race_occasion(input logic [7:0] address, input int placement, input int unsigned index,
+                               input logic [31:0] value);
+    int offset;
+    int unsigned old_group;
+    int unsigned new_group;
+    bit done;
+    bit took_old;
+    string name;
+    longint start_ps;
+    longint before_ps;
+    longint take_ps;
+    longint phase_ps;
+    longint core_edge_ps;
+    longint last_edge_ps;
+    longint present_ps;
+    name = $sformatf("write of register %02h", address);
+
+    // the offset of this trial
+    if (placement == RACE_SEARCH) begin
+      offset = (race_low + race_high) >>> 1;
+    end else begin
+      if (!race_low_seen || !race_high_seen || race_high - race_low != 1) begin
+        fail($sformatf("the search did not close on the shadow edge (offsets %0d to %0d)", race_low, race_high));
+      end
+      offset = (placement == RACE_BEFORE) ? race_low : race_high;
+    end
+    old_group = next_group;
+    new_group = next_group + 1;
+    next_group += 2;
+    if (new_group >= group_count) fail("no expected reports for a race");
+
+    // from idle, with all but the last word in
+    wait_for_reports("before a race");
+    repeat (200) @(posedge clk);
+`ifdef RTL_PROBES
+    probe_address = address;
+    probe_write_cycle = -1;
+    probe_load_cycle = -1;
+`endif
+    race_words.delete();
+    race_capture = 1'b1;
+    send_words(index * OCCASION_WORDS, OCCASION_WORDS - 1, done, 1'b0);
+    if (!done) fail($sformatf("race occasion %0d was not sent", index));
+
+    // the first host_clk edge h0 that leaves room for the last word and keeps h1 clear of clk edges
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    start_ps = now_ps();
+    before_ps = host_edge_ps;
+    forever begin
+      before_ps += HOST_PERIOD_PS;
+      take_ps = before_ps + 2 * HOST_PERIOD_PS;
+      phase_ps = (take_ps - clk_edge_ps) % clk_period_ps;
+      core_edge_ps = take_ps + clk_period_ps - phase_ps;
+      last_edge_ps = core_edge_ps - longint'(offset) * clk_period_ps;
+      present_ps = last_edge_ps - clk_period_ps + DRIVE_DELAY_PS;
+      if (before_ps > start_ps && present_ps > start_ps && phase_ps >= EDGE_GUARD_PS &&
+          phase_ps <= clk_period_ps - EDGE_GUARD_PS) begin
+        break;
+      end
+    end
+
+    if (verbose) begin
+      $display("race plan: now %0d clk edge %0d period %0d host edge %0d, h0 %0d h1 %0d c1 %0d L %0d", start_ps, clk_edge_ps,
+               clk_period_ps, host_edge_ps, before_ps + HOST_PERIOD_PS, take_ps, core_edge_ps, last_edge_ps);
+    end
+    fork
+      begin
+        #(real'(before_ps + 1000 - now_ps()) / 1000.0);
+        write_register(address, value);
+      end
+      begin
+        #(real'(present_ps - now_ps()) / 1000.0);
+        rx_valid = 1'b1;
+        rx_data = rx_mem[index * OCCASION_WORDS + OCCASION_WORDS - 1];
+        rx_last = 1'b1;
+        @(posedge clk);
+        if (now_ps() != last_edge_ps || rx_ready !== 1'b1) begin
+          fail($sformatf("the last word of a race did not transfer on its planned edge at %0d ps", last_edge_ps));
+        end
+        #(DRIVE_DELAY_NS);
+        rx_valid = 1'b0;
+        rx_last = 1'b0;
+      end
+      begin
+        #(real'(take_ps - now_ps()) / 1000.0);
+        @(posedge clk);
+        if (now_ps() != core_edge_ps) begin
+          fail($sformatf("the first clk edge after %0d ps came at %0d ps, not at %0d ps", take_ps, now_ps(), core_edge_ps));
+        end
+      end
+    join
+
+    // which value the occasion took
+    while (race_capture) @(posedge clk);
+    took_old = race_matches(old_group);
+    if (took_old == race_matches(new_group)) begin
+      foreach (race_words[n]) $display("  received %s", describe(race_words[n]));
+      fail($sformatf("race occasion with a %s gave the reports of neither value", name));
+    end
+    $display("%s, first clk edge after the request %0d cycles after the last word: occasion took the %s value",
+             name, offset, took_old ? "old" : "new");
+`ifdef RTL_PROBES
+    $display("probe: write performed %0d cycles after the shadow load", probe_write_cycle - probe_load_cycle);
+    if (probe_write_cycle < 0 || probe_load_cycle < 0) fail("probe: write or shadow load not seen");
+    if (took_old != (probe_write_cycle >= probe_load_cycle)) begin
+      fail("probe: the value taken disagrees with the order of the write and the shadow load");
+    end
+`endif
+
+    case (placement)
+      RACE_SEARCH: begin
+        if (took_old) begin
+          race_high = offset;
+          race_high_seen = 1'b1;
+`ifdef RTL_PROBES
+          race_high_distance = probe_write_cycle - probe_load_cycle;
+`endif
+        end else begin
+          race_low = offset;
+          race_low_seen = 1'b1;
+`ifdef RTL_PROBES
+          race_low_distance = probe_write_cycle - probe_load_cycle;
+`endif
+        end
+      end
+      RACE_BEFORE: begin
+        if (took_old) fail($sformatf("a %s one cycle before the shadow edge took the old value", name));
+`ifdef RTL_PROBES
+        if (race_low_distance != -1 || race_high_distance != 0) begin
+          fail($sformatf("probe: the search closed with writes %0d and %0d cycles after the shadow load, not -1 and 0",
+                         race_low_distance, race_high_distance));
+        end
+        if (probe_write_cycle - probe_load_cycle != -1) fail("probe: this write was not one cycle before the shadow load");
+`endif
+      end
+      default: begin
+        if (!took_old) fail($sformatf("a %s on the shadow edge took the new value", name));
+`ifdef RTL_PROBES
+        if (probe_write_cycle != probe_load_cycle) fail("probe: this write was not on the shadow load's edge");
+        $display("probe: write and shadow load on the same clk edge");
+`endif
+      end
+    endcase
   endtask
 
   // traffic of the reset runs
@@ -1140,7 +1412,7 @@ module prach_top_tb;
     logic [31:0] patterns [4];
     logic [7:0] unmapped [10];
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
-    unmapped = '{8'h0B, 8'h0C, 8'h0F, 8'h20, 8'h21, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
+    unmapped = '{8'h0C, 8'h0E, 8'h0F, 8'h20, 8'h21, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
 
     // reset values
     check_registers("reset value");
@@ -1248,6 +1520,7 @@ module prach_top_tb;
     ready_random_state = 32'h5bd1_e995 ^ seed;
     if (test_name == "workload") watchdog_ns = 6_000_000;
     if (test_name == "counters") watchdog_ns = 40_000_000;
+    if (test_name == "bank_enable") watchdog_ns = 8_000_000;
     if (test_name == "host_reset" || test_name == "core_reset" || test_name == "reset_min") watchdog_ns = 5_000_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     rx_gaps = (test_name == "ingress" || test_name == "registers" || test_name == "host_reset" ||
@@ -1257,7 +1530,8 @@ module prach_top_tb;
     load_case();
 
     // plain runs check expect.mem in order; the reset runs also reuse it per occasion
-    for (int unsigned n = 1; n <= expect_count; n++) begin
+    grouped_expect = (test_name == "bank_enable");
+    for (int unsigned n = 1; n <= expect_count && !grouped_expect; n++) begin
       expect_queue.push_back(expect_mem[n]);
     end
 
@@ -1280,6 +1554,9 @@ module prach_top_tb;
 
     run_script();
     wait_for_reports("end of script");
+    if (grouped_expect && next_group != group_count) begin
+      fail($sformatf("the script used %0d of the %0d groups of expected words", next_group, group_count));
+    end
     end_words_queued = end_words_received;
     if (test_name == "workload") begin
       print_figures();

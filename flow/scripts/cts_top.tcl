@@ -375,7 +375,7 @@ proc balance_clock_groups {tap_nets target tolerance rounds} {
 # pin's arrival plus the bank's mean latency from its latency sheet.
 # Buffers go on the earlier side until the means meet: on all four bank
 # branches alike, or at the foot of the spine.
-set in [open build/prach_bank/latency_sheet.csv]
+set in [open build/prach_bank_135/latency_sheet.csv]
 foreach line [split [read $in] \n] {
   if {[string match slow,all,* $line]} {
     set bank_latency [lindex [split $line ,] 3]
@@ -421,6 +421,10 @@ for {set level 0} {$level < 2} {incr level} {
     incr fed
   }
   if {$fed == 0} break
+
+  # The moved gates can put a spine net over the fanout limit, and buffers
+  # inserted on stale estimates stop with EST-0104.
+  estimate_parasitics -placement
   split_clock_fanout 8 sg13g2_buf_16
 }
 

@@ -115,7 +115,7 @@ if {$design eq "prach_top"} {
   source flow/scripts/clock_trim.tcl
   set port_flops [get_fanin -to [get_ports {rpt_valid rpt_data[*] rx_ready}] -startpoints_only -only_cells]
   set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock"]
-  set bank_center [bank_sheet_center build/prach_bank/latency_sheet.csv]
+  set bank_center [bank_sheet_center build/prach_bank_135/latency_sheet.csv]
   if {$round == 1} {
     trim_strip_clock $bank_center $port_clock_pins
   } else {
@@ -150,11 +150,13 @@ puts "delay cells made buffers: $unhold"
 # Rerouting the touched nets costs a few tens of ps; with a margin of 0.05 ns
 # sign-off's extraction of the patched top still found two ports 17 and 9 ps
 # short at slow, so the margin is 0.15 ns.
-# The second round keeps the nets as they are.
+# The second round keeps the nets as they are. Its reroute took 0.108 ns
+# from a path that a pin swap had just lifted over a 0.1 ns margin (release
+# 1.2), so its margin is 0.2 ns.
 if {$round == 1} {
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 } else {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 
 # scan data hold

@@ -1,19 +1,19 @@
 # Libraries, corners and design loading shared by every stage
 
 set design $::env(DESIGN)
-set build_dir build/$design
+set build_dir build/${design}_135
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(NUM_CORES)
 
 # macros of each level
-set macro_masters(prach_bank) {RM_IHPSG13_2P_512x32_c2_bm_bist}
-set macro_masters(prach_top) {RM_IHPSG13_1P_512x64_c2_bm_bist prach_bank}
+set macro_masters(prach_bank) {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macro_masters(prach_top) {RM_IHPSG13_1P_256x64_c2_bm_bist prach_bank}
 
 # the bank's views are written by the bank's own flow
 proc macro_views {master corner} {
   if {$master eq "prach_bank"} {
-    return [list build/prach_bank/views/prach_bank.lef build/prach_bank/views/prach_bank_$corner.lib]
+    return [list build/prach_bank_135/views/prach_bank.lef build/prach_bank_135/views/prach_bank_$corner.lib]
   }
   set lib_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   return [list $::sram_dir/lef/$master.lef $::sram_dir/lib/${master}_$lib_corner.lib]

@@ -82,6 +82,7 @@ module prach_top
   logic [15:0]                   threshold;
   logic [9:0]                    scale;
   logic [NUM_BANKS-1:0][4:0]     doppler;
+  logic [NUM_BANKS-1:0]          bank_enable;
   logic [MAX_ROOTS-1:0][9:0]     root_u;
   logic [MAX_ROOTS-1:0][9:0]     root_q;
   logic [MAX_ROOTS-1:0][6:0]     root_zones;
@@ -129,6 +130,7 @@ module prach_top
     .threshold(threshold),
     .scale(scale),
     .doppler(doppler),
+    .bank_enable(bank_enable),
     .root_u(root_u),
     .root_q(root_q),
     .root_zones(root_zones),
@@ -201,6 +203,7 @@ module prach_top
   logic [15:0]               shadow_threshold;
   logic [9:0]                shadow_scale;
   logic [NUM_BANKS-1:0][4:0] shadow_doppler;
+  logic [NUM_BANKS-1:0]      shadow_bank_enable;
   logic [6:0]                pass_zones;
   logic [6:0]                pass_group;
   logic [9:0]                pass_dstart;
@@ -230,6 +233,7 @@ module prach_top
     .threshold(threshold),
     .scale(scale),
     .doppler(doppler),
+    .bank_enable(bank_enable),
     .root_u(root_u),
     .root_q(root_q),
     .root_zones(root_zones),
@@ -239,6 +243,7 @@ module prach_top
     .shadow_threshold(shadow_threshold),
     .shadow_scale(shadow_scale),
     .shadow_doppler(shadow_doppler),
+    .shadow_bank_enable(shadow_bank_enable),
     .pass_zones(pass_zones),
     .pass_group(pass_group),
     .pass_dstart(pass_dstart),
@@ -420,9 +425,16 @@ module prach_top
   assign scan_out[SCAN_WIDTH-1:NUM_BANKS*BANK_SCAN_CHAINS] = '0;
 
   // merge and reports
+  logic [NUM_BANKS-1:0]    merge_valid;
   logic                    report_load;
   logic [REPORT_WIDTH-1:0] report_word;
   logic                    report_space;
+
+  // A masked bank's results stop here, but its done word passes, so the pass still ends when every
+  // bank is done.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_merge_valid
+    assign merge_valid[b] = res_valid[b] && (shadow_bank_enable[b] || res_data[b][RES_DONE]);
+  end
 
   prach_top_merge u_merge (
     .clk(clk),
@@ -432,7 +444,7 @@ module prach_top
     .pass_base(pass_base),
     .pass_final(pass_final),
     .doppler(shadow_doppler),
-    .res_valid(res_valid),
+    .res_valid(merge_valid),
     .res_data(res_data),
     .report_load(report_load),
     .report_word(report_word),

@@ -20,6 +20,7 @@ module prach_top_regfile
   output logic [15:0]                   threshold,
   output logic [9:0]                    scale,
   output logic [NUM_BANKS-1:0][4:0]     doppler,
+  output logic [NUM_BANKS-1:0]          bank_enable,
   output logic [MAX_ROOTS-1:0][9:0]     root_u,
   output logic [MAX_ROOTS-1:0][9:0]     root_q,
   output logic [MAX_ROOTS-1:0][6:0]     root_zones,
@@ -50,6 +51,7 @@ module prach_top_regfile
   logic write_threshold;
   logic write_scale;
   logic write_doppler;
+  logic write_bank_enable;
   logic ncs_clk;
   logic threshold_clk;
   logic scale_clk;
@@ -61,6 +63,7 @@ module prach_top_regfile
   assign write_threshold = write_strobe && (access_addr == REG_THRESHOLD);
   assign write_scale = write_strobe && (access_addr == REG_SCALE);
   assign write_doppler = write_strobe && (access_addr == REG_DOPPLER);
+  assign write_bank_enable = write_strobe && (access_addr == REG_BANK_ENABLE);
 
   prach_clock_gate u_ncs_gate (
     .clk(clk),
@@ -135,6 +138,15 @@ module prach_top_regfile
       for (int b = 0; b < NUM_BANKS; b++) begin
         doppler[b] <= access_wdata[8*b +: 5];
       end
+    end
+  end
+
+  // bank mask
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= '1;
+    end else if (write_bank_enable) begin
+      bank_enable <= access_wdata[NUM_BANKS-1:0];
     end
   end
 
@@ -241,6 +253,9 @@ module prach_top_regfile
       end
       REG_RX_ERRORS: begin
         read_data[15:0] = rx_errors;
+      end
+      REG_BANK_ENABLE: begin
+        read_data[NUM_BANKS-1:0] = bank_enable;
       end
       default: begin
         for (int r = 0; r < MAX_ROOTS; r++) begin

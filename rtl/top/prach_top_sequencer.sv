@@ -18,6 +18,7 @@ module prach_top_sequencer
   input  logic [15:0]                       threshold,
   input  logic [9:0]                        scale,
   input  logic [NUM_BANKS-1:0][4:0]         doppler,
+  input  logic [NUM_BANKS-1:0]              bank_enable,
   input  logic [MAX_ROOTS-1:0][9:0]         root_u,
   input  logic [MAX_ROOTS-1:0][9:0]         root_q,
   input  logic [MAX_ROOTS-1:0][6:0]         root_zones,
@@ -29,6 +30,7 @@ module prach_top_sequencer
   output logic [15:0]                       shadow_threshold,
   output logic [9:0]                        shadow_scale,
   output logic [NUM_BANKS-1:0][4:0]         shadow_doppler,
+  output logic [NUM_BANKS-1:0]              shadow_bank_enable,
   output logic [6:0]                        pass_zones,
   output logic [6:0]                        pass_group,
   output logic [9:0]                        pass_dstart,
@@ -152,6 +154,16 @@ module prach_top_sequencer
       shadow_zones <= root_zones;
       shadow_group <= root_group;
       shadow_dstart <= root_dstart;
+    end
+  end
+
+  // The bank mask is kept off the shadow's clock gate and loads through an enable instead, so that
+  // a metal-only change can build it from plain spare flops on the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_bank_enable <= '1;
+    end else if (shadow_load) begin
+      shadow_bank_enable <= bank_enable;
     end
   end
 

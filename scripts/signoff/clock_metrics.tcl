@@ -7,7 +7,7 @@ source scripts/signoff/flat_design.tcl
 set max_insertion 5.1
 set max_skew 0.8
 set sheet_tolerance 0.150
-set sheet build/prach_bank/latency_sheet.csv
+set sheet build/prach_bank_135/latency_sheet.csv
 if {[info exists ::env(LATENCY_SHEET)]} {
   set sheet $::env(LATENCY_SHEET)
 }

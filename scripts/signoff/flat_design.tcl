@@ -42,8 +42,8 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
 # session's corner: maximum RC at slow, minimum RC at fast.
 set rc_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set files [dict create \
-  TOP_NETLIST build/prach_top/eco/final.v TOP_SPEF build/prach_top/eco/rc/parasitics/$rc_corner.spef \
-  BANK_NETLIST build/prach_bank/eco/final.v BANK_SPEF build/prach_bank/eco/rc/parasitics/$rc_corner.spef]
+  TOP_NETLIST build/prach_top_135/eco/final.v TOP_SPEF build/prach_top_135/eco/rc/parasitics/$rc_corner.spef \
+  BANK_NETLIST build/prach_bank_135/eco/final.v BANK_SPEF build/prach_bank_135/eco/rc/parasitics/$rc_corner.spef]
 foreach name [dict keys $files] {
   if {[info exists ::env($name)]} {
     dict set files $name $::env($name)

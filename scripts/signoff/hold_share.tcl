@@ -1,7 +1,7 @@
 # Hold cells as a share of standard-cell area, counted flat over the top and its bank copies
 # usage: openroad -no_init -no_splash -exit scripts/signoff/hold_share.tcl  (BANK_DB, TOP_DB to override)
 
-set databases [dict create prach_bank build/prach_bank/eco/final.odb prach_top build/prach_top/eco/final.odb]
+set databases [dict create prach_bank build/prach_bank_135/eco/final.odb prach_top build/prach_top_135/eco/final.odb]
 foreach {design name} {prach_bank BANK_DB prach_top TOP_DB} {
   if {[info exists ::env($name)]} {
     dict set databases $design $::env($name)

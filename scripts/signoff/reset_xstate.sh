@@ -3,9 +3,9 @@
 # usage: scripts/signoff/reset_xstate.sh [BANK_NETLIST TOP_NETLIST]
 set -u -o pipefail
 
-bank_netlist=${1:-build/prach_bank/eco/final.v}
-top_netlist=${2:-build/prach_top/eco/final.v}
-work=build/signoff_scripts/reset
+bank_netlist=${1:-build/prach_bank_135/eco/final.v}
+top_netlist=${2:-build/prach_top_135/eco/final.v}
+work=build/signoff_scripts_135/reset
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 

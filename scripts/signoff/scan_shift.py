@@ -240,13 +240,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(CHAIN_COUNT))
     parser.add_argument("--netlist", action="append", help="netlists, block first (default: each level's final.v)")
-    parser.add_argument("--work", default="build/signoff_scripts/scan")
+    parser.add_argument("--work", default="build/signoff_scripts_135/scan")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
     level = arguments.level
     netlists = arguments.netlist or (
-        ["build/prach_bank/eco/final.v"] + (["build/prach_top/eco/final.v"] if level == "prach_top" else []))
+        ["build/prach_bank_135/eco/final.v"] + (["build/prach_top_135/eco/final.v"] if level == "prach_top" else []))
     for path in netlists:
         if not os.path.isfile(path):
             fail(f"cannot read {path}")

@@ -6,7 +6,7 @@ SIGNOFF_MODES ?= func shift
 SIGNOFF_CORNERS ?= slow fast
 
 # the signed-off top layout, and the table of the spares that its patch uses
-TOP_LAYOUT ?= build/prach_top/eco
+TOP_LAYOUT ?= build/prach_top_135/eco
 SPARE_TABLE ?=
 
 .PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells
@@ -16,12 +16,12 @@ signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-b
 scan-shift:
 	@status=0; \
 	python3 scripts/signoff/scan_shift.py prach_bank || status=1; \
-	python3 scripts/signoff/scan_shift.py prach_top --netlist build/prach_bank/eco/final.v \
+	python3 scripts/signoff/scan_shift.py prach_top --netlist build/prach_bank_135/eco/final.v \
 	  --netlist $(TOP_LAYOUT)/final.v || status=1; \
 	exit $$status
 
 reset-xstate:
-	scripts/signoff/reset_xstate.sh build/prach_bank/eco/final.v $(TOP_LAYOUT)/final.v
+	scripts/signoff/reset_xstate.sh build/prach_bank_135/eco/final.v $(TOP_LAYOUT)/final.v
 
 # one sta session for each mode and corner
 flat-timing clock-metrics:

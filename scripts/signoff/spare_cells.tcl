@@ -5,8 +5,8 @@
 
 set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/$level/eco/final.odb"}]
-set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$build/$level/place_global.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/${level}_135/eco/final.odb"}]
+set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$build/${level}_135/place_global.odb"}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/signoff/spare_cells_$level.rpt"}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 

@@ -1,7 +1,7 @@
 # Utilization of the routed bank against its 56% target
 # usage: openroad -no_init -no_splash -exit scripts/signoff/utilization.tcl  (BANK_DB to override the database)
 
-set database build/prach_bank/eco/final.odb
+set database build/prach_bank_135/eco/final.odb
 if {[info exists ::env(BANK_DB)]} {
   set database $::env(BANK_DB)
 }

@@ -1,0 +1,548 @@
+# Clock trim of the top's strip, on sign-off's extraction of the routed top
+#
+# The plan spreads the strip's own flops and RAMs over 0.15 ns at most and
+# puts their mean on the banks' flops. The tree stage balances on estimated
+# wires, which misplace a group by up to 0.27 ns, and the strip came out
+# 0.555 ns wide at sign-off (run s12). On the routed top, timed on sign-off's
+# own extraction, each leaf of the tree whose sinks arrive before the window
+# gets a delay cell at its input, and each bank's clock pin one that centres
+# the bank's flops on the strip's window. The window is CLOCK_TRIM_SPREAD wide
+# and ends at the strip's latest sink; the leaves of the report and
+# ingress-ready flops end at CLOCK_TRIM_PORT_LATEST at most, so that these
+# flops keep their 3.2 ns limit.
+#
+# Needs clock_arrivals.tcl and clock_tree.tcl, and the banks' latency sheet.
+
+# Pads and their delay at the slow corner, driving one clock buffer input
+# beside them. The first round of run v3 (on run s12's routed top) inserted
+# 855 pads with delays from the kit's slow tables at about 20 fF; sign-off's
+# extraction then read each kind 0.026 ns short to 0.085 ns long, with a
+# spread of 0.025 to 0.040 ns, and these are its means. A chain lists its
+# cells from the loads up. The buf_8 is scaled from buf_2 by the tables, and
+# the last four are the tables' delays less 0.03 ns a chain, not measured.
+set ::clock_trim_chains {
+  {sg13g2_buf_8} 0.136
+  {sg13g2_buf_2} 0.175
+  {sg13g2_buf_2 sg13g2_buf_2} 0.255
+  {sg13g2_dlygate4sd1_1} 0.300
+  {sg13g2_buf_2 sg13g2_dlygate4sd1_1} 0.345
+  {sg13g2_dlygate4sd2_1} 0.385
+  {sg13g2_buf_2 sg13g2_dlygate4sd2_1} 0.440
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} 0.570
+  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} 0.650
+  {sg13g2_dlygate4sd3_1} 0.680
+  {sg13g2_buf_2 sg13g2_dlygate4sd3_1} 0.730
+}
+
+# A pad's delay by cell, for the second round's swaps: buf_2, dlygate4sd1
+# and dlygate4sd2 as measured in run v3, the others scaled from buf_2 by
+# the kit's slow tables.
+set ::clock_trim_swaps {
+  sg13g2_buf_8 0.136
+  sg13g2_buf_2 0.175
+  sg13g2_buf_1 0.207
+  sg13g2_dlygate4sd1_1 0.300
+  sg13g2_dlygate4sd2_1 0.385
+  sg13g2_dlygate4sd3_1 0.700
+}
+
+# The chain for a delay between low and high: the one nearest the middle,
+# or, where none fits, the longest below high that gets at least half way
+# to low. An empty list where none serves.
+proc clock_trim_choice {low high} {
+  set middle [expr {($low + $high) / 2.0}]
+  set best {}
+  set best_delay 0.0
+  set best_error ""
+  foreach {cells delay} $::clock_trim_chains {
+    if {$delay > $high + 1e-9} continue
+    set error [expr {abs($delay - $middle)}]
+    if {$best_error eq "" || $error < $best_error - 1e-9} {
+      set best $cells
+      set best_delay $delay
+      set best_error $error
+    }
+  }
+  if {$best eq "" || ($best_delay < $low && $best_delay < 0.5 * $low)} {
+    return {}
+  }
+  return $best
+}
+
+proc clock_trim_pad_delay {cells} {
+  if {[llength $cells] == 0} {
+    return 0.0
+  }
+  foreach {chain delay} $::clock_trim_chains {
+    if {$chain eq $cells} {
+      return $delay
+    }
+  }
+  error "no delay for the chain $cells"
+}
+
+# Leaves of the strip's clk tree at the slow corner: {leaf {pins times}},
+# the leaf being the cell that drives a sink's clock pin.
+proc clock_trim_leaves {} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach pin [clock_sinks] {
+    set time [pin_arrival $pin slow]
+    if {$time eq ""} {
+      # the host clock's flops are not the strip's, and spare flops are
+      # unclocked
+      if {[pin_arrival $pin slow host_clk] ne ""} continue
+      if {[regexp {^spare_c\d+_dfrbpq/CLK$} [get_full_name $pin]]} continue
+      error "no clk arrival at [get_full_name $pin]"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_iterm [$iterm getNet]]
+    if {$driver eq ""} {
+      error "no driver on the clock net of [get_full_name $pin]"
+    }
+    dict lappend leaves [[$driver getInst] getName] [list $iterm $time]
+  }
+  return $leaves
+}
+
+proc clock_trim_summary {leaves} {
+  set times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
+  return [format "%d sinks on %d leaves, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" [llength $times] \
+    [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# Inserts the cells in order at the load pins: the first ends nearest the
+# loads. Returns the names of the new cells.
+proc clock_trim_insert {load_pins x y cells} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clock_trim_pad* [$inst getName]]} {
+      dict set before [$inst getName] 1
+    }
+  }
+  set pins $load_pins
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_trim_pad -net_name clock_trim_net
+    # the next pad drives this one
+    set new ""
+    foreach inst [$block getInsts] {
+      if {[string match clock_trim_pad* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+        set new $inst
+        dict set before [$inst getName] 1
+      }
+    }
+    if {$new eq ""} {
+      error "insert_buffer added no pad at $load_pins"
+    }
+    set pins [list [get_full_name [sta_pin [$new findITerm A]]]]
+  }
+}
+
+# The centre of the banks' flop latencies from their clock pin at the slow
+# corner, from the latency sheet. A bank's flops spread from 0.08 ns before
+# their mean to 0.24 ns after it (run s12's sheet), so the flat skew is least
+# with the centres of the two spreads together, not the means.
+proc bank_sheet_center {sheet} {
+  set in [open $sheet]
+  set center ""
+  foreach line [split [read $in] \n] {
+    if {[string match slow,all,* $line]} {
+      lassign [lrange [split $line ,] 4 5] least latest
+      set center [expr {($least + $latest) / 2.0}]
+    }
+  }
+  close $in
+  if {$center eq ""} {
+    error "no slow,all line in $sheet"
+  }
+  return $center
+}
+
+proc trim_strip_clock {bank_center port_pins} {
+  set port_latest $::env(CLOCK_TRIM_PORT_LATEST)
+  set spread $::env(CLOCK_TRIM_SPREAD)
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach pin $port_pins {
+    dict set ports [get_full_name $pin] 1
+  }
+  set leaves [clock_trim_leaves]
+  puts "clock trim, before: [clock_trim_summary $leaves]"
+  set top [tcl::mathfunc::max {*}[concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]]
+  set bottom [expr {$top - $spread}]
+  puts [format "clock trim window %.3f to %.3f ns, report and ingress-ready flops to %.3f ns" $bottom $top \
+    [expr {min($top, $port_latest)}]]
+
+  set padded 0
+  set at_input 0
+  set cells_added 0
+  set predicted {}
+  set plans {}
+  dict for {leaf sinks} $leaves {
+    set times [lmap sink $sinks {lindex $sink 1}]
+    set leaf_top $top
+    foreach sink $sinks {
+      if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
+        set leaf_top [expr {min($top, $port_latest)}]
+      }
+    }
+    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
+    set low [expr {$leaf_bottom - [tcl::mathfunc::min {*}$times]}]
+    set high [expr {$leaf_top - [tcl::mathfunc::max {*}$times]}]
+    set cells {}
+    if {$low > 0} {
+      set cells [clock_trim_choice $low $high]
+    }
+    set delay [clock_trim_pad_delay $cells]
+    foreach time $times {
+      lappend predicted [expr {$time + $delay}]
+    }
+    if {[llength $cells] > 0} {
+      lappend plans $leaf $cells
+    }
+  }
+  foreach {leaf cells} $plans {
+    set inst [$block findInst $leaf]
+    set sinks [dict get $leaves $leaf]
+    # At the leaf's input where the leaf drives sinks only; otherwise at
+    # the sinks themselves.
+    set output [driver_iterm [[lindex $sinks 0 0] getNet]]
+    # Antenna diodes and the tree builder's dummy loads on the leaf's net
+    # are no loads here.
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] &&
+          ![string match clkload* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    set input ""
+    foreach name {A CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$loads == [llength $sinks] && $input ne "" && ![string match clock_spine* $leaf] && ![string match clock_root* $leaf]} {
+      lassign [iterm_center $input] x y
+      set pins [list [get_full_name [sta_pin $input]]]
+      incr at_input
+    } else {
+      set xs [lmap sink $sinks {lindex [iterm_center [lindex $sink 0]] 0}]
+      set ys [lmap sink $sinks {lindex [iterm_center [lindex $sink 0]] 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set pins [lmap sink $sinks {get_full_name [sta_pin [lindex $sink 0]]}]
+    }
+    clock_trim_insert $pins [um $x] [um $y] $cells
+    incr padded
+    incr cells_added [llength $cells]
+  }
+  set strip_mean [mean $predicted]
+  set strip_center [expr {([tcl::mathfunc::min {*}$predicted] + [tcl::mathfunc::max {*}$predicted]) / 2.0}]
+  puts [format "clock trim: %d leaves padded with %d cells (%d at the leaf's input), predicted %.3f to %.3f ns, mean %.3f ns" \
+    $padded $cells_added $at_input [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $strip_mean]
+
+  # banks: their flops' mean onto the strip's
+  foreach bank [macro_insts prach_bank] {
+    set pin [$bank findITerm clk]
+    set flops [expr {[db_pin_arrival $pin slow] + $bank_center}]
+    set gap [expr {$strip_center - $flops}]
+    set cells {}
+    if {$gap > 0.05} {
+      set cells [clock_trim_choice [expr {$gap - 0.05}] [expr {$gap + 0.05}]]
+    }
+    puts [format "clock trim: %s flops centred at %.3f ns, %.3f ns before the strip's centre: %s" [$bank getName] $flops $gap \
+      [expr {[llength $cells] ? $cells : "no pad"}]]
+    if {[llength $cells] == 0} continue
+    set driver [driver_iterm [$pin getNet]]
+    lassign [iterm_center $driver] x y
+    clock_trim_insert [list [get_full_name [sta_pin $pin]]] [um $x] [um $y] $cells
+  }
+}
+
+# The pads of a leaf, from its loads up: the leaf itself where a pad drives
+# the sinks, then the pads on its clock input.
+proc clock_trim_pads_of {inst} {
+  set pads {}
+  if {[string match clock_trim_pad* [$inst getName]]} {
+    lappend pads $inst
+  }
+  while {1} {
+    set input ""
+    foreach name {A CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} break
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq "" || ![string match clock_trim_pad* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    lappend pads $inst
+  }
+  return $pads
+}
+
+# The cell of the swap list whose delay change from the current cell comes
+# nearest the middle of low and high, preferring those not past high.
+proc clock_trim_swap_choice {current low high} {
+  if {![dict exists $::clock_trim_swaps $current]} {
+    return $current
+  }
+  set now [dict get $::clock_trim_swaps $current]
+  set middle [expr {($low + $high) / 2.0}]
+  set best $current
+  set best_key ""
+  foreach {cell delay} $::clock_trim_swaps {
+    set change [expr {$delay - $now}]
+    set key [list [expr {$change > $high + 1e-9}] [expr {abs($change - $middle)}]]
+    if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1] - 1e-9)} {
+      set best $cell
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+# The chain of cells for a leaf in a later pass: among the chains measured
+# before and those one resize away from the current one, the one that puts
+# the leaf's sinks nearest the window. An untried resize shifts them by the
+# change of the cells' delays above, scaled by the slope that the leaf's
+# last single resize showed.
+proc clock_trim_best_config {config least latest tried bottom top} {
+  set scale 1.0
+  set last [lindex $tried end]
+  foreach entry [lreverse [lrange $tried 0 end-1]] {
+    set differ {}
+    foreach a [lindex $last 0] b [lindex $entry 0] {
+      if {$a ne $b} {
+        lappend differ [list $a $b]
+      }
+    }
+    if {[llength $differ] != 1} continue
+    lassign [lindex $differ 0] a b
+    if {![dict exists $::clock_trim_swaps $a] || ![dict exists $::clock_trim_swaps $b]} continue
+    set table [expr {[dict get $::clock_trim_swaps $a] - [dict get $::clock_trim_swaps $b]}]
+    if {abs($table) > 0.01} {
+      set scale [expr {min(4.0, max(0.5, ([lindex $last 2] - [lindex $entry 2]) / $table))}]
+    }
+    break
+  }
+  set measured [dict create]
+  foreach entry $tried {
+    dict set measured [lindex $entry 0] [lrange $entry 1 2]
+  }
+  set best $config
+  set best_distance [clock_trim_distance [list $least $latest] $bottom $top]
+  set candidates [dict keys $measured]
+  for {set i 0} {$i < [llength $config]} {incr i} {
+    set now [lindex $config $i]
+    if {![dict exists $::clock_trim_swaps $now]} continue
+    foreach {cell delay} $::clock_trim_swaps {
+      if {$cell ne $now} {
+        lappend candidates [lreplace $config $i $i $cell]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    if {[dict exists $measured $candidate]} {
+      lassign [dict get $measured $candidate] cell_least cell_latest
+    } else {
+      set shift 0.0
+      foreach a $candidate b $config {
+        if {$a ne $b} {
+          set shift [expr {$shift + $scale * ([dict get $::clock_trim_swaps $a] - [dict get $::clock_trim_swaps $b])}]
+        }
+      }
+      set cell_least [expr {$least + $shift}]
+      set cell_latest [expr {$latest + $shift}]
+    }
+    set distance [clock_trim_distance [list $cell_least $cell_latest] $bottom $top]
+    if {$distance < $best_distance - 0.005} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Second round, on sign-off's extraction of the first: resizing only, so
+# that every net keeps its extracted parasitics and each pass is timed as
+# sign-off times it. The window ends at the latest sink of the leaves
+# without a pad. In the first pass each leaf outside the window has the pads
+# of its chain resized, from its loads up, by the delays above; in later
+# passes one pad of its chain, chosen by what the leaf's earlier passes
+# measured; at the end each leaf keeps the chain that put it nearest the
+# window. The banks' pads centre their flops on the strip's. In run v4, a
+# single pass on the delays above left leaves up to 0.24 ns off, where a
+# first-round pad had been legalized away from its leaf; in run v5, passes
+# without the measured history swapped one leaf to and fro; in run v6,
+# passes that resized only the pad nearest the loads left 20 leaves outside
+# the window.
+proc clock_trim_distance {times low_limit high_limit} {
+  set low [expr {$low_limit - [tcl::mathfunc::min {*}$times]}]
+  set high [expr {$high_limit - [tcl::mathfunc::max {*}$times]}]
+  return [expr {max(0.0, $low) + max(0.0, -$high)}]
+}
+
+proc retrim_strip_clock {bank_center port_pins} {
+  set port_latest $::env(CLOCK_TRIM_PORT_LATEST)
+  set spread $::env(CLOCK_TRIM_SPREAD)
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach pin $port_pins {
+    dict set ports [get_full_name $pin] 1
+  }
+  set leaves [clock_trim_leaves]
+  puts "clock retrim, before: [clock_trim_summary $leaves]"
+  set pads [dict create]
+  set natural {}
+  set leaf_tops [dict create]
+  dict for {leaf sinks} $leaves {
+    set chain [clock_trim_pads_of [$block findInst $leaf]]
+    dict set pads $leaf $chain
+    if {[llength $chain] == 0} {
+      lappend natural {*}[lmap sink $sinks {lindex $sink 1}]
+    }
+  }
+  set top [tcl::mathfunc::max {*}$natural]
+  set bottom [expr {$top - $spread}]
+  # A port leaf's window ends at its cap, so no pass pushes it up towards
+  # the strip's window: in run s13 that, and the reroute after it, took
+  # these flops from 3.053 ns to 3.172.
+  set leaf_bottoms [dict create]
+  dict for {leaf sinks} $leaves {
+    dict set leaf_tops $leaf $top
+    foreach sink $sinks {
+      if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
+        dict set leaf_tops $leaf [expr {min($top, $port_latest)}]
+      }
+    }
+    dict set leaf_bottoms $leaf [expr {min($bottom, [dict get $leaf_tops $leaf] - $spread)}]
+  }
+  puts [format "clock retrim window %.3f to %.3f ns" $bottom $top]
+  # history: leaf -> list of {cells of its chain, least and latest arrival}
+  set history [dict create]
+  for {set pass 0} {$pass < 5} {incr pass} {
+    if {$pass > 0} {
+      set leaves [clock_trim_leaves]
+    }
+    set swapped 0
+    set outside 0
+    set times_all {}
+    dict for {leaf sinks} $leaves {
+      set times [lmap sink $sinks {lindex $sink 1}]
+      lappend times_all {*}$times
+      set chain [dict get $pads $leaf]
+      if {[llength $chain] == 0} continue
+      set config [lmap inst $chain {[$inst getMaster] getName}]
+      set least [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      dict lappend history $leaf [list $config $least $latest]
+      set leaf_top [dict get $leaf_tops $leaf]
+      set leaf_bottom [dict get $leaf_bottoms $leaf]
+      set low [expr {$leaf_bottom - $least}]
+      set high [expr {$leaf_top - $latest}]
+      if {$low <= 1e-9 && $high >= -1e-9} continue
+      incr outside
+      if {$pass == 0} {
+        set change 0.0
+        foreach inst $chain {
+          if {$low - $change <= 1e-9 && $high - $change >= -1e-9} break
+          set now [[$inst getMaster] getName]
+          set cell [clock_trim_swap_choice $now [expr {$low - $change}] [expr {$high - $change}]]
+          if {$cell ne $now} {
+            replace_cell [$inst getName] $cell
+            set change [expr {$change + [dict get $::clock_trim_swaps $cell] - [dict get $::clock_trim_swaps $now]}]
+            incr swapped
+          }
+        }
+        continue
+      }
+      set best [clock_trim_best_config $config $least $latest [dict get $history $leaf] $leaf_bottom $leaf_top]
+      if {$best ne $config} {
+        foreach inst $chain cell $best now $config {
+          if {$cell ne $now} {
+            replace_cell [$inst getName] $cell
+            incr swapped
+          }
+        }
+      }
+    }
+    set strip_center [expr {([tcl::mathfunc::min {*}$times_all] + [tcl::mathfunc::max {*}$times_all]) / 2.0}]
+    puts [format "clock retrim pass %d: %s; %d leaves outside the window, %d pads resized" $pass \
+      [clock_trim_summary $leaves] $outside $swapped]
+
+    foreach bank [macro_insts prach_bank] {
+      set pin [$bank findITerm clk]
+      set flops [expr {[db_pin_arrival $pin slow] + $bank_center}]
+      set gap [expr {$strip_center - $flops}]
+      set pad [[driver_iterm [$pin getNet]] getInst]
+      if {![string match clock_trim_pad* [$pad getName]]} {
+        puts [format "clock retrim: %s flops centred at %.3f ns, %+.3f ns from the strip's centre, no pad" [$bank getName] $flops $gap]
+        continue
+      }
+      set current [[$pad getMaster] getName]
+      set cell $current
+      if {abs($gap) > 0.03} {
+        set cell [clock_trim_swap_choice $current [expr {$gap - 0.03}] [expr {$gap + 0.03}]]
+      }
+      puts [format "clock retrim: %s flops centred at %.3f ns, %+.3f ns from the strip's centre: %s to %s" [$bank getName] $flops $gap \
+        $current $cell]
+      if {$cell ne $current} {
+        replace_cell [$pad getName] $cell
+        incr swapped
+      }
+    }
+    if {$swapped == 0} break
+  }
+
+  # each leaf back to the best chain it was measured with
+  set leaves [clock_trim_leaves]
+  set restored 0
+  dict for {leaf sinks} $leaves {
+    set chain [dict get $pads $leaf]
+    if {[llength $chain] == 0 || ![dict exists $history $leaf]} continue
+    set times [lmap sink $sinks {lindex $sink 1}]
+    set leaf_top [dict get $leaf_tops $leaf]
+    set leaf_bottom [dict get $leaf_bottoms $leaf]
+    set config [lmap inst $chain {[$inst getMaster] getName}]
+    set best $config
+    set best_distance [clock_trim_distance $times $leaf_bottom $leaf_top]
+    foreach entry [dict get $history $leaf] {
+      lassign $entry cells entry_least entry_latest
+      set distance [clock_trim_distance [list $entry_least $entry_latest] $leaf_bottom $leaf_top]
+      if {$distance < $best_distance - 0.005} {
+        set best $cells
+        set best_distance $distance
+      }
+    }
+    if {$best ne $config} {
+      foreach inst $chain cell $best now $config {
+        if {$cell ne $now} {
+          replace_cell [$inst getName] $cell
+        }
+      }
+      incr restored
+    }
+  }
+  puts "clock retrim: $restored leaves restored to their best measured chain"
+  set leaves [clock_trim_leaves]
+  dict for {leaf sinks} $leaves {
+    set times [lmap sink $sinks {lindex $sink 1}]
+    set distance [clock_trim_distance $times [dict get $leaf_bottoms $leaf] [dict get $leaf_tops $leaf]]
+    if {$distance <= 0.0} continue
+    set chain [dict get $pads $leaf]
+    puts [format "clock retrim: leaf %s outside by %.3f ns, %.3f to %.3f ns, pads %s" $leaf $distance \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lmap inst $chain {[$inst getMaster] getName}]]
+  }
+  puts "clock retrim, after: [clock_trim_summary $leaves]"
+}

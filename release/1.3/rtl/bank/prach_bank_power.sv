@@ -1,0 +1,139 @@
+// Power and delay profile
+// Each last-stage butterfly gives bins c and c+512, which go to row c of profile RAMs 0 and 1.
+// Antenna 0 writes |y|^2. Antenna 1 reads the row three cycles ahead, adds, writes back and
+// sums the finished bins into the noise sum. Squares are built from byte products, so no cycle
+// holds a full 16x16 product.
+module prach_bank_power (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // last FFT stage
+  input  logic        ahead_valid,
+  input  logic        ahead_first,
+  input  logic        antenna,
+  input  logic        y_valid,
+  input  logic        y_swap,
+  input  logic [31:0] y_even,
+  input  logic [31:0] y_odd,
+
+  // profile RAMs
+  output logic        read,
+  output logic [8:0]  read_row,
+  input  logic [31:0] ram0_rdata,
+  input  logic [31:0] ram1_rdata,
+  output logic        write,
+  output logic [8:0]  write_row,
+  output logic [31:0] ram0_wdata,
+  output logic [31:0] ram1_wdata,
+
+  // noise sum of the finished profile
+  output logic [41:0] noise
+);
+
+  // control
+  logic       first_y;
+  logic [2:0] valid;
+  logic [2:0] first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_y <= 1'b0;
+      valid <= '0;
+      first <= '0;
+      read <= 1'b0;
+      write <= 1'b0;
+    end else begin
+      first_y <= ahead_valid && ahead_first;
+      valid <= {valid[1:0], y_valid};
+      first <= {first[1:0], first_y};
+      read <= ahead_valid && antenna;
+      write <= valid[1];
+    end
+  end
+
+  // clock gate
+  logic gated_clk;
+  logic datapath_enable;
+
+  assign datapath_enable = ahead_valid || y_valid || (|valid);
+
+  prach_clock_gate u_datapath_gate (
+    .clk(clk),
+    .enable(datapath_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // read rows
+  always_ff @(posedge gated_clk) begin
+    if (ahead_valid) begin
+      read_row <= ahead_first ? 9'd0 : read_row + 9'd1;
+    end
+  end
+
+  // partial squares
+  logic [31:0] low_word;
+  logic [31:0] high_word;
+
+  assign low_word = y_swap ? y_odd : y_even;
+  assign high_word = y_swap ? y_even : y_odd;
+
+  // byte products: y^2 = h^2 x 2^16 + h l x 2^9 + l^2 with h the signed high byte
+  logic signed [15:0] component [4];
+  logic [14:0]        high_square [4];
+  logic signed [15:0] mixed [4];
+  logic [15:0]        low_square [4];
+
+  assign component[0] = low_word[15:0];
+  assign component[1] = low_word[31:16];
+  assign component[2] = high_word[15:0];
+  assign component[3] = high_word[31:16];
+
+  always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      high_square[n] <= 15'(signed'(component[n][15:8]) * signed'(component[n][15:8]));
+      mixed[n] <= 16'(signed'(component[n][15:8]) * signed'({1'b0, component[n][7:0]}));
+      low_square[n] <= component[n][7:0] * component[n][7:0];
+    end
+  end
+
+  // bin powers
+  logic [31:0] square [4];
+  logic [30:0] power_low;
+  logic [30:0] power_high;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      square[n] = (32'(high_square[n]) << 16) + (32'(mixed[n]) << 9) + 32'(low_square[n]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    power_low <= 31'(square[0] + square[1]);
+    power_high <= 31'(square[2] + square[3]);
+  end
+
+  // accumulate and write back
+  logic [31:0] old_low;
+  logic [31:0] old_high;
+
+  assign old_low = antenna ? ram0_rdata : 32'd0;
+  assign old_high = antenna ? ram1_rdata : 32'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (valid[1]) begin
+      write_row <= first[1] ? 9'd0 : write_row + 9'd1;
+    end
+    ram0_wdata <= old_low + 32'(power_low);
+    ram1_wdata <= old_high + 32'(power_high);
+  end
+
+  // noise sum
+  always_ff @(posedge gated_clk) begin
+    if (valid[2] && antenna) begin
+      noise <= (first[2] ? 42'd0 : noise) + 42'(ram0_wdata) + 42'(ram1_wdata);
+    end
+  end
+
+endmodule

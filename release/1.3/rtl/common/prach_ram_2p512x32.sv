@@ -1,0 +1,57 @@
+// Two-port 512x32 RAM, port A reads and port B writes, with read capture register
+module prach_ram_2p512x32 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [8:0]  read_addr,
+  output logic [31:0] rdata,
+  input  logic        write,
+  input  logic [8:0]  write_addr,
+  input  logic [31:0] wdata
+);
+
+  logic [31:0] ram_dout;
+  logic [31:0] unused_b_dout;
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(read),
+    .A_WEN(1'b0),
+    .A_REN(read),
+    .A_ADDR(read_addr),
+    .A_DIN(32'd0),
+    .A_DLY(1'b1),
+    .A_DOUT(ram_dout),
+    .A_BM(32'd0),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(write),
+    .B_WEN(write),
+    .B_REN(1'b0),
+    .B_ADDR(write_addr),
+    .B_DIN(wdata),
+    .B_DLY(1'b1),
+    .B_DOUT(unused_b_dout),
+    .B_BM(32'hFFFF_FFFF),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(9'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  // the macro's slow clock-to-output leaves no room for logic before this register
+  always_ff @(posedge clk) begin
+    rdata <= ram_dout;
+  end
+
+endmodule

@@ -1,79 +1,0 @@
-# Hypothesis bank, hardened and placed four times at the top
-include = "signoff/prach_bank.limits.toml"
-design = "designs/prach_bank.json"
-
-# The signed-off layout is the ECO'd one; the flow's parasitics stage runs
-# this configuration with -D layout=build/prach_bank and --only parasitics
-# to time the ECO on sign-off's own extraction of the routed bank.
-[vars]
-layout = "build/prach_bank/eco"
-
-[files]
-synth = "build/prach_bank/synth.v"
-odb = "$layout/final.odb"
-gds = "$layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/prach_bank.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/prach_bank.sdc"]
-
-# Port budgets as derived in the bank's constraints. The top's share of each
-# boundary path is the port delay, and the bank keeps the rest of the period.
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 3.5]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "res_*"
-modes = ["func"]
-output_ns = [0.0, 4.5]
-load_ff = 50
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-# Activity for power from the workload's two whole periods of R = 8 occasions
-# at one occasion per millisecond, as the workload run marks them. The reset,
-# the closing R = 1 occasion and the drain after it are left out.
-[power]
-workload = "test=workload"
-from_ns = "sustained_from_ns"
-to_ns = "sustained_to_ns"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# the bench tests the bank where it stands, inside the top's RTL
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties scan_out low"
-
-# Inputs that the bank's logic does not read
-[[allow]]
-what = "unread_input"
-names = ["bc_ctrl[7]", "bc_ctrl[8]", "bc_ctrl[9]", "bc_ctrl[11]", "test_mode"]
-reason = "the root field of bc_ctrl is for the top's bookkeeping, since the top knows which root each pass belongs to; the last flag feeds only an RTL assertion; the bank has no reset synchronizer to bypass, so test_mode reaches nothing and stays a port only to keep the test interface of both levels alike"

@@ -1,0 +1,15 @@
+# Top level of the 135 MHz grade with the bench runs too long for CI
+#
+# Run its function checks with make bench-long, which runs
+#   signoff run -j 4 signoff/prach_top_135_long.toml --only lock,design,bench,coverage,mutants --out build/bench_long_135
+# The counters run takes about 30 ms of simulated time (3.6 million clk
+# cycles), so every mutant would spend about 20 s more in it.
+include = "signoff/prach_top_135.toml"
+name = "prach_top_135-long"
+
+# DROPPED counted up to its saturation
+[[extra_bench]]
+top = "prach_top_tb"
+files = ["tb/prach_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counters"]

@@ -1,90 +1,0 @@
-# Checks of the top level shared by its configurations: modes, ports, macros, crossings
-include = "signoff/prach_top.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/prach_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/prach_top.sdc"]
-
-# Ports that the limits leave out in func: scan ports take the budgets of the
-# interfaces beside them, and every input has the same driver.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 3.3]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.2]
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_2"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "prach_bank"
-lef = "$bank_views/prach_bank.lef"
-gds = "build/prach_bank/eco/final.gds"
-lib = { slow = "$bank_views/prach_bank_slow.lib", typical = "$bank_views/prach_bank_typ.lib", fast = "$bank_views/prach_bank_fast.lib" }
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "host_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "host_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets inactive while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host_bridge.host_request"]
-reason = "the host's request level enters the core through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host_bridge.core_ack"]
-reason = "the core's acknowledge level returns to the host through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_bridge.host_write", "u_host_bridge.host_addr", "u_host_bridge.host_wdata"]
-reason = "held from before the request rises until the acknowledge falls, and copied by the core only on the synchronized request edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_bridge.core_rdata"]
-reason = "loaded one core cycle before the acknowledge rises and held until the next read, and sampled by the host only on the synchronized acknowledge"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties the top's scan_out bits low"
-
-# Register-port bits that no register holds
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register of the map has a field above bit 28, so a write's top three data bits are ignored, as the register map states"
-
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[29]", "reg_rdata[31]"]
-reason = "bits 29 and 31 read 0 from every register: ID (0x50524348) has them clear and no other field reaches them"
