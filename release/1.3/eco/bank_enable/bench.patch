@@ -486,12 +486,12 @@ index e627bc8..ecbd74f 100644
    task automatic send_occasion(input int unsigned index, input int group, output bit done);
      send_words(index * OCCASION_WORDS, OCCASION_WORDS, done);
 @@ -659,7 +696,7 @@ module prach_top_tb;
-       folder = "release/1.3/tests/cases/traffic";
+       folder = "tests/cases/traffic";
      end else if (test_name == "workload" || test_name == "doppler" || test_name == "zones" ||
                   test_name == "stall" || test_name == "saturation" || test_name == "ingress" ||
 -                 test_name == "counters") begin
 +                 test_name == "counters" || test_name == "bank_enable") begin
-       folder = {"release/1.3/tests/cases/", test_name};
+       folder = {"tests/cases/", test_name};
      end else begin
        fail($sformatf("unknown test %s", test_name));
 @@ -738,6 +775,7 @@ module prach_top_tb;
@@ -583,7 +583,7 @@ index e627bc8..ecbd74f 100644
 +  // the sequencer loads its shadow, as the design sees them. These look inside
 +  // dut, which a flat netlist cannot give and sign-off's bench rules forbid,
 +  // so only a build of the RTL with RTL_PROBES defined has them (for example
-+  // verilator -DRTL_PROBES with the files of release/1.3/designs/prach_top.json, run with
++  // verilator -DRTL_PROBES with the files of designs/prach_top.json, run with
 +  // +test=bank_enable).
 +  logic [7:0] probe_address = 8'h00;
 +  longint probe_write_cycle = -1;
