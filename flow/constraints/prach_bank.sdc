@@ -14,7 +14,7 @@ if {$mode ni {func shift}} {
 }
 
 # Clock
-set clk_period 8.333
+set clk_period 7.407
 if {$mode eq "shift"} {
   set clk_period 40.0
 }
@@ -60,35 +60,35 @@ set result_outputs [get_ports {res_valid res_data[*]}]
 
 if {$mode eq "func"} {
   # Broadcast and configuration in
-  # The top's broadcast register sits 50 to 300 um from the bank pins, and its clock-to-output and buffered wire take 4.5 ns of the 8.083 ns left after setup uncertainty.
-  # The bank keeps 3.583 ns for its pin buffer, a hold delay cell and the setup of the input register at the pin.
-  set_input_delay {*}$core -max 4.5 $broadcast_inputs
+  # The top's broadcast register sits 50 to 300 um from the bank pins, and its clock-to-output and buffered wire take 4.0 ns of the 7.157 ns left after setup uncertainty.
+  # The bank keeps 3.157 ns for its pin buffer, a hold delay cell and the setup of the input register at the pin.
+  set_input_delay {*}$core -max 4.0 $broadcast_inputs
   set_input_delay {*}$core -min 0.0 $broadcast_inputs
 
   # Results out
-  # The bank's result register and output buffer take 3.583 ns of the 8.083 ns, since the register sits at the pin.
-  # The top keeps 4.5 ns for up to 300 um of buffered wire into its merge register and that register's setup.
-  set_output_delay {*}$core -max 4.5 $result_outputs
+  # The bank's result register and output buffer take 3.157 ns of the 7.157 ns, since the register sits at the pin.
+  # The top keeps 4.0 ns for up to 300 um of buffered wire into its merge register and that register's setup.
+  set_output_delay {*}$core -max 4.0 $result_outputs
   set_output_delay {*}$core -min 0.0 $result_outputs
 
   # Synchronized reset
-  # The top's reset synchronizer drives all four banks and its own registers, so its buffer tree takes 3.5 ns of the 8.083 ns.
-  # The bank keeps 4.583 ns for its own reset tree to the recovery check of every register.
+  # The top's reset synchronizer drives all four banks and its own registers, so its buffer tree takes 3.5 ns of the 7.157 ns.
+  # The bank keeps 3.657 ns for its own reset tree to the recovery check of every register.
   set_input_delay {*}$core -max 3.5 [get_ports rst_n]
   set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
   # Scan ports
   # test_mode runs beside the broadcast from the strip, so it takes the broadcast's budget.
-  set_input_delay {*}$core -max 4.5 [get_ports test_mode]
+  set_input_delay {*}$core -max 4.0 [get_ports test_mode]
   set_input_delay {*}$core -min 0.0 [get_ports test_mode]
   # scan_in comes from the top's west edge, where the port keeps the ingress's 3.3 ns, across the strip to the
   # far banks' pins (1.26 ns of buffered wire into the east banks, run o3), so the top's share is 5.2 ns, as for
-  # scan_out, and the bank keeps 2.883 ns from the pin to its first chain register.
+  # scan_out, and the bank keeps 1.957 ns from the pin to its first chain register.
   set_input_delay {*}$core -max 5.2 [get_ports {scan_in[*]}]
   set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
   # scan_out crosses the strip to the top's east edge, where the port keeps the reports' 4.2 ns. From the west
   # banks' pins that is 1.7 mm of buffered wire (1.04 ns, run k3), so the top's share is 5.5 ns and the bank
-  # keeps 2.583 ns, ample for a chain register at the pin (1.2 ns).
+  # keeps 1.657 ns, enough for a chain register at the pin (1.2 ns).
   set_output_delay {*}$core -max 5.5 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 } else {

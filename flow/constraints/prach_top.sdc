@@ -14,7 +14,7 @@ if {$mode ni {func shift}} {
 }
 
 # Clocks
-set clk_period 8.333
+set clk_period 7.407
 set host_clk_period 20.0
 if {$mode eq "shift"} {
   set clk_period 40.0
@@ -102,9 +102,10 @@ if {$mode eq "func"} {
 
   # Asynchronous resets
   # Each reset is asserted asynchronously and released through its synchronizer, so its port is bounded by a maximum delay and has no hold check.
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+  # The bound of 7.0 ns stays inside the 7.407 ns core period with 0.4 ns for setup and skew.
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports host_rst_n]
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports host_rst_n]
   set_false_path -hold -from [get_ports host_rst_n]
 } else {
   # Every port in shift

@@ -14,8 +14,8 @@ export SYNTH_BLACKBOXES = prach_bank
 
 # memories
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_1P = RM_IHPSG13_1P_512x64_c2_bm_bist
-SRAM_2P = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_1P).lef
 # The two-port RAM is listed only so that the bank's RAM wrapper, which is
 # parsed with the bank's RTL, finds its module.
