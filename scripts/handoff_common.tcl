@@ -31,7 +31,7 @@ proc read_constraints {sdc} {
 proc read_flat_top {handoff_dir corner} {
   set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
   set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-  read_liberty $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+  read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
   read_liberty $handoff_dir/prach_bank/prach_bank_$corner.lib
   read_verilog $handoff_dir/prach_top/prach_top.v
   link_design prach_top

@@ -13,7 +13,7 @@ file mkdir $report_dir
 # The tree builder puts the RAM clock pins and the clock gates on one macro
 # tree rooted far west of the gates, which cost the gated flops about 0.4 ns.
 # The RAM pins are taken off the net here and hung on the finished tree.
-set rams [macro_insts RM_IHPSG13_2P_512x32_c2_bm_bist]
+set rams [macro_insts RM_IHPSG13_2P_256x32_c2_bm_bist]
 set ram_clock_pins {A_CLK B_CLK}
 foreach ram $rams {
   foreach pin $ram_clock_pins {

@@ -71,7 +71,7 @@ check_placement
 # The banks get their own branches from the root, and the RAMs are hung on
 # the finished register tree.
 set banks [macro_insts prach_bank]
-set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
+set rams [macro_insts RM_IHPSG13_1P_256x64_c2_bm_bist]
 foreach bank $banks {
   [$bank findITerm clk] disconnect
 }

@@ -24,10 +24,10 @@ foreach corner $corners {
   set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
   read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
   if {$design eq "prach_top"} {
-    read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+    read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
     read_liberty -corner $corner $bank_dir/views/prach_bank_$corner.lib
   } else {
-    read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+    read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
   }
 }
 

@@ -90,34 +90,85 @@ foreach clock {clk host_clk} {
     $clock $skew $earliest $latest $max_skew]
 }
 
-# Report and rx_ready output flops: their outputs have 8.333 - 0.25 - 4.2 = 3.88 ns
-# from the clock pin's edge, so their clock must arrive by 3.2 ns.
-set max_output_insertion 3.2
-if {[info exists ::env(MAX_OUTPUT_INSERTION)]} {
-  set max_output_insertion $::env(MAX_OUTPUT_INSERTION)
-}
-set output_flops {}
+# Output flops
+# A report flop's output has period - 0.25 - 4.2 ns from its clock edge, and
+# rx_ready's has period - 0.25 - 3.3 ns. Each flop's own t_out (clock to Q and
+# the path to the pin, as timed here) comes off that, and the rest is the
+# most its clock may arrive after the clock pin. In shift the tester's 10 ns
+# port delays replace the budgets, so the rule is timed in func only.
 set instance_arrivals [dict create]
 dict for {name time} [dict get $arrivals clk] {
   dict set instance_arrivals [regsub {/[^/]+$} $name ""] $time
 }
-foreach port [get_ports {rpt_valid rpt_data[*] rx_ready}] {
-  set path_end [find_timing_paths -to $port -path_delay max]
-  if {[llength $path_end] == 0} {
-    miss "no path to [get_full_name $port]"
-    continue
-  }
-  set register [regsub {/[^/]+$} [get_full_name [get_property $path_end startpoint]] ""]
-  if {[dict exists $instance_arrivals $register]} {
-    lappend output_flops [dict get $instance_arrivals $register]
+set period [get_property [get_clocks clk] period]
+set report_flops [dict create]
+foreach {pattern budget} {{rpt_valid rpt_data[*]} 4.2 rx_ready 3.3} {
+  foreach port [get_ports $pattern] {
+    set path_end [find_timing_paths -to $port -path_delay max]
+    if {[llength $path_end] == 0} {
+      miss "no path to [get_full_name $port]"
+      continue
+    }
+    set register [regsub {/[^/]+$} [get_full_name [get_property $path_end startpoint]] ""]
+    if {![dict exists $instance_arrivals $register]} {
+      miss "[get_full_name $port] is not driven by a clocked register ($register)"
+      continue
+    }
+    set insertion [dict get $instance_arrivals $register]
+    set t_out [expr {[get_property $path_end data_arrival_time] - $insertion}]
+    set limit [expr {$period - 0.25 - $budget - $t_out}]
+    if {$budget == 4.2} {
+      dict set report_flops $register $insertion
+    }
+    if {$mode ne "func"} continue
+    if {![info exists worst_margin] || $limit - $insertion < $worst_margin} {
+      set worst_margin [expr {$limit - $insertion}]
+      set worst_text [format "%s: insertion %.3f ns, t_out %.3f ns, limit %.3f ns" [get_full_name $port] $insertion $t_out $limit]
+    }
   }
 }
-if {[llength $output_flops] == 0} {
-  miss "no clocked register drives rpt_ or rx_ready"
+if {$mode eq "func"} {
+  if {![info exists worst_margin]} {
+    miss "no output flop was timed"
+  } else {
+    result [expr {$worst_margin >= 0.0}] "output flops: nearest to its limit $worst_text"
+  }
 } else {
-  set latest [tcl::mathfunc::max {*}$output_flops]
-  result [expr {$latest <= $max_output_insertion}] [format "output flops: insertion %.3f ns at most over %d registers driving rpt_ and rx_ready, limit %.1f ns" \
-    $latest [llength $output_flops] $max_output_insertion]
+  puts "note clock_metrics $::scene: output-flop rule timed in func only"
+}
+
+# Top's mean arrival and the report branch's lead
+# The report flops may lead the mean arrival of the top's own sinks by 0.2 ns
+# at most, and that mean is capped at 2.55 ns at slow, so that the flat skew
+# budget holds.
+set max_report_lead 0.2
+set max_top_mean 2.55
+set top_total 0.0
+set top_count 0
+dict for {name time} [dict get $arrivals clk] {
+  set in_bank 0
+  foreach bank $banks {
+    if {[string match $bank/* $name]} {
+      set in_bank 1
+      break
+    }
+  }
+  if {$in_bank} continue
+  set top_total [expr {$top_total + $time}]
+  incr top_count
+}
+if {$top_count == 0 || [dict size $report_flops] == 0} {
+  miss "no top sinks or no report flops to compare"
+} else {
+  set top_mean [expr {$top_total / $top_count}]
+  set earliest_report [tcl::mathfunc::min {*}[dict values $report_flops]]
+  set latest_report [tcl::mathfunc::max {*}[dict values $report_flops]]
+  set lead [expr {$top_mean - $earliest_report}]
+  result [expr {$lead <= $max_report_lead}] [format "report lead: top mean %.3f ns over %d sinks, report flops %.3f to %.3f ns, lead %.3f ns, limit %.1f ns" \
+    $top_mean $top_count $earliest_report $latest_report $lead $max_report_lead]
+  if {$corner eq "slow"} {
+    result [expr {$top_mean <= $max_top_mean}] [format "top mean: %.3f ns, cap %.2f ns" $top_mean $max_top_mean]
+  }
 }
 
 # the latency sheet's L_B at this corner: the mean over every sink of the bank

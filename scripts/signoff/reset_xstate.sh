@@ -25,8 +25,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $wor
 
 iverilog -g2012 -DFUNCTIONAL -o $work/reset_xstate.vvp -s reset_xstate_tb \
   $work/sg13g2_cells.v tb/scan/sg13g2_slgcp_1.v \
-  $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   "$bank_netlist" "$top_netlist" tb/reset/reset_xstate_tb.sv > $work/compile.log 2>&1 \
   || miss "iverilog: $(grep -m1 -i error $work/compile.log)"
 

@@ -288,8 +288,8 @@ def main():
     if level == "prach_top":
         compile_command.append("-DTOP_LEVEL")
     compile_command += [cells, "tb/scan/sg13g2_slgcp_1.v",
-                        f"{sram}/RM_IHPSG13_2P_512x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-                        f"{sram}/RM_IHPSG13_1P_512x64_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+                        f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+                        f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                         *netlists, "tb/scan/scan_shift_tb.sv"]
     built = subprocess.run(compile_command, capture_output=True, text=True)
     if built.returncode != 0:

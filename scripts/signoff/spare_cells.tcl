@@ -7,7 +7,7 @@ set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/${level}_135/eco/final.odb"}]
 set reference [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$build/${level}_135/place_global.odb"}]
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/signoff/spare_cells_$level.rpt"}]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build/signoff/spare_cells_${level}_135.rpt"}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : ""}]
 
 # the roles of one cluster
@@ -333,6 +333,12 @@ foreach cell $cells {
     set farthest $nearest
     set farthest_cell $name
   }
+}
+
+# Every cell must have a cluster within 100 um, so that an ECO's wires stay short.
+set max_reach 100.0
+if {$farthest > $max_reach} {
+  miss [format "%s is %.0f um from the nearest cluster centre, more than %.0f um" $farthest_cell $farthest $max_reach]
 }
 
 # report
