@@ -373,9 +373,10 @@ ECO1 = $(TOP)/eco1
 # CLOCK_TRIM_SPREAD wide, the report and ingress-ready flops to
 # CLOCK_TRIM_PORT_LATEST at most; the second resizes the pads
 # (clock_trim.tcl). The reroute after the second round has moved leaves by up
-# to 0.06 ns, so the report flops' cap sits 0.15 ns under their 3.2 ns limit.
+# to 0.06 ns, so the report flops' cap sits about 0.1 ns under their limit of
+# about 2.36 ns.
 CLOCK_TRIM_SPREAD ?= 0.12
-CLOCK_TRIM_PORT_LATEST ?= 3.05
+CLOCK_TRIM_PORT_LATEST ?= 2.25
 TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST)
 TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
   flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv

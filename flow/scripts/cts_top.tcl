@@ -452,8 +452,9 @@ for {set added 0} {$added < 16} {incr added} {
   }
 }
 
-# Report and ingress-ready flops must stay within 3.2 ns of insertion, so
-# that the scheduler and front end keep their port budgets.
+# Report flops must stay within about 2.36 ns of insertion (7.407 - 0.25 -
+# 4.2 - t_out, with t_out about 0.6 ns), so that the scheduler keeps its port
+# budget, and the ingress-ready flop within 3.26 ns.
 proc port_flop_clock_pins {} {
   set flops [get_fanin -to [get_ports {rpt_valid rpt_data[*] rx_ready}] -startpoints_only -only_cells]
   return [get_pins -of_objects $flops -filter "is_clock"]
@@ -484,7 +485,7 @@ foreach ram $rams {
   $buffer setPlacementStatus PLACED
 }
 pad_early_leaves $::env(CTS_LEAF_SPREAD) sg13g2_buf_2
-advance_sinks [port_flop_clock_pins] 3.1 sg13g2_buf_8
+advance_sinks [port_flop_clock_pins] 2.25 sg13g2_buf_8
 
 # The lower channel fills up with the register port's logic, so its tree
 # and repair buffers may have to move past the channel's blocked upper part.
