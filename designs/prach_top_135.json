@@ -3,8 +3,8 @@
   "files": [
     "rtl/prach_pkg.sv",
     "rtl/common/prach_clock_gate.sv",
-    "rtl/common/prach_ram_1p512x64.sv",
-    "rtl/common/prach_ram_2p512x32.sv",
+    "rtl/common/prach_ram_1p256x64.sv",
+    "rtl/common/prach_ram_2p256x32.sv",
     "rtl/common/prach_reset_sync.sv",
     "rtl/common/prach_sync.sv",
     "rtl/bank/prach_bank.sv",

@@ -140,25 +140,72 @@ module prach_bank #(
     .antenna(last_antenna)
   );
 
-  prach_ram_2p512x32 u_fftram0 (
+  // IFFT RAMs
+  // FFT word a sits in u_fftram{a[9], parity(a)} at row a[8:1], so the engine's rows for
+  // parity p select the macro by bit 8. Read data pass the capture registers before the
+  // choice between macros, so the select bit is delayed to match them.
+  logic [3:0]  fftram_read;
+  logic [3:0]  fftram_write;
+  logic [31:0] fftram_rdata [4];
+  logic [1:0]  fft_high_macro;
+  logic [1:0]  fft_high_capture;
+
+  assign fftram_read[0] = fft_read && !fft0_read_row[8];
+  assign fftram_read[1] = fft_read && !fft1_read_row[8];
+  assign fftram_read[2] = fft_read && fft0_read_row[8];
+  assign fftram_read[3] = fft_read && fft1_read_row[8];
+  assign fftram_write[0] = fft0_write && !fft0_write_row[8];
+  assign fftram_write[1] = fft1_write && !fft1_write_row[8];
+  assign fftram_write[2] = fft0_write && fft0_write_row[8];
+  assign fftram_write[3] = fft1_write && fft1_write_row[8];
+
+  prach_ram_2p256x32 u_fftram0 (
     .clk(clk),
-    .read(fft_read),
-    .read_addr(fft0_read_row),
-    .rdata(fft0_rdata),
-    .write(fft0_write),
-    .write_addr(fft0_write_row),
+    .read(fftram_read[0]),
+    .read_addr(fft0_read_row[7:0]),
+    .rdata(fftram_rdata[0]),
+    .write(fftram_write[0]),
+    .write_addr(fft0_write_row[7:0]),
     .wdata(fft0_wdata)
   );
 
-  prach_ram_2p512x32 u_fftram1 (
+  prach_ram_2p256x32 u_fftram1 (
     .clk(clk),
-    .read(fft_read),
-    .read_addr(fft1_read_row),
-    .rdata(fft1_rdata),
-    .write(fft1_write),
-    .write_addr(fft1_write_row),
+    .read(fftram_read[1]),
+    .read_addr(fft1_read_row[7:0]),
+    .rdata(fftram_rdata[1]),
+    .write(fftram_write[1]),
+    .write_addr(fft1_write_row[7:0]),
     .wdata(fft1_wdata)
   );
+
+  prach_ram_2p256x32 u_fftram2 (
+    .clk(clk),
+    .read(fftram_read[2]),
+    .read_addr(fft0_read_row[7:0]),
+    .rdata(fftram_rdata[2]),
+    .write(fftram_write[2]),
+    .write_addr(fft0_write_row[7:0]),
+    .wdata(fft0_wdata)
+  );
+
+  prach_ram_2p256x32 u_fftram3 (
+    .clk(clk),
+    .read(fftram_read[3]),
+    .read_addr(fft1_read_row[7:0]),
+    .rdata(fftram_rdata[3]),
+    .write(fftram_write[3]),
+    .write_addr(fft1_write_row[7:0]),
+    .wdata(fft1_wdata)
+  );
+
+  always_ff @(posedge clk) begin
+    fft_high_macro <= {fft1_read_row[8], fft0_read_row[8]};
+    fft_high_capture <= fft_high_macro;
+  end
+
+  assign fft0_rdata = fft_high_capture[0] ? fftram_rdata[2] : fftram_rdata[0];
+  assign fft1_rdata = fft_high_capture[1] ? fftram_rdata[3] : fftram_rdata[1];
 
   // power unit
   logic        power_read;
@@ -218,7 +265,10 @@ module prach_bank #(
     .res_data(res_data)
   );
 
-  // profile RAMs, port A shared by the power unit and the peak detector
+  // profile RAMs
+  // Bins 256b to 256b + 255 sit in u_profram{b}. The power unit's and the peak detector's
+  // rows for half p (bins 512p to 512p + 511) select the macro by bit 8. Port A is shared
+  // by the two, which never read in the same cycle.
   logic       prof0_read;
   logic       prof1_read;
   logic [8:0] prof0_read_row;
@@ -229,29 +279,75 @@ module prach_bank #(
   assign prof0_read_row = power_read ? power_read_row : peak_read_row;
   assign prof1_read_row = power_read ? power_read_row : peak_read_row;
 
-  prach_ram_2p512x32 u_profram0 (
+  logic [3:0]  profram_read;
+  logic [3:0]  profram_write;
+  logic [31:0] profram_rdata [4];
+  logic [1:0]  prof_high_macro;
+  logic [1:0]  prof_high_capture;
+
+  assign profram_read[0] = prof0_read && !prof0_read_row[8];
+  assign profram_read[1] = prof0_read && prof0_read_row[8];
+  assign profram_read[2] = prof1_read && !prof1_read_row[8];
+  assign profram_read[3] = prof1_read && prof1_read_row[8];
+  assign profram_write[0] = power_write && !power_write_row[8];
+  assign profram_write[1] = power_write && power_write_row[8];
+  assign profram_write[2] = power_write && !power_write_row[8];
+  assign profram_write[3] = power_write && power_write_row[8];
+
+  prach_ram_2p256x32 u_profram0 (
     .clk(clk),
-    .read(prof0_read),
-    .read_addr(prof0_read_row),
-    .rdata(prof0_rdata),
-    .write(power_write),
-    .write_addr(power_write_row),
+    .read(profram_read[0]),
+    .read_addr(prof0_read_row[7:0]),
+    .rdata(profram_rdata[0]),
+    .write(profram_write[0]),
+    .write_addr(power_write_row[7:0]),
     .wdata(prof0_wdata)
   );
 
-  prach_ram_2p512x32 u_profram1 (
+  prach_ram_2p256x32 u_profram1 (
     .clk(clk),
-    .read(prof1_read),
-    .read_addr(prof1_read_row),
-    .rdata(prof1_rdata),
-    .write(power_write),
-    .write_addr(power_write_row),
+    .read(profram_read[1]),
+    .read_addr(prof0_read_row[7:0]),
+    .rdata(profram_rdata[1]),
+    .write(profram_write[1]),
+    .write_addr(power_write_row[7:0]),
+    .wdata(prof0_wdata)
+  );
+
+  prach_ram_2p256x32 u_profram2 (
+    .clk(clk),
+    .read(profram_read[2]),
+    .read_addr(prof1_read_row[7:0]),
+    .rdata(profram_rdata[2]),
+    .write(profram_write[2]),
+    .write_addr(power_write_row[7:0]),
     .wdata(prof1_wdata)
   );
 
-  // port A takes one reader a cycle
-  // The check applies once the bank has been in reset at a clock edge (see
-  // the FFT engine's checks); unknown values are not counted.
+  prach_ram_2p256x32 u_profram3 (
+    .clk(clk),
+    .read(profram_read[3]),
+    .read_addr(prof1_read_row[7:0]),
+    .rdata(profram_rdata[3]),
+    .write(profram_write[3]),
+    .write_addr(power_write_row[7:0]),
+    .wdata(prof1_wdata)
+  );
+
+  always_ff @(posedge clk) begin
+    prof_high_macro <= {prof1_read_row[8], prof0_read_row[8]};
+    prof_high_capture <= prof_high_macro;
+  end
+
+  assign prof0_rdata = prof_high_capture[0] ? profram_rdata[1] : profram_rdata[0];
+  assign prof1_rdata = prof_high_capture[1] ? profram_rdata[3] : profram_rdata[2];
+
+  // one reader a cycle on profile port A
+  // Each check covers both macros of a half, since their rows share one
+  // multiplexer. The IFFT RAMs' read ports have the engine as their only
+  // requester, and their write ports are checked in the engine. The checks
+  // apply once the bank has been in reset at a clock edge (see the FFT
+  // engine's checks), and unknown values are not counted.
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin

@@ -1,9 +1,9 @@
-// FFT engine for the load products and the in-place radix-2 butterflies on the two IFFT RAMs
+// FFT engine for the load products and the in-place radix-2 butterflies on the IFFT RAM pairs
 // Load products and butterflies share one pipeline of operand select, a two-cycle complex
 // multiply, add and subtract, and scaling with symmetric saturation into the write registers.
-// FFT address a is kept in RAM parity(a) at row a[9:1], and the two words of a butterfly always
-// differ in parity, so each RAM gives one read and takes one write a cycle. A butterfly is
-// written seven cycles after its read, and the last stage goes to the power unit instead.
+// FFT address a is kept in RAM pair parity(a) at row a[9:1], and the two words of a butterfly
+// always differ in parity, so each pair gives one read and takes one write a cycle. A butterfly
+// is written seven cycles after its read, and the last stage goes to the power unit instead.
 module prach_bank_fft (
   input  logic        clk,
   input  logic        rst_n,

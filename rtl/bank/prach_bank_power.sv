@@ -1,5 +1,5 @@
 // Power and delay profile
-// Each last-stage butterfly gives bins c and c+512, which go to row c of profile RAMs 0 and 1.
+// Each last-stage butterfly gives bins c and c+512, which go to row c of profile halves 0 and 1.
 // Antenna 0 writes |y|^2. Antenna 1 reads the row three cycles ahead, adds, writes back and
 // sums the finished bins into the noise sum. Squares are built from byte products, so no cycle
 // holds a full 16x16 product.

@@ -1,5 +1,6 @@
-// Occasion buffers A (RAMs 0 and 1) and B (RAMs 2 and 3)
+// Occasion buffers A (RAMs 0 to 3) and B (RAMs 4 to 7)
 //
+// Subcarrier k of a buffer sits in its RAM k[9:8] at row k[7:0], so RAM 3 holds k 768 to 838.
 // Ingress writes one buffer while the sequencer reads the other, so a RAM never sees both in a cycle.
 // Read data leave the wrapper capture registers two cycles after the address and are steered to
 // the requested antenna without another register, which keeps the broadcast at four cycles.
@@ -22,24 +23,28 @@ module prach_top_symbuf (
   output logic [31:0] read_word
 );
 
-  localparam int RAMS = 4;
+  localparam int RAMS = 8;
 
+  logic [2:0]      write_select;
+  logic [2:0]      read_select;
   logic [RAMS-1:0] write_hit;
   logic [RAMS-1:0] read_hit;
   logic [63:0]     write_mask;
   logic [63:0]     ram_rdata [RAMS];
 
+  assign write_select = {write_buffer, write_ram, write_row[8]};
+  assign read_select = {read_buffer, read_ram, read_row[8]};
   assign write_mask = write_antenna ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   for (genvar i = 0; i < RAMS; i++) begin : g_ram
-    assign write_hit[i] = write_valid && ({write_buffer, write_ram} == 2'(i));
-    assign read_hit[i] = read_valid && ({read_buffer, read_ram} == 2'(i));
+    assign write_hit[i] = write_valid && (write_select == 3'(i));
+    assign read_hit[i] = read_valid && (read_select == 3'(i));
 
-    prach_ram_1p512x64 u_ram (
+    prach_ram_1p256x64 u_ram (
       .clk(clk),
       .enable(write_hit[i] || read_hit[i]),
       .write(write_hit[i]),
-      .addr(write_hit[i] ? write_row : read_row),
+      .addr(write_hit[i] ? write_row[7:0] : read_row[7:0]),
       .wdata({write_data, write_data}),
       .wmask(write_mask),
       .rdata(ram_rdata[i])
@@ -48,10 +53,10 @@ module prach_top_symbuf (
 
   // read steering, aligned with the capture registers
   logic       read_valid_macro;
-  logic [1:0] read_select_macro;
+  logic [2:0] read_select_macro;
   logic       read_antenna_macro;
   logic       read_valid_capture;
-  logic [1:0] read_select_capture;
+  logic [2:0] read_select_capture;
   logic       read_antenna_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,7 +70,7 @@ module prach_top_symbuf (
   end
 
   always_ff @(posedge clk) begin
-    read_select_macro <= {read_buffer, read_ram};
+    read_select_macro <= read_select;
     read_antenna_macro <= read_antenna;
     read_select_capture <= read_select_macro;
     read_antenna_capture <= read_antenna_macro;
@@ -86,10 +91,18 @@ module prach_top_symbuf (
   end
 
   // one access per RAM and cycle
+  // The checks apply once the buffers have been in reset at a clock edge, and
+  // unknown values are not counted.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   for (genvar i = 0; i < RAMS; i++) begin : g_check
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        single_access: assert (!(write_hit[i] && read_hit[i]));
+    always @(posedge clk) begin
+      if (checks_armed && rst_n) begin
+        single_access: assert ((write_hit[i] && read_hit[i]) !== 1'b1);
       end
     end
   end

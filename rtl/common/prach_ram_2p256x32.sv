@@ -1,18 +1,18 @@
-// Two-port 512x32 RAM, port A reads and port B writes, with read capture register
-module prach_ram_2p512x32 (
+// Two-port 256x32 RAM, port A reads and port B writes, with read capture register
+module prach_ram_2p256x32 (
   input  logic        clk,
   input  logic        read,
-  input  logic [8:0]  read_addr,
+  input  logic [7:0]  read_addr,
   output logic [31:0] rdata,
   input  logic        write,
-  input  logic [8:0]  write_addr,
+  input  logic [7:0]  write_addr,
   input  logic [31:0] wdata
 );
 
   logic [31:0] ram_dout;
   logic [31:0] unused_b_dout;
 
-  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(read),
     .A_WEN(1'b0),
@@ -27,7 +27,7 @@ module prach_ram_2p512x32 (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
+    .A_BIST_ADDR(8'd0),
     .A_BIST_DIN(32'd0),
     .A_BIST_BM(32'd0),
     .B_CLK(clk),
@@ -44,7 +44,7 @@ module prach_ram_2p512x32 (
     .B_BIST_MEN(1'b0),
     .B_BIST_WEN(1'b0),
     .B_BIST_REN(1'b0),
-    .B_BIST_ADDR(9'd0),
+    .B_BIST_ADDR(8'd0),
     .B_BIST_DIN(32'd0),
     .B_BIST_BM(32'd0)
   );

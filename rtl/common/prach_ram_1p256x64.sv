@@ -1,9 +1,9 @@
-// Single-port 512x64 RAM with read capture register
-module prach_ram_1p512x64 (
+// Single-port 256x64 RAM with read capture register
+module prach_ram_1p256x64 (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
-  input  logic [8:0]  addr,
+  input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   input  logic [63:0] wmask,
   output logic [63:0] rdata
@@ -11,7 +11,7 @@ module prach_ram_1p512x64 (
 
   logic [63:0] ram_dout;
 
-  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(enable),
     .A_WEN(write),
@@ -26,7 +26,7 @@ module prach_ram_1p512x64 (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
+    .A_BIST_ADDR(8'd0),
     .A_BIST_DIN(64'd0),
     .A_BIST_BM(64'd0)
   );
