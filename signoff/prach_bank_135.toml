@@ -26,7 +26,7 @@ sdc = ["flow/constraints/prach_bank.sdc"]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]

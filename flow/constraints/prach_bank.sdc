@@ -72,9 +72,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -min 0.0 $result_outputs
 
   # Synchronized reset
-  # The top's reset synchronizer drives all four banks and its own registers, so its buffer tree takes 3.5 ns of the 7.157 ns.
-  # The bank keeps 3.657 ns for its own reset tree to the recovery check of every register.
-  set_input_delay {*}$core -max 3.5 [get_ports rst_n]
+  # The top's reset synchronizer drives a register beside each bank's rst_n pin, whose share took 1.224 ns of its
+  # 3.5 ns budget in release 1.3 (run o11), so the top's share is 2.5 ns of the 7.157 ns.
+  # The bank keeps 4.657 ns for its own reset tree to the recovery check of every register.
+  set_input_delay {*}$core -max 2.5 [get_ports rst_n]
   set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
   # Scan ports
