@@ -668,3 +668,54 @@ other time.
 
 Results come in window-close order, at most one a cycle, and the done word
 follows the last of them.
+
+
+The 135 MHz grade
+=================
+
+Release 2.0 is the same block on a faster clock. Its ports, registers, reset
+values, report words and function are those given above, BANK_ENABLE
+included, and every rule in this document that counts cycles holds as it
+stands. The shortest reset is set in ``host_clk`` periods, so only its
+length in ``clk`` cycles changes. The changes that the integrator sees are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.3
+     - Release 2.0 (135 MHz grade)
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - 135 MHz (7.407 ns)
+   * - ``host_clk``
+     - 50 MHz
+     - 50 MHz
+   * - port budgets
+     - ``rx_`` 3.3 ns, ``rpt_`` 4.2 ns, ``reg_`` 8 ns in and 9 ns out
+     - the same, in ns
+   * - shortest reset
+     - 10 ``host_clk`` periods (200 ns, 24 ``clk`` cycles)
+     - 10 ``host_clk`` periods (200 ns, 27 ``clk`` cycles)
+   * - eight-root occasion
+     - about 858 us
+     - about 763 us
+   * - hand-off views
+     - ``build/handoff``
+     - ``build/handoff_135``
+
+The port budgets stay in ns because the front end's output timing and the
+wire across the die do not scale with our clock. They now take a larger
+share of the period. The occasion times are release 1.3's measured 102,957
+cycles for an eight-root occasion (run s17) at each clock, so on the faster
+clock the reports of an occasion are out about 95 us sooner. An occasion
+still arrives at most once a millisecond.
+
+The grade's hand-off views must never be mixed with release 1.3's, because
+the bank's timing views and the top's netlist of one grade do not fit the
+other. They are written under ``build/handoff_135``, apart from release
+1.3's ``build/handoff``, and every file of the grade's hand-off must carry
+the grade in its name as well, so that a view copied out of its folder
+still shows which grade it belongs to.
