@@ -389,3 +389,73 @@ and 0.161 ns, run o8), but the strip's own spread is 0.229 ns against the
 0.15 ns planned (0.555 ns in s12, 0.225 ns in s13). The spares' fixed
 placement did not change it. F4 and F6 and the release 1.1 findings G1 to
 G5 are closed. Both levels pass whole sign-off in runs s12, s13 and s15.
+
+Review of the 135 MHz grade
+---------------------------
+
+The specification's section on release 2.0 was checked once more by working
+cases through the requirements, the specification and the kit's RAM views,
+across ordinary operation, limits and mode changes and the budgets. Three
+faults were shown, and the specification carries each fix. Their ids belong
+to this table and are not release 1.1's items of the same names. The read
+path (about 6.45 ns of 7.157 ns), the four-cycle broadcast, the RAM split
+against every access pattern, the cycle counts and the site and row
+arithmetic held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Stacked 2 x 2 RAM blocks leave half the bank's RAMs without a route.
+       Every signal pin of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` is on Metal2
+       along one long edge, and the macro blocks Metal1 to Metal4 over its
+       area. In a 2 x 2 block facing one logic band, the outer RAM's pin edge
+       meets the inner RAM's back, and the bank routes signals no higher
+       than Metal5, so 16 of the 32 bank RAMs cannot be reached at their
+       address, data and clock pins.
+     - high
+     - Four rows of two RAMs: FFT RAMs 0 and 1 on the outer edge, FFT RAMs 2
+       and 3 back to back with profile RAMs 0 and 1, and profile RAMs 2 and
+       3 on the strip edge. Every pin edge faces a logic band, and the free
+       column at the pin corner joins the two bands. See the
+       specification, Floorplan of the grade.
+     - the grade's floorplan check in CI (every RAM's pin edge faces
+       standard-cell rows), and a detailed route of the bank with no
+       violation
+   * - G2
+     - An early report branch breaks the flat skew. With the report flops
+       0.5 ns before a top mean of about 2.7 ns, one bank copy 0.15 ns above
+       L_B and its sinks 0.35 ns above its mean, the flat skew is
+       0.15 + 0.35 + 0.05 + 0.50 = 1.05 ns against 0.8 ns.
+     - medium
+     - The report branch leads the top's mean by at most 0.2 ns, a term of
+       its own in the skew budget, which comes to 0.75 ns. The report flops
+       sit beside the east pins with a t_out of about 0.6 ns, so they need
+       at most about 2.36 ns of insertion, and the top's mean arrival is
+       capped at about 2.55 ns at slow, 0.03 ns under the 2.581 ns of
+       release 1.3's top (run s15). See the specification, Output flops of
+       the grade.
+     - the clock metrics script and the latency sheet at both corners:
+       the top's mean, the report flops' insertion and lead, the flat skew
+   * - G3
+     - The grade's limits kept release 1.3's outline and reset bound.
+       Release 1.3's die-area goals (1,710,000 and 8,540,000 um2) against
+       the grade's planned 2,054,737 and 10,546,356 um2 fail sign-off at
+       both levels. A longest ``set_max_delay`` of 8.0 ns is longer than the
+       7.407 ns period, so sign-off would accept a reset bound that the core
+       cannot meet.
+     - medium
+     - The grade's limits set their own die-area goals at the grade's RTL
+       freeze, and a longest ``set_max_delay`` of 7.0 ns. Until the freeze
+       they hold no die-area goal.
+     - ``signoff validate`` on the grade's limits files, and the ``sdc`` and
+       ``goals`` checks of the grade's sign-off
+
+The grade has not been through the flow, so none of these is closed by a
+run yet.
