@@ -11,6 +11,8 @@ it against the noise floor and sends each detected arrival to the MAC scheduler
 with its preamble, timing advance, Doppler index and metric. The core runs at
 120 MHz (8.333 ns) in IHP SG13G2 and takes at most one occasion per
 millisecond. The LTE rules used here are those of 3GPP TS 36.211, section 5.7.
+Release 2.0 runs the same design at 135 MHz, as described in its own section
+at the end (Release 2.0, the 135 MHz grade).
 
 Everything seen at the ports and registers is specified in the Wallowa-PRACH
 interface specification. This document gives the function, the arithmetic,
@@ -1407,3 +1409,433 @@ database (run e1) brings sign-off's slack and antenna checks to a pass
 (setup +0.074 ns, hold +0.032 ns). A whole sign-off run of the ECO'd top,
 with its DRC and LVS, is not yet complete, and the bank still misses setup
 by 0.072 ns at the slow corner with maximum RC (run s4).
+
+
+Release 2.0, the 135 MHz grade
+==============================
+
+Release 2.0 is a second grade of the same block, clocked at 135 MHz
+(7.407 ns). Release 1.3 is held at 120 MHz by its RAMs. The slow-corner
+clock-to-output of the 512-word macros is 6.86 ns for the two-port macro and
+6.73 ns for the single-port one, and the read path then takes about 7.7 ns of
+the 8.08 ns left after uncertainty (Memories). The grade builds the same
+memories from the kit's 256-word macros, whose clock-to-output is about
+1.3 ns shorter, and that sets its clock.
+
+The function is release 1.3's, BANK_ENABLE included, and the grade is judged
+by release 1.3's testbench and test cases without change. What changes is the
+clock period, the memories and their wrappers, the pipeline depth where a
+path needs it, the floorplans and the clock trees. Every other requirement
+holds as for release 1.3: the port budgets in absolute ns, the uncertainties
+and corners, the insertion and skew limits, the hold-buffer share, the scan
+rules, the 56% bank utilization, the channels, the aspect ratio, the layers,
+the IR drop, the cycle limits, the five-cycle broadcast and the one-cycle
+peak compare-and-update. Release 1.3 stays the 120 MHz product. It is kept
+apart under ``release/1.3`` and is still built by ``make signoff-1.3``.
+
+The grade has not been through the flow yet. Every figure in this section
+is a plan figure unless a run is named, and the runs named are those of
+release 1.3 and earlier.
+
+Memories of the grade
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 9 31 15
+
+   * - Instance group
+     - Macro (size)
+     - Count
+     - Use
+     - Slow clock-to-output
+   * - top ``u_symbuf``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um)
+     - 8
+     - Buffers A (RAMs 0 to 3) and B (RAMs 4 to 7). The q-th RAM of a
+       buffer (q = 0 to 3) holds k = 256q to 256q + 255 at row k[7:0], so
+       its last RAM holds k = 768 to 838 in rows 0 to 70.
+     - 5.46 ns
+   * - bank ``u_fftram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um)
+     - 4 per bank
+     - In-place IFFT data. Word a is kept in RAM 2 x a[9] + parity(a), at
+       row a[8:1].
+     - 5.57 ns
+   * - bank ``u_profram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4 per bank
+     - Delay profile, bins 256b to 256b + 255 in RAM b.
+     - 5.57 ns
+
+That is 40 macros, 32 in the banks and 8 at the top, where release 1.3 has
+20. The clock-to-output figures are the largest in the kit's slow Liberty
+tables (1.08 V, 125 C). Macro area grows from 602,600 to 770,133 um2 in a
+bank (8 x 96,267 um2) and from 600,410 to 745,444 um2 at the top
+(8 x 93,181 um2).
+
+The FFT mapping keeps the rule that the two words of a butterfly differ in
+parity. Each parity now has two RAMs, split by a[9], and a cycle's read and
+write of one parity fall on one RAM or on the two. So every macro still takes
+at most one read on port A and one write on port B a cycle. For example,
+butterfly 3 of stage 9 pairs words 3 (parity 0) and 515 (parity 1). Both sit
+at row 1, word 3 in RAM 0 and word 515 in RAM 3. The engine still addresses
+one 512-row memory per parity, and each pair of macros is chosen by bit 8 of
+that row, which is a[9].
+
+Every macro sits behind a wrapper as in release 1.3, and its read data go
+from the macro pins straight into a capture register of its own. The choice
+between macros comes after the capture registers. A multiplexer picks the
+captured word of the RAM that was read, selected by a copy of the address's
+upper bits that is registered along with the read, so that it arrives with
+the word. The multiplexer adds logic to the cycle after capture but no
+cycle. The read latency to the capture registers stays two cycles, and the
+broadcast stays four cycles after the symbol-buffer address (Broadcast
+timing).
+
+The read path of the two-port macro is 5.57 ns of clock-to-output, 0.28 ns
+of 5% derate on it, 0.15 ns of scan-flop setup, 0.30 ns of wire and 0.15 ns
+of local skew, 6.45 ns in all. That leaves 0.71 ns of the
+7.407 - 0.25 = 7.157 ns available. The 512-word macro would need
+6.86 + 0.34 + 0.15 + 0.30 + 0.15 = 7.80 ns on the same count and miss by
+0.64 ns. The single-port macro's path is about 0.1 ns shorter.
+
+Pipeline
+--------
+
+A register-to-register path has 7.157 ns after the setup uncertainty, where
+release 1.3 had 8.083 ns, so each path loses 0.93 ns. The paths at risk are
+the shared complex multiplier, the butterfly's add, scale and saturate, the
+power sum, the CORDIC, the merge's corrected position p + d x u^-1 modulo
+839, the threshold test (noise sum times threshold), the register read
+multiplexer and the egress. They get register stages where the grade's
+timing needs them, under these rules:
+
+* Stages added in the bank's load and butterfly datapath must fit in the
+  20-cycle load and stage drains (Correlation schedule), so a correlation
+  still takes 6,364 cycles. In release 1.3 a butterfly is written seven
+  cycles after its read, which leaves the drains room.
+* Stages added at the top must keep every data, reference and twiddle word
+  at the bank pins four cycles after its symbol-buffer address, with the
+  coefficient and control word on the same edge as the data word.
+* The peak compare-and-update stays one cycle. A stage may go before or
+  after it, never inside.
+* The report register takes its data from a register stage (Output flops of
+  the grade).
+
+The changes made so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 26
+
+   * - Unit
+     - Change
+     - Cycles added
+     - Absorbed by
+   * - bank RAMs, top symbol buffer
+     - Macro select after the capture registers, by row bit 8 (and at the
+       top the buffer and RAM bits) registered along with the read
+     - 0
+     - nothing to absorb
+
+Budgets of the grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - Item
+     - Grade (plan)
+     - Release 1.3
+     - Limit
+   * - ``clk`` period
+     - 7.407 ns
+     - 8.333 ns
+     - 135 MHz
+   * - uncertainty, setup and hold
+     - 0.25 and 0.05 ns
+     - 0.25 and 0.05 ns
+     - the requirements'
+   * - RAM read path, slow
+     - about 6.45 ns
+     - about 7.7 ns
+     - 7.157 ns
+   * - clock insertion, flat
+     - at most 5.1 ns
+     - 2.819 ns (run o11)
+     - 5.1 ns
+   * - clock skew, flat
+     - 0.75 ns worst case
+     - 0.70 ns planned, 0.356 ns (run o11)
+     - 0.8 ns
+   * - port budgets
+     - ``rx_`` 3.3 ns, ``rpt_`` 4.2 ns, ``reg_`` 8 ns in and 9 ns out
+     - the same
+     - the requirements'
+   * - longest ``set_max_delay``
+     - 7.0 ns on both resets, 6.0 ns on the bridge's crossings
+     - 8.0 ns on the resets, 6.0 ns on the crossings
+     - 7.0 ns in the grade's limits
+   * - cycles per correlation
+     - 6,364
+     - 6,365 (bench, run s17)
+     - at most 6,400
+   * - cycles per occasion, eight roots
+     - about 103,300 (765 us)
+     - 102,957 (bench, run s17), 858 us
+     - under 110,000
+   * - broadcast latency
+     - 4 cycles
+     - 4 cycles
+     - at most 5
+   * - peak compare-and-update
+     - 1 cycle
+     - 1 cycle
+     - 1 cycle
+   * - report flops' insertion, slow
+     - at most about 2.36 ns, and at most 0.2 ns before the top's mean
+     - at most 3.2 ns, 2.711 ns (run o11)
+     - own rule, skew and sign-off's window
+   * - top's mean clock arrival, slow
+     - at most about 2.55 ns
+     - 2.581 ns (run s15)
+     - set by the skew budget
+   * - SRAM macros
+     - 40
+     - 20
+     -
+
+The bound of 7.0 ns keeps the resets inside the 7.407 ns core period with
+0.4 ns for setup and skew. At the same cycle count as release 1.3's
+measured 102,957, an eight-root occasion takes 763 us instead of 858 us.
+
+Output flops of the grade
+-------------------------
+
+The chip-level rule for the output flops (Output flops) becomes
+7.407 - 0.25 - 4.2 - t_out for the ``rpt_`` flops, where t_out is the flop's
+clock-to-output and its path to the pin as timed on the routed top. Release
+1.3 allowed 0.7 ns for t_out. With the report flops beside the east pins,
+each driving its pin through one buffer into the 50 fF load, we plan on
+about 0.6 ns, so these flops need at most about 2.36 ns of insertion.
+``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns.
+
+These flops also enter the flat skew. Their branch may lead the top's mean
+arrival by at most 0.2 ns, and the top's mean is then at most about
+2.36 + 0.2, or 2.55 ns at the slow corner. Release 1.3's top, which keeps
+release 1.2's tree, has its mean at 2.581 ns (run s15), and the grade's bank,
+with twice the RAM clock pins, will not bring a smaller L_B. The grade's
+trunk and branches must therefore lose at least 0.03 ns, and we plan on
+0.1 ns. Sign-off's window for registers on port paths (500 ps about the mean,
+with macros) is met with room. Because the report flops are clocked early,
+the merge's paths into them lose the branch's lead, so the report register
+takes its data from a register stage and not from the merge's logic.
+
+Clock trees of the grade
+------------------------
+
+The bank tree now reaches 16 RAM clock pins (eight two-port macros with two
+pins each) beside its flops and gates, and the top's own tree reaches the 8
+symbol-buffer RAMs. Both are built as in release 1.3 (Clock tree). The
+spreads about L_B stay as budgeted, and the report branch's lead is a new
+term:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Grade
+     - Release 1.3
+   * - bank copy's mean about L_B
+     - 0.15 ns
+     - 0.15 ns
+   * - arrivals inside a bank
+     - 0.35 ns
+     - 0.35 ns
+   * - top's mean about L_B
+     - 0.05 ns
+     - 0.05 ns
+   * - earliest top sink before the top's mean
+     - 0.20 ns (report branch)
+     - 0.15 ns (strip spread)
+   * - worst flat skew
+     - 0.75 ns
+     - 0.70 ns
+
+In the worst case one bank copy sits 0.15 ns above L_B with its sinks up to
+0.35 ns above its mean, and the top's mean sits 0.05 ns below L_B with the
+report flops 0.2 ns before it. The report branch then replaces the strip's
+0.15 ns spread as the earliest term, and the sum is 0.75 ns against the
+0.8 ns limit. L_B is measured again on the grade's routed bank and goes into
+the grade's latency sheet, beside the cap on the top's mean arrival. The
+clock metrics script holds the mean, the report flops' insertion and their
+lead, and the flat skew.
+
+Bank budgets of the grade
+-------------------------
+
+The bank's budgets are the top's share of each boundary path, now of the
+7.157 ns left after setup uncertainty in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Bank ports
+     - Top's share
+     - Bank keeps
+     - Reason
+   * - ``bc_*``, ``cfg_*`` in, ``test_mode`` in
+     - 4.0 ns
+     - 3.157 ns
+     - the broadcast register 50 to 300 um from the pins, its clock-to-output
+       and buffered wire
+   * - ``res_*`` out
+     - 4.0 ns
+     - 3.157 ns
+     - up to 300 um of buffered wire into the merge register, and its setup
+   * - ``rst_n`` in
+     - 3.5 ns
+     - 3.657 ns
+     - the top's reset tree to all four banks and its own registers
+   * - ``scan_in`` in
+     - 5.2 ns
+     - 1.957 ns
+     - the top's ``scan_in`` pins keep the ingress's 3.3 ns, and the wire
+       across the strip to the east banks took 1.26 ns (run o3)
+   * - ``scan_out`` out
+     - 5.5 ns
+     - 1.657 ns
+     - the top's ``scan_out`` pins keep the reports' 4.2 ns, and the wire
+       from the west banks took 1.04 ns (run k3). A chain register at the
+       pin needs about 1.2 ns of the bank's part.
+
+The two scan shares are release 1.3's, because the pin budgets at the die
+edge are the same in ns. Their wire grows with the die, which is 204 um
+wider on each side of the centre. At release 1.3's 0.61 ns a millimetre
+that adds about 0.12 ns, and the nearest paths in release 1.3 used 5.224 ns
+of 5.5 ns at ``scan_out`` and 4.739 ns of 5.2 ns at ``scan_in`` (run o11).
+In ``shift`` every bank port still takes 20 ns of the 40 ns period.
+
+Floorplan of the grade
+----------------------
+
+A bank core is (standard-cell area + 770,133 um2) / 0.56. We plan on
+380,000 um2 of standard cells, about 6% over the routed bank of release 1.3
+(358,036 um2, run s17), for the extra capture registers, selects and stages.
+That gives about 2,053,800 um2, planned as 1,830.24 x 1,122.66 um (3,813
+sites and 297 rows, 2,054,737 um2), where the planned content comes to
+55.97%. As in release 1.3, the outline is recomputed from the grade's first
+routed bank.
+
+Every signal pin of the 256-word macros is on Metal2 along one long edge
+(the south edge in R0), and a macro blocks Metal1 to Metal4 over its area.
+The bank routes signals no higher than Metal5, so no RAM's pin edge may face
+another RAM's back. The bank holds four rows of two RAMs, each row starting
+at the outer edge. In R0, from the north edge down to the strip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Row
+     - Orientation
+     - Pins face
+   * - FFT RAMs 0 and 1, on the north edge
+     - R0
+     - band N
+   * - logic band N, the FFT engine
+     -
+     -
+   * - FFT RAMs 2 and 3
+     - MX
+     - band N
+   * - profile RAMs 0 and 1, back to back with FFT RAMs 2 and 3
+     - R0
+     - band S
+   * - logic band S, power and profile, peak detector
+     -
+     -
+   * - profile RAMs 2 and 3, on the strip edge
+     - MX
+     - band S
+
+So all four FFT RAMs face band N and all four profile RAMs face band S. The
+RAM rows take 4 x 136.97 = 547.88 um of the height, which leaves about
+575 um for the two bands and the keep-outs, about 270 um a band. Two RAMs
+take 1,405.66 um of the width, and the column of about 400 um at the pin
+corner stays free of RAMs and joins the two bands. It holds the input and
+alignment unit, the load product's path into band N and the last stage's
+outputs into band S. The bank's signal pins stay in one row on the strip
+edge of that column.
+
+At the top, each end of the strip holds four symbol-buffer RAMs. The first
+two RAMs of each buffer (q = 0, 1) are at the west end and the last two at
+the east end, so that both ends are about as far from the broadcast
+register. Buffer A is stacked two high above the capture band and buffer B
+two high below it. The strip is planned at 160 rows (604.8 um), and the
+stacks take 4 x 118.78 = 475.12 um of it, which leaves 129.68 um for the
+capture band, the gap inside each stack and the RAMs' distance from the
+banks (9.0 um in release 1.3).
+
+The outer RAM of each stack has its neighbour's back in front of its pins.
+The top, unlike the bank, can route signals over the macros on Metal5 and
+TopMetal1, so its nets can come down to those pins in the gap between the
+two RAMs. For the pin-edge rule of the floorplan check to hold at the top
+as well, that gap must hold standard-cell rows. With release 1.3's capture
+band of 107.28 um each gap would be 6.7 um, less than two rows before any
+keep-out, so the capture band must narrow or the strip grow. The grade's top
+floorplan settles this, and a taller strip changes the die height and
+aspect in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - bank
+     - 1,830.24 x 1,122.66 um
+     - 3,813 sites x 297 rows
+   * - channel
+     - 39.84 um
+     - 83 sites, as in release 1.3
+   * - top strip
+     - 3,700.32 x 604.8 um
+     - 160 rows
+   * - die
+     - 3,700.32 x 2,850.12 um, 10.55 mm2
+     - 2 x 1,830.24 + 39.84 wide, 2 x 1,122.66 + 604.8 tall
+
+The die is 1.30 times as wide as tall. The channels, the south pins and the
+banks' orientations are those of release 1.3. These sizes are recomputed
+from the grade's first routed bank, and the grade's limits get their
+die-area goals from them at its RTL freeze.
+
+The spare clusters of the grade are spaced so that every cell is within
+about 100 um of a cluster. In a bank, two rows of clusters in each band,
+about 135 um apart, and columns about 140 um apart give a reach of
+sqrt(70^2 + 67.5^2), about 97 um. Over the bank's width that is about 13
+columns, so some 52 clusters in the bands, with a few more in the free
+column, against 19 in release 1.3. At 145.2 um2 each they take about
+0.4 points of utilization, which the recomputed outline must carry. The
+top's strip gets clusters at about 160 x 120 um for the same reach.
+
+Names of the grade
+------------------
+
+The levels keep their modules and instance names. The grade's sign-off
+configurations are ``signoff/prach_bank_135.toml`` and
+``signoff/prach_top_135.toml``, and they include the grade's limits,
+``signoff/prach_bank_135.limits.toml`` and
+``signoff/prach_top_135.limits.toml``. These hold the requirements' limits
+as release 1.3's do, with three differences: ``clk`` is 7.407 ns in
+``func``, the longest ``set_max_delay`` is 7.0 ns, and the die-area goals
+are the grade's own, set from its outline at its RTL freeze. The grade
+builds in ``build/prach_bank_135`` and ``build/prach_top_135``, and its
+hand-off views are kept apart from release 1.3's (interface specification,
+The 135 MHz grade).
