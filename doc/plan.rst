@@ -477,7 +477,7 @@ Clocks, resets and modes
 only crossings are in the host bridge: the request and acknowledge levels,
 each through a two-flop synchronizer, the held address, write flag and write
 data (host to core) and the held read data (core to host). The held buses are
-bounded by ``set_max_delay`` of 8 ns without clock latency, and their hold
+bounded by ``set_max_delay`` of 6 ns without clock latency, and their hold
 checks are removed. They are used no earlier than two edges after the
 qualifying level is first captured, which is at least 8.333 ns after they
 were launched, so they have settled when read.
