@@ -1538,6 +1538,38 @@ The changes made so far:
        top the buffer and RAM bits) registered along with the read
      - 0
      - nothing to absorb
+   * - report egress
+     - A stage register ahead of the ``rpt_`` flops, which load only from
+       it. ``rpt_valid`` and ``rpt_data[63]`` have internal twins, so the
+       port flops drive only their pins.
+     - 1 on the report path
+     - the final pass and reports, inside the occasion limit
+   * - arrival merge
+     - The entry multiplexer selects by the read-select register alone, and
+       a free slot takes the looked-up preamble on every lookup
+     - 0
+     - nothing to absorb
+   * - registers and host bridge
+     - The read multiplexer is registered in the register file, and the
+       held read data load from it one cycle later
+     - 1 before ``reg_ack`` rises
+     - the four-phase handshake, with the access still inside one
+       ``host_clk`` period
+   * - sequencer
+     - The final-root flag and the root's window settings are registered
+       one cycle behind the root counter
+     - 0
+     - the flags are first read at the end of the next load
+   * - ingress
+     - ``rx_ready`` comes from a port flop with an internal twin
+     - 0
+     - nothing to absorb
+   * - coefficient generator
+     - The root setup loads each of its four products' operands in a cycle
+       of its own
+     - 4 per root setup
+     - the correlations of the root before, except for the first root,
+       whose four cycles add to the occasion inside its limit
 
 Budgets of the grade
 --------------------
@@ -1620,7 +1652,10 @@ clock-to-output and its path to the pin as timed on the routed top. Release
 1.3 allowed 0.7 ns for t_out. With the report flops beside the east pins,
 each driving its pin through one buffer into the 50 fF load, we plan on
 about 0.6 ns, so these flops need at most about 2.36 ns of insertion.
-``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns.
+``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns. The top's tree stage
+aims these flops at 2.25 ns and the clock trim caps their leaves there,
+about 0.1 ns under the limit, because reroutes after the trim have moved
+leaves by up to 0.06 ns.
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about
