@@ -458,4 +458,7 @@ arithmetic held.
        ``goals`` checks of the grade's sign-off
 
 The grade has not been through the flow, so none of these is closed by a
-run yet.
+run yet. ``signoff validate`` passes on both of the grade's limits files,
+and the clock metrics script holds G2's figures. The floorplan check does
+not yet test that each RAM's pin edge faces standard-cell rows, so G1 is
+open until it does.
