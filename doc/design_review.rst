@@ -459,6 +459,9 @@ arithmetic held.
 
 The grade has not been through the flow, so none of these is closed by a
 run yet. ``signoff validate`` passes on both of the grade's limits files,
-and the clock metrics script holds G2's figures. The floorplan check does
-not yet test that each RAM's pin edge faces standard-cell rows, so G1 is
-open until it does.
+and the clock metrics script holds G2's figures. The floorplan check finds
+each macro's pin edge and fails unless rows cover at least 90% of a band
+37.8 um deep in front of it, past the keep-out and clear of other macros.
+It was seen to fail on copies of a placed bank with two FFT RAMs turned and
+with two RAMs swapped so that their pin edges meet. The bank's detailed
+route has not run.

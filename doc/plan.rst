@@ -1760,11 +1760,11 @@ Floorplan of the grade
 
 A bank core is (standard-cell area + 770,133 um2) / 0.56. We plan on
 380,000 um2 of standard cells, about 6% over the routed bank of release 1.3
-(358,036 um2, run s17), for the extra capture registers, selects and stages.
-That gives about 2,053,800 um2, planned as 1,830.24 x 1,122.66 um (3,813
-sites and 297 rows, 2,054,737 um2), where the planned content comes to
-55.97%. As in release 1.3, the outline is recomputed from the grade's first
-routed bank.
+(358,036 um2, run s17), for the extra capture registers, selects, stages
+and spare clusters. That gives about 2,053,800 um2, planned as
+1,830.24 x 1,122.66 um (3,813 sites and 297 rows, 2,054,737 um2), where the
+planned content comes to 55.97%. As in release 1.3, the outline is
+recomputed from the grade's first routed bank.
 
 Every signal pin of the 256-word macros is on Metal2 along one long edge
 (the south edge in R0), and a macro blocks Metal1 to Metal4 over its area.
@@ -1798,14 +1798,17 @@ at the outer edge. In R0, from the north edge down to the strip:
      - MX
      - band S
 
-So all four FFT RAMs face band N and all four profile RAMs face band S. The
-RAM rows take 4 x 136.97 = 547.88 um of the height, which leaves about
-575 um for the two bands and the keep-outs, about 270 um a band. Two RAMs
-take 1,405.66 um of the width, and the column of about 400 um at the pin
-corner stays free of RAMs and joins the two bands. It holds the input and
-alignment unit, the load product's path into band N and the last stage's
-outputs into band S. The bank's signal pins stay in one row on the strip
-edge of that column.
+So all four FFT RAMs face band N and all four profile RAMs face band S. A
+RAM takes 37 rows, so the four RAM rows take 148 of the 297 rows and leave
+149 for the two bands, about 285 um each, or about 245 um outside the RAMs'
+20 um keep-outs. The back-to-back pair sits where the bands come out equal,
+band N taking the odd row. The two RAMs of a row stand 40.32 um apart, which
+keeps a Metal2 and Metal4 passage between the bands, so each RAM row spans
+about 1,446 um from the outer edge. The column of about 384 um beyond it, at
+the pin corner, stays free of RAMs and joins the two bands. It holds the
+input and alignment unit, the load product's path into band N and the last
+stage's outputs into band S. The bank's signal pins stay in one row on the
+strip edge of that column.
 
 At the top, each end of the strip holds four symbol-buffer RAMs. The first
 two RAMs of each buffer (q = 0, 1) are at the west end and the last two at
@@ -1852,13 +1855,17 @@ from the grade's first routed bank, and the grade's limits get their
 die-area goals from them at its RTL freeze.
 
 The spare clusters of the grade are spaced so that every cell is within
-about 100 um of a cluster. In a bank, two rows of clusters in each band,
-about 135 um apart, and columns about 140 um apart give a reach of
-sqrt(70^2 + 67.5^2), about 97 um. Over the bank's width that is about 13
-columns, so some 52 clusters in the bands, with a few more in the free
-column, against 19 in release 1.3. At 145.2 um2 each they take about
-0.4 points of utilization, which the recomputed outline must carry. The
-top's strip gets clusters at about 160 x 120 um for the same reach.
+100 um of a cluster centre. Each region where logic lives gets the fewest
+columns and rows of clusters that keep its corners within 95 um of a centre,
+the other 5 um being left for a cluster that lands a row or two off its grid
+point. A band about 245 um tall takes two rows of clusters, about 123 um
+apart, and then columns at most 2 x sqrt(95^2 - 61^2), or about 145 um,
+apart, which is 13 columns across the bank. The bank then holds 68
+clusters, 26 in each band and 16 in the three parts of the pin-corner
+column, against 19 in release 1.3. At 145.2 um2 each they take 0.48% of the
+core, which the outline above already carries. The top applies the same
+rule to the strip between the RAM stacks, the bands and margins of each
+stack and the register port's channel.
 
 Names of the grade
 ------------------
