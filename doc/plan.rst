@@ -1557,9 +1557,11 @@ The changes made so far:
        ``host_clk`` period
    * - sequencer
      - The final-root flag and the root's window settings are registered
-       one cycle behind the root counter
+       behind the root counter, and the settings' selects read a copy of
+       the root one cycle behind it
      - 0
-     - the flags are first read at the end of the next load
+     - the flags are first read at the end of the next load, and the
+       settings only at a pass
    * - ingress
      - ``rx_ready`` comes from a port flop with an internal twin
      - 0
@@ -1733,9 +1735,11 @@ The bank's budgets are the top's share of each boundary path, now of the
      - 3.157 ns
      - up to 300 um of buffered wire into the merge register, and its setup
    * - ``rst_n`` in
-     - 3.5 ns
-     - 3.657 ns
-     - the top's reset tree to all four banks and its own registers
+     - 2.5 ns
+     - 4.657 ns
+     - a register beside each bank's pin, fed from the top's reset
+       synchronizer, which took 1.224 ns of a 3.5 ns share in release 1.3
+       (run o11)
    * - ``scan_in`` in
      - 5.2 ns
      - 1.957 ns
