@@ -19,9 +19,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # RAM grids
-# The RAM supplies are upright Metal4 bars, some only 47 um long at the pin
-# edge, so Metal5 straps cross the macro every 20 um and drop onto every bar.
-define_pdn_grid -name ram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -halo {2 2 2 2} -voltage_domains CORE
+# The RAM supplies are upright Metal4 bars, the VDD! ones only 47 um long at
+# the pin edge, so Metal5 straps cross the macro every 20 um and drop onto
+# every bar, in either orientation.
+define_pdn_grid -name ram -macro -cells $macro_masters($design) -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid ram -layer Metal5 -width 2.00 -pitch 20.00 -offset 4.0 -spacing 8.0
 add_pdn_connect -grid ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
