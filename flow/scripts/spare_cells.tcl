@@ -19,52 +19,103 @@ set spare_rows {
 # The kit's Liberty limits every output to a fanout of 8.
 set spare_tie_fanout 6
 
-proc spare_box {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+# Every cell must have a cluster centre within 100 um, so that an ECO's new
+# wires stay short. A cluster can land a row or two off its grid point, so
+# the grid is drawn for 5 um less.
+set spare_reach 100.0
+set spare_margin 5.0
+
+# Keep-out of a macro, as the floorplan drew it, in um
+proc keepout_box {inst} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] ne $inst} continue
+    set box [$blockage getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  error "[$inst getName] has no keep-out"
 }
 
-# Regions where logic lives, from the floorplan, each with its columns and
-# rows of clusters: {x1 y1 x2 y2 columns rows}, in um.
+proc keepout_of {name} {
+  return [keepout_box [[ord::get_db_block] findInst $name]]
+}
+
+# Regions where logic lives, from the floorplan's keep-outs: {x1 y1 x2 y2} in um
 proc spare_regions {design} {
   if {$design eq "prach_bank"} {
-    set keepout 20.0
-    lassign [spare_box u_profram0.u_macro] - - - south
-    lassign [spare_box u_fftram0.u_macro] - north
-    lassign [spare_box u_fftram1.u_macro] - - east
-    set south [expr {$south + $keepout}]
-    set north [expr {$north - $keepout}]
-    set east [expr {$east + $keepout}]
-    # The corner east of the FFT RAMs holds no logic.
+    lassign [keepout_of u_fftram0.u_macro] - north_top
+    lassign [keepout_of u_fftram1.u_macro] - - east
+    lassign [keepout_of u_fftram2.u_macro] - - - north_bottom
+    lassign [keepout_of u_profram0.u_macro] - south_top
+    lassign [keepout_of u_profram2.u_macro] - - - south_bottom
     return [list \
-      band [list 0.0 $south $::bank_width $north 6 3] \
-      east_south [list $east 0.0 $::bank_width $south 1 1]]
+      band_n [list 0.0 $north_bottom $::bank_width $north_top] \
+      band_s [list 0.0 $south_bottom $::bank_width $south_top] \
+      column_n [list $east $north_top $::bank_width $::bank_height] \
+      column_middle [list $east $south_top $::bank_width $north_bottom] \
+      column_s [list $east 0.0 $::bank_width $south_bottom]]
   }
 
-  set keepout 20.0
-  lassign [spare_box {u_symbuf.g_ram\[0\].u_ram.u_macro}] - capture_top west
-  lassign [spare_box {u_symbuf.g_ram\[1\].u_ram.u_macro}] east
-  lassign [spare_box {u_symbuf.g_ram\[2\].u_ram.u_macro}] - - - capture_bottom
-  set west [expr {$west + $keepout}]
-  set east [expr {$east - $keepout}]
-  set capture_bottom [expr {$capture_bottom + $keepout}]
-  set capture_top [expr {$capture_top - $keepout}]
+  # The RAM stacks at each end of the strip, bottom to top, leave a margin
+  # to the die edge and a band between each two RAMs.
   set strip_top [expr {$::bank_height + $::strip_height}]
+  set centre [expr {$::die_width / 2}]
+  set stacks {west {} east {}}
+  foreach inst [macro_insts [lindex $::macro_masters($design) 0]] {
+    set box [keepout_box $inst]
+    dict lappend stacks [expr {[lindex $box 0] < $centre ? "west" : "east"}] $box
+  }
+  set regions {}
+  dict for {end boxes} $stacks {
+    set boxes [lsort -real -index 1 $boxes]
+    lassign [lindex $boxes 0] x1 - x2
+    if {$end eq "west"} {
+      set margin [list 0.0 $x1]
+      set span [list 0.0 $x2]
+      set middle_west $x2
+    } else {
+      set margin [list $x2 $::die_width]
+      set span [list $x1 $::die_width]
+      set middle_east $x1
+    }
+    dict set regions ${end}_margin [list [lindex $margin 0] $::bank_height [lindex $margin 1] $strip_top]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+      set bottom [lindex $boxes [expr {$index - 1}] 3]
+      set top [lindex $boxes $index 1]
+      dict set regions ${end}_band$index [list [lindex $span 0] $bottom [lindex $span 1] $top]
+    }
+  }
+  dict set regions strip [list $middle_west $::bank_height $middle_east $strip_top]
+
   # The upper 350 um of the lower channel and the whole upper channel are
   # kept free for the bank pins' nets.
   set channel_top [expr {$::bank_height - 350.0}]
-  return [list \
-    strip [list $west $::bank_height $east $strip_top 10 3] \
-    capture_west [list 0.0 $capture_bottom $west $capture_top 4 1] \
-    capture_east [list $east $capture_bottom $::die_width $capture_top 4 1] \
-    register_channel [list $::bank_width 0.0 [expr {$::bank_width + $::channel_width}] $channel_top 1 4]]
+  dict set regions register_channel [list $::bank_width 0.0 [expr {$::bank_width + $::channel_width}] $channel_top]
+  return $regions
+}
+
+# Fewest columns and rows of clusters over a region that keep its corners
+# within reach of a centre
+proc spare_grid {width height} {
+  set reach [expr {$::spare_reach - $::spare_margin}]
+  set best {}
+  set fewest_rows [expr {int(floor($height / (2.0 * $reach))) + 1}]
+  for {set rows $fewest_rows} {$rows < $fewest_rows + 8} {incr rows} {
+    set half_pitch_y [expr {$height / (2.0 * $rows)}]
+    set columns [expr {int(ceil($width / (2.0 * sqrt($reach ** 2 - $half_pitch_y ** 2))))}]
+    set columns [expr {max($columns, 1)}]
+    if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $columns $rows]
+    }
+  }
+  return $best
 }
 
 # Cluster centres on each region's regular pitch, in um
 proc spare_centres {design} {
   set centres {}
   dict for {region box} [spare_regions $design] {
-    lassign $box x1 y1 x2 y2 columns rows
+    lassign $box x1 y1 x2 y2
+    lassign [spare_grid [expr {$x2 - $x1}] [expr {$y2 - $y1}]] columns rows
     set pitch_x [expr {($x2 - $x1) / $columns}]
     set pitch_y [expr {($y2 - $y1) / $rows}]
     for {set row 0} {$row < $rows} {incr row} {
