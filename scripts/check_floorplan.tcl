@@ -34,9 +34,12 @@ set plan [dict create \
   prach_bank [dict create \
     max_layer Metal5 supply_layer TopMetal1 routed_utilization 0.56 routed_tolerance 0.005 growth 1.09 \
     macros {
-      *fftram* {R0 north 20.0}
-      *profram* {MX south 20.0}
+      {u_fftram[01].*} {R0 north 20.0}
+      {u_fftram[23].*} {MX inner 20.0}
+      {u_profram[01].*} {R0 inner 20.0}
+      {u_profram[23].*} {MX south 20.0}
     } \
+    pin_band 37.8 \
     ports {
       {clk rst_n scan_en test_mode scan_in* scan_out* cfg_* bc_* res_*} {south {Metal2 Metal4}}
     } \
@@ -48,11 +51,12 @@ set plan [dict create \
       u_bank1 {MY north 5.0}
       u_bank2 {MX south 5.0}
       u_bank3 {R180 south 5.0}
-      {*symbuf*ram*0*.u_ram*} {R0 strip 20.0}
-      {*symbuf*ram*1*.u_ram*} {R0 strip 20.0}
-      {*symbuf*ram*2*.u_ram*} {MX strip 20.0}
-      {*symbuf*ram*3*.u_ram*} {MX strip 20.0}
+      {*symbuf*ram*0*.u_ram*} {R0 inner 20.0}
+      {*symbuf*ram*1*.u_ram*} {R0 inner 20.0}
+      {*symbuf*ram*2*.u_ram*} {MX inner 20.0}
+      {*symbuf*ram*3*.u_ram*} {MX inner 20.0}
     } \
+    pin_band 37.8 \
     ram_separation 1.8 \
     ports {
       {rx_* scan_in*} {west {Metal3}}
@@ -196,6 +200,7 @@ check utilization {
 # Macros: planned orientation and edge, on the grid, inside the core, apart,
 # fixed, and each with its keep-out.
 set placed_macros {}
+set macro_keepouts {}
 dict for {pattern expected} [dict get $plan macros] {
   lassign $expected orientation edge keepout
   check "macro $pattern" {
@@ -223,10 +228,10 @@ dict for {pattern expected} [dict get $plan macros] {
       switch $edge {
         north { set on_edge [expr {[$core yMax] - [$box yMax] < $near}] }
         south { set on_edge [expr {[$box yMin] - [$core yMin] < $near}] }
-        strip { set on_edge [expr {[$box yMin] > [$core yMin] + $near && [$box yMax] < [$core yMax] - $near}] }
+        inner { set on_edge [expr {[$box yMin] > [$core yMin] + $near && [$box yMax] < [$core yMax] - $near}] }
       }
       if {!$on_edge} {
-        lappend faults "not on the $edge edge"
+        lappend faults [expr {$edge eq "inner" ? "on an edge of the core" : "not on the $edge edge"}]
       }
       if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "outside the core"
@@ -239,6 +244,7 @@ dict for {pattern expected} [dict get $plan macros] {
           lappend faults "overlaps [$other getName]"
         }
       }
+      dict set macro_keepouts $inst $keepout
       set wanted [list \
         [expr {max([$core xMin], [$box xMin] - round($keepout * $dbu))}] \
         [expr {max([$core yMin], [$box yMin] - round($keepout * $dbu))}] \
@@ -276,6 +282,111 @@ dict for {pattern expected} [dict get $plan macros] {
     }
   }
 }
+# Pin edges face rows
+#
+# A macro's signal pins lie along one edge, and the macro blocks the layers
+# below Metal5, so every pin edge must face a band of standard-cell rows
+# inside the core: past the keep-out, pin_band deep across the pins' span,
+# with no other macro in between. A pin edge that faces the core's edge or
+# another macro's back fails, as does one in front of too few rows.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set near [[ord::get_db_block] micronsToDbu 0.5]
+  set counts {south 0 north 0 west 0 east 0}
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    foreach {side distance low high} [list \
+      south [expr {[$pin yMin] - [$box yMin]}] [$pin xMin] [$pin xMax] \
+      north [expr {[$box yMax] - [$pin yMax]}] [$pin xMin] [$pin xMax] \
+      west [expr {[$pin xMin] - [$box xMin]}] [$pin yMin] [$pin yMax] \
+      east [expr {[$box xMax] - [$pin xMax]}] [$pin yMin] [$pin yMax]] {
+      if {$distance > $near} continue
+      dict incr counts $side
+      if {[dict exists $spans $side]} {
+        lassign [dict get $spans $side] first last
+        dict set spans $side [list [expr {min($first, $low)}] [expr {max($last, $high)}]]
+      } else {
+        dict set spans $side [list $low $high]
+      }
+    }
+  }
+  set side [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  if {[dict get $counts $side] == 0} {
+    error "no signal pin on an edge of [$inst getName]"
+  }
+  return [list $side [dict get $counts $side] {*}[dict get $spans $side]]
+}
+
+set row_pitch [$block micronsToDbu 3.78]
+set band_depth [$block micronsToDbu [dict get $plan pin_band]]
+foreach inst $macros {
+  if {![dict exists $macro_keepouts $inst]} continue
+  set name [$inst getName]
+  check "pin edge $name" {
+    lassign [pin_side $inst] side pins low high
+    set box [$inst getBBox]
+    set keepout [$block micronsToDbu [dict get $macro_keepouts $inst]]
+
+    # keep-out and band in front of the pins, the band on whole rows
+    switch $side {
+      south {
+        set edge [$box yMin]
+        set band_far [expr {[$core yMin] + (($edge - $keepout - [$core yMin]) / $row_pitch) * $row_pitch}]
+        set front [list $low [expr {$band_far - $band_depth}] $high $edge]
+        set band [list $low [expr {$band_far - $band_depth}] $high $band_far]
+      }
+      north {
+        set edge [$box yMax]
+        set offset [expr {$edge + $keepout - [$core yMin]}]
+        set band_near [expr {[$core yMin] + (($offset + $row_pitch - 1) / $row_pitch) * $row_pitch}]
+        set front [list $low $edge $high [expr {$band_near + $band_depth}]]
+        set band [list $low $band_near $high [expr {$band_near + $band_depth}]]
+      }
+      west {
+        set edge [$box xMin]
+        set front [list [expr {$edge - $keepout - $band_depth}] $low $edge $high]
+        set band [list [expr {$edge - $keepout - $band_depth}] $low [expr {$edge - $keepout}] $high]
+      }
+      east {
+        set edge [$box xMax]
+        set front [list $edge $low [expr {$edge + $keepout + $band_depth}] $high]
+        set band [list [expr {$edge + $keepout}] $low [expr {$edge + $keepout + $band_depth}] $high]
+      }
+    }
+
+    set faults {}
+    lassign $front x1 y1 x2 y2
+    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+      lappend faults "faces the core's edge"
+    }
+    foreach other $macros {
+      if {$other ne $inst && [overlaps $front [rect [$other getBBox]]]} {
+        lappend faults "faces [$other getName]"
+      }
+    }
+    lassign $band x1 y1 x2 y2
+    set band_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set row_area 0.0
+    foreach row [$block getRows] {
+      lassign [rect [$row getBBox]] rx1 ry1 rx2 ry2
+      set dx [expr {min($x2, $rx2) - max($x1, $rx1)}]
+      set dy [expr {min($y2, $ry2) - max($y1, $ry1)}]
+      if {$dx > 0 && $dy > 0} {
+        set row_area [expr {$row_area + double($dx) * $dy}]
+      }
+    }
+    set covered [expr {$band_area > 0 ? $row_area / $band_area : 0.0}]
+    if {$covered < 0.9} {
+      lappend faults [format "rows cover %.0f%% of the %.1f um band in front" [expr {100 * $covered}] [um $band_depth]]
+    }
+    result [expr {[llength $faults] == 0}] "pin edge $name" [format "%d pins on the %s edge (%s), %s" \
+      $pins $side [$inst getOrient] [expr {[llength $faults] ? [join $faults ", "] : \
+      [format "rows cover %.0f%% of the %.1f um band past the keep-out" [expr {100 * $covered}] [um $band_depth]]}]]
+  }
+}
+
 # Strip RAMs stand NW.b1's distance off the banks above and below them.
 if {[dict exists $plan ram_separation]} {
   check "RAM separation" {
