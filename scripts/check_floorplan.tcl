@@ -51,12 +51,10 @@ set plan [dict create \
       u_bank1 {MY north 5.0}
       u_bank2 {MX south 5.0}
       u_bank3 {R180 south 5.0}
-      {*symbuf*ram*0*.u_ram*} {R0 inner 20.0}
-      {*symbuf*ram*1*.u_ram*} {R0 inner 20.0}
-      {*symbuf*ram*2*.u_ram*} {MX inner 20.0}
-      {*symbuf*ram*3*.u_ram*} {MX inner 20.0}
+      {*symbuf.g_ram*[0-3]*.u_ram*} {R0 inner 7.56}
+      {*symbuf.g_ram*[4-7]*.u_ram*} {MX inner 7.56}
     } \
-    pin_band 37.8 \
+    pin_band 15.12 \
     ram_separation 1.8 \
     ports {
       {rx_* scan_in*} {west {Metal3}}

@@ -35,35 +35,59 @@ foreach {name x y orientation} [list \
 }
 
 # symbol buffers
-# The four RAMs sit at the ends of the strip, so that its middle, where the
-# banks bring their pins in from above and below, stays free for logic and
-# wiring. Buffer A (RAMs 0 and 1) is the upper row, upright so that its pins
-# face down into the capture band; buffer B is the lower row, mirrored to
-# face up. RAM 0 of each buffer holds the low subcarriers and sits at the
-# ingress (west), RAM 1 at the east end, so both are about equally far from
-# the broadcast register at the die centre.
-set ram_width 784.48
-set ram_height 191.34
+# Each end of the strip holds a stack of four RAMs: RAMs 0 and 1 of each
+# buffer at the west end, RAMs 2 and 3 at the east end, buffer A above the
+# capture band and buffer B below it. A RAM has every signal pin on its lower
+# edge and blocks Metal1 to Metal4, so no pin edge may face another RAM or a
+# bank. Buffer A stays upright and buffer B is mirrored, every RAM with its
+# back toward the nearer bank: RAM 0 of each buffer faces the capture band,
+# the outer RAMs face a band of their own between the two of a buffer.
+set ram_master [lindex $macro_masters($design) 0]
+set master [[ord::get_db] findMaster $ram_master]
+set ram_width [um [$master getWidth]]
+set ram_height [um [$master getHeight]]
+set ram_rows [expr {int(ceil($ram_height / $row_height))}]
+set ram_keepout 7.56
+set keepout_rows [expr {int(ceil($ram_keepout / $row_height - 1e-6))}]
 set ram_margin 40.32
 set ram_x [list $ram_margin [expr {$die_width - $ram_margin - $ram_width}]]
-set ram_x [lmap x $ram_x {expr {round($x / 0.48) * 0.48}}]
+set ram_x [lmap x $ram_x {expr {round($x / $site_width) * $site_width}}]
+
 # The RAMs' and the banks' n-wells both reach their outlines and sit on
-# different nets, so each RAM stands NW.b1's 1.8 um off its bank, rounded
-# away from the bank to the row grid (3.78 um below, 5.22 um above).
+# different nets, so each outer RAM stands NW.b1's 1.8 um off its bank,
+# rounded away from the bank to the row grid (3.78 um below, 2.18 um above).
 # Abutting, or 1.44 um off, they broke NW.b1 and M2.b in the top's DRC
-# (run s9).
+# (run s9). The outer bands get five rows of cells each and the capture band
+# the rest.
 set ram_separation 1.8
-set upper_y [expr {floor(($north_y - $ram_height - $ram_separation) / 3.78 + 1e-6) * 3.78}]
-set lower_y [expr {ceil(($bank_height + $ram_separation) / 3.78 - 1e-6) * 3.78}]
-set rams [macro_insts RM_IHPSG13_1P_512x64_c2_bm_bist]
-if {[llength $rams] != 4} {
-  error "expected four symbol-buffer RAMs, found [llength $rams]"
+set outer_band_rows 5
+set lower_row [expr {int(ceil(($bank_height + $ram_separation) / $row_height - 1e-6))}]
+set upper_row [expr {int(floor(($north_y - $ram_height - $ram_separation) / $row_height + 1e-6))}]
+set lower_inner_row [expr {$lower_row + $ram_rows + 2 * $keepout_rows + $outer_band_rows}]
+set upper_inner_row [expr {$upper_row - 2 * $keepout_rows - $outer_band_rows - $ram_rows}]
+set capture_rows [expr {$upper_inner_row - $lower_inner_row - $ram_rows - 2 * $keepout_rows}]
+if {$capture_rows < $outer_band_rows} {
+  error "the strip leaves $capture_rows rows for the capture band"
 }
-foreach inst [lrange $rams 0 1] x $ram_x {
-  place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0 -exact
+
+# RAM q of buffer A is g_ram[q], of buffer B g_ram[4 + q].
+set rams [macro_insts $ram_master]
+set ram_of {}
+foreach inst $rams {
+  if {[regexp {g_ram\\?\[(\d+)\\?\]} [$inst getName] - index]} {
+    dict set ram_of $index $inst
+  }
 }
-foreach inst [lrange $rams 2 3] x $ram_x {
-  place_macro -macro_name [$inst getName] -location [list $x $lower_y] -orientation MX -exact
+if {[llength $rams] != 8 || [dict size $ram_of] != 8} {
+  error "expected eight symbol-buffer RAMs g_ram\[0\] to g_ram\[7\], found [lmap inst $rams {$inst getName}]"
+}
+foreach {index row orientation} [list \
+  0 $upper_inner_row R0 1 $upper_row R0 2 $upper_inner_row R0 3 $upper_row R0 \
+  4 $lower_inner_row MX 5 $lower_row MX 6 $lower_inner_row MX 7 $lower_row MX] {
+  set inst [dict get $ram_of $index]
+  set x [lindex $ram_x [expr {($index / 2) % 2}]]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$row * $row_height}]] \
+    -orientation $orientation -exact
 }
 
 # keep-outs
@@ -71,14 +95,16 @@ foreach inst [macro_insts prach_bank] {
   add_keepout $inst 5.0
 }
 foreach inst $rams {
-  add_keepout $inst 20.0
+  add_keepout $inst $ram_keepout
 }
 
 # pins
 # Ingress enters on the west edge of the strip level with the capture band,
 # reports leave on the east edge. The south pins fill the mouth of the lower
 # channel on Metal2 and Metal4, with the clock in the middle of the channel.
-set band_y [expr {round(($lower_y + $ram_height + $upper_y) / 2 / 0.42) * 0.42}]
+set capture_bottom [expr {$lower_inner_row * $row_height + $ram_height}]
+set capture_top [expr {$upper_inner_row * $row_height}]
+set band_y [expr {round(($capture_bottom + $capture_top) / 2 / 0.42) * 0.42}]
 set west_ports [concat \
   [get_ports rx_valid] [get_ports rx_ready] [get_ports rx_last] [port_bits rx_data] [port_bits scan_in]]
 place_port_row $west_ports west {Metal3} [expr {$band_y - 27 * 0.84}] 0.84

@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 4.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 50.40 -offset 12.60 -spacing 6.0 -extend_to_boundary
+# The banks' edges lie 13.86 um above a multiple of the TopMetal2 pitch. The
+# straps are offset so that none straddles an edge, where the strip's
+# TopMetal1 straps end under too little of it for a via (PDN-0110).
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 50.40 -offset 25.20 -spacing 6.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -27,7 +30,7 @@ define_pdn_grid -name bank -macro -cells prach_bank -voltage_domains CORE
 add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
 
 # symbol-buffer RAMs: Metal5 straps across their Metal4 supply bars
-define_pdn_grid -name ram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -halo {2 2 2 2} -voltage_domains CORE
+define_pdn_grid -name ram -macro -cells [lindex $macro_masters($design) 0] -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid ram -layer Metal5 -width 2.00 -pitch 20.00 -offset 4.0 -spacing 8.0
 add_pdn_connect -grid ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
