@@ -29,6 +29,39 @@ proc serpentine {insts} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# The scan ports' budgets leave the bank under 2 ns from pin to chain, so
+# the flop nearest each scan port takes the chain's end at that port. The
+# rest of the chain keeps its serpentine order.
+proc port_center {port} {
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_index {chain port} {
+  lassign [port_center $port] px py
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach inst $chain {
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc ends_at_ports {chain in_port out_port} {
+  set first [nearest_index $chain $in_port]
+  set chain [linsert [lreplace $chain $first $first] 0 [lindex $chain $first]]
+  set last [nearest_index [lrange $chain 1 end] $out_port]
+  incr last
+  return [linsert [lreplace $chain $last $last] end [lindex $chain $last]]
+}
+
 # A chain must not end on the first stage of a synchronizer, whose output is
 # metastable in shift; such a flop is moved one place up the chain.
 proc avoid_synchronizer_end {chain} {
@@ -67,7 +100,9 @@ foreach {clock_name scan_bits} $scan_chains {
   foreach bit $scan_bits {
     incr index
     set end [expr {$index * $total / $chain_count}]
-    set chain [avoid_synchronizer_end [lrange $ordered $start [expr {$end - 1}]]]
+    set chain [lrange $ordered $start [expr {$end - 1}]]
+    set chain [ends_at_ports $chain [$block findBTerm "scan_in\[$bit\]"] [$block findBTerm "scan_out\[$bit\]"]]
+    set chain [avoid_synchronizer_end $chain]
     set start $end
     if {[llength $chain] > $max_chain_length} {
       error "chain scan_in\[$bit\] holds [llength $chain] flops"
