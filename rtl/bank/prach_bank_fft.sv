@@ -226,6 +226,7 @@ module prach_bank_fft (
   logic signed [18:0] odd_im;
   logic [9:0]         sum_index;
   logic               sum_parity;
+  logic               halve;
 
   assign a_re = 19'(signed'(a_aligned[15:0]));
   assign a_im = 19'(signed'(a_aligned[31:16]));
@@ -241,10 +242,10 @@ module prach_bank_fft (
     odd_im <= write_parity ? top_im : bottom_im;
     sum_index <= write_index;
     sum_parity <= write_parity;
+    halve <= fly_valid[2] && cfg_scale[stage];
   end
 
   // scaling and saturation
-  logic               halve;
   logic               sum_last_stage;
   logic signed [18:0] sum_value [4];
   logic signed [18:0] rounded [4];
@@ -252,7 +253,6 @@ module prach_bank_fft (
   logic [15:0]        saturated [4];
 
   assign sum_last_stage = stage == LAST_STAGE;
-  assign halve = fly_valid[3] && cfg_scale[stage];
   assign sum_value[0] = even_re;
   assign sum_value[1] = even_im;
   assign sum_value[2] = odd_re;
