@@ -1,8 +1,9 @@
 // Power and delay profile
 // Each last-stage butterfly gives bins c and c+512, which go to row c of profile halves 0 and 1.
-// Antenna 0 writes |y|^2. Antenna 1 reads the row three cycles ahead, adds, writes back and
-// sums the finished bins into the noise sum. Squares are built from byte products, so no cycle
-// holds a full 16x16 product.
+// The two words are registered on arrival from the FFT engine, and antenna 0 writes |y|^2 four
+// cycles later. Antenna 1 reads the row four cycles ahead of its write, registers the old sums,
+// adds, writes back and sums the finished bins into the noise sum. Squares are built from byte
+// products, so no cycle holds a full 16x16 product.
 module prach_bank_power (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,8 +34,8 @@ module prach_bank_power (
 
   // control
   logic       first_y;
-  logic [2:0] valid;
-  logic [2:0] first;
+  logic [5:0] valid;
+  logic [5:0] first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,10 +46,10 @@ module prach_bank_power (
       write <= 1'b0;
     end else begin
       first_y <= ahead_valid && ahead_first;
-      valid <= {valid[1:0], y_valid};
-      first <= {first[1:0], first_y};
+      valid <= {valid[4:0], y_valid};
+      first <= {first[4:0], first_y};
       read <= ahead_valid && antenna;
-      write <= valid[1];
+      write <= valid[2];
     end
   end
 
@@ -72,12 +73,14 @@ module prach_bank_power (
     end
   end
 
-  // partial squares
+  // words from the FFT engine, ordered by profile half
   logic [31:0] low_word;
   logic [31:0] high_word;
 
-  assign low_word = y_swap ? y_odd : y_even;
-  assign high_word = y_swap ? y_even : y_odd;
+  always_ff @(posedge gated_clk) begin
+    low_word <= y_swap ? y_odd : y_even;
+    high_word <= y_swap ? y_even : y_odd;
+  end
 
   // byte products: y^2 = h^2 x 2^16 + h l x 2^9 + l^2 with h the signed high byte
   logic signed [15:0] component [4];
@@ -118,22 +121,42 @@ module prach_bank_power (
   logic [31:0] old_low;
   logic [31:0] old_high;
 
-  assign old_low = antenna ? ram0_rdata : 32'd0;
-  assign old_high = antenna ? ram1_rdata : 32'd0;
+  always_ff @(posedge gated_clk) begin
+    old_low <= antenna ? ram0_rdata : 32'd0;
+    old_high <= antenna ? ram1_rdata : 32'd0;
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (valid[1]) begin
-      write_row <= first[1] ? 9'd0 : write_row + 9'd1;
+    if (valid[2]) begin
+      write_row <= first[2] ? 9'd0 : write_row + 9'd1;
     end
     ram0_wdata <= old_low + 32'(power_low);
     ram1_wdata <= old_high + 32'(power_high);
   end
 
   // noise sum
+  // The upper half takes the lower half's carry a cycle later, which keeps each adder short.
+  logic [32:0] pair_sum;
+  logic [21:0] noise_low;
+  logic [21:0] low_total;
+  logic [11:0] pair_upper;
+  logic [20:0] noise_high;
+  logic [20:0] high_total;
+
+  assign low_total = 22'(noise_low[20:0]) + 22'(pair_sum[20:0]);
+  assign high_total = noise_high + 21'(pair_upper) + 21'(noise_low[21]);
+
   always_ff @(posedge gated_clk) begin
-    if (valid[2] && antenna) begin
-      noise <= (first[2] ? 42'd0 : noise) + 42'(ram0_wdata) + 42'(ram1_wdata);
+    pair_sum <= 33'(ram0_wdata) + 33'(ram1_wdata);
+    if (valid[4] && antenna) begin
+      noise_low <= first[4] ? 22'(pair_sum[20:0]) : low_total;
+      pair_upper <= pair_sum[32:21];
+    end
+    if (valid[5] && antenna) begin
+      noise_high <= first[5] ? 21'(pair_upper) : high_total;
     end
   end
+
+  assign noise = {noise_high, noise_low[20:0]};
 
 endmodule
