@@ -3,7 +3,9 @@
 // read the bins from 1023 down to 0, one a cycle, walking windows 1, 2, .., Z-1, 0. Windows open
 // half a sample early, so we walk x + 512 (x = 839 b) against window starts kept in whole
 // samples, and each position test is a 10-bit compare. The window after the open one is always
-// prepared in registers, so a window can close on every bin.
+// prepared in registers, so a window can close on every bin. The tests that steer a bin's cycle
+// are made one cycle ahead, from the next bin's x and power and the registers as they will be,
+// so the compare-and-update of each bin is a choice between registered results.
 module prach_bank_peak (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,8 +49,8 @@ module prach_bank_peak (
   logic [1:0] prime;
   logic       scanning;
   logic [9:0] bin;
-  logic [3:0] bin_valid;
-  logic [3:0] bin_last;
+  logic [4:0] bin_valid;
+  logic [4:0] bin_last;
   logic [2:0] bin_high;
   logic       final_close;
   logic       done_close;
@@ -59,8 +61,8 @@ module prach_bank_peak (
 
   assign stepping = step_count != 5'd0;
   assign scan_start = step_count == 5'd1;
-  assign walk = bin_valid[3];
-  assign walk_last = bin_last[3];
+  assign walk = bin_valid[4];
+  assign walk_last = bin_last[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,8 +115,8 @@ module prach_bank_peak (
         scanning <= bin != 10'd0;
         bin <= bin - 10'd1;
       end
-      bin_valid <= {bin_valid[2:0], scanning};
-      bin_last <= {bin_last[2:0], scanning && (bin == 10'd0)};
+      bin_valid <= {bin_valid[3:0], scanning};
+      bin_last <= {bin_last[3:0], scanning && (bin == 10'd0)};
       bin_high <= {bin_high[1:0], bin[9]};
       final_close <= walk_last;
       done_close <= final_close;
@@ -136,10 +138,13 @@ module prach_bank_peak (
     read_row <= bin[8:0];
   end
 
+  // the next bin's power is registered a cycle before its walk
+  logic [31:0] next_power;
   logic [31:0] bin_power;
 
   always_ff @(posedge gated_clk) begin
-    bin_power <= bin_high[2] ? ram1_rdata : ram0_rdata;
+    next_power <= bin_high[2] ? ram1_rdata : ram0_rdata;
+    bin_power <= next_power;
   end
 
   // pass configuration
@@ -160,21 +165,48 @@ module prach_bank_peak (
   end
 
   // threshold x noise, shift and add from the low bit
-  logic [41:0] product_high;
+  // The sum is kept as two vectors, so each step is one row of full adders and the bit that
+  // leaves it is exact. The vectors are added in two halves once the steps are done, two
+  // cycles before the first bin is walked.
+  logic [41:0] product_sum;
+  logic [41:0] product_carry;
   logic [15:0] product_low;
-  logic [42:0] partial_sum;
+  logic [41:0] addend;
+  logic [41:0] row_sum;
+  logic [41:0] row_carry;
 
-  assign partial_sum = {1'b0, product_high} + (product_low[0] ? {1'b0, noise} : 43'd0);
+  assign addend = product_low[0] ? noise : 42'd0;
+  assign row_sum = product_sum ^ product_carry ^ addend;
+  assign row_carry = (product_sum & product_carry) | (product_sum & addend) | (product_carry & addend);
 
   always_ff @(posedge gated_clk) begin
     if (pass) begin
-      product_high <= '0;
+      product_sum <= '0;
+      product_carry <= '0;
       product_low <= cfg_threshold;
     end else if (stepping) begin
-      product_high <= partial_sum[42:1];
-      product_low <= {partial_sum[0], product_low[15:1]};
+      product_sum <= {1'b0, row_sum[41:1]};
+      product_carry <= row_carry;
+      product_low <= {row_sum[0], product_low[15:1]};
     end
   end
+
+  // the two low bits fall below the 2^18 scale of the test
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] level_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0] level_high;
+  logic        level_fits;
+  logic [31:0] level;
+
+  always_ff @(posedge gated_clk) begin
+    level_low <= 22'(product_sum[20:0]) + 22'(product_carry[20:0]);
+    level_high <= product_sum[41:21] + product_carry[41:21] + 21'(level_low[21]);
+  end
+
+  // peak x 2^18 > threshold x noise reduces to peak > (threshold x noise) >> 18
+  assign level_fits = level_high[20:13] == 8'd0;
+  assign level = {level_high[12:0], level_low[20:2]};
 
   // window generator, holding the state of the prepared window
   logic [1:0]         gen_kind;
@@ -234,34 +266,14 @@ module prach_bank_peak (
   logic [9:0]  next_start;
   logic [10:0] next_end;
   logic [9:0]  next_offset;
-
-  // walk and compare
-  logic [19:0] walk_x;
-  logic [9:0]  x_high;
-  logic        leave;
-  logic        in_window_open;
-  logic        in_window_next;
-  logic        in_window;
-  logic        update;
+  logic        succ_valid;
+  logic [9:0]  succ_start_floor;
+  logic [10:0] succ_end_floor;
   logic        advance;
-  logic [31:0] peak;
-  logic [19:0] position;
-  logic [9:0]  position_offset;
-  logic [9:0]  position_high;
-  logic        at_start;
 
-  assign x_high = walk_x[19:10];
-  assign leave = walk && open_valid && (x_high < open_start);
-  assign in_window_open = open_valid && (x_high >= open_start) && (11'(x_high) < open_end);
-  assign in_window_next = next_valid && (x_high >= next_start) && (11'(x_high) < next_end);
-  assign in_window = leave ? in_window_next : in_window_open;
-  assign update = walk && in_window && (leave || (bin_power >= peak));
-  assign advance = leave || prime[0];
-  assign position_offset = leave ? next_offset : open_offset;
-
-  // position x - S, floored at 0, from the half-sample-early x
-  assign position_high = x_high + ~position_offset + 10'(walk_x[9]);
-  assign at_start = (x_high == position_offset) && !walk_x[9];
+  assign succ_valid = succ_kind != WINDOW_DONE;
+  assign succ_start_floor = succ_start[9:0] & {10{!succ_start[18]}};
+  assign succ_end_floor = succ_end[10:0] & {11{!succ_end[18]}};
 
   always_ff @(posedge gated_clk) begin
     if (pass) begin
@@ -288,37 +300,134 @@ module prach_bank_peak (
       open_start <= next_start;
       open_end <= next_end;
       open_offset <= next_offset;
-      next_valid <= succ_kind != WINDOW_DONE;
+      next_valid <= succ_valid;
       next_zone <= succ_zone[5:0];
-      next_start <= succ_start[9:0] & {10{!succ_start[18]}};
-      next_end <= succ_end[10:0] & {11{!succ_end[18]}};
+      next_start <= succ_start_floor;
+      next_end <= succ_end_floor;
       next_offset <= succ_start[9:0];
     end
   end
 
+  // x of the walked bin and of the bin after it
+  logic [19:0] walk_x;
+  logic [19:0] ahead_x;
+
   always_ff @(posedge gated_clk) begin
     if (pass) begin
       walk_x <= X_FIRST;
+      ahead_x <= X_FIRST;
+    end else begin
+      walk_x <= ahead_x;
+      if (bin_valid[3]) begin
+        ahead_x <= ahead_x - X_STEP;
+      end
+    end
+  end
+
+  // window tests for the next bin, against the window registers as they will be
+  logic [9:0]  ahead_high;
+  logic        coming_open_valid;
+  logic [9:0]  coming_open_start;
+  logic [10:0] coming_open_end;
+  logic        coming_next_valid;
+  logic [9:0]  coming_next_start;
+  logic [10:0] coming_next_end;
+  logic        leave;
+  logic        in_window_open;
+  logic        in_window_next;
+
+  assign ahead_high = ahead_x[19:10];
+  assign coming_open_valid = advance ? next_valid : open_valid;
+  assign coming_open_start = advance ? next_start : open_start;
+  assign coming_open_end = advance ? next_end : open_end;
+  assign coming_next_valid = advance ? succ_valid : next_valid;
+  assign coming_next_start = advance ? succ_start_floor : next_start;
+  assign coming_next_end = advance ? succ_end_floor : next_end;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leave <= 1'b0;
+    end else begin
+      leave <= bin_valid[3] && coming_open_valid && (ahead_high < coming_open_start);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    in_window_open <= coming_open_valid && (ahead_high >= coming_open_start) && (11'(ahead_high) < coming_open_end);
+    in_window_next <= coming_next_valid && (ahead_high >= coming_next_start) && (11'(ahead_high) < coming_next_end);
+  end
+
+  // compare and update
+  // The next bin's power is compared with the peak and with this bin's power, and the
+  // source of the peak register picks the result that holds once the peak has moved.
+  logic [31:0] peak;
+  logic        peak_loaded;
+  logic        peak_cleared;
+  logic        above_peak;
+  logic        above_bin;
+  logic        above;
+  logic        in_window;
+  logic        update;
+
+  assign above = peak_loaded ? above_bin : (peak_cleared || above_peak);
+  assign in_window = leave ? in_window_next : in_window_open;
+  assign update = walk && in_window && (leave || above);
+  assign advance = leave || prime[0];
+
+  always_ff @(posedge gated_clk) begin
+    above_peak <= next_power >= peak;
+    above_bin <= next_power >= bin_power;
+    peak_loaded <= !pass && update;
+    peak_cleared <= pass || (walk && leave && !update);
+    if (pass) begin
       peak <= '0;
     end else if (walk) begin
-      walk_x <= walk_x - X_STEP;
       if (update) begin
         peak <= bin_power;
       end else if (leave) begin
         peak <= '0;
       end
     end
+  end
+
+  // position x - S, floored at 0, from the half-sample-early x
+  logic [19:0] position;
+  logic [9:0]  x_high;
+  logic [9:0]  position_offset;
+  logic [9:0]  position_high;
+  logic        at_start;
+
+  assign x_high = walk_x[19:10];
+  assign position_offset = leave ? next_offset : open_offset;
+  assign position_high = x_high + ~position_offset + 10'(walk_x[9]);
+  assign at_start = (x_high == position_offset) && !walk_x[9];
+
+  always_ff @(posedge gated_clk) begin
     if (update) begin
       position <= at_start ? 20'd0 : {position_high, ~walk_x[9], walk_x[8:0]};
     end
   end
 
   // threshold test as a window closes
-  // peak x 2^18 > threshold x noise reduces to peak > (threshold x noise) >> 18
+  // The test follows the peak register: it is taken from the next bin's power as the peak
+  // is loaded and cleared with it, so a closing window reads it from a register.
+  logic above_level;
   logic detected;
   logic report;
 
-  assign detected = (product_high[41:34] == 8'd0) && (peak > product_high[33:2]);
+  always_ff @(posedge gated_clk) begin
+    above_level <= level_fits && (next_power > level);
+    if (pass) begin
+      detected <= 1'b0;
+    end else if (walk) begin
+      if (update) begin
+        detected <= above_level;
+      end else if (leave) begin
+        detected <= 1'b0;
+      end
+    end
+  end
+
   assign report = (leave || (final_close && open_valid)) && detected;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -334,6 +443,35 @@ module prach_bank_peak (
       res_data <= {1'b1, 58'd0};
     end else if (report) begin
       res_data <= {1'b0, open_zone, position, peak};
+    end
+  end
+
+  // checks
+  // They apply once the bank has been in reset at a clock edge (see the FFT
+  // engine's checks), and unknown values are not counted.
+  logic        checks_armed = 1'b0;
+  logic [41:0] noise_seen;
+  logic [41:0] level_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    noise_seen <= noise;
+    level_seen <= {level_high, level_low[20:0]};
+  end
+
+  // the noise sum is final before the threshold product starts, and the level before the
+  // first bin is tested against it
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      noise_settled: assert ((stepping && (noise != noise_seen)) !== 1'b1);
+      level_settled: assert ((walk && ({level_high, level_low[20:0]} != level_seen)) !== 1'b1);
+    end
+  end
+
+  // the forwarded compare agrees with the peak register
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      compare_forwarded: assert ((walk && (above != (bin_power >= peak))) !== 1'b1);
     end
   end
 
