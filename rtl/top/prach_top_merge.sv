@@ -5,8 +5,8 @@
 // Doppler magnitude. An entry holds the bank, whose hypothesis is taken at the pass start. Results
 // are taken in bank order, one a cycle, and looked up, read, compared and written in four stages,
 // with the entry being written forwarded to the read and compare stages. Once all four banks are
-// done the table is sent in slot order through the read multiplexer, and after the final root the
-// end-of-occasion word follows.
+// done the table is sent in slot order through the same read multiplexer, whose one-hot select
+// register then walks the slots, and after the final root the end-of-occasion word follows.
 module prach_top_merge
   import prach_pkg::*;
 (
@@ -38,7 +38,6 @@ module prach_top_merge
 );
 
   localparam int SLOTS = ARRIVAL_SLOTS;
-  localparam int SLOT_BITS = $clog2(SLOTS);
 
   typedef enum logic [2:0] {
     MERGE_IDLE,
@@ -103,6 +102,7 @@ module prach_top_merge
   logic [31:0]      write_metric;
 
   logic             drain_start;
+  logic             draining;
   logic             drain_clear;
 
   // bank selection in bank order
@@ -217,6 +217,8 @@ module prach_top_merge
   logic             lookup_found;
   logic             lookup_allocate;
   logic             lookup_drop;
+  logic             select_match;
+  logic [SLOTS-1:0] select_other;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -228,6 +230,30 @@ module prach_top_merge
     lookup_found = in_range && (|match);
     lookup_allocate = in_range && !(|match) && !table_full;
     lookup_drop = lookup_valid && !lookup_found && !lookup_allocate;
+  end
+
+  // read select: the matched or free slot of a lookup, or the slot being sent
+  // The drain's one-hot pointer has a register of its own and enters on the early side of the
+  // select multiplexer, so the late match decides only between it and the matched slot.
+  logic [SLOTS-1:0] drain_slot;
+  logic [SLOTS-1:0] drain_slot_next;
+
+  always_comb begin
+    if (drain_start) begin
+      drain_slot_next = SLOTS'(1);
+    end else if (report_space) begin
+      drain_slot_next = drain_slot << 1;
+    end else begin
+      drain_slot_next = drain_slot;
+    end
+    select_match = in_range && !drain_start && !draining && (|match);
+    select_other = (drain_start || draining) ? drain_slot_next : free_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start || draining) begin
+      drain_slot <= drain_slot_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,13 +272,15 @@ module prach_top_merge
     end
   end
 
+  // A free slot takes the looked-up preamble on every lookup, allocated or not. Only slot_used makes
+  // it an entry, so the match stays off these enables.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (lookup_valid && lookup_allocate && free_slot[i]) begin
+      if (lookup_valid && free_slot[i]) begin
         slot_preamble[i] <= lookup_preamble[5:0];
       end
     end
-    read_slot <= lookup_found ? match : free_slot;
+    read_slot <= select_match ? match : select_other;
     read_new <= !lookup_found;
     read_bank <= lookup_bank;
     read_advance <= lookup_advance;
@@ -260,15 +288,11 @@ module prach_top_merge
   end
 
   // one entry multiplexer: the entry being replaced, or the slot being sent while draining
-  logic [SLOTS-1:0] drain_select;
-  logic [SLOTS-1:0] entry_select;
   logic [5:0]       entry_preamble;
   logic [1:0]       entry_bank;
   logic [19:0]      entry_advance;
   logic [31:0]      entry_metric;
   logic             read_forward;
-
-  assign entry_select = (state == MERGE_DRAIN) ? drain_select : read_slot;
 
   always_comb begin
     entry_preamble = '0;
@@ -276,10 +300,10 @@ module prach_top_merge
     entry_advance = '0;
     entry_metric = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      entry_preamble = entry_preamble | (entry_select[i] ? slot_preamble[i] : 6'd0);
-      entry_bank = entry_bank | (entry_select[i] ? slot_bank[i] : 2'd0);
-      entry_advance = entry_advance | (entry_select[i] ? slot_advance[i] : 20'd0);
-      entry_metric = entry_metric | (entry_select[i] ? slot_metric[i] : 32'd0);
+      entry_preamble = entry_preamble | (read_slot[i] ? slot_preamble[i] : 6'd0);
+      entry_bank = entry_bank | (read_slot[i] ? slot_bank[i] : 2'd0);
+      entry_advance = entry_advance | (read_slot[i] ? slot_advance[i] : 20'd0);
+      entry_metric = entry_metric | (read_slot[i] ? slot_metric[i] : 32'd0);
     end
     read_forward = |(read_slot & write_slot);
   end
@@ -354,29 +378,21 @@ module prach_top_merge
   end
 
   // root and occasion sequencing
-  logic                 results_settled;
-  logic [SLOT_BITS:0]   drain_slot;
-  logic [7:0]           detections;
-  logic [7:0]           drops;
-  logic [SLOT_BITS-1:0] drain_index;
+  logic       results_settled;
+  logic [7:0] detections;
+  logic [7:0] drops;
 
-  assign drain_index = drain_slot[SLOT_BITS-1:0];
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      drain_select[i] = (drain_index == SLOT_BITS'(i));
-    end
-  end
-
+  // slots fill from 0 upward, so the drain ends at the first unused slot or past the last
   assign results_settled = (&done_seen) && !(|queued) && !lookup_valid && !read_valid && !compare_valid
                         && !(|write_slot);
   assign drain_start = (state == MERGE_COLLECT) && results_settled;
-  assign drain_clear = (state == MERGE_DRAIN) && (drain_slot[SLOT_BITS] || !slot_used[drain_index]);
+  assign draining = (state == MERGE_DRAIN);
+  assign drain_clear = draining && !(|(drain_slot & slot_used));
 
   always_comb begin
     report_load = 1'b0;
     report_word = '0;
-    if (state == MERGE_DRAIN) begin
+    if (draining) begin
       report_load = !drain_clear;
       report_word = {1'b0, entry_preamble, pass_doppler[entry_bank], entry_advance, entry_metric};
     end else if (state == MERGE_END) begin
@@ -390,7 +406,6 @@ module prach_top_merge
       state <= MERGE_IDLE;
       base <= '0;
       final_root <= 1'b0;
-      drain_slot <= '0;
       detections <= '0;
       drops <= '0;
     end else begin
@@ -408,7 +423,6 @@ module prach_top_merge
         end
 
         MERGE_COLLECT: begin
-          drain_slot <= '0;
           if (drain_start) begin
             state <= MERGE_DRAIN;
           end
@@ -418,7 +432,6 @@ module prach_top_merge
           if (drain_clear) begin
             state <= final_root ? MERGE_END : MERGE_IDLE;
           end else if (report_space) begin
-            drain_slot <= drain_slot + 1'b1;
             detections <= detections + 8'd1;
           end
         end
