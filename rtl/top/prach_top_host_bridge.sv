@@ -93,8 +93,11 @@ module prach_top_host_bridge (
   end
 
   // core side handshake
+  // A write is performed in the pending cycle and acknowledged at its end. A read also takes the
+  // next cycle, in which the register file's registered read data reach the held read data.
   logic core_request_synced;
   logic core_pending;
+  logic core_reading;
 
   prach_sync #(
     .WIDTH(1)
@@ -105,13 +108,19 @@ module prach_top_host_bridge (
     .q(core_request_synced)
   );
 
+  logic core_start;
+
+  assign core_start = core_request_synced && !core_ack && !core_pending && !core_reading;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_pending <= 1'b0;
+      core_reading <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      core_pending <= core_request_synced && !core_ack && !core_pending;
-      if (core_pending) begin
+      core_pending <= core_start;
+      core_reading <= core_pending && !access_write;
+      if ((core_pending && access_write) || core_reading) begin
         core_ack <= 1'b1;
       end else if (!core_request_synced) begin
         core_ack <= 1'b0;
@@ -121,16 +130,16 @@ module prach_top_host_bridge (
 
   // request copy, loaded on the synchronized request edge
   always_ff @(posedge clk) begin
-    if (core_request_synced && !core_ack && !core_pending) begin
+    if (core_start) begin
       access_write <= host_write;
       access_addr <= host_addr;
       access_wdata <= host_wdata;
     end
   end
 
-  // held read data, loaded only in the access cycle before the acknowledge rises
+  // held read data, loaded only in the read cycle before the acknowledge rises
   always_ff @(posedge clk) begin
-    if (core_pending && !access_write) begin
+    if (core_reading) begin
       core_rdata <= read_data;
     end
   end

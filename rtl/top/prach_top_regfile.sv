@@ -40,6 +40,7 @@ module prach_top_regfile
   logic [15:0] dropped;
   logic [15:0] rx_errors;
   logic        write_strobe;
+  logic [31:0] read_value;
 
   assign write_strobe = access_valid && access_write;
 
@@ -217,60 +218,68 @@ module prach_top_regfile
 
   // read multiplexer
   always_comb begin
-    read_data = '0;
+    read_value = '0;
     case (access_addr)
       REG_ID: begin
-        read_data = BLOCK_ID;
+        read_value = BLOCK_ID;
       end
       REG_CTRL: begin
-        read_data[0] = enable;
+        read_value[0] = enable;
       end
       REG_STATUS: begin
-        read_data[3:0] = {reports_pending, buffer_full, busy};
+        read_value[3:0] = {reports_pending, buffer_full, busy};
       end
       REG_ROOTS: begin
-        read_data[3:0] = roots;
+        read_value[3:0] = roots;
       end
       REG_NCS: begin
-        read_data[9:0] = ncs;
+        read_value[9:0] = ncs;
       end
       REG_THRESHOLD: begin
-        read_data[15:0] = threshold;
+        read_value[15:0] = threshold;
       end
       REG_SCALE: begin
-        read_data[9:0] = scale;
+        read_value[9:0] = scale;
       end
       REG_DOPPLER: begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-          read_data[8*b +: 5] = doppler[b];
+          read_value[8*b +: 5] = doppler[b];
         end
       end
       REG_OCCASIONS: begin
-        read_data[15:0] = occasions;
+        read_value[15:0] = occasions;
       end
       REG_DROPPED: begin
-        read_data[15:0] = dropped;
+        read_value[15:0] = dropped;
       end
       REG_RX_ERRORS: begin
-        read_data[15:0] = rx_errors;
+        read_value[15:0] = rx_errors;
       end
       REG_BANK_ENABLE: begin
-        read_data[NUM_BANKS-1:0] = bank_enable;
+        read_value[NUM_BANKS-1:0] = bank_enable;
       end
       default: begin
         for (int r = 0; r < MAX_ROOTS; r++) begin
           if (access_addr == REG_ROOT_U + 8'(r)) begin
-            read_data[9:0] = root_u[r];
-            read_data[25:16] = root_q[r];
+            read_value[9:0] = root_u[r];
+            read_value[25:16] = root_q[r];
           end
           if (access_addr == REG_ROOT_WIN + 8'(r)) begin
-            read_data[6:0] = root_zones[r];
-            read_data[14:8] = root_group[r];
-            read_data[25:16] = root_dstart[r];
+            read_value[6:0] = root_zones[r];
+            read_value[14:8] = root_group[r];
+            read_value[25:16] = root_dstart[r];
           end
         end
       end
     endcase
+  end
+
+  // The read is registered here, beside the registers it selects, and the bridge takes it one
+  // cycle later. That cycle keeps the multiplexer off the path to the bridge's held read data.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_data <= read_value;
+    end
   end
 
 endmodule
