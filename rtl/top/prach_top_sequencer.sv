@@ -181,11 +181,32 @@ module prach_top_sequencer
   logic       final_root;
   issue_t     issue;
 
-  assign final_root = (root == roots_last);
   assign shadow_load = (state == SEQ_IDLE) && buffer_full[buffer] && !merge_collecting;
   assign setup_start = setup_request;
   assign setup_u = shadow_u[setup_root];
   assign setup_q = shadow_q[setup_root];
+
+  // current root's flags and window settings
+  // These are registered a cycle behind root, which keeps the root compare and the 8:1 selects out
+  // of the schedule's next-state logic. root changes only on an occasion's start or on a pass, and
+  // the schedule reads them no earlier than the end of the next load.
+  logic [6:0] current_zones;
+  logic [6:0] current_group;
+  logic [9:0] current_dstart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_root <= 1'b1;
+    end else begin
+      final_root <= (root == roots_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_zones <= shadow_zones[root];
+    current_group <= shadow_group[root];
+    current_dstart <= shadow_dstart[root];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,9 +338,9 @@ module prach_top_sequencer
             pass_start <= 1'b1;
             pass_base <= base;
             pass_final <= final_root;
-            pass_zones <= shadow_zones[root];
-            pass_group <= shadow_group[root];
-            pass_dstart <= shadow_dstart[root];
+            pass_zones <= current_zones;
+            pass_group <= current_group;
+            pass_dstart <= current_dstart;
             if (final_root) begin
               state <= SEQ_IDLE;
             end else begin
@@ -436,6 +457,13 @@ module prach_top_sequencer
       read_from_full_buffer: assert (!read_valid || buffer_full[read_buffer]);
       read_in_load: assert (!read_valid || (control_line[READ_TAP].valid
                                             && (control_line[READ_TAP].phase == PHASE_LOAD)));
+      final_root_current: assert (!((state == SEQ_PASS)
+                                    || ((state == SEQ_RUN) && (segment == SEGMENT_LOAD) && (step == LOAD_LAST))
+                                    || ((state == SEQ_RUN) && (segment == SEGMENT_LOAD_DRAIN) && (step == DRAIN_LAST)))
+                                  || (final_root == (root == roots_last)));
+      window_current: assert ((state != SEQ_PASS) || ((current_zones == shadow_zones[root])
+                                                       && (current_group == shadow_group[root])
+                                                       && (current_dstart == shadow_dstart[root])));
     end
   end
 
