@@ -35,13 +35,15 @@ module prach_top_ingress
   localparam logic [9:0] LAST_SUBCARRIER = 10'(NUM_SUBCARRIERS - 1);
 
   logic       accept;
+  logic       ready;
+  logic       ready_next;
   logic       fill_buffer;
   logic       antenna;
   logic [9:0] subcarrier;
   logic       dropping;
   logic       final_word;
 
-  assign accept = rx_valid && rx_ready;
+  assign accept = rx_valid && ready;
   assign final_word = antenna && (subcarrier == LAST_SUBCARRIER);
 
   // next state
@@ -60,11 +62,29 @@ module prach_top_ingress
       buffer_full_next[fill_buffer] = 1'b1;
     end
     fill_buffer_next = complete ? !fill_buffer : fill_buffer;
+    ready_next = enable && !buffer_full_next[fill_buffer_next];
+  end
+
+  // rx_ready has an internal twin, so that the port flop drives only its pin. Both copies are kept,
+  // since synthesis would merge them into one.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_ready <= 1'b0;
+    end else begin
+      rx_ready <= ready_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_ready <= 1'b0;
       buffer_full <= '0;
       fill_buffer <= 1'b0;
       antenna <= 1'b0;
@@ -72,7 +92,6 @@ module prach_top_ingress
       dropping <= 1'b0;
       rx_error <= 1'b0;
     end else begin
-      rx_ready <= enable && !buffer_full_next[fill_buffer_next];
       buffer_full <= buffer_full_next;
       fill_buffer <= fill_buffer_next;
       rx_error <= 1'b0;
