@@ -36,8 +36,9 @@ module prach_top_coefgen
 
   // serial modular multiplier for E_0 = u*q*(q+1) and F = 2*u*q*q, both modulo 1678
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SETUP_IDLE,
+    SETUP_OPERANDS,
     SETUP_PREPARE,
     SETUP_STEP,
     SETUP_FINISH
@@ -86,6 +87,8 @@ module prach_top_coefgen
     horner_next = (sum_less >= 0) ? sum_less[10:0] : sum_plain[10:0];
   end
 
+  // Each product is loaded from registers in a cycle of its own, so the Horner step's result only
+  // ever reaches the accumulator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_state <= SETUP_IDLE;
@@ -108,11 +111,32 @@ module prach_top_coefgen
           if (setup_start) begin
             setup_u_held <= setup_u;
             setup_q_held <= setup_q;
-            multiplicand <= {1'b0, setup_q};
-            multiplier <= {1'b0, setup_q} + 11'd1;
             setup_product <= 2'd0;
-            setup_state <= SETUP_PREPARE;
+            setup_state <= SETUP_OPERANDS;
           end
+        end
+
+        SETUP_OPERANDS: begin
+          case (setup_product)
+            2'd0: begin
+              multiplicand <= {1'b0, setup_q_held};
+              multiplier <= {1'b0, setup_q_held} + 11'd1;
+            end
+            2'd1: begin
+              multiplicand <= accumulator;
+              multiplier <= {1'b0, setup_u_held};
+            end
+            2'd2: begin
+              root_e0 <= accumulator;
+              multiplicand <= twice_q_reduced;
+              multiplier <= {1'b0, setup_q_held};
+            end
+            default: begin
+              multiplicand <= accumulator;
+              multiplier <= {1'b0, setup_u_held};
+            end
+          endcase
+          setup_state <= SETUP_PREPARE;
         end
 
         SETUP_PREPARE: begin
@@ -127,33 +151,15 @@ module prach_top_coefgen
           setup_bit <= setup_bit - 4'd1;
           if (setup_bit == 4'd0) begin
             setup_product <= setup_product + 2'd1;
-            setup_state <= SETUP_PREPARE;
-            case (setup_product)
-              2'd0: begin
-                multiplicand <= horner_next;
-                multiplier <= {1'b0, setup_u_held};
-              end
-              2'd1: begin
-                root_e0 <= horner_next;
-                multiplicand <= twice_q_reduced;
-                multiplier <= {1'b0, setup_q_held};
-              end
-              2'd2: begin
-                multiplicand <= horner_next;
-                multiplier <= {1'b0, setup_u_held};
-              end
-              default: begin
-                root_f <= horner_next;
-                setup_state <= SETUP_FINISH;
-              end
-            endcase
+            setup_state <= (setup_product == 2'd3) ? SETUP_FINISH : SETUP_OPERANDS;
           end
         end
 
         default: begin
+          root_f <= accumulator;
           root_e0_less <= $signed({2'b00, root_e0}) + MODULUS_NEG;
-          root_f_less <= $signed({2'b00, root_f}) + MODULUS_NEG;
-          root_f_less_twice <= $signed({2'b00, root_f}) + TWICE_MODULUS_NEG;
+          root_f_less <= $signed({2'b00, accumulator}) + MODULUS_NEG;
+          root_f_less_twice <= $signed({2'b00, accumulator}) + TWICE_MODULUS_NEG;
           setup_state <= SETUP_IDLE;
         end
       endcase
