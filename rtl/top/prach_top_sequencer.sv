@@ -187,9 +187,10 @@ module prach_top_sequencer
   assign setup_q = shadow_q[setup_root];
 
   // current root's flags and window settings
-  // These are registered a cycle behind root, which keeps the root compare and the 8:1 selects out
-  // of the schedule's next-state logic. root changes only on an occasion's start or on a pass, and
-  // the schedule reads them no earlier than the end of the next load.
+  // These are registered behind root, which keeps the root compare and the 8:1 selects out of the
+  // schedule's next-state logic. The selects take the issue register's copy of root, so that root
+  // itself drives only a few loads. root changes only on an occasion's start or on a pass, and the
+  // schedule reads these no earlier than the end of the next load.
   logic [6:0] current_zones;
   logic [6:0] current_group;
   logic [9:0] current_dstart;
@@ -203,9 +204,9 @@ module prach_top_sequencer
   end
 
   always_ff @(posedge clk) begin
-    current_zones <= shadow_zones[root];
-    current_group <= shadow_group[root];
-    current_dstart <= shadow_dstart[root];
+    current_zones <= shadow_zones[issue.root];
+    current_group <= shadow_group[issue.root];
+    current_dstart <= shadow_dstart[issue.root];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
