@@ -92,7 +92,7 @@ reason = "held from before the request rises until the acknowledge falls, and co
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_bridge.core_rdata"]
-reason = "loaded one core cycle before the acknowledge rises and held until the next read, and sampled by the host only on the synchronized acknowledge"
+reason = "loaded on the core edge that raises the acknowledge and held until the next read; the host samples it only once the acknowledge has passed its two-flop synchronizer, two or more host_clk cycles later, and the path is bounded at 6 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
