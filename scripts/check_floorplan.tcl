@@ -26,13 +26,13 @@ set sdc $::env(SDC_FILE)
 #
 # Utilization is standard-cell plus macro area over core area. The bank must
 # reach 56% routed, within half a point. The clock tree, hold and timing
-# repairs grew the placed standard-cell area by 9% (322,103 to 351,070 um2),
-# so the placed bank may hold at most (0.565 x core - macros) / 1.09 of
-# standard cells. The top has no utilization target, so its placed cells are
+# repairs grew the grade's placed standard-cell area by 12% (380,178 to
+# 425,916 um2, run g1), so the placed bank may hold at most
+# (0.565 x core - macros) / 1.12 of standard cells. The top has no utilization target, so its placed cells are
 # held to the rows' placement density.
 set plan [dict create \
   prach_bank [dict create \
-    max_layer Metal5 supply_layer TopMetal1 routed_utilization 0.56 routed_tolerance 0.005 growth 1.09 \
+    max_layer Metal5 supply_layer TopMetal1 routed_utilization 0.56 routed_tolerance 0.005 growth 1.12 \
     macros {
       {u_fftram[01].*} {R0 north 20.0}
       {u_fftram[23].*} {MX inner 20.0}

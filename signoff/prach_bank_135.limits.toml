@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_correlation_cycles"
 max = 6400
+
+# Outline at RTL freeze: the routed bank's cells and RAMs at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2150000

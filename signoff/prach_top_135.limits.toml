@@ -66,3 +66,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 109999
+
+# Outline at RTL freeze: four banks, the 39.84 um channel and the 604.8 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 10990000

@@ -1,13 +1,15 @@
 # Outline of the bank, the channels and the strip, in sites and rows
 
 # The bank core is sized for 56% utilization on the routed bank with its
-# spares: about 380,000 um2 of cells and 770,133 um2 of RAMs need about
-# 2,054,000 um2 of core, which is 3,813 sites by 297 rows. The strip holds
-# two stacks of four symbol-buffer RAMs and the bands between them.
+# spares. The first routed bank of the grade (run g1, RTL of the freeze) had
+# 425,916 um2 of cells beside 770,133 um2 of RAMs, which fills 2,139,000 um2
+# of core at 55.9%. Both sides grow, so that the die keeps an aspect near
+# 1.3: 3,920 sites by 302 rows, 1,881.60 x 1,141.56 um. The strip holds two
+# stacks of four symbol-buffer RAMs and the bands between them.
 set site_width 0.48
 set row_height 3.78
-set bank_sites 3813
-set bank_rows 297
+set bank_sites 3920
+set bank_rows 302
 set channel_sites 83
 set strip_rows 160
 
