@@ -1433,9 +1433,10 @@ the IR drop, the cycle limits, the five-cycle broadcast and the one-cycle
 peak compare-and-update. Release 1.3 stays the 120 MHz product. It is kept
 apart under ``release/1.3`` and is still built by ``make signoff-1.3``.
 
-The grade has not been through the flow yet. Every figure in this section
-is a plan figure unless a run is named, and the runs named are those of
-release 1.3 and earlier.
+The grade's RTL is merged and passes release 1.3's testbench at 7.407 ns,
+but the grade has no layout run yet. Every figure in this section is a plan
+figure unless it names its source: a commit, a run of the testbench on the
+grade's RTL, or a run of release 1.3 and earlier.
 
 Memories of the grade
 ---------------------
@@ -1475,23 +1476,37 @@ bank (8 x 96,267 um2) and from 600,410 to 745,444 um2 at the top
 (8 x 93,181 um2).
 
 The FFT mapping keeps the rule that the two words of a butterfly differ in
-parity. Each parity now has two RAMs, split by a[9], and a cycle's read and
-write of one parity fall on one RAM or on the two. So every macro still takes
-at most one read on port A and one write on port B a cycle. For example,
-butterfly 3 of stage 9 pairs words 3 (parity 0) and 515 (parity 1). Both sit
-at row 1, word 3 in RAM 0 and word 515 in RAM 3. The engine still addresses
-one 512-row memory per parity, and each pair of macros is chosen by bit 8 of
-that row, which is a[9].
+parity. Each of the bank's two memories is now built from four macros, and
+the units that use them keep release 1.3's addressing (commit c25d761). The
+FFT engine still addresses one 512-row memory per parity p, at row a[9:1].
+Bit 8 of that row, which is a[9], picks the macro, so word a is in
+``u_fftram`` 2 x a[9] + p at row a[8:1]. The power unit and the peak
+detector still address the profile as two halves of 512 rows, and row bit 8
+picks the macro within a half, so bin 256b + r is in ``u_profram`` b at row
+r. The reads and writes of one parity or one half in a cycle fall on one
+macro or on the two, and every macro still takes at most one read on port A
+and one write on port B a cycle. For example, butterfly 3 of stage 9 pairs
+words 3 (parity 0) and 515 (parity 1). Both sit at row 1, word 3 in RAM 0
+and word 515 in RAM 3.
+
+At the top, subcarrier k of buffer b (0 for A, 1 for B) is in ``g_ram``
+4b + q with q = k[9:8], at row k[7:0]. Ingress writes one buffer while the
+sequencer reads the other, so no symbol-buffer macro sees a read and a write
+in one cycle.
 
 Every macro sits behind a wrapper as in release 1.3, and its read data go
 from the macro pins straight into a capture register of its own. The choice
 between macros comes after the capture registers. A multiplexer picks the
-captured word of the RAM that was read, selected by a copy of the address's
-upper bits that is registered along with the read, so that it arrives with
-the word. The multiplexer adds logic to the cycle after capture but no
-cycle. The read latency to the capture registers stays two cycles, and the
-broadcast stays four cycles after the symbol-buffer address (Broadcast
-timing).
+captured word of the macro that was read. Its select, row bit 8 in the bank
+and the buffer and q at the top, is registered twice, once as the macro
+reads and once as its word is captured, so that it reaches the multiplexer
+with the word. At the top the antenna bit, which picks a half of the 64-bit
+word, follows the same two registers. The multiplexer adds logic to the
+cycle after capture but no cycle. The read latency to the capture registers
+stays two cycles, and the broadcast stays four cycles after the
+symbol-buffer address (Broadcast timing). Assertions check one access a
+cycle on every symbol-buffer macro and one reader a cycle on each profile
+half's port A, and the FFT engine checks its own write ports.
 
 The read path of the two-port macro is 5.57 ns of clock-to-output, 0.28 ns
 of 5% derate on it, 0.15 ns of scan-flop setup, 0.30 ns of wire and 0.15 ns
@@ -1523,55 +1538,132 @@ timing needs them, under these rules:
 * The report register takes its data from a register stage (Output flops of
   the grade).
 
-The changes made so far:
+The changes merged so far, with the commit that made each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 14 26
+   :widths: 15 41 12 22 10
 
    * - Unit
      - Change
      - Cycles added
      - Absorbed by
+     - Commit
    * - bank RAMs, top symbol buffer
-     - Macro select after the capture registers, by row bit 8 (and at the
-       top the buffer and RAM bits) registered along with the read
+     - Four macros per bank memory and per occasion buffer, each read into
+       its own capture register.
+       The macro select (row bit 8, and at the top the buffer and q) is
+       registered twice, so that it reaches the multiplexer after the
+       capture registers with the word.
      - 0
      - nothing to absorb
+     - c25d761
+   * - FFT engine
+     - The stage's halving decision is registered in the add stage beside
+       the sums, so the scaling and saturation start from a flop.
+     - 0
+     - nothing to absorb
+     - 3d75429
+   * - power unit
+     - An arrival stage registers the last-stage words and their swap flag
+       from the FFT engine. The old profile sums are registered with the
+       antenna select before the add, and the noise sum adds its lower and
+       upper halves in successive cycles.
+     - 1 from profile read to write, which is now four cycles
+     - the last stage's own pipeline, so no drain cycle is used
+     - c2b11a5
+   * - peak detector
+     - The window tests and the peak compare are made one cycle ahead, from
+       the next bin's position and power, and the peak register picks the
+       result that holds, so each bin's compare-and-update is still one
+       cycle. The threshold product keeps its sum in carry-save form and
+       ends with a two-cycle final add.
+     - 1 per pass
+     - the next root's correlations, except after the final root, whose
+       pass adds one cycle to the occasion
+     - c9d7a10
    * - report egress
      - A stage register ahead of the ``rpt_`` flops, which load only from
        it. ``rpt_valid`` and ``rpt_data[63]`` have internal twins, so the
        port flops drive only their pins.
      - 1 on the report path
      - the final pass and reports, inside the occasion limit
+     - a69db3d
    * - arrival merge
      - The entry multiplexer selects by the read-select register alone, and
-       a free slot takes the looked-up preamble on every lookup
+       a free slot takes the looked-up preamble on every lookup.
      - 0
      - nothing to absorb
+     - a7be369
    * - registers and host bridge
      - The read multiplexer is registered in the register file, and the
-       held read data load from it one cycle later
-     - 1 before ``reg_ack`` rises
-     - the four-phase handshake, with the access still inside one
-       ``host_clk`` period
+       held read data load from it one cycle later.
+     - 1 before a read's ``reg_ack`` rises
+     - the four-phase handshake (below)
+     - 6ec729b
    * - sequencer
      - The final-root flag and the root's window settings are registered
-       behind the root counter, and the settings' selects read a copy of
-       the root one cycle behind it
+       behind the root counter, and the settings' selects read the issue
+       register's copy of the root, one cycle behind it.
      - 0
      - the flags are first read at the end of the next load, and the
        settings only at a pass
+     - 0600afc, 8980999
    * - ingress
-     - ``rx_ready`` comes from a port flop with an internal twin
+     - ``rx_ready`` comes from a port flop with an internal twin.
      - 0
      - nothing to absorb
+     - 0216406
    * - coefficient generator
      - The root setup loads each of its four products' operands in a cycle
-       of its own
+       of its own.
      - 4 per root setup
      - the correlations of the root before, except for the first root,
-       whose four cycles add to the occasion inside its limit
+       whose four cycles add to the occasion
+     - b5865ad
+
+The power unit's longer pipeline moves the end of the noise sum. It settles
+15 cycles after the request of antenna 1's last butterfly, and the pass
+pulse cannot reach the bank sooner than 21 cycles after that request, so
+the threshold product always starts from the final sum. The assertion
+``noise_settled`` checks that the noise sum stays steady while the product
+is formed. The product's final add ends two cycles before the first bin is
+walked, and ``level_settled`` checks that the level stays steady while bins
+are tested. ``compare_forwarded`` checks in every walked bin that the
+forwarded compare agrees with a compare against the peak register. In the
+sequencer, ``final_root_current`` and ``window_current`` check that every
+read of the registered flag and settings sees the current root.
+
+The register read now takes two ``clk`` cycles in the core, 14.8 ns, and a
+write still takes one. Both stay inside the one ``host_clk`` period (20 ns)
+that the bridge's four-phase round allows for the access (Resets).
+
+The testbench's ``workload`` run at 7.407 ns gives the grade's cycle counts.
+The occasion figure is that of the longest of its three eight-root
+occasions, and a correlation takes 6,365 cycles at every step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - RTL
+     - Occasion, cycles
+   * - release 1.3 (run s17, at 8.333 ns)
+     - 102,957
+   * - RAM layer, FFT engine and power unit (c25d761 to c2b11a5)
+     - 102,957
+   * - with the peak detector (c9d7a10)
+     - 102,958
+   * - top pipeline alone, with the report stage and the root setup
+       (8980999)
+     - 102,962
+   * - both merged (b207eed)
+     - 102,963
+
+The six cycles over release 1.3 are the final pass's one, the report
+stage's one and the first root setup's four. The merged RTL's occasion of
+102,963 cycles takes 762.6 us at 7.407 ns and stays well under the limit of
+110,000 cycles.
 
 Budgets of the grade
 --------------------
@@ -1581,7 +1673,7 @@ Budgets of the grade
    :widths: 30 24 22 24
 
    * - Item
-     - Grade (plan)
+     - Grade
      - Release 1.3
      - Limit
    * - ``clk`` period
@@ -1613,11 +1705,11 @@ Budgets of the grade
      - 8.0 ns on the resets, 6.0 ns on the crossings
      - 7.0 ns in the grade's limits
    * - cycles per correlation
-     - 6,364
+     - 6,364 planned, 6,365 (``workload`` run, b207eed)
      - 6,365 (bench, run s17)
      - at most 6,400
    * - cycles per occasion, eight roots
-     - about 103,300 (765 us)
+     - about 103,300 planned, 102,963 (``workload`` run, b207eed), 762.6 us
      - 102,957 (bench, run s17), 858 us
      - under 110,000
    * - broadcast latency
@@ -1642,8 +1734,9 @@ Budgets of the grade
      -
 
 The bound of 7.0 ns keeps the resets inside the 7.407 ns core period with
-0.4 ns for setup and skew. At the same cycle count as release 1.3's
-measured 102,957, an eight-root occasion takes 763 us instead of 858 us.
+0.4 ns for setup and skew. The grade's eight-root occasion takes 762.6 us
+against release 1.3's 858 us. The grade's other figures in the table are
+plan figures.
 
 Output flops of the grade
 -------------------------
