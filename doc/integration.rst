@@ -19,13 +19,13 @@ made in the top's spare cells and metal only. For the chip it adds no port
 and changes no pin, outline, layer, clock or supply, and the bank is release
 1.2's to the byte. The top's views come from the patched layout, rerun as
 for every release. The bank and the patched top were signed off together in
-run s17 (release 1.3), ``make signoff`` on a clean checkout, and run o11 is
-the project's own scripts on the same layouts. Figures of release 1.2's runs
-s15 and o8 still stand where they are named, since the patch changed the
-top's metal only, and the figures that it moved are given from s17 and o11.
-A few figures come from earlier runs, which are named. Figures that rest on
-the bank's abstract or timing model, or on a typical-only model, are marked
-as estimates.
+run s17 (release 1.3), ``make signoff`` on a clean checkout (now
+``make signoff-1.3``, see Hand-off files), and run o11 is the project's own
+scripts on the same layouts. Figures of release 1.2's runs s15 and o8 still
+stand where they are named, since the patch changed the top's metal only,
+and the figures that it moved are given from s17 and o11. A few figures come
+from earlier runs, which are named. Figures that rest on the bank's abstract
+or timing model, or on a typical-only model, are marked as estimates.
 
 
 Outline and pins
@@ -495,12 +495,18 @@ which the block does not read (s15).
 Hand-off files
 ==============
 
-``make handoff`` collects the views in ``build/handoff/``, one folder for
-each level, from the build that the last ``make signoff`` left, and each file
-is made by the step named in the table during that run. The files of record
-are those of run s17 (release 1.3), from a clean checkout. The bank's views
-come from a layout equal to run s15's (release 1.2), and the top's from the
-patched top.
+Release 1.3 is kept apart under ``release/1.3`` with its own make file,
+which rebuilds release 1.2's base from the frozen sources there and applies
+the BANK_ENABLE patch (``release/1.3/eco/bank_enable``).
+``make signoff-1.3`` from the root runs
+``make -f release/1.3/Makefile signoff``, and ``make handoff-1.3`` collects
+the views in ``build/handoff/``, one folder for each level, from the build
+that it left. Each file is made by the step named in the table during that
+run, and the targets and paths in the table are those of ``release/1.3``.
+The main line's ``make handoff`` writes the 135 MHz grade's views to
+``build/handoff_135`` instead. The files of record are those of run s17
+(release 1.3), from a clean checkout. The bank's views come from a layout
+equal to run s15's (release 1.2), and the top's from the patched top.
 
 .. list-table::
    :header-rows: 1

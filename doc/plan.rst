@@ -890,13 +890,14 @@ on every spare output. An ECO flop is clocked from a nearby leaf of the tree,
 so the spare report lists the three clock leaf nets nearest each cluster
 with their clock.
 
-``flow/scripts/spare_cells.tcl`` places the clusters at the end of global
-placement, after the chains are stitched and the stage's timing checks have
-run. Each level has regions where its logic lives, each with a regular grid
-of cluster centres, and every cluster goes to the free two-row footprint
-nearest its centre, found by querying the rows, the hard blockages and the
-fixed instances. The regions leave out the macro keep-outs and the channel
-parts kept free for the bank pins' nets:
+In release 1.3, ``flow/scripts/spare_cells.tcl`` (now under ``release/1.3``)
+places the clusters at the end of global placement, after the chains are
+stitched and the stage's timing checks have run. Each level has regions
+where its logic lives, each with a regular grid of cluster centres, and
+every cluster goes to the free two-row footprint nearest its centre, found
+by querying the rows, the hard blockages and the fixed instances. The
+regions leave out the macro keep-outs and the channel parts kept free for
+the bank pins' nets:
 
 .. list-table::
    :header-rows: 1
@@ -976,12 +977,14 @@ Release 1.3 adds BANK_ENABLE (interface specification, Register map) after
 release 1.2's base layers were frozen. The register lets the host take a
 bank out of the merge, for example when one of its RAMs is suspect, and it
 is wanted without a new mask set, so it is made in the top's spare cells and
-metal only. The bank does not change. The RTL and bench changes stand as
-patches in ``eco/bank_enable`` that make applies to a copy of the frozen
-sources, which still build release 1.2's layout. The patched RTL also goes
-through the whole flow from scratch (``make bank-enable-flow``), as the next
-base-layer release would, but it is release 1.2's top with the patch that is
-signed off.
+metal only. The bank does not change. Release 1.3 is kept apart under
+``release/1.3`` with its own make file, and ``make signoff-1.3`` from the
+root runs ``make -f release/1.3/Makefile signoff``. That rebuilds release
+1.2's base from the frozen sources kept there and applies the BANK_ENABLE
+patch (``release/1.3/eco/bank_enable``), whose RTL and bench changes go to a
+copy of those sources. It is release 1.2's top with the patch that is signed
+off. The main line carries the same function in its own RTL, which is the
+135 MHz grade's (Release 2.0, the 135 MHz grade).
 
 The RTL keeps the change easy to map. BANK_ENABLE and its shadow are plain
 registers on the ungated ``clk`` with the core reset, the shadow loads on the
@@ -1309,7 +1312,9 @@ live in every run.
        and each occasion drops 1,984 results, repeated until DROPPED
        saturates in the 34th occasion. DROPPED is read after every occasion.
        It takes 3.6 million cycles and runs from its own configuration,
-       ``signoff/prach_top_long.toml``, by ``make bench-long``.
+       ``signoff/prach_top_135_long.toml``, by ``make bench-long`` (for
+       release 1.3, ``release/1.3/signoff/prach_top_long.toml``, by
+       ``make -f release/1.3/Makefile bench-long``).
    * - floorplan check (CI)
      - Placed utilization bound, outline and channels, keep-outs, pin sides
        and layers, the bank's clock pin at its corner, macro orientations,
