@@ -675,10 +675,11 @@ The 135 MHz grade
 
 Release 2.0 is the same block on a faster clock. Its ports, registers, reset
 values, report words and function are those given above, BANK_ENABLE
-included, and every rule in this document that counts cycles holds as it
-stands. The shortest reset is set in ``host_clk`` periods, so only its
-length in ``clk`` cycles changes. The changes that the integrator sees are
-listed below.
+included. Every rule above holds as it stands except the shortest core
+reset, which the grade gives in ``clk`` cycles. Two stages added for the
+faster clock make the acknowledge of a register read and the reports leave
+one ``clk`` cycle later, which no rule above counts. The changes that the
+integrator sees are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -696,22 +697,61 @@ listed below.
    * - port budgets
      - ``rx_`` 3.3 ns, ``rpt_`` 4.2 ns, ``reg_`` 8 ns in and 9 ns out
      - the same, in ns
+   * - register access in the core
+     - one ``clk`` cycle
+     - one ``clk`` cycle for a write, two (14.8 ns) for a read
+   * - report words
+     - one register between the merge and the ``rpt_`` pins
+     - a stage register and the output register, one ``clk`` cycle later
    * - shortest reset
-     - 10 ``host_clk`` periods (200 ns, 24 ``clk`` cycles)
-     - 10 ``host_clk`` periods (200 ns, 27 ``clk`` cycles)
+     - 10 ``host_clk`` periods (200 ns, 24 ``clk`` cycles) for each
+     - ``rst_n`` 24 ``clk`` cycles (177.8 ns), ``host_rst_n`` 10
+       ``host_clk`` periods (200 ns)
    * - eight-root occasion
-     - about 858 us
-     - about 763 us
+     - 102,957 cycles, 858 us
+     - 102,963 cycles, 762.6 us
    * - hand-off views
      - ``build/handoff``
      - ``build/handoff_135``
 
 The port budgets stay in ns because the front end's output timing and the
 wire across the die do not scale with our clock. They now take a larger
-share of the period. The occasion times are release 1.3's measured 102,957
-cycles for an eight-root occasion (run s17) at each clock, so on the faster
-clock the reports of an occasion are out about 95 us sooner. An occasion
-still arrives at most once a millisecond.
+share of the period.
+
+The register file now registers its read multiplexer, and the held read data
+load from that register one ``clk`` cycle later. The core therefore
+acknowledges a read one ``clk`` cycle (7.4 ns) later than in release 1.3,
+and ``reg_ack`` can rise up to one ``host_clk`` cycle later. A write is
+acknowledged as before. The Register port section bounds the acknowledge
+only as two synchronizer crossings and the access, a few ``host_clk``
+cycles, and a read's two ``clk`` cycles fit inside one ``host_clk`` period
+(20 ns), so that statement holds and the host still waits for ``reg_ack``.
+The register is read on the same ``clk`` edge as before, so a read of a
+counter on the edge at which it increments still returns the value before
+the increment.
+
+Reports leave one ``clk`` cycle later, because the egress holds each word in
+a stage register before the output register that drives the ``rpt_`` pins.
+The rules of the Report port are unchanged. Inside the block the bank's last
+pass takes one cycle more, still well inside the 5,000 cycles that the bank
+interface allows.
+
+``rst_n`` must be low for at least 24 ``clk`` cycles (177.8 ns) and
+``host_rst_n`` for at least 10 ``host_clk`` periods (200 ns). A reset of
+200 ns (27 ``clk`` cycles) on both pins therefore meets both. The core reset
+keeps release 1.3's count of ``clk`` cycles, which still covers the 3
+``host_clk`` cycles (60 ns) in which an acknowledge already in the host
+half's synchronizer can raise ``reg_ack`` (Register port). The testbench's
+``reset_min`` run holds ``rst_n`` low for exactly 24 ``clk`` cycles and
+``host_rst_n`` for 10 ``host_clk`` periods, alone and together, and passes
+at 7.407 ns.
+
+The occasion figures come from the testbench's ``workload`` run, release
+1.3's in run s17 and the grade's at 7.407 ns on its merged RTL. The grade
+takes six cycles more: one for the report stage, one for the bank's last
+pass and four for the first root's reference setup. On the faster clock the
+reports of an occasion are out about 95 us sooner, and an occasion still
+arrives at most once a millisecond.
 
 The grade's hand-off views must never be mixed with release 1.3's, because
 the bank's timing views and the top's netlist of one grade do not fit the
