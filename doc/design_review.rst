@@ -396,8 +396,9 @@ Review of the 135 MHz grade
 The specification's section on release 2.0 was checked once more by working
 cases through the requirements, the specification and the kit's RAM views,
 across ordinary operation, limits and mode changes and the budgets. Three
-faults were shown, and the specification carries each fix. Their ids belong
-to this table and are not release 1.1's items of the same names. The read
+faults were shown, and the specification carries each fix. The rows below
+are those of the 135 MHz grade's review and keep its ids, G1 to G3, which
+are not the items of the same ids in the review of release 1.1. The read
 path (about 6.45 ns of 7.157 ns), the four-cycle broadcast, the RAM split
 against every access pattern, the cycle counts and the site and row
 arithmetic held.
@@ -425,9 +426,10 @@ arithmetic held.
        3 on the strip edge. Every pin edge faces a logic band, and the free
        column at the pin corner joins the two bands. See the
        specification, Floorplan of the grade.
-     - the grade's floorplan check in CI (every RAM's pin edge faces
-       standard-cell rows), and a detailed route of the bank with no
-       violation
+     - the ``pin edge`` item of ``scripts/check_floorplan.tcl`` for every
+       RAM, on the grade's placed bank in CI (``make check-floorplan``) and
+       on the placed top by ``make check-floorplan-top``, and a detailed
+       route of the bank with no violation
    * - G2
      - An early report branch breaks the flat skew. With the report flops
        0.5 ns before a top mean of about 2.7 ns, one bank copy 0.15 ns above
@@ -459,9 +461,11 @@ arithmetic held.
 
 The grade has not been through the flow, so none of these is closed by a
 run yet. ``signoff validate`` passes on both of the grade's limits files,
-and the clock metrics script holds G2's figures. The floorplan check finds
-each macro's pin edge and fails unless rows cover at least 90% of a band
-37.8 um deep in front of it, past the keep-out and clear of other macros.
-It was seen to fail on copies of a placed bank with two FFT RAMs turned and
-with two RAMs swapped so that their pin edges meet. The bank's detailed
-route has not run.
+and the clock metrics script holds G2's figures. For G1 the floorplan check
+has one ``pin edge`` item for each macro. It finds the edge that holds the
+macro's signal pins and misses unless the area in front of it stays inside
+the core and clear of other macros, and rows cover at least 90% of a band
+past the keep-out, 37.8 um deep in the bank and 15.12 um at the top. It was
+seen to fail on copies of a placed bank with two FFT RAMs turned and with
+two RAMs swapped so that their pin edges meet. The bank's detailed route has
+not run.
