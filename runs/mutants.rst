@@ -8,6 +8,14 @@ and runs from its own configuration. The other six change no output under
 any stimulus that the top's ports allow. They are listed here with the
 reason, so that the next draw does not send anyone after them again.
 
+These runs are release 1.3's. They used its ``prach_bank`` and
+``prach_top`` configurations and its sources, which now stand apart under
+``release/1.3`` (``release/1.3/signoff`` and ``release/1.3/rtl``), and every
+file and line below refers to those sources. The main line's FFT engine,
+power unit, peak detector, sequencer and register file have changed since,
+so the lines given for them do not hold there. Only the complex multiplier
+is unchanged.
+
 .. list-table::
    :header-rows: 1
 
@@ -154,10 +162,10 @@ reads DROPPED after each one against the model. It takes 3.56 million clk
 cycles, 29.7 ms simulated and 19 s in Verilator, where the ten runs of the
 design's bench take 7.7 s together. Every mutant would repeat it, so it is
 not a run of the design's bench. It is an extra bench of
-``signoff/prach_top_long.toml``, which includes the top's configuration and
-adds only this run::
+``release/1.3/signoff/prach_top_long.toml``, which includes the top's
+configuration and adds only this run::
 
-    signoff run -j 4 signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants
+    signoff run -j 4 release/1.3/signoff/prach_top_long.toml --only lock,design,bench,coverage,mutants
 
 Sign-off's bench check does not run an extra bench, but coverage and mutants
 do, and gate-level simulation does not repeat it. At a release only the
