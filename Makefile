@@ -115,7 +115,7 @@ bench-long:
 
 # Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts. Every part runs, and any failure fails the target.
-# The frozen sources rebuild release 1.2's bank and top, and the top that is
+# This signs off the 135 MHz grade; make signoff-1.3 signs off release 1.3.
 # The bank's run goes first, as the top's levels check reads it; with make -j
 # it runs while the top is built, and the own scripts run beside the top's.
 # SIGNOFF_ARGS may add --record, which writes the runs' figures to
