@@ -67,7 +67,7 @@ load_ff = 20
 figure = "bench_occasion_cycles"
 max = 109999
 
-# Outline at RTL freeze: four banks, the 39.84 um channel and the 604.8 um strip
+# Outline at RTL freeze: four banks, the 39.84 um channel and the 695.52 um strip
 [[goal]]
 figure = "die_area_um2"
-max = 10990000
+max = 11330000

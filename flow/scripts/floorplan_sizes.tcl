@@ -5,13 +5,15 @@
 # 425,916 um2 of cells beside 770,133 um2 of RAMs, which fills 2,139,000 um2
 # of core at 55.9%. Both sides grow, so that the die keeps an aspect near
 # 1.3: 3,920 sites by 302 rows, 1,881.60 x 1,141.56 um. The strip holds two
-# stacks of four symbol-buffer RAMs and the bands between them.
+# stacks of four symbol-buffer RAMs and the bands between them. With 160 rows
+# the capture band kept 9 rows, and global routing overflowed there on the
+# RAMs' read data (run g1), so the strip has 184.
 set site_width 0.48
 set row_height 3.78
 set bank_sites 3920
 set bank_rows 302
 set channel_sites 83
-set strip_rows 160
+set strip_rows 184
 
 set bank_width [expr {$bank_sites * $site_width}]
 set bank_height [expr {$bank_rows * $row_height}]

@@ -57,10 +57,10 @@ set ram_x [lmap x $ram_x {expr {round($x / $site_width) * $site_width}}]
 # different nets, so each outer RAM stands NW.b1's 1.8 um off its bank,
 # rounded away from the bank to the row grid (3.78 um below, 2.18 um above).
 # Abutting, or 1.44 um off, they broke NW.b1 and M2.b in the top's DRC
-# (run s9). The outer bands get five rows of cells each and the capture band
+# (run s9). The outer bands get eight rows of cells each and the capture band
 # the rest.
 set ram_separation 1.8
-set outer_band_rows 5
+set outer_band_rows 8
 set lower_row [expr {int(ceil(($bank_height + $ram_separation) / $row_height - 1e-6))}]
 set upper_row [expr {int(floor(($north_y - $ram_height - $ram_separation) / $row_height + 1e-6))}]
 set lower_inner_row [expr {$lower_row + $ram_rows + 2 * $keepout_rows + $outer_band_rows}]

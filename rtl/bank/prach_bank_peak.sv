@@ -39,9 +39,6 @@ module prach_bank_peak (
   // x + 512 of bin 1023
   localparam logic [19:0] X_FIRST = 20'd858809;
 
-  localparam logic [1:0] WINDOW_REGULAR = 2'd0;
-  localparam logic [1:0] WINDOW_ZERO = 2'd1;
-  localparam logic [1:0] WINDOW_DONE = 2'd2;
 
   // pass control
   logic       busy;
@@ -209,14 +206,15 @@ module prach_bank_peak (
   assign level = {level_high[12:0], level_low[20:2]};
 
   // window generator, holding the state of the prepared window
-  logic [1:0]         gen_kind;
+  logic               gen_regular;
   logic [6:0]         gen_zone;
   logic signed [18:0] gen_start;
   logic signed [18:0] gen_base;
   logic signed [18:0] gen_base_end;
   logic [6:0]         gen_member;
 
-  logic [1:0]         succ_kind;
+  logic               succ_regular;
+  logic               succ_valid;
   logic [6:0]         succ_zone;
   logic signed [18:0] succ_start;
   logic signed [18:0] succ_base;
@@ -235,21 +233,21 @@ module prach_bank_peak (
   assign wrap_end = gen_base_end - 19'(dstart);
 
   always_comb begin
-    succ_kind = WINDOW_DONE;
+    succ_regular = 1'b0;
+    succ_valid = gen_regular;
     succ_zone = gen_zone + 7'd1;
     succ_start = wrap ? wrap_start : gen_start - 19'(ncs);
     succ_end = wrap ? wrap_end : gen_start;
     succ_base = wrap ? wrap_start : gen_base;
     succ_base_end = wrap ? wrap_end : gen_base_end;
     succ_member = wrap ? 7'd0 : gen_member + 7'd1;
-    if (gen_kind == WINDOW_REGULAR) begin
+    if (gen_regular) begin
       if (gen_zone == zones_last) begin
-        succ_kind = WINDOW_ZERO;
         succ_zone = 7'd0;
         succ_start = 19'sd0;
         succ_end = 19'(ncs);
       end else begin
-        succ_kind = WINDOW_REGULAR;
+        succ_regular = 1'b1;
       end
     end
   end
@@ -266,25 +264,23 @@ module prach_bank_peak (
   logic [9:0]  next_start;
   logic [10:0] next_end;
   logic [9:0]  next_offset;
-  logic        succ_valid;
   logic [9:0]  succ_start_floor;
   logic [10:0] succ_end_floor;
   logic        advance;
 
-  assign succ_valid = succ_kind != WINDOW_DONE;
   assign succ_start_floor = succ_start[9:0] & {10{!succ_start[18]}};
   assign succ_end_floor = succ_end[10:0] & {11{!succ_end[18]}};
 
   always_ff @(posedge gated_clk) begin
     if (pass) begin
-      gen_kind <= (cfg_zones == 7'd0) ? WINDOW_DONE : WINDOW_REGULAR;
+      gen_regular <= cfg_zones != 7'd0;
       gen_zone <= 7'd0;
       gen_start <= SEQUENCE_LENGTH;
       gen_base <= SEQUENCE_LENGTH;
       gen_base_end <= SEQUENCE_LENGTH + 19'(cfg_ncs);
       gen_member <= 7'd0;
     end else if (advance) begin
-      gen_kind <= succ_kind;
+      gen_regular <= succ_regular;
       gen_zone <= succ_zone;
       gen_start <= succ_start;
       gen_base <= succ_base;
