@@ -1863,10 +1863,16 @@ Floorplan of the grade
 A bank core is (standard-cell area + 770,133 um2) / 0.56. We plan on
 380,000 um2 of standard cells, about 6% over the routed bank of release 1.3
 (358,036 um2, run s17), for the extra capture registers, selects, stages
-and spare clusters. That gives about 2,053,800 um2, planned as
-1,830.24 x 1,122.66 um (3,813 sites and 297 rows, 2,054,737 um2), where the
-planned content comes to 55.97%. As in release 1.3, the outline is
-recomputed from the grade's first routed bank.
+and spare clusters. That gives about 2,053,800 um2, first planned as
+1,830.24 x 1,122.66 um (3,813 sites and 297 rows, 2,054,737 um2).
+
+The grade's RTL was frozen at commit 445e216, and the outline was then
+recomputed from the first routed bank (run g1). That bank had 425,916 um2
+of standard cells, 12% more than at placement, and filled 58.21% of the
+first outline. At 55.9% the same content needs 2,139,000 um2, and both
+sides grow so that the die stays near an aspect of 1.3: the bank is 3,920
+sites by 302 rows, 1,881.60 x 1,141.56 um (2,147,959 um2, 55.7% with g1's
+cells). The sizes below are those of the freeze.
 
 Every signal pin of the 256-word macros is on Metal2 along one long edge
 (the south edge in R0), and a macro blocks Metal1 to Metal4 over its area.
@@ -1901,12 +1907,12 @@ at the outer edge. In R0, from the north edge down to the strip:
      - band S
 
 So all four FFT RAMs face band N and all four profile RAMs face band S. A
-RAM takes 37 rows, so the four RAM rows take 148 of the 297 rows and leave
-149 for the two bands, about 285 um each, or about 245 um outside the RAMs'
+RAM takes 37 rows, so the four RAM rows take 148 of the 302 rows and leave
+154 for the two bands, about 290 um each, or about 250 um outside the RAMs'
 20 um keep-outs. The back-to-back pair sits where the bands come out equal,
 band N taking the odd row. The two RAMs of a row stand 40.32 um apart, which
 keeps a Metal2 and Metal4 passage between the bands, so each RAM row spans
-about 1,446 um from the outer edge. The column of about 384 um beyond it, at
+about 1,446 um from the outer edge. The column of about 435 um beyond it, at
 the pin corner, stays free of RAMs and joins the two bands. It holds the
 input and alignment unit, the load product's path into band N and the last
 stage's outputs into band S. The bank's signal pins stay in one row on the
@@ -1916,20 +1922,19 @@ At the top, each end of the strip holds four symbol-buffer RAMs. The first
 two RAMs of each buffer (q = 0, 1) are at the west end and the last two at
 the east end, so that both ends are about as far from the broadcast
 register. Buffer A is stacked two high above the capture band and buffer B
-two high below it. The strip is planned at 160 rows (604.8 um), and the
-stacks take 4 x 118.78 = 475.12 um of it, which leaves 129.68 um for the
+two high below it. The strip was first planned at 160 rows (604.8 um), and
+the stacks take 4 x 118.78 = 475.12 um of it, which left 129.68 um for the
 capture band, the gap inside each stack and the RAMs' distance from the
-banks (9.0 um in release 1.3).
+banks (9.0 um in release 1.3). That capture band kept 9 rows, and global
+routing overflowed in it on the RAMs' read data (run g1), so the strip has
+184 rows (695.52 um) at the freeze, with 8 rows in each stack's gap.
 
 The outer RAM of each stack has its neighbour's back in front of its pins.
 The top, unlike the bank, can route signals over the macros on Metal5 and
 TopMetal1, so its nets can come down to those pins in the gap between the
 two RAMs. For the pin-edge rule of the floorplan check to hold at the top
-as well, that gap must hold standard-cell rows. With release 1.3's capture
-band of 107.28 um each gap would be 6.7 um, less than two rows before any
-keep-out, so the capture band must narrow or the strip grow. The grade's top
-floorplan settles this, and a taller strip changes the die height and
-aspect in the table below.
+as well, that gap holds standard-cell rows: 8 rows between 7.56 um
+keep-outs.
 
 .. list-table::
    :header-rows: 1
@@ -1939,22 +1944,22 @@ aspect in the table below.
      - Size
      - Derivation
    * - bank
-     - 1,830.24 x 1,122.66 um
-     - 3,813 sites x 297 rows
+     - 1,881.60 x 1,141.56 um
+     - 3,920 sites x 302 rows
    * - channel
      - 39.84 um
      - 83 sites, as in release 1.3
    * - top strip
-     - 3,700.32 x 604.8 um
-     - 160 rows
+     - 3,803.04 x 695.52 um
+     - 184 rows
    * - die
-     - 3,700.32 x 2,850.12 um, 10.55 mm2
-     - 2 x 1,830.24 + 39.84 wide, 2 x 1,122.66 + 604.8 tall
+     - 3,803.04 x 2,978.64 um, 11.33 mm2
+     - 2 x 1,881.60 + 39.84 wide, 2 x 1,141.56 + 695.52 tall
 
-The die is 1.30 times as wide as tall. The channels, the south pins and the
-banks' orientations are those of release 1.3. These sizes are recomputed
-from the grade's first routed bank, and the grade's limits get their
-die-area goals from them at its RTL freeze.
+The die is 1.28 times as wide as tall. The channels, the south pins and the
+banks' orientations are those of release 1.3. The grade's limits take their
+die-area goals from these sizes: at most 2,150,000 um2 for the bank and
+11,330,000 um2 for the top.
 
 The spare clusters of the grade are spaced so that every cell is within
 100 um of a cluster centre. Each region where logic lives gets the fewest

@@ -614,6 +614,28 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 358,036 / 542,319
      - `Sign-off from make signoff <make_signoff.rst>`_
+   * - s18, o12
+     - 04a3d68, clean checkout, release 1.3 under release/1.3
+     - both, the patched top
+     - make signoff-1.3: SIGNOFF PASS at both levels, own scripts pass; every final.def equal to s17's
+     - +0.141 / +0.159
+     - 0 / 0
+     - +0.041 / +0.039
+     - 0
+     - 0 / 0
+     - 358,036 / 542,319
+     - `Sign-off from make signoff <make_signoff.rst>`_
+   * - g1
+     - 2c37953, the grade's first full pass
+     - both (grade)
+     - bank through sign-off (FAIL: rtl, slack, clocks, electrical); top stopped at global route, overflow in the capture band
+     - -0.558 / -
+     - -4.811 / -
+     - +0.031 / -
+     - 0 / overflow
+     - 0 / -
+     - 425,916 / -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

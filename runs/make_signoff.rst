@@ -121,6 +121,32 @@ Own scripts (o11), from ``build/signoff/scripts.log``::
 The pictures were drawn from s17's databases by ``make images
 IMAGE_RUN=<s17 build>`` and equal those drawn from s16's.
 
+Run s18 (release 1.3, kept apart)
+---------------------------------
+
+Once the main line became the 135 MHz grade, release 1.3's frozen RTL,
+bench, model, flow and scripts moved to ``release/1.3`` with a make file of
+their own, and their paths were rewritten to the new place. Run s18 checks
+that nothing else changed: ``make -j3 signoff-1.3 SIGNOFF_ARGS=--record
+NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5`` on a fresh clone of 04a3d68 with
+an empty build folder and ``HOME`` set to an empty folder, started 15:52
+and done at 17:10 (1 h 18 min)::
+
+   SIGNOFF PASS prach_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   prach_bank: exit status 0
+   prach_top: exit status 0
+   scripts: exit status 0
+
+The bank's ``final.def`` and ``eco/final.def``, release 1.2's top
+``final.def`` and ``eco/final.def``, and the patched top's ``final.def``
+all equal s17's byte for byte (``cmp``). ``--record`` left
+``runs/signoff.csv`` unchanged, so every recorded figure equals s17's, and
+the own scripts printed the lines of o11. The first attempt stopped at the
+patch: the path rewrite had also changed two case paths inside
+``bench.patch``, which then missed its hunk. The patch was restored from
+release 1.3 (commit 04a3d68) before s18.
+
 Release runs (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
