@@ -277,14 +277,30 @@ $(BANK)/rc.stamp: $(BANK)/final.odb FORCE
 $(BANK)/rc/done: $(BANK)/rc.stamp $(BANK)/final.odb
 	$(call extraction,$(BANK),prach_bank,$(BANK),$(BANK)/rc)
 
-# ECO on the routed bank, timed on sign-off's extraction
-$(BANK)/eco.stamp: $(BANK)/rc/done FORCE
-	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/eco.tcl $(BANK_SDC) \
-	  $(BANK)/final.odb
-$(BANK)/eco/final.odb $(BANK)/eco/final.def $(BANK)/eco/final.v $(BANK)/eco/final.spef &: $(BANK)/eco.stamp $(BANK)/rc/done
+# ECO on the routed bank, timed on sign-off's extraction, in two rounds as
+# at the top: the first (eco1) may add cells, the second (eco) only resizes
+# them, on sign-off's extraction of the first. With one round, a fanout
+# buffer that the round timed without its wire read -0.558 ns at sign-off
+# (run g1).
+BANK_ECO1 = $(BANK)/eco1
+BANK_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/eco.tcl $(BANK_SDC)
+$(BANK_ECO1)/eco.stamp: $(BANK)/rc/done FORCE
+	@mkdir -p $(BANK_ECO1)
+	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK)/final.odb
+$(BANK_ECO1)/final.odb $(BANK_ECO1)/final.def $(BANK_ECO1)/final.v $(BANK_ECO1)/final.spef &: $(BANK_ECO1)/eco.stamp $(BANK)/rc/done
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(BANK),$(BANK_ECO1),1))
+
+$(BANK_ECO1)/rc.stamp: $(BANK_ECO1)/final.odb FORCE
+	@scripts/content_stamp $@ signoff/prach_bank_135.toml $(BANK_ECO1)/final.odb
+$(BANK_ECO1)/rc/done: $(BANK_ECO1)/rc.stamp $(BANK_ECO1)/final.odb
+	$(call extraction,$(BANK),prach_bank,$(BANK_ECO1),$(BANK_ECO1)/rc)
+
+$(BANK)/eco.stamp: $(BANK_ECO1)/rc/done FORCE
+	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK_ECO1)/final.odb
+$(BANK)/eco/final.odb $(BANK)/eco/final.def $(BANK)/eco/final.v $(BANK)/eco/final.spef &: $(BANK)/eco.stamp $(BANK_ECO1)/rc/done
 	@mkdir -p $(BANK)/eco
-	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(BANK),$(BANK)/eco,1))
-	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(BANK),$(BANK)/eco,1) SIGNOFF_MODE=shift)
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(BANK_ECO1),$(BANK)/eco,2))
+	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(BANK_ECO1),$(BANK)/eco,2) SIGNOFF_MODE=shift)
 
 $(BANK)/eco/rc.stamp: $(BANK)/eco/final.odb FORCE
 	@scripts/content_stamp $@ signoff/prach_bank_135.toml $(BANK)/eco/final.odb

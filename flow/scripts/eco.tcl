@@ -15,6 +15,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_arrivals.tcl
+source flow/scripts/clock_tree.tcl
 set ::clock_tree_built 1
 set input_dir $::env(ECO_INPUT)
 set eco_dir $::env(ECO_OUTPUT)
@@ -111,7 +112,6 @@ global_route -start_incremental
 # clock trim of the top's strip (clock_trim.tcl): delay cells in the first
 # round, their sizes in the second
 if {$design eq "prach_top"} {
-  source flow/scripts/clock_tree.tcl
   source flow/scripts/clock_trim.tcl
   set port_flops [get_fanin -to [get_ports {rpt_valid rpt_data[*] rx_ready}] -startpoints_only -only_cells]
   set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock"]
@@ -127,6 +127,71 @@ if {$design eq "prach_top"} {
 # Capacitance and slew misses at the slow corner with maximum RC, such as a
 # RAM output whose capture registers sit across a channel, get buffers.
 repair_design -cap_margin 5 -slew_margin 5
+
+# slews on the routed wires
+# repair_design times nets by its own estimate, which a routed database does
+# not have (EST-0027), so it left every slew that sign-off's maximum RC read
+# over the limit (14 pins of the bank in run g1, up to 3.34 ns against
+# 2.507 ns). The first round puts a buf_4 beside the driver of each such
+# data net, since the kit has no stronger size of most of those gates.
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    dict set nets [get_full_name $net] $db_net
+  }
+  return $nets
+}
+if {$round == 1} {
+  set slew_nets [slew_violator_nets]
+  dict for {name db_net} $slew_nets {
+    set driver [driver_iterm $db_net]
+    if {$driver eq ""} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [lmap dbu [iterm_center $driver] {um $dbu}] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
+  }
+  puts "buffered [dict size $slew_nets] nets over the slew limit: [dict keys $slew_nets]"
+}
+
+# slow clock leaves
+# The clock slew limit is 150 ps at typical, about 0.22 ns at slow. Five
+# capture flops of the bank's far RAM sat on one leaf at 352 ps (typical,
+# run g1). Each leaf whose sinks read more than 0.2 ns at slow gets a buf_8
+# at their centre in the first round.
+if {$round == 1} {
+  set slow_leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.2} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    if {$net eq "NULL"} continue
+    dict lappend slow_leaves [$net getName] [get_full_name $pin]
+  }
+  dict for {net pins} $slow_leaves {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [iterm_center [sta::sta_to_db_pin [get_pins $pin]]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_leaf_buffer -net_name eco_clock_leaf_net
+  }
+  puts "split [dict size $slow_leaves] slow clock leaves: [dict keys $slow_leaves]"
+}
 
 # A delay cell on a failing setup path becomes a plain buffer where its hold
 # slack is above 0.75 ns (a dlygate4sd3 takes 0.64 ns at slow). Removing it
