@@ -756,6 +756,8 @@ arrives at most once a millisecond.
 The grade's hand-off views must never be mixed with release 1.3's, because
 the bank's timing views and the top's netlist of one grade do not fit the
 other. They are written under ``build/handoff_135``, apart from release
-1.3's ``build/handoff``, and every file of the grade's hand-off must carry
-the grade in its name as well, so that a view copied out of its folder
-still shows which grade it belongs to.
+1.3's ``build/handoff``, in the folders ``prach_top_135`` and
+``prach_bank_135``, and every file carries the grade in its name as well
+(``prach_top_135.gds``, ``prach_bank_135_slow.lib`` and so on), so that a
+view copied out of its folder still shows which grade it belongs to. The
+cells inside keep their module names, ``prach_top`` and ``prach_bank``.

@@ -74,3 +74,14 @@ handoff-views:
 	  done; \
 	done
 	tclsh scripts/handoff_compare.tcl $(HANDOFF_DIR)
+
+	@# The grade's views carry its clock in their names, so that they cannot be
+	@# taken for release 1.3's: prach_top/prach_top.gds becomes
+	@# prach_top_135/prach_top_135.gds, and so on.
+	@for level in prach_top prach_bank; do \
+	  mv $(HANDOFF_DIR)/$$level $(HANDOFF_DIR)/$${level}_135; \
+	  for file in $(HANDOFF_DIR)/$${level}_135/$$level*; do \
+	    mv $$file $${file%/*}/$${level}_135$${file##*/$$level}; \
+	  done; \
+	done
+	@echo "views of the 135 MHz grade in $(HANDOFF_DIR)/prach_top_135 and $(HANDOFF_DIR)/prach_bank_135"
