@@ -336,10 +336,10 @@ endef
 images: image-top image-bank
 
 image-top:
-	$(call floorplan_image,prach_top,prach_top_135/eco/final.odb,runs/images/top_routed.png)
+	$(call floorplan_image,prach_top,prach_top_135/eco/final.odb,runs/images/grade_top_routed.png)
 
 image-bank:
-	$(call floorplan_image,prach_bank,prach_bank_135/eco/final.odb,runs/images/bank_routed.png)
+	$(call floorplan_image,prach_bank,prach_bank_135/eco/final.odb,runs/images/grade_bank_routed.png)
 
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.

@@ -121,32 +121,31 @@ run); each bank copy counts with its own level's power over the same window.
 
 The test command is `bash .ci/run`. It installs what it needs, then runs the
 reference model's self-test, checks that the committed bench cases equal the
-generator's output, runs the bench and the mutants at both levels, makes the
-patched copy and runs its model self-test, bench and mutants at the top,
-takes the bank through placement with the stage checks, holds the placed
-bank to its floorplan and scan targets, and runs the early sign-off of both
-levels and of the patched top's synthesis.
+generator's output, runs the bench, coverage and mutants of the 135 MHz
+grade at both levels, takes the grade's bank through placement with the
+stage checks, holds the placed bank to its floorplan and scan targets, runs
+the early sign-off of the grade's placed bank and synthesized top, and runs
+the bench of release 1.3's frozen bank and of its patched top, with the
+patched copy's model self-test.
 
 | command | result |
 |---|---|
-| `make place-bank` | `build/prach_bank/placed.odb`, the bank with scan chains and clock gates |
-| `make place-top` | `build/prach_top/placed.odb`, the top with the bank as a macro |
-| `make check-floorplan` | the placed bank against its floorplan and scan targets |
-| `make early` | early sign-off of both levels |
-| `make gds-bank views-bank latency-bank` | the bank routed, its ECO on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
+| `make place-bank` | `build/prach_bank_135/placed.odb`, the grade's bank with scan chains and clock gates |
+| `make check-floorplan` | the placed bank against its floorplan and scan targets, every RAM's pin edge facing rows among them |
+| `make early` | early sign-off of both levels of the grade |
+| `make gds-bank views-bank latency-bank` | the bank routed, its two ECO rounds on sign-off's extraction, GDS, abstract, Liberty views (one corner a session) and latency sheet |
 | `make gds-top` | the top routed with its four banks, its two ECO rounds and its GDS |
-| `make bank-enable-source` | the patched copy of the RTL, bench and model in `build/bank_enable/src`, with the cases of the patched model |
-| `make bank-enable-synth` | the synthesis of the patched RTL, `build/bank_enable/prach_top/synth.v`, which is the patched top's `files.synth` |
-| `make bank-enable-patch` | release 1.2's top with the patch (`build/bank_enable/patch/`): the stage, sign-off's extraction and the GDS |
-| `make bank-enable-flow NUM_CORES=4` | the patched RTL through the whole flow from scratch, bank included, in a copy of the project under `build/bank_enable/tree`, with `flow.patch` applied |
-| `make -j3 signoff` | release 1.2's bank and top rebuilt to GDS from the frozen sources, the patch applied to the top, `signoff run` whole at `prach_bank` and then at the patched top (`signoff/prach_top_eco.toml`), and the own scripts (`make signoff-scripts`) on the bank and the patched top; fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make images IMAGE_RUN=build` | the floorplan pictures `runs/images/top_routed.png` (the patched top, used spares in red) and `runs/images/bank_routed.png` from the final databases in the run folder, without starting the flow |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked for missing or empty files, and the top's Liberty characterized from flat timing and timed in a wrapper against it, failing where it is optimistic ([runs/handoff_views.rst](runs/handoff_views.rst)) |
-| `make bench-long` | the top's function checks with the bench run too long for CI (the `counters` run, 3.6 million cycles), by `signoff run` of `signoff/prach_top_long.toml` into `build/bench_long/` with `-j $(BENCH_LONG_CORES)`, 4 by default ([runs/long_bench.rst](runs/long_bench.rst)) |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model (release 1.2's; the patched model writes its cases into the copy) |
+| `make -j3 signoff` | the grade rebuilt to GDS at both levels, `signoff run` whole at `prach_bank_135` and then at `prach_top_135`, and the own scripts (`make signoff-scripts`); fails if any part fails. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make -j3 signoff-1.3` | release 1.3: `make -f release/1.3/Makefile signoff`, which rebuilds release 1.2's bank and top from the frozen sources in `release/1.3`, applies the BANK_ENABLE patch, signs off `prach_bank` and the patched top and runs release 1.3's own scripts |
+| `make handoff`, `make handoff-1.3` | the hand-off views of the grade in `build/handoff_135/` (folders and files named `prach_top_135`, `prach_bank_135`), or of release 1.3 in `build/handoff/` |
+| `make images IMAGE_RUN=build` | the floorplan pictures of the grade's final databases, without starting the flow; `make images-1.3` draws release 1.3's |
+| `make bench-long` | the grade's top with the bench run too long for CI (the `counters` run), `signoff/prach_top_135_long.toml` into `build/bench_long_135/` |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
-Every stage saves a database in `build/LEVEL/` and is redone only when the
-content of its inputs changes. `build` may be a link to a cache folder.
+Every stage saves a database in `build/LEVEL_135/` (release 1.3's in
+`build/LEVEL/`) and is redone only when the content of its inputs changes.
+`build` may be a link to a cache folder. Set `HOME` to a folder: Magic,
+which sign-off runs for LVS, crashes without it (run s16).
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
