@@ -1,121 +1,79 @@
 # Wallowa-PRACH
 
 Wallowa-PRACH is the random-access preamble detector of a LEO payload's LTE
-uplink, in IHP SG13G2 at 120 MHz. It takes each PRACH occasion as 839
-subcarriers on two antennas, correlates it against up to eight Zadoff-Chu
-roots under four integer Doppler hypotheses at once, and reports every
-detected arrival with its preamble, timing advance, Doppler index and metric.
-The top level `prach_top` holds the symbol buffer, the sequencer, the
-reference and twiddle generator, the merge and the register port. The
-hypothesis bank `prach_bank` is hardened once and placed four times. The
-specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
+uplink, in IHP SG13G2. It takes each PRACH occasion as 839 subcarriers on
+two antennas, correlates it against up to eight Zadoff-Chu roots under four
+integer Doppler hypotheses at once, and reports every detected arrival with
+its preamble, timing advance, Doppler index and metric. The top level
+`prach_top` holds the symbol buffer, the sequencer, the reference and
+twiddle generator, the merge and the register port. The hypothesis bank
+`prach_bank` is hardened once and placed four times. The specification is
+in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![floorplan of the routed top, run s17](runs/images/top_routed.png)
+The product comes in two grades with the same ports, registers and
+function, BANK_ENABLE included:
 
-The top of run s17, drawn from its final database by `make images`: the
-four banks in the corners, the symbol-buffer RAMs at the ends of the strip
-between them, and the channel between the two lower banks, whose foot holds
-the 81 south pins. The strip's cells are coloured by unit. The spare
-clusters are the black marks on their regular pitch across the strip, the
-capture band and the channel, and the spares that release 1.3 uses are red.
-The coefficient generator fills the west half of the strip between the RAMs
-and the merge the east half, and most of the clock tree runs in the capture
-band between the two RAM rows. The bank's own picture is in the
-specification, under Floorplan.
+| release | clock | RAMs | state | commit |
+|---|---|---|---|---|
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | in development, not signed off: first full pass g3 (below) | main |
+| 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
+
+![floorplan of the grade's routed bank, run g3](runs/images/grade_bank_routed.png)
+
+The grade's bank of run g3, drawn from its final database by `make
+images`. Its eight RAMs stand in four rows of two, every pin edge facing a
+logic band: the FFT engine fills band N between the FFT RAMs, the power
+unit and the peak detector band S between the profile RAMs, and the input
+and alignment unit the column at the pin corner (south-east), which joins
+the two bands. The black marks are the spare clusters, on a pitch that
+keeps every cell within 100 um of one. Release 1.3's routed top, drawn from
+run s17, is `runs/images/top_routed.png`.
+
+## Release 2.0, the 135 MHz grade
+
+The grade is bound by its RAMs no longer: the 256-word macros' slow
+clock-to-output (5.57 ns two-port, 5.46 ns single-port) leaves the read path
+about 6.45 of the 7.16 ns after uncertainty. An eight-root occasion takes
+102,963 cycles, 762.6 us against release 1.3's 858 us. Read data go from
+each macro straight into its own capture register, and the choice between
+macros is a multiplexer after it. The pipeline changes of the bank and the
+top, each with the drain or slack that absorbs it, are in the
+specification (Release 2.0, Pipeline). Its RTL was frozen at commit
+445e216.
+
+Run g3 is `make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5` on a clean clone of af80faa with an empty build folder.
+@@G3SUMMARY@@
+
+## Release 1.3, the 120 MHz product
 
 Release 1.3 is release 1.2 with one register more. BANK_ENABLE (word
 address 0x0B) takes a bank's results out of the merge, for example when one
-of its RAMs is suspect, and it is made in the top's spare cells and metal
-only, so it needs no new base layers (interface specification, Register
-map; specification, Floorplan, Release 1.3 in spare cells). The bank is
-release 1.2's. Both levels are signed off. `make signoff` on a clean
-checkout of commit a347d1c, with an empty build folder, rebuilt release
-1.2's bank and top from the frozen sources, applied the patch to the top and
-gave SIGNOFF PASS at `prach_bank` and at the patched `prach_top`, and every
-project script passed (run s17, own scripts o11). Sign-off's frozen check,
-against release 1.2's top as rebuilt, reads cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0 and nets_rerouted 215. Release 1.3 is
-commit 871a43c, which records run s17, and its flow, constraints and RTL
-equal a347d1c's. On s17's checkout and build, with the `runs/signoff.csv` that
-s17 recorded and the release commit holds, `signoff run
-signoff/prach_bank.toml --release` and `signoff run
-signoff/prach_top_eco.toml --release` both gave SIGNOFF PASS, and `make
-handoff` wrote every view listed under Hand-off and found the top's timing
-model nowhere optimistic against flat timing. The bank as rebuilt equals
-release 1.2's, and so does release 1.2's top, to the byte of their final
-DEF. Open in the release: review items F2 and H4 (below), which are no
-sign-off targets.
-
-The frozen RTL, bench, model and flow (`rtl/`, `tb/`, `model/`, `tests/`,
-`flow/`) are release 1.2's and still build its layout, which is how `make
-signoff` rebuilds the base, and release 1.2 (commit 10efb59) stays buildable
-as released. The change lives in `eco/bank_enable/`:
-
-| file | what it is |
-|---|---|
-| `rtl.patch`, `bench.patch` | the RTL change and the model, testbench and `bank_enable` run, applied by make to a copy in `build/bank_enable/src` |
-| `netlist.txt` | the change in spare cells, with the RTL signal of every cell |
-| `plan.tcl`, `patch.csv` | the plan that assigns each cell to a spare near the pins it joins, and its output table (generated, committed): cluster, cell, function, RTL signal and connections of every used spare, and every moved pin |
-| `apply.tcl` | the stage on release 1.2's final top that connects the table and reroutes the touched nets, adding, moving and resizing no cell |
-| `flow.patch` | the script fixes that the next base-layer release takes, applied only when `make bank-enable-flow` builds the patched RTL from scratch |
-
-`signoff/prach_top_eco.toml` signs off the patched top with the top's
-limits, a `[frozen]` table against release 1.2's top and goals of zero
-cells added, removed, moved or resized. `signoff/prach_top.toml` stays
-release 1.2's configuration, and CI runs the function checks of both.
-
-Release 1.2 (commit 10efb59, run s15) added the spare clusters for such
-changes, buffered the top's clock trunk and the host clock at their pins,
-kept the trim from pushing the report flops up to their cap, bounded the
-top's Liberty model by flat timing and drew the pictures from the databases.
-Release 1.1 was commit 7f4904c (run s13, flow of 4232f68), and release 1.0
-commit 7237b65 (run s12, flow of afae0c9).
+of its RAMs is suspect, and it was made in the top's spare cells and metal
+only (interface specification, Register map; specification, Release 1.3 in
+spare cells). Its sources are kept apart under `release/1.3`: release
+1.2's frozen RTL, bench, model, flow and scripts, the patch in
+`release/1.3/eco/bank_enable`, its sign-off configurations and a make file
+of its own. `make signoff-1.3` rebuilds release 1.2's bank and top from
+them, applies the patch and signs off `prach_bank` and the patched top.
+Run s18 did so on a clean checkout: SIGNOFF PASS at both levels, every own
+script passing, and every `final.def` equal to run s17's byte for byte, so
+release 1.3's figures below stand as recorded by s17
+([runs/make_signoff.rst](runs/make_signoff.rst)). Its hand-off is made by
+`make handoff-1.3` into `build/handoff/`.
 
 ## Targets and results
 
-Every figure comes from run s17 (`make signoff` on a clean checkout of
-commit a347d1c, release 1.3) or from the own scripts of the same run (o11),
-unless the row names another run. The bank is release 1.2's, so its figures
-equal run s15's.
+The grade's figures come from run g3 and its own scripts (o13), release
+1.3's from run s17 and its own scripts (o11), which s18 repeated.
 
-| target | required | measured | run |
-|---|---|---|---|
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | bench workload (s17) |
-| cycles per occasion (8 roots, 2 antennas) | under 110,000 | 102,957 | bench workload (s17) |
-| bank cells (planned 20,500) | about 17,000 in the requirements | 20,567 synthesized (19,544 without buffers) | s15 |
-| top cells (planned 17,500) | about 13,000 in the requirements | 17,541 synthesized in release 1.2's layout (16,446 without buffers); the patched RTL synthesizes to 17,598 | s15, s17 |
-| bank setup and hold, every mode and corner, sign-off | met | setup +0.141 ns (slow, maximum RC), hold +0.041 ns (fast) | s15 |
-| top setup and hold, every mode and corner, sign-off | met | setup +0.159 ns, hold +0.039 ns (release 1.2: +0.025 and +0.037 ns) | s17 |
-| flat timing across both levels, both modes and corners | met | setup +0.141 ns (func, slow), hold +0.041 ns (fast) | o11 |
-| slack after routing, before the ECO, against sign-off | within about 0.1 ns | bank +0.077 against +0.141 ns, top -0.038 against +0.025 ns | s15 |
-| DRC, LVS | clean, no waiver | both levels 0 markers, LVS pass (the top with the bank's passing run) | s17 |
-| static IR drop | 1.5% per level | bank 0.089%, top 0.208% | s17 |
-| power, sustained workload, typical | reported | top 156.0 mW with its four banks (120.0 mW in macros, 19.2 mW in the clock), bank 29.7 mW | s17 |
-| flat insertion (block pin to every flop and RAM clock pin) | at most 5.1 ns | 2.819 ns slow, 1.239 ns fast | o11 |
-| flat skew, func and shift | at most 0.8 ns | 0.356 ns slow, 0.159 ns fast | o11 |
-| the strip's own clock spread (plan, review item F2) | 0.15 ns | 0.229 ns slow, 0.122 ns fast: not met | s15, [runs/clock_trim.rst](runs/clock_trim.rst) |
-| clock slew, typical | at most 150 ps | 102 ps at the top, 83 ps in the bank | s17 |
-| report and rx_ready flops' insertion | at most 3.2 ns | 2.711 ns | o11 |
-| bank copies against the latency sheet's L_B (1.479 ns slow, 0.671 ns fast) | within 150 ps | +22 to +25 ps slow, +5 to +6 ps fast | o11 |
-| bank port budgets in the four placed copies | within each budget | all met; nearest scan_out 5.224 of 5.5 ns, scan_in 4.739 of 5.2 ns, rst_n 1.224 of 3.5 ns | o11 |
-| hold buffers, flat | under 10% of cell area | 1.99% | o11 |
-| bank utilization, routed | 56%, within half a point | 56.42% with the spares | o11 |
-| spare cells, every spare present, unmoved, tied and unloaded | plan (specification, Spare cells) | bank 19 clusters, 2,758 um2, every cell within 164 um of one; top 42 clusters, 6,096 um2 (1.1% of its cells), within 114 um; the 66 spares that release 1.3 uses are connected as its table lists | o11 |
-| top timing model against flat timing, every port | never optimistic | no positive gain at either corner; clock insertion within 4 ps of flat | s17 hand-off |
-| outline goals | bank at most 1,710,000 um2, top at most 8,540,000 um2 | 1,702,771 and 8,537,249 um2 | s17 |
-| die outline | about 1.3 wide as tall | 3,292.32 x 2,593.08 um, aspect 1.27 | s17 |
-| scan chains | at most 1,500 flops, every chain shifts | 4 per bank of 487 or 488, top 3 of 1,141 and 1 of 1,149 on clk and 1 of 75 on host_clk, 12,443 flops shifted | o11 |
-| four-state reset | no control output unknown | rx_ready, rpt_valid and reg_ack 0 after both resets | o11 |
-| mutants killed, top | the signoff command's bars | 96.7% of all, 90% of control, on the patched RTL and bench | s17 |
+@@TARGETS@@
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
 own per-corner extraction of both levels (maximum RC at slow, minimum RC at
-fast). Power is taken by sign-off on the final netlist from the `workload`
-bench run, over its two whole 1 ms periods of eight-root occasions at the
-full rate of one occasion a millisecond (16,956 to 2,017,100 ns of the
-run); each bank copy counts with its own level's power over the same window.
+fast).
 
 ## Building and testing
 
