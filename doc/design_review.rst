@@ -459,13 +459,20 @@ arithmetic held.
      - ``signoff validate`` on the grade's limits files, and the ``sdc`` and
        ``goals`` checks of the grade's sign-off
 
-The grade has not been through the flow, so none of these is closed by a
-run yet. ``signoff validate`` passes on both of the grade's limits files,
-and the clock metrics script holds G2's figures. For G1 the floorplan check
-has one ``pin edge`` item for each macro. It finds the edge that holds the
-macro's signal pins and misses unless the area in front of it stays inside
-the core and clear of other macros, and rows cover at least 90% of a band
-past the keep-out, 37.8 um deep in the bank and 15.12 um at the top. It was
-seen to fail on copies of a placed bank with two FFT RAMs turned and with
-two RAMs swapped so that their pin edges meet. The bank's detailed route has
-not run.
+``signoff validate`` passes on both of the grade's limits files, and the
+clock metrics script holds G2's figures. For G1 the floorplan check has one
+``pin edge`` item for each macro. It finds the edge that holds the macro's
+signal pins and misses unless the area in front of it stays inside the core
+and clear of other macros, and rows cover at least 90% of a band past the
+keep-out, 37.8 um deep in the bank and 15.12 um at the top. It was seen to
+fail on copies of a placed bank with two FFT RAMs turned and with two RAMs
+swapped so that their pin edges meet.
+
+G1 is closed at the bank: the check passes in CI, and run g3 routed the bank
+with no router violation and 0 DRC markers at sign-off. G3 is closed: the
+grade's ``sdc`` and ``goals`` checks passed at the bank in g3, with its
+die-area goal. G2 is open. In g3 the bank's L_B is 1.897 ns at slow and the
+top's tree reached the bank pins at about 1.26 ns, so the top's mean
+arrival came to about 2.84 ns after global routing, over the 2.55 ns cap,
+with the report flops near the mean rather than at most 2.36 ns
+(runs/grade_passes.rst).

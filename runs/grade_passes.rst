@@ -57,3 +57,59 @@ Output flops). Global routing then stopped::
 The overflow lay in the 9-row capture band between the two west RAM
 stacks, on the RAMs' read data. The strip now has 184 rows and the outer
 bands 8 rows each (445e216).
+
+Run g2 (445e216)
+----------------
+
+Run g2 took the freeze outline and the taller strip. It was stopped during
+the bank's detailed routing, once the two-round bank ECO below had been
+shown on g1's bank, so that the next pass would carry it.
+
+The bank ECO was run by hand on g1's routed bank, with the round-1 changes
+of af80faa (buffers on data nets over the slew limit, a buffer at the centre
+of each slow clock leaf) and then a second round that only resizes, each
+timed on sign-off's extraction of the database before it. Sign-off's
+``slack``, ``electrical`` and ``clocks`` on the result::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=7.407 setup_slack_ns=0.20336 hold_slack_ns=0.030426
+
+Run g3 (af80faa)
+----------------
+
+Bank. SIGNOFF FAIL with one failed check of 29::
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.052947 ns, u_fft.operand_b[23] to u_fft.u_cmult.im_im_low[22]; 1 of 5239 endpoints miss
+   SIGNOFF FAIL prach_bank_135 (not signed off): 28 passed; failed: slack
+
+The one path is the shared complex multiplier's partial product, which the
+pipeline left as it was (specification, Pipeline). The register check, the
+clock slews and the electrical checks that failed in g1 pass, and so do DRC
+(0 markers) and LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - g1 (first outline, one ECO round)
+     - g3 (freeze outline, two rounds)
+   * - setup / hold at sign-off
+     - -0.558 / +0.031 ns
+     - -0.053 / +0.032 ns
+   * - utilization, routed
+     - 58.21%
+     - 55.78%
+   * - cell area
+     - 425,916 um2
+     - 428,048 um2
+   * - L_B, mean from the bank pin at slow (spread)
+     - 1.843 ns (0.568)
+     - 1.897 ns (0.521)
+   * - clock slew at typical
+     - 352 ps
+     - 128 ps
+   * - IR drop, power in the workload window
+     - 0.129%, 29.4 mW
+     - 0.158%, 29.9 mW

@@ -112,47 +112,41 @@ Python 3 with numpy, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
-RTL freeze is declared at commit c261bd8. Later RTL changes need a reason
-from a report, a review or a failing test.
+Release 1.3 is signed off (s17, repeated by s18). Its RTL freeze was commit
+c261bd8. Open there, and no sign-off targets: review item F2 (the strip's
+own clock spread, 0.229 ns at slow against 0.15 ns planned) and H4 (the
+bank's spares within 164 um against about 100 um).
 
-Changes after the freeze:
+Release 1.3's changes after its freeze, which the grade's RTL carries too:
 
 | change | reason |
 |---|---|
 | A reset register and test-mode multiplexer for each bank in `prach_top`, between the core reset synchronizer and the bank's `rst_n`, placed beside the bank's pin | The bank budgets script on the routed top (run t5) found the top's share of each bank's `rst_n` at 4.28 to 4.51 ns against the bank's 3.5 ns budget, with the bank's reset tree taking 3.05 ns. The banks now leave reset one `clk` cycle after the top's own registers, all four in the same cycle. |
 | The FFT engine's and the profile port's checks in `prach_bank` apply once the bank has been in reset at a clock edge | The top's gate-level runs from random starts (sign-off's gatesim, run w6) fired them at the first edge, before reset had acted. The flag drives only the checks, and synthesis removes it. |
 | The peak detector's clock gate in `prach_bank` also opens while `rst_n` is low | In the same gate-level runs the bank, simulated as its RTL inside the top's netlist, could find its `rst_n` low from the start with no falling edge, so the registers behind the gate kept their random state and sent a result word out of reset. All 20 gate-level runs pass with the change (run w7). |
-| Release 1.3: BANK_ENABLE at 0x0B, its shadow and the merge's valid gated by it, in `prach_top` only, as `eco/bank_enable/rtl.patch` | A bank with a suspect RAM could not be kept out of the merge: its results replaced entries and counted as drops. The change is made after the base layers were frozen, in spare cells and metal only (review item H1). |
+| Release 1.3: BANK_ENABLE at 0x0B, its shadow and the merge's valid gated by it, in `prach_top` only, as `release/1.3/eco/bank_enable/rtl.patch`, and on the main line in place | A bank with a suspect RAM could not be kept out of the merge: its results replaced entries and counted as drops. The change is made after the base layers were frozen, in spare cells and metal only (review item H1). |
 
-Both levels are signed off by run s17, the patched top with release 1.2's
-bank, as release 1.2 was by s15 and earlier releases by s12 and s13 (records
-in [runs/make_signoff.rst](runs/make_signoff.rst) and
-[runs/bank_enable_eco.rst](runs/bank_enable_eco.rst)). `signoff/pending` is
-empty. The symbol-buffer RAMs stand NW.b1's 1.8 um off the banks
-([runs/ram_separation.rst](runs/ram_separation.rst)), and every stage
-estimates wires as sign-off extracts them, so each level reaches routing
-within about 0.1 ns of its sign-off slack
-([runs/rc_correlation.rst](runs/rc_correlation.rst)). The bank's `scan_in`
-and `scan_out` budgets are derived from the top's floorplan (5.2 and 5.5 ns,
-specification, Ports).
+The grade's RTL was frozen at commit 445e216, and its outline goals were
+added to its limits then. One RTL change came with the freeze, from run g1:
+the peak detector keeps its window kind as one flag, because synthesis
+dropped the second bit, which only told the zero window from the end of the
+pass, and sign-off's register check then found 66 next states unpaired.
+The grade is not signed off. What stands open is listed in `tb/pending`, the
+project's one list of open items:
 
-Open, and not a sign-off target: review item F2. The strip's own clock
-spread is 0.229 ns at slow on sign-off's extraction against the 0.15 ns
-planned (0.225 ns in s13), while the flat skew meets its 0.8 ns limit
-(0.356 ns slow, 0.161 ns fast). The ECO's clock trim only adds delay, and
-the spares' placement did not change the picture: one sequencer control
-flop stays earliest at 2.473 ns and the merge state flops latest at
-2.702 ns ([runs/clock_trim.rst](runs/clock_trim.rst)). Release 1.2's top
-signed off at +0.025 ns setup, on the path from the merge state to the
-report register, through two `buf_1` fanout buffers that the second ECO
-round never resized. Two spare buffers in the patch take the off-path loads
-of both, and the top signs off at +0.159 ns (review item H2). The bank's
-spares reach 164 um against about 100 um planned (review item H4, below).
-Three mutants of the top survive CI's bench, release 1.2's and the patched
-top's alike (runs/mutants.rst); the `dropped[14]` survivor is
-killed by the `counters` run of `signoff/prach_top_long.toml`, which is too
-long for CI and runs by `make bench-long` (runs b1 and b2, 29 of 30 and 19
-of 20 mutants caught).
+* `prach_bank_135:slack`: setup -0.053 ns at slow on one path of the
+  shared complex multiplier (g3); every other bank check passes.
+* the grade's top: @@TOPSTATE@@
+* review item G2: the top's mean clock arrival and the report flops'
+  insertion over their caps of about 2.55 and 2.36 ns (specification,
+  Output flops of the grade; runs/grade_passes.rst).
+
+CI runs the grade's bench, coverage and mutants at both levels (bank 27 of
+30 and 17 of 20 mutants caught, top 28 of 30 and 18 of 20). The two new
+control survivors in the bank are the window-kind flag's start value with
+no zones (`cfg_zones` of 0), which no locked case sets, and the power
+unit's `pair_sum[13]`, which moves the noise sum by one bit that no locked
+case's threshold decides on.
 
 ## Spare cells
 
@@ -166,30 +160,34 @@ tree and out of scan.
 
 | level | clusters | cells | area | placed in | farthest cell from a cluster |
 |---|---|---|---|---|---|
-| `prach_bank` (each of the four copies) | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
-| `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
+| grade's `prach_bank` (g3) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
+| release 1.3's `prach_bank` | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
+| release 1.3's `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
 
 `make spare-cells` (part of `make signoff`) checks every spare on each
 level's final database against the placement that made it, and writes
 `build/signoff/spare_cells_LEVEL.rpt` with every spare's location and the
 three clock leaf nets nearest each cluster. An excerpt of run s15's is in
-[runs/spare_cells.rst](runs/spare_cells.rst). The bank's reach misses the
-100 um aimed at, because its 56% target leaves 0.2 points for spares and
-100 um would take 48 clusters (0.41 points).
+[runs/spare_cells.rst](runs/spare_cells.rst). In release 1.3 the bank's
+reach missed the 100 um aimed at, because its 56% target left 0.2 points for
+spares. The grade's outline carries 0.49% of its core for them, and its
+spare check fails on any cell more than 100 um from a cluster.
 
 Release 1.3 uses 66 of the top's spares in 17 clusters: 8 flops, 12
 `mux2`, 7 `nor2`, 4 `nand2`, 8 `a21oi`, 24 `inv`, 2 `buf` and 1 `xor2`,
 which is left as an antenna load. The spare check then reads
-`eco/bank_enable/patch.csv`: each used spare must be connected as its row
+`release/1.3/eco/bank_enable/patch.csv`: each used spare must be connected as its row
 says and each moved pin must be on its listed net, and every other spare
 must still be tied, unloaded and unmoved. It was seen to fail on a table
 that leaves out one used spare.
 
 ## Hand-off
 
-`make handoff` writes the views below to `build/handoff/` from the
-signed-off databases, the patched top and release 1.2's bank, and was run
-on s17's. Against release 1.2's views, the top's timing arcs moved by at
+The views below are release 1.3's: `make handoff-1.3` writes them to
+`build/handoff/` from the signed-off databases, the patched top and release
+1.2's bank, and was run on s17's. `make handoff` writes the grade's views
+into `build/handoff_135/`, with the grade in every folder and file name
+(`prach_top_135/prach_top_135.gds` and so on); @@HANDOFF@@ Against release 1.2's views, the top's timing arcs moved by at
 most 13 ps, and no port, pin or view was added. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
