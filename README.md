@@ -19,16 +19,25 @@ function, BANK_ENABLE included:
 | 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | in development, not signed off: first full pass g3 (below) | main |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
+![floorplan of the grade's routed top, run g3](runs/images/grade_top_routed.png)
+
+The grade's top of run g3, drawn from its final database by `make images`:
+the four banks in the corners, the strip between them with the eight
+symbol-buffer RAMs stacked four high at each end, every pin edge facing a
+band of rows, and the channel between the two lower banks, whose foot holds
+the south pins. The strip's cells are coloured by unit, and the black marks
+are the spare clusters. The coefficient generator fills the west half of
+the strip between the stacks and the merge the east half. Release 1.3's
+routed top, drawn from run s17, is `runs/images/top_routed.png`.
+
 ![floorplan of the grade's routed bank, run g3](runs/images/grade_bank_routed.png)
 
-The grade's bank of run g3, drawn from its final database by `make
-images`. Its eight RAMs stand in four rows of two, every pin edge facing a
-logic band: the FFT engine fills band N between the FFT RAMs, the power
-unit and the peak detector band S between the profile RAMs, and the input
-and alignment unit the column at the pin corner (south-east), which joins
-the two bands. The black marks are the spare clusters, on a pitch that
-keeps every cell within 100 um of one. Release 1.3's routed top, drawn from
-run s17, is `runs/images/top_routed.png`.
+The grade's bank of run g3. Its eight RAMs stand in four rows of two, every
+pin edge facing a logic band: the FFT engine fills band N between the FFT
+RAMs, the power unit and the peak detector band S between the profile RAMs,
+and the input and alignment unit the column at the pin corner
+(south-east), which joins the two bands. The spare clusters keep every cell
+within 100 um of one.
 
 ## Release 2.0, the 135 MHz grade
 
