@@ -115,7 +115,8 @@ foreach {pattern budget} {{rpt_valid rpt_data[*]} 4.2 rx_ready 3.3} {
       continue
     }
     set insertion [dict get $instance_arrivals $register]
-    set t_out [expr {[get_property $path_end data_arrival_time] - $insertion}]
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+    set t_out [expr {$arrival - $insertion}]
     set limit [expr {$period - 0.25 - $budget - $t_out}]
     if {$budget == 4.2} {
       dict set report_flops $register $insertion
