@@ -468,11 +468,12 @@ keep-out, 37.8 um deep in the bank and 15.12 um at the top. It was seen to
 fail on copies of a placed bank with two FFT RAMs turned and with two RAMs
 swapped so that their pin edges meet.
 
-G1 is closed at the bank: the check passes in CI, and run g3 routed the bank
-with no router violation and 0 DRC markers at sign-off. G3 is closed: the
-grade's ``sdc`` and ``goals`` checks passed at the bank in g3, with its
-die-area goal. G2 is open. In g3 the bank's L_B is 1.897 ns at slow and the
-top's tree reached the bank pins at about 1.26 ns, so the top's mean
-arrival came to about 2.84 ns after global routing, over the 2.55 ns cap,
-with the report flops near the mean rather than at most 2.36 ns
-(runs/grade_passes.rst).
+G1 is closed: the check passes in CI, and run g3 routed the bank and the
+top with no router violation and 0 DRC markers at sign-off. G3 is closed:
+the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
+their die-area goals. G2 is open. In g3 the bank's L_B is 1.897 ns at slow
+and the top's tree reaches the bank pins at about 1.26 ns, so the top's
+mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops,
+at 2.658 to 2.689 ns, lead it by 0.363 ns against 0.2 ns (own scripts o13,
+runs/grade_passes.rst). The flat skew is 0.539 ns, inside its 0.8 ns
+limit.

@@ -1970,9 +1970,11 @@ apart, and then columns at most 2 x sqrt(95^2 - 61^2), or about 145 um,
 apart, which is 13 columns across the bank. The bank then holds 68
 clusters, 26 in each band and 16 in the three parts of the pin-corner
 column, against 19 in release 1.3. At 145.2 um2 each they take 0.48% of the
-core, which the outline above already carries. The top applies the same
-rule to the strip between the RAM stacks, the bands and margins of each
-stack and the register port's channel.
+core, which the outline above already carries. On the freeze outline the
+rule gave 73 clusters (10,596 um2, 0.49%), and every cell of the routed bank
+lies within 92 um of one (run g3). The top applies the same rule to the
+strip between the RAM stacks, the bands and margins of each stack and the
+register port's channel: 130 clusters, every cell within 94 um (run g3).
 
 Names of the grade
 ------------------

@@ -636,6 +636,17 @@ A dash means the stage did not produce the figure.
      - 0 / -
      - 425,916 / -
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g3, o13
+     - af80faa, clean checkout, the grade at its freeze outline
+     - both (grade)
+     - make signoff: bank SIGNOFF FAIL on slack alone (one path, -0.053 ns); top 29 checks pass, levels fails on the bank's verdict; own scripts miss flat setup and the G2 clock targets
+     - -0.053 / +0.237
+     - -0.053 / 0
+     - +0.032 / +0.033
+     - 0
+     - 0 / 0
+     - 428,048 / 629,961
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

@@ -113,3 +113,56 @@ clock slews and the electrical checks that failed in g1 pass, and so do DRC
    * - IR drop, power in the workload window
      - 0.129%, 29.4 mW
      - 0.158%, 29.9 mW
+
+Top. The strip of 184 rows routed globally without overflow. Detailed
+routing took 24 iterations and went from 413 violations down to 0, mostly
+Metal4 shorts on the way. Before its ECO the routed top read +0.130 ns of
+setup and +0.031 ns of hold on sign-off's extraction, with the strip's
+sinks at 2.583 to 3.118 ns (mean 2.785 ns). The first ECO round's clock
+trim padded 724 leaves with 998 cells into its 0.12 ns window at the latest
+end, which moved the top's mean to about 3.04 ns. Sign-off::
+
+   FAIL  levels       0 of 1 items passed: prach_bank: build/signoff/prach_bank_135/report.json says FAIL
+   SIGNOFF FAIL prach_top_135 (not signed off): 29 passed; failed: levels
+
+Every other check of the top passed: setup +0.237 ns and hold +0.033 ns,
+DRC with 0 markers, LVS, antenna, IR drop 0.167%, clock slew 130 ps at
+typical, the rtl and equiv checks, gatesim, 26 of 30 and 18 of 20 mutants,
+and both die-area and cycle goals. Power in the workload window is 167.2 mW
+(121.0 mW in the RAMs, 25.1 mW in the clock), against release 1.3's
+156.0 mW.
+
+Own scripts (o13). The run's own ``clock_metrics`` stopped on a path-end
+property that does not exist, and so counted as failed; the corrected
+script (de382fc) was run again on g3's databases::
+
+   MISS flat_timing func/slow: setup: worst slack -0.053 ns, total -0.212 ns
+   MISS clock_metrics func/slow: output flops: nearest to its limit rpt_data[14]: insertion 2.663 ns, t_out 1.745 ns, limit 1.212 ns
+   MISS clock_metrics func/slow: report lead: top mean 3.021 ns over 4972 sinks, report flops 2.658 to 2.689 ns, lead 0.363 ns, limit 0.2 ns
+   MISS clock_metrics func/slow: top mean: 3.021 ns, cap 2.55 ns
+   ok   clock_metrics func/slow: skew clk: 0.539 ns (arrivals 2.591 to 3.131 ns), limit 0.8 ns
+   ok   flat_timing func/fast: hold: worst slack 0.004 ns, total 0.000 ns
+   ok   scan_shift prach_top: 21 chains, 14675 of 14675 flops shifted
+   ok   reset_xstate: PASS
+   ok   utilization: 55.78% (cells 428048 um2 in 29980 instances, macros 770133 um2 in 8, core 2147959 um2), target 56% within 0.5 points
+   ok   hold_share: flat 3016 hold cells, 47826 of 2342153 um2 = 2.04%, limit under 10%
+   ok   spare_cells prach_top: ... 130 clusters, 1560 cells, 18870 um2 ... every cell within 94 um of a cluster centre
+
+The bank budgets passed in all four copies, both modes and both corners,
+and each copy's mean lies within 24 ps of the latency sheet's L_B at slow.
+
+What is left
+------------
+
+* The bank's one path, -0.053 ns, in the shared complex multiplier: the
+  same path sets the flat setup miss, and the top's ``levels`` check fails
+  only on the bank's verdict.
+* Review item G2, the output-flop rule and the caps on the top's mean and
+  the report lead. The bank pins are reached at about 1.26 ns and L_B is
+  1.897 ns, so the banks' sinks sit near 3.1 ns at slow and the strip is
+  balanced to them; the cap of 2.55 ns needs about 0.5 ns out of the trunk,
+  the bank tree or both. The report flops are placed with the merge, not at
+  the east pins, so each drives 180 fF through a ``buf_1`` (t_out 1.745 ns
+  against the 0.6 ns planned). This is the first attempt at these targets;
+  none of the three that the requirements ask before a target may stand
+  missed has been made on them yet.
