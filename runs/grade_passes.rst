@@ -166,3 +166,11 @@ What is left
   against the 0.6 ns planned). This is the first attempt at these targets;
   none of the three that the requirements ask before a target may stand
   missed has been made on them yet.
+
+Hand-off from g3. ``make handoff`` was run on g3's databases, as the
+requirements let the hand-off go on from the best routed database of a
+design not yet signed off. It wrote and checked every view into
+``build/handoff_135/prach_top_135`` and ``prach_bank_135``, each file
+named with the grade, and the cross-check of the top's timing model found
+no gain against flat timing on any port at either corner: every setup and
+hold gain is -0.001 ns.

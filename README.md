@@ -239,7 +239,10 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on); @@HANDOFF@@ Against release 1.2's views, the top's timing arcs moved by at
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g3's
+databases, which are not signed off: every view was written and checked,
+and the top's timing model gains nothing against flat timing on any port
+at either corner (at most -0.001 ns). Against release 1.2's views, the top's timing arcs moved by at
 most 13 ps, and no port, pin or view was added. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
