@@ -211,6 +211,48 @@ foreach name $unhold {
 }
 puts "delay cells made buffers: $unhold"
 
+# Nets over the fanout limit as the timer reads it: driver pin, limit and
+# fanout on each violator's line.
+proc fanout_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\d+\s+\d+\s.*\(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] == 0} {
+      error "fanout violator $name has no net"
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+# Splits each such net into groups of neighbouring loads, each behind a
+# buffer of its own.
+proc split_wide_nets {limit cell} {
+  set names [fanout_violator_nets]
+  foreach name $names {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+      lappend loads [list {*}[iterm_center [sta::sta_to_db_pin $pin]] [get_full_name $pin]]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [um [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]]
+      set y [um [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]]
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
+        -buffer_name eco_fanout_buffer -net_name eco_fanout_net
+    }
+    puts "split $name: [llength $loads] loads behind $groups buffers"
+  }
+  return [llength $names]
+}
+
 # setup misses
 # Rerouting the touched nets costs a few tens of ps; with a margin of 0.05 ns
 # sign-off's extraction of the patched top still found two ports 17 and 9 ps
@@ -377,6 +419,44 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/antenn
     }
   }
   legalize_only $diodes
+  filler_placement $filler_cells
+  global_connect
+  detailed_route {*}$route_arguments
+}
+
+# Diodes are loads: one that the rounds above add to a net of 8 loads puts it
+# over the fanout limit (the bank's first round in run g3). The next round's
+# repair_design then split that net with a buf_1 on a new net, which that
+# round timed with no wire, and the bank missed setup by 0.053 ns at
+# sign-off on the path through it. Such nets are split here with a buf_4
+# for each group and routed again, so that the next round times them on
+# their extraction.
+if {[llength [fanout_violator_nets]] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  puts "split [split_wide_nets 8 sg13g2_buf_4] nets over the fanout limit after routing"
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  legalize_only $added
+  set touched {}
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  destroy_wires [lsort -unique $touched]
+  global_route -end_incremental
   filler_placement $filler_cells
   global_connect
   detailed_route {*}$route_arguments
