@@ -471,9 +471,17 @@ swapped so that their pin edges meet.
 G1 is closed: the check passes in CI, and run g3 routed the bank and the
 top with no router violation and 0 DRC markers at sign-off. G3 is closed:
 the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
-their die-area goals. G2 is open. In g3 the bank's L_B is 1.897 ns at slow
-and the top's tree reaches the bank pins at about 1.26 ns, so the top's
-mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops,
-at 2.658 to 2.689 ns, lead it by 0.363 ns against 0.2 ns (own scripts o13,
-runs/grade_passes.rst). The flat skew is 0.539 ns, inside its 0.8 ns
-limit.
+their die-area goals.
+
+G2 is open. In g3, and in g4, whose top is g3's layout byte for byte, the
+bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
+0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
+2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
+against 0.2 ns (own scripts o13 and o14, runs/grade_passes.rst). The flat
+skew is 0.539 ns, inside its 0.8 ns limit. The specification expected an
+L_B no smaller than release 1.3's 1.479 ns, and the grade's is 0.418 ns
+more. Of it, the tree stage's pads on
+early leaves give 0.173 ns on average and the tree builder's delay buffers
+0.199 ns, both there to hold the bank's spread, and the top's clock trim
+lifts the strip's mean to within 0.12 ns of its latest sink, which moved it
+from 2.785 to about 3.04 ns. One attempt has been made at G2's targets.

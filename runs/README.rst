@@ -647,6 +647,39 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 428,048 / 629,961
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - x1
+     - 10d60da's eco.tcl on g3's routed bank
+     - prach_bank_135
+     - both ECO rounds and sign-off (without --record): every check passes but slack, which fails only on g3's stale pending row, and record
+     - +0.172
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 428,070
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - x2, x3
+     - g3's placed bank, 99bb275 with CTS_BUF_DISTANCE=600 (x2), 7f5073e with CTS_LEAF_SPREAD=5 (x3); the clock tree scripts are the same in both
+     - prach_bank_135
+     - clock tree stage: mean arrival 2.182 ns (x2), 2.079 ns with spread 0.874 ns (x3), against 2.202 and 0.752 ns in g3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g4, o14
+     - 7f5073e, clean checkout
+     - both (grade)
+     - make signoff: SIGNOFF PASS at both levels, --release PASS at both; the top's layout equals g3's; own scripts pass but for the G2 clock targets
+     - +0.172 / +0.237
+     - 0 / 0
+     - +0.032 / +0.033
+     - 0
+     - 0 / 0
+     - 428,070 / 629,961
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

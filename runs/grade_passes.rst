@@ -151,8 +151,8 @@ script (de382fc) was run again on g3's databases::
 The bank budgets passed in all four copies, both modes and both corners,
 and each copy's mean lies within 24 ps of the latency sheet's L_B at slow.
 
-What is left
-------------
+What was left after g3
+----------------------
 
 * The bank's one path, -0.053 ns, in the shared complex multiplier: the
   same path sets the flat setup miss, and the top's ``levels`` check fails
@@ -163,9 +163,8 @@ What is left
   balanced to them; the cap of 2.55 ns needs about 0.5 ns out of the trunk,
   the bank tree or both. The report flops are placed with the merge, not at
   the east pins, so each drives 180 fF through a ``buf_1`` (t_out 1.745 ns
-  against the 0.6 ns planned). This is the first attempt at these targets;
-  none of the three that the requirements ask before a target may stand
-  missed has been made on them yet.
+  against the 0.6 ns planned). This was the first attempt at these
+  targets.
 
 Hand-off from g3. ``make handoff`` was run on g3's databases, as the
 requirements let the hand-off go on from the best routed database of a
@@ -174,3 +173,147 @@ design not yet signed off. It wrote and checked every view into
 named with the grade, and the cross-check of the top's timing model found
 no gain against flat timing on any port at either corner: every setup and
 hold gain is -0.001 ns.
+
+The bank's one path
+-------------------
+
+The path of g3's miss ran from ``u_fft.operand_b[23]`` through four
+``buf_1`` to the multiplier's partial products. Timed again on sign-off's
+extraction of each ECO round's output, it read +0.339 ns after the first
+round and -0.053 ns after the second: the second round had put a ``buf_1``
+(``fanout7816``) on it, worth 0.39 ns. The first round's antenna repair had
+added a diode to a net of eight loads, and a diode is a load, so the net
+stood over the kit's fanout limit of 8. The second round's
+``repair_design`` split it with the smallest buffer on a new net, which
+that round timed with no wire, since only the nets it inherits carry
+sign-off's extraction, and its setup repair then saw nothing to mend.
+
+Each ECO round now splits any net that the timer reads over the fanout
+limit after its antenna repair, with a ``buf_4`` for each group of
+neighbouring loads, and routes it, so that the next round times it on its
+extraction (10d60da). On g3's routed bank (probe x1) the first round split
+that one net into two groups, the second round inserted nothing and
+resized ten cells, and sign-off's extraction of the result read +0.172 ns
+of setup at slow (``u_power.high_word[17]`` to
+``u_power.low_square[3][13]``) and +0.032 ns of hold at fast. A sign-off
+run on that bank passed every check but two: ``slack``, only because
+``tb/pending`` still held the row for g3's miss, which sign-off fails once
+nothing fails under it, and ``record``, whose figures were g3's. Both rows
+of ``tb/pending`` that the fix clears were then removed (7f5073e).
+
+Run g4 (7f5073e)
+----------------
+
+Run g4 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5`` on a clean clone of 7f5073e, with an empty build folder
+and ``HOME`` set to an empty folder. It took 2 h 16 min, the top's detailed
+route 55 min of it. ``runs/signoff.csv`` holds its figures.
+
+Every stage up to the bank's routed database equals g3's: the bank's
+``final.def`` is g3's byte for byte, and so are the top's ``final.def``,
+``eco1/final.def`` and ``eco/final.def``: the bank's new views moved its
+Liberty figures by about 1 ps, and the top's flow came to the same layout.
+Only the bank's ECO changed::
+
+   SIGNOFF PASS prach_bank_135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_135: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - setup at slow / hold at fast, sign-off
+     - +0.172 / +0.032 ns
+     - +0.237 / +0.033 ns
+   * - cell area, utilization
+     - 428,070 um2, 55.78%
+     - 629,961 um2
+   * - DRC, LVS
+     - 0 markers, pass
+     - 0 markers, pass
+   * - power in the workload window, IR drop
+     - 29.93 mW, 0.158%
+     - 167.2 mW, 0.167%
+   * - mutants, all / control
+     - 90% / 85%
+     - 86.7% / 90%
+   * - L_B at slow (spread)
+     - 1.897 ns (0.520)
+     - -
+
+Own scripts (o14), from the same ``make signoff``: flat timing now passes
+in both modes and corners (setup +0.172 ns at slow, hold +0.004 ns at
+fast), and so do scan
+shift through all 21 chains (14,675 flops), the four-state reset
+simulation, utilization (55.78%), the hold share (2.04%), the bank budgets
+in all four copies, the latency sheet (each copy within 24 ps of L_B) and
+the spare check. The clock metrics script still misses review item G2's
+three targets at slow, with the figures of g3, since the top is the same
+layout::
+
+   MISS clock_metrics func/slow: output flops: nearest to its limit rpt_data[14]: insertion 2.663 ns, t_out 1.745 ns, limit 1.212 ns
+   MISS clock_metrics func/slow: report lead: top mean 3.021 ns over 4972 sinks, report flops 2.658 to 2.689 ns, lead 0.363 ns, limit 0.2 ns
+   MISS clock_metrics func/slow: top mean: 3.021 ns, cap 2.55 ns
+   ok   clock_metrics func/slow: skew clk: 0.539 ns (arrivals 2.591 to 3.131 ns), limit 0.8 ns
+
+At the fast corner the output-flop rule and the report lead are met
+(``rpt_data[14]`` at 1.192 ns against 2.332 ns, lead 0.150 ns).
+
+Release runs and hand-off. On g4's checkout and build::
+
+   $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
+   SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 8 --release signoff/prach_top_135.toml --out build/release_top_135
+   SIGNOFF PASS prach_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_CORES=3`` on the same build rebuilt nothing of the
+layout and wrote and checked every view into ``build/handoff_135``. The
+cross-check of the top's timing model against flat timing found no gain
+on any port at either corner (every setup and hold gain -0.001 or -0.000
+ns), and its clock insertion within 2 ps of flat timing's.
+
+Review item G2 after g4
+-----------------------
+
+G2's caps are not met, and g4 made no new attempt at them: its top is g3's
+layout. What sets the top's mean was measured on g3's databases and, where
+marked, in probes on g3's placed bank:
+
+* The banks' flops. The top balances its strip to them, and they sit at
+  the bank pin's arrival (0.96 ns at slow in g4, on sign-off's extraction) plus L_B, 1.897 ns. The
+  specification expected an L_B no smaller than release 1.3's 1.479 ns,
+  and the grade's is 0.418 ns more. Of the grade's
+  L_B, the tree stage's pads on early leaves give 0.173 ns on average
+  (2,315 of the 2,425 sinks lie behind one or two ``buf_2`` pads) and the
+  tree builder's delay buffers 0.199 ns, both put in to hold the bank's
+  spread (sign-off's extraction of g3's bank).
+* Without the pads (probe x3, ``CTS_LEAF_SPREAD=5``) the bank's mean at
+  the tree stage fell from 2.202 to 2.079 ns and its spread grew from 0.752
+  to 0.874 ns, on placement's estimate. With buffers 600 um apart instead
+  of 300 (probe x2, ``CTS_BUF_DISTANCE=600``) the mean was 2.182 ns.
+* The strip's trim. The top's first ECO round pads the strip's early
+  leaves into a window 0.12 ns wide that ends at its latest sink, so that
+  the strip's own spread stays near the 0.15 ns of review item F2; in g3
+  that moved the strip's mean from 2.785 to about 3.04 ns. Its latest
+  sinks are the groups behind the clock gates.
+* The report flops. They are placed with the merge, not at the east pins,
+  and ``rpt_data[14]``'s flop drives 180 fF through a ``buf_1``, so its
+  t_out is 1.745 ns against the 0.6 ns planned.
+
+With the report flops at t_out 0.6 ns, the rule and the lead leave them a
+window from the top's mean less 0.2 ns to 2.357 ns, which is 7 ps wide at
+a mean of 2.55 ns and opens only as the mean falls below it. Meeting all
+three needs the strip's latest sinks, and with them the banks' flops,
+about 0.5 ns earlier: a bank tree with fewer levels or without the pads,
+and clock gates fed higher on the spine. That is the next attempt; of the
+three that the requirements ask before a target may stand missed, one has
+been made.
+
+What is left
+------------
+
+* Review item G2, above, in ``tb/pending``.
+* The twelve mutant survivors of g4 at both levels have no better test
+  yet (runs/mutants.rst, The grade's survivors).

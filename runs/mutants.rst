@@ -196,3 +196,73 @@ the bar of 14. With the mutant on, the run fails at the ninth read::
 Both runs drew the same mutants (in the all draw, two set aside for idle RAM
 pins and redrawn, and one proved equivalent). The CI configuration takes the
 same time as before the change (7 min 59 s), so CI is not lengthened.
+
+The grade's survivors (run g4)
+------------------------------
+
+The grade's configurations passed the mutant bars at both levels in run g4
+(bank 27 of 30 and 17 of 20 caught, top 26 of 30 and 18 of 20), and left
+the twelve survivors below. Files and lines are the main line's. None has
+a better test yet, and only the two marked were looked into; the rest are
+listed as sign-off printed them, not analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivor
+     - mutant
+     - state
+   * - prach_bank_135
+     - 1 (all)
+     - ``u_peak.succ_start[13]`` stuck at 1 (peak, line 245)
+     - the same mutant as release 1.3's bank survivor 1, shown above to need
+       a window layout outside the documents; not checked again on the
+       grade's peak detector
+   * - prach_bank_135
+     - 5 (all)
+     - ``u_input.valid_line`` never reset (input, line 100)
+     - not analysed
+   * - prach_bank_135
+     - 21 (all)
+     - ``u_power.pair_sum[13]`` inverted (power, line 149)
+     - moves the noise sum by one bit, on which no threshold of the locked
+       cases decides; no better test yet
+   * - prach_bank_135
+     - 92 (control)
+     - ``cfg_zones != 0`` stuck at 1 in ``u_peak.gen_regular`` (peak, line 276)
+     - changes the window-kind flag only with no zones (``cfg_zones`` of
+       0), which no locked case sets; no better test yet
+   * - prach_bank_135
+     - 97 (control)
+     - the value after ``else if (advance)`` stuck at 1 in ``u_peak.gen_regular`` (peak, line 275)
+     - not analysed
+   * - prach_bank_135
+     - 99 (control)
+     - ``u_fft.datapath_enable`` stuck at 1 (fft, line 325)
+     - not analysed; the enable only gates the FFT's datapath clock
+   * - prach_top_135
+     - 1 (all)
+     - ``u_sequencer.antenna`` held at 0 after ``state <= SEQ_IDLE`` when the merge is idle (sequencer, line 337)
+     - not analysed
+   * - prach_top_135
+     - 2 (all)
+     - ``u_bank1.u_power.noise_low[12]`` inverted in the low total (power, line 146)
+     - not analysed
+   * - prach_top_135
+     - 26 (all)
+     - ``u_bank1.u_fft.rst_n`` stuck at 1 in the pass gate's enable (peak, line 84)
+     - not analysed
+   * - prach_top_135
+     - 28 (all)
+     - ``u_bank2.u_peak.advance`` stuck at 0 in ``coming_open_valid`` (peak, line 336)
+     - not analysed
+   * - prach_top_135
+     - 91 (control)
+     - ``u_bank1.u_power.write`` stuck at 1 (power, line 40)
+     - not analysed
+   * - prach_top_135
+     - 92 (control)
+     - ``u_bank1.u_fft.fly_request`` stuck at 1 in the butterfly counter (fft, line 103)
+     - the same mutant as release 1.3's top survivor 92; not checked again
+       on the grade
