@@ -658,10 +658,10 @@ A dash means the stage did not produce the figure.
      - 0
      - 428,070
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
-   * - x2, x3
-     - g3's placed bank, 99bb275 with CTS_BUF_DISTANCE=600 (x2), 7f5073e with CTS_LEAF_SPREAD=5 (x3); the clock tree scripts are the same in both
+   * - x2, x3, x4
+     - g3's placed bank, 99bb275 with CTS_BUF_DISTANCE=600 (x2), 7f5073e with CTS_LEAF_SPREAD=5 (x3), 99c64cb with -no_insertion_delay added to the bank's clock_tree_synthesis call, not committed (x4); the clock tree scripts are otherwise the same
      - prach_bank_135
-     - clock tree stage: mean arrival 2.182 ns (x2), 2.079 ns with spread 0.874 ns (x3), against 2.202 and 0.752 ns in g3
+     - clock tree stage: mean arrival 2.182 ns (x2), 2.079 ns with spread 0.874 ns (x3), 2.686 ns with spread 1.553 ns (x4), against 2.202 and 0.752 ns in g3
      - -
      - -
      - -

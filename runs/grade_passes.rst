@@ -292,7 +292,9 @@ marked, in probes on g3's placed bank:
 * Without the pads (probe x3, ``CTS_LEAF_SPREAD=5``) the bank's mean at
   the tree stage fell from 2.202 to 2.079 ns and its spread grew from 0.752
   to 0.874 ns, on placement's estimate. With buffers 600 um apart instead
-  of 300 (probe x2, ``CTS_BUF_DISTANCE=600``) the mean was 2.182 ns.
+  of 300 (probe x2, ``CTS_BUF_DISTANCE=600``) the mean was 2.182 ns, and
+  with the tree builder's insertion-delay balancing off (probe x4,
+  ``-no_insertion_delay``) it rose to 2.686 ns, with a spread of 1.553 ns.
 * The strip's trim. The top's first ECO round pads the strip's early
   leaves into a window 0.12 ns wide that ends at its latest sink, so that
   the strip's own spread stays near the 0.15 ns of review item F2; in g3
