@@ -484,4 +484,26 @@ more. Of it, the tree stage's pads on
 early leaves give 0.173 ns on average and the tree builder's delay buffers
 0.199 ns, both there to hold the bank's spread, and the top's clock trim
 lifts the strip's mean to within 0.12 ns of its latest sink, which moved it
-from 2.785 to about 3.04 ns. One attempt has been made at G2's targets.
+from 2.785 to about 3.04 ns. That was the first attempt at G2's targets.
+
+The second attempt (commits e9c4a77 and 28d4571, run g6 and own scripts
+o15) took out the latency that balanced nothing: tree-stage pads set
+against a few outlying sinks, a root buffer at the die centre that only
+drove five buffers beside it, two of the spine's five levels, and a trim
+window that ended at the strip's latest sink. It also put the report flops
+beside their east pins. The bank's L_B fell to 1.790 ns and the top's mean
+to 2.426 ns, which meets the cap, with a flat skew of 0.739 ns. The report
+flops' window is empty by 0.040 ns: their lead reads 0.200 ns at the limit
+and their insertion of 2.250 ns is 0.064 ns over the output-flop rule's
+2.186 ns (t_out 0.771 ns). Flat timing then missed setup by 0.090 ns on
+``rpt_ready`` into the moved flops, whose enable logic stayed with the
+egress unit, so run g4 stays the record and the flow was restored
+(e806ef4). Two findings bear on the review item itself. The report ports'
+minimum output delay of 0 ns from the mean arrival means that a report flop
+leading the mean at fast needs a clock-to-pin delay over that lead, which
+sets a floor under t_out that the plan's 0.6 ns with a 0.2 ns lead does not
+meet at the port's 50 fF (hold repair put a 0.71 ns delay cell in the path
+on a probe). And the top's own sign-off counts its port budgets from the
+mean of the top's registers, while flat timing counts them from the mean
+of every register of both levels. Two attempts have been made at G2's
+targets (runs/grade_passes.rst, Review item G2: the second attempt).

@@ -680,6 +680,72 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 428,070 / 629,961
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - y1, y2
+     - g4's placed bank, e9c4a77's clock tree scripts before commit: pads against the 99th-percentile sink at the spread of 0.28 ns (y1, with a step that moved late clock gates up their feed, not kept) and 0.45 ns (y2, as committed)
+     - prach_bank_135
+     - clock tree stage: mean 2.190 ns, spread 0.855 ns, 371 of 441 leaves padded (y1); mean 2.106 ns, spread 0.877 ns, 48 leaves padded (y2); against 2.202 and 0.752 ns, 413 leaves, in g4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - y3, y4, y5
+     - as y2, not committed: the tree builder's 12 delay buffers bypassed (y3), and the five clock gates also fed from the output (y4) or the input (y5) of the tree's root buffer
+     - prach_bank_135
+     - clock tree stage: mean 2.130 ns, spread 0.752 ns (y3); 2.039 and 0.756 ns (y4); 1.974 and 1.553 ns (y5)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - z1 to z5
+     - g4's placed top and bank views, the bank's latency sheet 0.13 ns shorter; e9c4a77's top scripts as they were written: no root buffer, spine split in four, report flops at their pins (z1), bank branch buffers at the centre and report output buffers (z2), constraints read again before repair (z3, as committed); not committed: late gates sharing a buffer on the spine (z4), tap roots removed (z5)
+     - prach_top_135
+     - global route: strip mean 2.406 ns, spread 0.863 ns, bank pins 0.06 ns apart (z1); 2.390 ns, bank pins 0.727 to 0.739 ns (z2); 2.386 ns, setup +0.022 ns (z3); 2.356 ns, spread 0.628 ns (z4); 2.402 ns, 14 of 16 taps without a root (z5); against 2.836 ns in g4
+     - -0.031 (z1), -0.005 (z2), +0.022 (z3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g5
+     - e9c4a77, clean checkout
+     - prach_bank_135
+     - make signoff, stopped during the top's detailed route: the bank failed sign-off's slack check only, -0.036 ns on one endpoint (u_power.high_word[17] to u_power.low_square[3][14]); L_B 1.790 ns, spread 0.471 ns
+     - -0.036
+     - -0.036
+     - -
+     - 0
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - x5
+     - 28d4571's eco.tcl on g5's routed bank
+     - prach_bank_135
+     - both ECO rounds, then sign-off's slack check alone: pass
+     - +0.223
+     - 0
+     - +0.031
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g6, o15
+     - 28d4571, clean checkout
+     - both (grade)
+     - make signoff: bank SIGNOFF PASS and --release PASS; top SIGNOFF PASS (--release not run); own scripts: the top's mean meets G2's cap (2.426 ns), the report lead (0.200 ns) and the output-flop rule (0.064 ns over) miss, flat setup misses by 0.090 ns; not adopted, the flow restored in e806ef4
+     - +0.223 / +0.025
+     - 0 / 0
+     - +0.031 / +0.030
+     - 0
+     - 0 / 0
+     - 426,101 / 616,101
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

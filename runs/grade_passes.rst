@@ -313,9 +313,161 @@ and clock gates fed higher on the spine. That is the next attempt; of the
 three that the requirements ask before a target may stand missed, one has
 been made.
 
+Review item G2: the second attempt
+----------------------------------
+
+The first attempt (g3, with the same top in g4) left the top's mean clock
+arrival at 3.021 ns against the cap of 2.55 ns. The second attempt took
+out the latency that balances nothing, after measuring where each
+nanosecond of g4's arrivals goes on sign-off's extraction at slow
+(derated, as the clock metrics script reads them):
+
+* The top's own sinks: 0.049 ns at the port, 0.409 in the two trunk
+  buffers, 0.230 in the root buffer at the die centre, 0.314 in the
+  spine's foot, 0.811 in the four spine levels to the 16 taps, 0.441 in the
+  tree builder's local trees, 0.099 in fanout splits and 0.140 in gate feeds
+  and gates: 2.494 ns before any delay. Then 0.145 ns of group delays,
+  0.132 of tree-stage pads and 0.250 of clock trim.
+* The banks' flops: the bank pins at 0.96 ns, of which a branch buffer
+  added to meet the strip took 0.11 ns, then L_B 1.897 ns, of which the
+  tree stage's pads took 0.174 ns. The tree builder's delay buffers stand
+  ahead of the ungated flops (three), the peak gate (two) and the input
+  gates (up to six), to match the FFT's and power unit's gated trees, which
+  are four to five levels deep behind their gates.
+* The pads were the waste: set against the latest sink, which was a few
+  outlying sinks (2.719 ns in the bank on placement's estimate, against
+  2.505 ns at the 99th percentile), they went on 413 of the bank's 441
+  leaves and 812 of the top's and raised each tree by a pad without
+  narrowing it. The clock trim's window ended at the strip's latest sink
+  and lifted the strip's mean from 2.785 to 2.917 ns in the ECO
+  rounds' reports.
+
+The changes (e9c4a77):
+
+* Pads are set against the 99th-percentile sink, and the bank's allowed
+  spread is 0.45 ns (probes y1 and y2: 48 of the bank's leaves padded, mean
+  2.106 ns against 2.202 at the tree stage).
+* The top has no root buffer: the last trunk buffer drives the four bank
+  branch buffers, which now stand at the die centre, and the spine's foot.
+  With the branch buffers beside the pins, the northern pins came 0.06 ns
+  after the southern (probe z1); at the centre they are within 0.012 ns
+  (z2).
+* The spine splits each span in four, so the taps are three buffers from
+  the trunk, not five.
+* The trim window is centred on the strip's median sink (or ends at the
+  latest sink where that comes first), in both ECO rounds.
+* The report flops move beside their east pins before the tree, their
+  output buffers become ``buf_4`` and each flop's other loads (the next
+  scan input and the enable's hold logic) get a buffer of their own.
+* The constraints are read again before the tree stage's repair, so that
+  the port budgets' reference register is the balanced tree's.
+
+On g4's placed top with its bank views and a latency sheet 0.13 ns shorter,
+global routing read the strip's mean at 2.386 ns against 2.836 ns in g4
+(probe z3). Two probes were not committed: late clock gates sharing a
+buffer on the spine instead of a fanout split in front of the spine's own
+taps (z4: mean 2.356 ns, spread 0.628 against 0.784 ns), and the taps
+driving their local trees' loads without the tree builder's root buffer
+(z5: 2.402 ns, since the strip is then delayed up to the banks' flops
+anyway, 2.886 ns on the tree stage's estimate against the strip's 2.915).
+In the bank, bypassing the tree builder's delay buffers and feeding the five
+gates from the tree's root buffer (y4) gave 2.039 ns at the tree stage
+against y2's 2.106, with a spread of 0.756 ns; feeding them from its
+input (y5) doubled the spread.
+
+Run g5 (e9c4a77) built the bank with these trees: L_B 1.790 ns, spread
+0.471 ns, against 1.897 and 0.520 ns in g4. Its sign-off failed the slack
+check on one endpoint, -0.036 ns from ``u_power.high_word[17]`` to
+``u_power.low_square[3][14]``: an ``o21ai_1`` drove 360 um of wire and an
+antenna diode at 1.89 ns of slew, and the ECO's setup repair could not
+rebuffer the routed net (RSZ-0075, makeBufferedNet failed). The run was
+stopped during the top's detailed route. Each ECO round now puts a
+``buf_4`` beside the driver of every net that reaches an input on a path
+with less than 0.15 ns of setup slack at over 1.0 ns of slew (28d4571).
+On g5's routed bank both rounds found four such nets each, and sign-off's
+slack check then passed at +0.223 ns setup and +0.031 ns hold (probe x5).
+
+Run g6 (28d4571)
+----------------
+
+Run g6 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5`` on a clean clone of 28d4571, with an empty build folder
+and ``HOME`` set to an empty folder. Its bank equals g5's up to the routed
+database, and its ECO rounds equal probe x5's.
+
+Bank: SIGNOFF PASS, 29 checks, and ``signoff run -j 4 --release`` PASS, 30
+checks; setup +0.223 ns, hold +0.031 ns, L_B 1.790 ns with a spread of
+0.471 ns, 426,101 um2 of cells (55.69%), 29.3 mW in the workload window.
+
+Top: SIGNOFF PASS, 30 checks; setup +0.025 ns, hold +0.030 ns, 616,101 um2
+of cells, 162.4 mW in the workload window, DRC and LVS clean. Its worst
+setup path is ``rpt_ready`` into ``u_egress.rpt_data[0]``, the path that
+flat timing reads below. ``--release`` was not run at the top, since the
+run was not adopted.
+
+Own scripts (o15), from the same ``make signoff``::
+
+   ok   clock_metrics func/slow: top mean: 2.426 ns, cap 2.55 ns
+   MISS clock_metrics func/slow: report lead: top mean 2.426 ns over 4972 sinks, report flops 2.226 to 2.261 ns, lead 0.200 ns, limit 0.2 ns
+   MISS clock_metrics func/slow: output flops: nearest to its limit rpt_data[17]: insertion 2.250 ns, t_out 0.771 ns, limit 2.186 ns
+   ok   clock_metrics func/slow: skew clk: 0.739 ns (arrivals 2.156 to 2.895 ns), limit 0.8 ns
+   MISS flat_timing func/slow: setup: worst slack -0.090 ns, total -0.617 ns
+
+Every other own script passed: flat hold (+0.030 ns at fast), flat timing
+in shift, scan shift through the 21 chains, the four-state reset,
+utilization (55.69%), the hold share, the bank budgets in all four copies,
+the latency sheet (each copy within 44 ps of L_B) and the spare check.
+
+* The top's mean met its cap for the first time, 2.426 ns against 3.021 ns
+  in g4.
+* The report flops' window is empty by 0.040 ns. Their lead allows no
+  insertion under 2.226 ns (the mean less 0.2 ns), and their output-flop
+  rule none over 2.186 ns (7.407 - 0.25 - 4.2 - t_out, with t_out 0.771 ns
+  through the ``buf_4`` at the pin). The trim put them at 2.226 to
+  2.261 ns, against its port cap of 2.25 ns, so the lead reads 0.200 ns and
+  fails at the limit. A ``buf_8`` at the pin took 0.074 ns off t_out on
+  probe z3's database, which would open the window by 0.034 ns.
+* Flat timing misses setup on ``rpt_ready`` into the moved report flops,
+  by up to 0.090 ns at 16 endpoints (-0.617 ns in all). Each flop's enable
+  logic stayed with the egress unit, up to 820 um from the pin, so ``rpt_ready`` runs from the
+  east pin to the egress unit and back. The top's own sign-off passes the
+  same paths: its port budgets count from the mean of the top's own
+  registers, 2.426 ns, while flat timing counts them from the mean of every
+  register of both levels, which the banks' flops (centred about
+  2.52 ns) move later.
+* The output hold sets a floor under t_out. The report ports' minimum
+  output delay is 0 ns from the mean arrival, so at fast each report flop
+  needs a clock-to-pin delay over its lead there; on probe z3's database
+  the flop and a ``buf_4`` gave 0.127 ns against a lead of 0.18 ns, and hold
+  repair put a ``dlygate4sd3`` (0.71 ns at slow) in the path. In g6 the lead
+  at fast was 0.063 ns and t_out at slow 0.771 ns.
+
+Run g4 stays the signed-off record: g6 trades the mean's miss for a flat
+setup miss, and two of G2's three targets still miss. The flow is back to
+g4's (e806ef4), and g6's figures are not in ``runs/signoff.csv``. This was
+the second attempt at G2's targets.
+
+The next attempt, from these measurements:
+
+* Move each report flop's enable logic with it, or feed ``rpt_ready`` to the
+  egress unit through a register, so that the east pin's paths stay short.
+* A ``buf_8`` at each report pin, and the trim's port window set from the
+  strip's mean (from 0.15 to 0.05 ns before it) instead of a fixed 2.25 ns.
+* Late clock gates sharing one buffer on the spine (probe z4) and the
+  bank's gates fed from the root of its gate tree without the delay
+  buffers (probe y4), for a further 0.05 to 0.1 ns off the mean and the
+  strip's spread.
+
 What is left
 ------------
 
-* Review item G2, above, in ``tb/pending``.
+* Review item G2, above, in ``tb/pending``: two attempts made, the top's
+  mean met only in run g6, which is not adopted.
 * The twelve mutant survivors of g4 at both levels have no better test
-  yet (runs/mutants.rst, The grade's survivors).
+  yet (runs/mutants.rst, The grade's survivors). Run g6's sign-off printed
+  the same six at the bank and, at the top, survivors 1, 2, 26 and 28 with
+  two other control survivors (91 and 92, the power unit's write and the
+  FFT's butterfly request, each stuck at 1), not analysed.
+* Flat timing counts the port budgets from the mean of every register of
+  both levels, the top's own sign-off from the mean of the top's
+  registers; in g6 the two read the same report paths 0.115 ns apart.

@@ -108,9 +108,9 @@ The grade's figures come from run g4 and its own scripts (o14), release
 | power, sustained workload, typical | reported | top 167.2 mW (121.0 in RAMs, 25.1 in the clock), bank 29.9 mW | g4 | 156.0 mW, bank 29.7 mW | s17 |
 | flat insertion | at most 5.1 ns | 3.131 ns slow, 1.466 ns fast | o14 | 2.819 / 1.239 ns | o11 |
 | flat skew | at most 0.8 ns | 0.539 ns slow, 0.303 ns fast | o14 | 0.356 / 0.159 ns | o11 |
-| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 3.021 ns: not met | o14 | - | - |
-| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.363 ns slow (not met), 0.150 ns fast | o14 | - | - |
-| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | 2.663 ns against 1.212 ns (t_out 1.745 ns): not met | o14 | 2.711 ns against 3.2 ns | o11 |
+| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 3.021 ns: not met (second attempt, run g6 not adopted: 2.426 ns, o15) | o14 | - | - |
+| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.363 ns slow (not met), 0.150 ns fast (g6: 0.200 ns, failing at the limit, o15) | o14 | - | - |
+| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | 2.663 ns against 1.212 ns (t_out 1.745 ns): not met (g6: 2.250 ns against 2.186 ns, t_out 0.771 ns, o15) | o14 | 2.711 ns against 3.2 ns | o11 |
 | bank copies against the latency sheet's L_B | within 150 ps | +22 to +24 ps slow (L_B 1.897 ns) | o14 | +22 to +25 ps (L_B 1.479 ns) | o11 |
 | bank port budgets, four placed copies | within each budget | all met | o14 | all met | o11 |
 | hold buffers, flat | under 10% of cell area | 2.04% | o14 | 1.99% | o11 |
@@ -191,10 +191,16 @@ of open items:
 * `clock_metrics`, review item G2: the top's mean clock arrival and the
   report flops' insertion over their caps of about 2.55 and 2.36 ns, and
   the report lead over 0.2 ns, at slow (specification, Output flops of the
-  grade). One attempt has been made at these targets (g3, whose top g4
-  repeats); what sets them, measured on the layout, is in
-  [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after
-  g4).
+  grade). Two attempts have been made at these targets. The first is g3,
+  whose top g4 repeats. The second, run g6 (28d4571), took the top's mean
+  to 2.426 ns, under its cap, but left the report flops' lead at the limit
+  (0.200 ns, failing) and their insertion 0.064 ns over the output-flop
+  rule, and flat timing missed setup by 0.090 ns on `rpt_ready` into the
+  report flops that it had moved to their pins; so g4 stays the signed-off
+  record and its flow was restored (e806ef4). The measurements and the
+  next attempt's changes are in
+  [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
+  Review item G2: the second attempt).
 
 CI runs the grade's bench, coverage and mutants at both levels. In run g4
 sign-off's mutants caught 27 of 30 and 17 of 20 at the bank, and 26 of 30
