@@ -138,7 +138,12 @@ proc hang_ram_clocks {rams pins} {
 }
 
 # Delays every leaf net whose sinks arrive more than the allowed spread
-# before the latest sink, with one buffer ahead of its driver.
+# before the latest sink, with one buffer ahead of its driver. The latest
+# sink is taken at the 99th percentile: in run g4 the maximum was a few
+# outlying sinks (2.719 ns in the bank against 2.505 ns at the 99th
+# percentile, on placement's estimate), and against it 413 of the bank's
+# 441 leaves and 812 of the top's were padded, which raised the whole tree
+# by a pad (0.174 ns on the bank's mean at sign-off) and narrowed nothing.
 proc pad_early_leaves {spread cell} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -150,7 +155,8 @@ proc pad_early_leaves {spread cell} {
     set driver [driver_iterm [$iterm getNet]]
     dict lappend leaves [[$driver getInst] getName] $time
   }
-  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  set times [lsort -real [concat {*}[dict values $leaves]]]
+  set latest [lindex $times [expr {int(0.99 * ([llength $times] - 1))}]]
   set padded 0
   dict for {leaf times} $leaves {
     if {$latest - [mean $times] <= $spread} continue
@@ -161,7 +167,7 @@ proc pad_early_leaves {spread cell} {
       -buffer_name clock_pad_buffer -net_name clock_pad_net
     incr padded
   }
-  puts "padded $padded leaf buffers with $cell, latest arrival [format %.3f $latest] ns"
+  puts "padded $padded leaf buffers with $cell, latest arrival (99th percentile) [format %.3f $latest] ns"
 }
 
 # Splits every clock net with more loads than the kit's fanout limit into
@@ -294,3 +300,4 @@ proc advance_sinks {pins target cell} {
   }
   puts "advanced [dict size $groups] leaf groups over [format %.3f $target] ns, $moved moved"
 }
+

@@ -7,9 +7,13 @@
 # own extraction, each leaf of the tree whose sinks arrive before the window
 # gets a delay cell at its input, and each bank's clock pin one that centres
 # the bank's flops on the strip's window. The window is CLOCK_TRIM_SPREAD wide
-# and ends at the strip's latest sink; the leaves of the report and
-# ingress-ready flops end at CLOCK_TRIM_PORT_LATEST at most, so that these
-# flops keep their 3.2 ns limit.
+# and centred on the strip's median sink, or ends at its latest sink where
+# that comes first; the leaves of the report and ingress-ready flops end at
+# CLOCK_TRIM_PORT_LATEST at most, so that these flops keep their limit.
+# Ending the window at the latest sink, whatever its distance from the rest,
+# lifted the strip's mean from 2.785 to 2.917 ns before derating (run g4),
+# where the grade caps it; leaves after a window at the median stay where
+# they are.
 #
 # Needs clock_arrivals.tcl and clock_tree.tcl, and the banks' latency sheet.
 
@@ -161,6 +165,14 @@ proc bank_sheet_center {sheet} {
   return $center
 }
 
+# The window's end: half its width after the median sink, or the latest
+# sink where that comes first.
+proc clock_trim_window_top {times spread} {
+  set times [lsort -real $times]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  return [expr {min([lindex $times end], $median + $spread / 2.0)}]
+}
+
 proc trim_strip_clock {bank_center port_pins} {
   set port_latest $::env(CLOCK_TRIM_PORT_LATEST)
   set spread $::env(CLOCK_TRIM_SPREAD)
@@ -171,7 +183,7 @@ proc trim_strip_clock {bank_center port_pins} {
   }
   set leaves [clock_trim_leaves]
   puts "clock trim, before: [clock_trim_summary $leaves]"
-  set top [tcl::mathfunc::max {*}[concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]]
+  set top [clock_trim_window_top [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]] $spread]
   set bottom [expr {$top - $spread}]
   puts [format "clock trim window %.3f to %.3f ns, report and ingress-ready flops to %.3f ns" $bottom $top \
     [expr {min($top, $port_latest)}]]
@@ -377,7 +389,8 @@ proc clock_trim_best_config {config least latest tried bottom top} {
 # Second round, on sign-off's extraction of the first: resizing only, so
 # that every net keeps its extracted parasitics and each pass is timed as
 # sign-off times it. The window ends at the latest sink of the leaves
-# without a pad. In the first pass each leaf outside the window has the pads
+# without a pad, or half its width after the median sink where that comes
+# first. In the first pass each leaf outside the window has the pads
 # of its chain resized, from its loads up, by the delays above; in later
 # passes one pad of its chain, chosen by what the leaf's earlier passes
 # measured; at the end each leaf keeps the chain that put it nearest the
@@ -413,7 +426,8 @@ proc retrim_strip_clock {bank_center port_pins} {
       lappend natural {*}[lmap sink $sinks {lindex $sink 1}]
     }
   }
-  set top [tcl::mathfunc::max {*}$natural]
+  set top [expr {min([tcl::mathfunc::max {*}$natural], \
+    [clock_trim_window_top [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]] $spread])}]
   set bottom [expr {$top - $spread}]
   # A port leaf's window ends at its cap, so no pass pushes it up towards
   # the strip's window: in run s13 that, and the reroute after it, took

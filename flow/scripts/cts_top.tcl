@@ -67,6 +67,70 @@ for {set b 0} {$b < 4} {incr b} {
 detailed_placement
 check_placement
 
+# report flops
+# Each report flop goes beside its pin on the east edge, so that it drives
+# the pin's 50 fF on a short net. Left with the merge, up to 820 um from
+# its pin, rpt_data[14]'s flop drove 180 fF through a buf_1, and its clock
+# to output took 1.745 ns at slow against the 0.6 ns that the output-flop
+# rule plans (run g4). Its data comes from a register stage (the
+# specification's output flops), so the longer input wire is a whole cycle's
+# path. They move before the tree, which then hangs them on the east tap.
+set die_x [um [[$block getDieArea] xMax]]
+set moved 0
+foreach port [get_ports {rpt_valid rpt_data[*]}] {
+  set flops [get_fanin -to $port -startpoints_only -only_cells]
+  if {[llength $flops] != 1} {
+    error "[get_full_name $port]: [llength $flops] start points, not one report flop"
+  }
+  set flop [sta::sta_to_db_inst [lindex $flops 0]]
+  set pin_box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set y [um [$pin_box yMin]]
+  # three columns, so that neighbouring pins' flops do not pile up on one row
+  set x [expr {$die_x - 30.0 - 24.0 * ($moved % 3)}]
+  $flop setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $flop setPlacementStatus PLACED
+  incr moved
+}
+puts "report flops moved beside their pins: $moved"
+
+# The output buffer that the netlist puts at each report pin drove the pin's
+# 50 fF as a buf_1, and the flop's other loads (the next flop's scan input
+# and the enable's hold logic) stay with the egress logic. Each output buffer
+# becomes a buf_4, and the flop's other loads get a buffer of their own
+# beside the flop, so that the flop drives two short inputs.
+set isolations {}
+foreach port [get_ports {rpt_valid rpt_data[*]}] {
+  set flop [sta::sta_to_db_inst [lindex [get_fanin -to $port -startpoints_only -only_cells] 0]]
+  set q [$flop findITerm Q]
+  set port_driver [driver_iterm [[$block findBTerm [get_full_name $port]] getNet]]
+  if {$port_driver eq "" || [$port_driver getInst] eq $flop} {
+    error "[get_full_name $port]: no output buffer between its flop and the pin"
+  }
+  set buffer [$port_driver getInst]
+  replace_cell [$buffer getName] sg13g2_buf_4
+  set others {}
+  foreach iterm [[$q getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      lappend others [get_full_name [sta_pin $iterm]]
+    }
+  }
+  if {[llength $others] > 0} {
+    lassign [$flop getLocation] fx fy
+    lappend isolations [list $others [um $fx] [um $fy]]
+  }
+}
+# resized cells leave the estimate stale for insert_buffer
+estimate_parasitics -placement
+foreach isolation $isolations {
+  lassign $isolation others x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others -location [list $x $y] \
+    -buffer_name report_fanout_buffer -net_name report_fanout_net
+}
+set isolated [llength $isolations]
+detailed_placement
+check_placement
+puts "report output buffers resized to buf_4, other loads of $isolated report flops behind a buffer"
+
 # bank and RAM clock pins off the net
 # The banks get their own branches from the root, and the RAMs are hung on
 # the finished register tree.
@@ -151,7 +215,10 @@ foreach y $trunk_y {
   set net [clock_stage clock_trunk_$index $net $center_x [expr {$y + 4.0}]]
   incr index
 }
-set root_net [clock_stage clock_root $net $center_x $center_y]
+# The last trunk buffer drives the bank branches and the spine's foot at the
+# die centre itself. A root buffer there (run g4) put 0.23 ns ahead of every
+# flop at sign-off while driving only those five buffers a few um away.
+set root_net $net
 
 # host clock foot
 # Left to the tree builder, the host clock's root buffer sat at the centre
@@ -174,36 +241,45 @@ foreach iterm $host_loads {
 }
 
 # bank branches
-# Four equal branches from the root, each with a buffer beside its bank's
-# clock pin, which sits at the bank's inner corner on the strip edge.
+# Four equal branches from the root, each with a buffer at the die centre
+# that drives the wire to its bank's clock pin, which sits at the bank's
+# inner corner on the strip edge. With the buffers beside the pins, the
+# trunk's last buffer reached the northern pair 0.06 ns after the southern
+# on global routing's estimate (probe t1), across the strip's height.
 foreach bank $banks {
   set pin [$bank findITerm clk]
   lassign [iterm_center $pin] x y
   set x [um $x]
   set y [um $y]
-  set branch [clock_stage [$bank getName]_clock $root_net $x [expr {$y < $center_y ? $y + 12.0 : $y - 12.0}]]
+  set branch [clock_stage [$bank getName]_clock $root_net $x [expr {$y < $center_y ? $center_y - 12.0 : $center_y + 12.0}]]
   $pin connect $branch
 }
 
 # strip spine
-# Buffers along the middle of the strip split the root in two at each level,
-# so every tap is the same wire length from the root. Each tap drives the
-# local tree of the sinks nearest to it.
+# Buffers along the middle of the strip split each span into
+# CTS_TOP_SPINE_FANOUT equal parts at each level, every buffer at the centre
+# of its part, so the taps lie evenly across the die. Each tap drives the
+# local tree of the sinks nearest to it. With a split in two, 16 taps took
+# five buffers from the root, 1.125 ns of the strip's 3.021 ns mean at
+# sign-off (run g4); a split in four takes three.
 set spine_root [clock_stage clock_spine $root_net $center_x [expr {$center_y + 8.0}]]
-set taps [list [list $spine_root $center_x]]
-set half_width [expr {$die_width / 2}]
+set taps [list [list $spine_root $center_x $die_width]]
+set fanout $::env(CTS_TOP_SPINE_FANOUT)
 for {set level 0} {[llength $taps] < $::env(CTS_TOP_TAPS)} {incr level} {
-  set half_width [expr {$half_width / 2}]
   set next {}
   foreach tap $taps {
-    lassign $tap net x
-    foreach side {-1 1} {
-      set child_x [expr {$x + $side * $half_width}]
+    lassign $tap net x span
+    set part [expr {$span / $fanout}]
+    for {set i 0} {$i < $fanout} {incr i} {
+      set child_x [expr {$x - $span / 2 + $part * ($i + 0.5)}]
       set name clock_spine_${level}_[llength $next]
-      lappend next [list [clock_stage $name $net $child_x $center_y] $child_x]
+      lappend next [list [clock_stage $name $net $child_x $center_y] $child_x $part]
     }
   }
   set taps $next
+}
+if {[llength $taps] != $::env(CTS_TOP_TAPS)} {
+  error "[llength $taps] spine taps, not CTS_TOP_TAPS ($::env(CTS_TOP_TAPS)): the tap count must be a power of the fanout"
 }
 set tap_nets [lmap tap $taps {lindex $tap 0}]
 
@@ -526,8 +602,14 @@ source flow/scripts/ram_outputs.tcl
 puts "buffered [buffer_far_ram_outputs $rams 90.0 sg13g2_buf_4] RAM outputs with a far load"
 
 # setup, then hold at both corners
+# The port budgets count from the mean clock arrival, which the balancing,
+# pads and RAM branches above have moved, so the constraints are read again
+# first: with the reference register chosen before them, 0.26 ns after the
+# strip's mean by global routing (probe t2), hold repair put a 0.7 ns delay
+# cell between each report flop and its pin.
 # The scan enable and test mode are left free during repair so that shift
 # paths get hold repair too; functional case analysis comes back afterwards.
+read_constraints $::env(SDC_FILE)
 foreach port [get_ports -quiet {scan_en test_mode}] {
   unset_case_analysis $port
 }

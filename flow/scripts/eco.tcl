@@ -253,6 +253,41 @@ proc split_wide_nets {limit cell} {
   return [llength $names]
 }
 
+# slow nets on near-critical paths
+# Setup repair cannot rebuffer a routed net (RSZ-0075, makeBufferedNet
+# failed): in run g5 an o21ai_1 of the bank's power unit kept driving 360 um
+# of wire and an antenna diode at 1.89 ns of slew, which left the bank's one
+# setup miss at sign-off (-0.036 ns, u_power.high_word[17] to
+# low_square[3][14]). Each net that reaches an input on a path with less than
+# 0.15 ns of setup slack at over 1.0 ns of slew gets a buf_4 beside its
+# driver, in both rounds.
+proc slow_critical_nets {slew_limit slack_limit} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $slack_limit -scenes slow] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_limit} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+      dict set nets [get_full_name $net] $db_net
+    }
+  }
+  return $nets
+}
+set slow_nets [slow_critical_nets 1.0 0.15]
+dict for {name db_net} $slow_nets {
+  set driver [driver_iterm $db_net]
+  if {$driver eq ""} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -location [lmap dbu [iterm_center $driver] {um $dbu}] \
+    -buffer_name eco_slow_net_buffer -net_name eco_slow_net
+}
+puts "buffered [dict size $slow_nets] slow nets on near-critical paths: [dict keys $slow_nets]"
+
 # setup misses
 # Rerouting the touched nets costs a few tens of ps; with a margin of 0.05 ns
 # sign-off's extraction of the patched top still found two ports 17 and 9 ps
