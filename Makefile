@@ -394,11 +394,16 @@ ECO1 = $(TOP)/eco1
 # CLOCK_TRIM_SPREAD wide, the report and ingress-ready flops to
 # CLOCK_TRIM_PORT_LATEST at most; the second resizes the pads
 # (clock_trim.tcl). The reroute after the second round has moved leaves by up
-# to 0.06 ns, so the report flops' cap sits about 0.1 ns under their limit of
-# about 2.36 ns.
+# to 0.06 ns, so the report flops' cap sits about 0.05 ns under their limit,
+# 7.407 - 0.25 - 4.2 - t_out, about 2.30 ns with t_out 0.66 ns through the
+# sdfrbpq_2 and buf_8 that the tree stage gives them.
 CLOCK_TRIM_SPREAD ?= 0.12
 CLOCK_TRIM_PORT_LATEST ?= 2.25
-TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST)
+# The report flops lead the strip's mean by 0.2 ns at most: their leaves are
+# padded to start 0.17 ns before it, where their cap leaves room.
+CLOCK_TRIM_PORT_LEAD ?= 0.17
+TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST) \
+  CLOCK_TRIM_PORT_LEAD=$(CLOCK_TRIM_PORT_LEAD)
 TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
   flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
 $(TOP)/rc.stamp: $(TOP)/final.odb $(BANK_VIEWS) FORCE

@@ -9,7 +9,10 @@
 # the bank's flops on the strip's window. The window is CLOCK_TRIM_SPREAD wide
 # and centred on the strip's median sink, or ends at its latest sink where
 # that comes first; the leaves of the report and ingress-ready flops end at
-# CLOCK_TRIM_PORT_LATEST at most, so that these flops keep their limit.
+# CLOCK_TRIM_PORT_LATEST at most, so that these flops keep their limit, and
+# start CLOCK_TRIM_PORT_LEAD before the strip's mean where that cap leaves
+# room, so that they keep their lead on the mean (at most 0.2 ns; run g6's
+# report flops led by 0.200 ns).
 # Ending the window at the latest sink, whatever its distance from the rest,
 # lifted the strip's mean from 2.785 to 2.917 ns before derating (run g4),
 # where the grade caps it; leaves after a window at the median stay where
@@ -183,10 +186,12 @@ proc trim_strip_clock {bank_center port_pins} {
   }
   set leaves [clock_trim_leaves]
   puts "clock trim, before: [clock_trim_summary $leaves]"
-  set top [clock_trim_window_top [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]] $spread]
+  set all_times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
+  set top [clock_trim_window_top $all_times $spread]
   set bottom [expr {$top - $spread}]
-  puts [format "clock trim window %.3f to %.3f ns, report and ingress-ready flops to %.3f ns" $bottom $top \
-    [expr {min($top, $port_latest)}]]
+  set port_earliest [expr {[mean $all_times] - $::env(CLOCK_TRIM_PORT_LEAD)}]
+  puts [format "clock trim window %.3f to %.3f ns, report and ingress-ready flops %.3f to %.3f ns" $bottom $top \
+    $port_earliest [expr {min($top, $port_latest)}]]
 
   set padded 0
   set at_input 0
@@ -196,12 +201,17 @@ proc trim_strip_clock {bank_center port_pins} {
   dict for {leaf sinks} $leaves {
     set times [lmap sink $sinks {lindex $sink 1}]
     set leaf_top $top
+    set port_leaf 0
     foreach sink $sinks {
       if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
         set leaf_top [expr {min($top, $port_latest)}]
+        set port_leaf 1
       }
     }
     set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
+    if {$port_leaf} {
+      set leaf_bottom [expr {min($leaf_top, max($leaf_bottom, $port_earliest))}]
+    }
     set low [expr {$leaf_bottom - [tcl::mathfunc::min {*}$times]}]
     set high [expr {$leaf_top - [tcl::mathfunc::max {*}$times]}]
     set cells {}
@@ -429,18 +439,28 @@ proc retrim_strip_clock {bank_center port_pins} {
   set top [expr {min([tcl::mathfunc::max {*}$natural], \
     [clock_trim_window_top [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]] $spread])}]
   set bottom [expr {$top - $spread}]
+  set port_earliest [expr {[mean [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]] \
+    - $::env(CLOCK_TRIM_PORT_LEAD)}]
   # A port leaf's window ends at its cap, so no pass pushes it up towards
   # the strip's window: in run s13 that, and the reroute after it, took
-  # these flops from 3.053 ns to 3.172.
+  # these flops from 3.053 ns to 3.172. It starts CLOCK_TRIM_PORT_LEAD
+  # before the strip's mean, where the cap leaves room.
   set leaf_bottoms [dict create]
   dict for {leaf sinks} $leaves {
     dict set leaf_tops $leaf $top
+    set port_leaf 0
     foreach sink $sinks {
       if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
         dict set leaf_tops $leaf [expr {min($top, $port_latest)}]
+        set port_leaf 1
       }
     }
-    dict set leaf_bottoms $leaf [expr {min($bottom, [dict get $leaf_tops $leaf] - $spread)}]
+    set leaf_top [dict get $leaf_tops $leaf]
+    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
+    if {$port_leaf} {
+      set leaf_bottom [expr {min($leaf_top, max($leaf_bottom, $port_earliest))}]
+    }
+    dict set leaf_bottoms $leaf $leaf_bottom
   }
   puts [format "clock retrim window %.3f to %.3f ns" $bottom $top]
   # history: leaf -> list of {cells of its chain, least and latest arrival}

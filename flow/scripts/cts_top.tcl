@@ -93,11 +93,89 @@ foreach port [get_ports {rpt_valid rpt_data[*]}] {
 }
 puts "report flops moved beside their pins: $moved"
 
+# report flops' data logic
+# Each report flop holds its word until rpt_ready, so its D input comes from
+# a multiplexer of its own output and the next word, selected by logic on
+# rpt_ready. Left with the egress unit while the flop moved to its pin, that
+# multiplexer drove up to 820 um back to the flop, and flat timing missed
+# setup from rpt_ready by up to 0.090 ns at 16 report flops (an a21oi_2 at
+# 0.9 ns into 169 fF, run g6). Every cell that drives only moved cells and
+# report flops' D inputs moves to the centre of its loads, from the flops
+# backwards, so that the multiplexers and the select logic that serves only
+# them sit beside the flops and the long wires carry register outputs.
+# Registers, ports' buffers and cells with other loads stay.
+set report_flops [dict create]
+foreach port [get_ports {rpt_valid rpt_data[*]}] {
+  set flop [sta::sta_to_db_inst [lindex [get_fanin -to $port -startpoints_only -only_cells] 0]]
+  dict set report_flops [$flop getName] 1
+}
+# cell -> 1 for the flops and every cell moved so far
+set cone $report_flops
+set front [lmap name [dict keys $report_flops] {[$block findInst $name] findITerm D}]
+set cone_moved 0
+for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+  set candidates [dict create]
+  foreach input $front {
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[dict exists $cone [$inst getName]] || [$master isBlock] || [$inst isFixed]} continue
+    # combinational cells only (no flop, latch or clock gate), with a single output
+    if {[string match {*_df*} [$master getName]] || [string match {*_sdf*} [$master getName]] \
+        || [regexp {_dl[hl]|gcp|sighold} [$master getName]]} continue
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+        incr outputs
+      }
+    }
+    if {$outputs != 1} continue
+    dict set candidates [$inst getName] $driver
+  }
+  set next {}
+  dict for {name driver} $candidates {
+    set net [$driver getNet]
+    if {[llength [$net getBTerms]] > 0} continue
+    set xs {}
+    set ys {}
+    set exclusive 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![dict exists $cone [$load getName]] || ([dict exists $report_flops [$load getName]] && [[$iterm getMTerm] getName] ne "D")} {
+        set exclusive 0
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$exclusive || [llength $xs] == 0} continue
+    set inst [$block findInst $name]
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    dict set cone $name 1
+    incr cone_moved
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next $iterm
+      }
+    }
+  }
+  set front $next
+}
+puts "report flops' data logic moved with them: $cone_moved cells"
+
 # The output buffer that the netlist puts at each report pin drove the pin's
 # 50 fF as a buf_1, and the flop's other loads (the next flop's scan input
-# and the enable's hold logic) stay with the egress logic. Each output buffer
-# becomes a buf_4, and the flop's other loads get a buffer of their own
-# beside the flop, so that the flop drives two short inputs.
+# and the multiplexer that holds its word) share its output. Each output
+# buffer becomes a buf_8 and each report flop an sdfrbpq_2, and the flop's
+# other loads get a buffer of their own beside the flop, so that the flop
+# drives two short inputs. On run g6's routed top with sign-off's
+# extraction, the buf_4 and sdfrbpq_1 there gave a clock to output of up to
+# 0.771 ns at slow, a buf_8 0.725 ns and a buf_8 with an sdfrbpq_2 0.662 ns,
+# while the report ports' hold at fast kept 0.11 ns of slack.
 set isolations {}
 foreach port [get_ports {rpt_valid rpt_data[*]}] {
   set flop [sta::sta_to_db_inst [lindex [get_fanin -to $port -startpoints_only -only_cells] 0]]
@@ -107,7 +185,8 @@ foreach port [get_ports {rpt_valid rpt_data[*]}] {
     error "[get_full_name $port]: no output buffer between its flop and the pin"
   }
   set buffer [$port_driver getInst]
-  replace_cell [$buffer getName] sg13g2_buf_4
+  replace_cell [$buffer getName] sg13g2_buf_8
+  replace_cell [$flop getName] sg13g2_sdfrbpq_2
   set others {}
   foreach iterm [[$q getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
@@ -129,7 +208,7 @@ foreach isolation $isolations {
 set isolated [llength $isolations]
 detailed_placement
 check_placement
-puts "report output buffers resized to buf_4, other loads of $isolated report flops behind a buffer"
+puts "report output buffers resized to buf_8, report flops to sdfrbpq_2, other loads of $isolated report flops behind a buffer"
 
 # bank and RAM clock pins off the net
 # The banks get their own branches from the root, and the RAMs are hung on
@@ -245,7 +324,7 @@ foreach iterm $host_loads {
 # that drives the wire to its bank's clock pin, which sits at the bank's
 # inner corner on the strip edge. With the buffers beside the pins, the
 # trunk's last buffer reached the northern pair 0.06 ns after the southern
-# on global routing's estimate (probe t1), across the strip's height.
+# on global routing's estimate (probe z1), across the strip's height.
 foreach bank $banks {
   set pin [$bank findITerm clk]
   lassign [iterm_center $pin] x y
@@ -472,7 +551,9 @@ set tap_names [lmap net $tap_nets {$net getName}]
 # set the strip's spread to 0.571 ns (flat clock metrics, run o3). A gate
 # whose group arrives more than CTS_TOP_GATE_LATE after the median group is
 # fed from the spine net above its tap, up to two levels up.
+set gate_groups 0
 for {set level 0} {$level < 2} {incr level} {
+  set moves [dict create]
   set means [clock_group_means $tap_names]
   set median [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
   set fed 0
@@ -492,11 +573,34 @@ for {set level 0} {$level < 2} {incr level} {
     if {$spine eq ""} continue
     set parent [[$spine findITerm A] getNet]
     if {![string match clock_spine* [$parent getName]]} continue
-    $input connect $parent
+    dict lappend moves [$parent getName] $input
     puts [format "gate %s at %.3f ns, median %.3f ns: fed from %s" [[$root getInst] getName] $time $median [$parent getName]]
     incr fed
   }
   if {$fed == 0} break
+
+  # The gates join a spine net directly while it stays within the fanout
+  # limit; otherwise they share one buffer on it. Split by the fanout repair
+  # instead, the spine net put a buffer ahead of its own taps too, 0.18 ns
+  # on every sink below them (probe z3).
+  dict for {parent inputs} $moves {
+    set net [$block findNet $parent]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads + [llength $inputs] > 8} {
+      set xs [lmap input $inputs {lindex [iterm_center $input] 0}]
+      set ys [lmap input $inputs {lindex [iterm_center $input] 1}]
+      set net [clock_stage clock_gate_group_${level}_[incr gate_groups] $net \
+        [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    }
+    foreach input $inputs {
+      $input connect $net
+    }
+  }
 
   # The moved gates can put a spine net over the fanout limit, and buffers
   # inserted on stale estimates stop with EST-0104.
@@ -605,7 +709,7 @@ puts "buffered [buffer_far_ram_outputs $rams 90.0 sg13g2_buf_4] RAM outputs with
 # The port budgets count from the mean clock arrival, which the balancing,
 # pads and RAM branches above have moved, so the constraints are read again
 # first: with the reference register chosen before them, 0.26 ns after the
-# strip's mean by global routing (probe t2), hold repair put a 0.7 ns delay
+# strip's mean by global routing (probe z2), hold repair put a 0.7 ns delay
 # cell between each report flop and its pin.
 # The scan enable and test mode are left free during repair so that shift
 # paths get hold repair too; functional case analysis comes back afterwards.
