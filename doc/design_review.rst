@@ -473,7 +473,7 @@ top with no router violation and 0 DRC markers at sign-off. G3 is closed:
 the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
 their die-area goals.
 
-G2 is open. In g3, and in g4, whose top is g3's layout byte for byte, the
+G2 is closed by the third attempt (below). In g3, and in g4, whose top is g3's layout byte for byte, the
 bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
 0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
 2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
@@ -505,5 +505,19 @@ sets a floor under t_out that the plan's 0.6 ns with a 0.2 ns lead does not
 meet at the port's 50 fF (hold repair put a 0.71 ns delay cell in the path
 on a probe). And the top's own sign-off counts its port budgets from the
 mean of the top's registers, while flat timing counts them from the mean
-of every register of both levels. Two attempts have been made at G2's
-targets (runs/grade_passes.rst, Review item G2: the second attempt).
+of every register of both levels.
+
+The third attempt (commit f9e3688, run g7 and own scripts o16) keeps the
+second's trees and moves each report flop's hold multiplexer, and the
+select logic that serves only the report flops, beside the flops (114
+cells). The report flops become ``sdfrbpq_2`` with a ``buf_8`` at each pin,
+late clock gates share one spine buffer, and the trim pads the report
+leaves to start 0.17 ns before the strip's mean. Run g7 meets all three
+targets at slow: the top's mean is 2.402 ns against 2.55 ns, the report
+flops lead it by 0.173 ns against 0.2 ns, and the nearest report flop,
+``rpt_data[38]``, has 2.276 ns of insertion against the rule's 2.282 ns
+(t_out 0.675 ns). Flat timing passes in both modes and corners (setup
++0.030 ns on ``rpt_ready`` into ``rpt_data[57]``), and the flat skew is
+0.670 ns. The output-flop rule is met by 6 ps, so a reroute near the east
+pins can break it; the clock metrics script reads it on every sign-off run
+(runs/grade_passes.rst, Review item G2: the third attempt).

@@ -1726,11 +1726,12 @@ Budgets of the grade
      - 1 cycle
      - 1 cycle
    * - report flops' insertion, slow
-     - at most about 2.36 ns, and at most 0.2 ns before the top's mean
+     - at most about 2.36 ns, and at most 0.2 ns before the top's mean;
+       2.228 to 2.278 ns, 0.173 ns before it (run g7)
      - at most 3.2 ns, 2.711 ns (run o11)
      - own rule, skew and sign-off's window
    * - top's mean clock arrival, slow
-     - at most about 2.55 ns
+     - at most about 2.55 ns; 2.402 ns (run g7)
      - 2.581 ns (run s15)
      - set by the skew budget
    * - SRAM macros
@@ -1754,8 +1755,13 @@ each driving its pin through one buffer into the 50 fF load, we plan on
 about 0.6 ns, so these flops need at most about 2.36 ns of insertion.
 ``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns. The top's tree stage
 aims these flops at 2.25 ns and the clock trim caps their leaves there,
-about 0.1 ns under the limit, because reroutes after the trim have moved
-leaves by up to 0.06 ns.
+because reroutes after the trim have moved leaves by up to 0.06 ns, and
+pads them to start 0.17 ns before the strip's mean, for their lead. Each
+report flop is an ``sdfrbpq_2`` driving its pin through a ``buf_8``, and
+the multiplexer that holds its word, with the select logic that serves
+only the report flops, stands beside it, so that ``rpt_ready``'s paths to
+the flops stay at the east edge. Run g7 measured t_out at up to 0.675 ns,
+which puts the limit at 2.282 ns, 0.032 ns over the cap.
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about

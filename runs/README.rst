@@ -746,6 +746,28 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 426,101 / 616,101
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - z6
+     - f9e3688 from the tree stage on g6's placed top and bank (build folder copied from g6, without --record)
+     - prach_top_135
+     - make signoff: own scripts all pass, G2's three targets among them (mean 2.402 ns, lead 0.173 ns, rpt_data[38] 2.276 against 2.282 ns); sign-off fails only record (no --record) and levels (through the bank's record); the routed and final tops equal g7's byte for byte
+     - +0.170
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 624,215
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g7, o16
+     - f9e3688, clean checkout
+     - both (grade)
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at both; the bank equals g6's byte for byte; own scripts all pass, G2's three targets met; adopted, the signed-off record
+     - +0.223 / +0.170
+     - 0 / 0
+     - +0.031 / +0.039
+     - 0
+     - 0 / 0
+     - 426,101 / 624,215
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

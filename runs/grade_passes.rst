@@ -3,9 +3,11 @@ The 135 MHz grade's first passes
 
 The grade was built through the whole flow as soon as its RAM layer and
 pipeline were merged, to find what the layout makes of them. Each run is
-``make -j2 signoff NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5`` (g2 also with
-``SIGNOFF_ARGS=--record``) on a fresh clone with an empty build folder and
-``HOME`` set to an empty folder.
+``make signoff NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5`` (g2 and the later
+record runs also with ``SIGNOFF_ARGS=--record``) on a fresh clone with an
+empty build folder and ``HOME`` set to an empty folder. Where a run's
+section gives its make command, that command includes its job count
+(``-j3``); for g1 and g2 the job count is not recorded.
 
 Run g1 (2c37953)
 ----------------
@@ -458,16 +460,116 @@ The next attempt, from these measurements:
   buffers (probe y4), for a further 0.05 to 0.1 ns off the mean and the
   strip's spread.
 
+Review item G2: the third attempt
+---------------------------------
+
+The third attempt keeps g6's clock trees and ECO (e9c4a77 and 28d4571,
+applied again) and takes on what g6 measured (f9e3688):
+
+* The report flops' data logic moves with them. Each report flop holds its
+  word until ``rpt_ready``, so its D input is a multiplexer of its own
+  output and the next word, selected by logic on ``rpt_ready``. In g6 that
+  multiplexer stayed with the egress unit, and its ``a21oi_2`` drove
+  169 fF at 0.9 ns back to the flop at the pin. The tree stage now moves
+  every cell that drives only report flops' D inputs and cells already
+  moved, from the flops backwards, to the centre of its loads: 114 cells.
+  Cells with other loads stay, so the long wires carry register outputs and
+  the shared select net.
+* Each report flop becomes an ``sdfrbpq_2`` and its output buffer a
+  ``buf_8``. On g6's routed top with sign-off's extraction, t_out was
+  0.771 ns with the ``buf_4`` and ``sdfrbpq_1``, 0.725 ns with a ``buf_8``
+  and 0.662 ns with both, while the report ports' hold at fast kept
+  0.11 ns of slack.
+* Late clock gates that move up the spine share one buffer on a spine net
+  where they would put it over the fanout limit (probe z4's change), so
+  that the fanout repair puts no buffer ahead of the spine's own taps.
+* The clock trim pads the report and ingress-ready leaves to start 0.17 ns
+  before the strip's mean (``CLOCK_TRIM_PORT_LEAD``) where their cap of
+  2.25 ns leaves room, so that their lead stays under 0.2 ns.
+
+Probe z6 ran the top from the tree stage on g6's placed top and bank
+(``make -j2 signoff NUM_CORES=7 ECO_CORES=7 SIGNOFF_CORES=4`` on a clone
+of f9e3688 whose build folder held g6's, without ``--record``). Global
+routing read the strip's mean at 2.380 ns with a spread of 0.644 ns
+(g6: 2.409 and 0.739 ns) and setup at +0.003 ns (g6: -0.021 ns). Its
+own scripts passed all three of G2's targets, and its sign-off failed only
+``record`` (no ``--record``) and, through the bank's report, ``levels``.
+Run g7 then repeated it from a clean checkout.
+
+Run g7 (f9e3688)
+----------------
+
+Run g7 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5`` on a clean clone of f9e3688, with an empty build folder
+and ``HOME`` set to an empty folder. Its bank equals g6's byte for byte
+(the bank's scripts are g6's), and its routed and final tops equal probe
+z6's.
+
+Bank: SIGNOFF PASS, 29 checks; setup +0.223 ns, hold +0.031 ns, L_B
+1.790 ns, 426,101 um2 of cells (55.69%), 29.3 mW in the workload window,
+clock slew 147 ps against the 150 ps limit.
+
+Top: SIGNOFF PASS, 30 checks, ``levels`` among them; setup +0.170 ns,
+hold +0.039 ns, 624,215 um2 of cells, 162.4 mW in the workload window
+(118.5 mW in the RAMs, 22.9 mW in the clock), IR drop 0.158%, DRC 0
+markers and LVS pass.
+
+Release runs, on g7's checkout and build::
+
+   $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
+   SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 8 --release signoff/prach_top_135.toml --out build/release_top_135
+   SIGNOFF PASS prach_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_CORES=3`` on the same build rebuilt nothing of the
+layout and wrote and checked every view into ``build/handoff_135``. The
+cross-check of the top's timing model against flat timing found no gain
+on any port at either corner (every setup and hold gain between -0.005 and
+-0.000 ns), and its clock insertion within 5 ps of flat timing's.
+
+Own scripts (o16), from the same ``make signoff``, every one passing::
+
+   ok   clock_metrics func/slow: insertion clk: 2.819 ns at most over 14672 sinks, limit 5.1 ns
+   ok   clock_metrics func/slow: skew clk: 0.670 ns (arrivals 2.149 to 2.819 ns), limit 0.8 ns
+   ok   clock_metrics func/slow: output flops: nearest to its limit rpt_data[38]: insertion 2.276 ns, t_out 0.675 ns, limit 2.282 ns
+   ok   clock_metrics func/slow: report lead: top mean 2.402 ns over 4972 sinks, report flops 2.228 to 2.278 ns, lead 0.173 ns, limit 0.2 ns
+   ok   clock_metrics func/slow: top mean: 2.402 ns, cap 2.55 ns
+   ok   flat_timing func/slow: setup: worst slack 0.030 ns, total 0.000 ns
+   ok   flat_timing func/fast: hold: worst slack 0.030 ns, total 0.000 ns
+
+The rest: flat timing in shift (setup +3.331 ns at slow, hold +0.030 ns at
+fast), scan shift through the 21 chains (14,675 flops), the four-state
+reset, utilization (55.69%), the hold share (2.35%), the bank budgets in
+all four copies, the latency sheet (each copy within 41 ps of L_B) and the
+spare check (92 and 94 um). At fast the report flops lead the mean by
+0.049 ns and the output-flop rule has 1.58 ns to spare.
+
+* Flat timing's worst path is ``rpt_ready`` into ``u_egress.rpt_data[57]``
+  at +0.030 ns: the multiplexer (``nor2_1`` and ``a21oi_1``) now sits beside
+  the flop, and the path's long wire is the shared select net, driven by
+  two ``buf_2`` fanout buffers at 0.43 and 0.37 ns. The flop's setup time
+  fell from 0.581 to 0.367 ns with the sharper slew at D. Flat timing still
+  counts the input budget from a bank flop (2.542 ns), the top's sign-off
+  from the top's mean, and the same path reads +0.170 ns or more there.
+* The output-flop rule is met by 6 ps at ``rpt_data[38]``. The trim caps
+  the report leaves at 2.25 ns on the extraction that it reads; after the
+  last reroute they read 2.228 to 2.278 ns. A reroute near the east pins
+  can undo it; the clock metrics script reads it on every sign-off run.
+* The bank's clock slew at typical, 147 ps, is 3 ps under its limit (g4:
+  128 ps), from g6's bank tree, which g7 keeps.
+
+Run g7 is the signed-off record of the grade: ``runs/signoff.csv`` holds
+its figures, and ``tb/pending`` has no row. This was the third attempt at
+G2's targets, and all three are met.
+
 What is left
 ------------
 
-* Review item G2, above, in ``tb/pending``: two attempts made, the top's
-  mean met only in run g6, which is not adopted.
-* The twelve mutant survivors of g4 at both levels have no better test
-  yet (runs/mutants.rst, The grade's survivors). Run g6's sign-off printed
-  the same six at the bank and, at the top, survivors 1, 2, 26 and 28 with
-  two other control survivors (91 and 92, the power unit's write and the
-  FFT's butterfly request, each stuck at 1), not analysed.
+* The twelve mutant survivors at both levels have no better test yet
+  (runs/mutants.rst, The grade's survivors); run g7 printed the same
+  twelve.
 * Flat timing counts the port budgets from the mean of every register of
   both levels, the top's own sign-off from the mean of the top's
   registers; in g6 the two read the same report paths 0.115 ns apart.
+* Two margins are thin in g7: the output-flop rule (6 ps) and the bank's
+  clock slew at typical (3 ps).

@@ -204,7 +204,8 @@ The grade's configurations passed the mutant bars at both levels in run g4
 (bank 27 of 30 and 17 of 20 caught, top 26 of 30 and 18 of 20), and left
 the twelve survivors below. Files and lines are the main line's. None has
 a better test yet, and only the two marked were looked into; the rest are
-listed as sign-off printed them, not analysed.
+listed as sign-off printed them, not analysed. The signed-off run g7 (same
+RTL, same draw) printed the same twelve at the same numbers.
 
 .. list-table::
    :header-rows: 1

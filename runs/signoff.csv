@@ -19,18 +19,18 @@ prach_bank_135,bench_correlation_cycles,6365
 prach_bank_135,bench_occasion_cycles,102963
 prach_bank_135,bench_sustained_from_ns,15079
 prach_bank_135,bench_sustained_to_ns,1.793e+06
-prach_bank_135,cell_area_um2,428070
+prach_bank_135,cell_area_um2,426101
 prach_bank_135,core_area_um2,2.14796e+06
 prach_bank_135,die_area_um2,2.14796e+06
 prach_bank_135,excepted_endpoints,0
 prach_bank_135,exceptions,2
-prach_bank_135,hold_slack_ns,0.032232
+prach_bank_135,hold_slack_ns,0.030515
 prach_bank_135,period_ns,7.407
-prach_bank_135,power_mw,29.9304
-prach_bank_135,setup_slack_ns,0.172126
+prach_bank_135,power_mw,29.3024
+prach_bank_135,setup_slack_ns,0.222943
 prach_bank_135,synth_cells,21607
 prach_bank_135,timed_endpoints,10822
-prach_bank_135,wire_length_um,1.4313e+06
+prach_bank_135,wire_length_um,1.4294e+06
 prach_top,bench_correlation_cycles,6365
 prach_top,bench_occasion_cycles,102957
 prach_top,bench_sustained_from_ns,16955.5
@@ -52,19 +52,19 @@ prach_top_135,bench_correlation_cycles,6365
 prach_top_135,bench_occasion_cycles,102963
 prach_top_135,bench_sustained_from_ns,15079
 prach_top_135,bench_sustained_to_ns,1.793e+06
-prach_top_135,cell_area_um2,629961
+prach_top_135,cell_area_um2,624215
 prach_top_135,core_area_um2,1.13279e+07
 prach_top_135,die_area_um2,1.13279e+07
 prach_top_135,excepted_endpoints,292
 prach_top_135,exceptions,16
-prach_top_135,hold_slack_ns,0.032741
+prach_top_135,hold_slack_ns,0.038651
 prach_top_135,max_delays_ns,13
 prach_top_135,period_ns,7.407
-prach_top_135,power_mw,167.213
-prach_top_135,setup_slack_ns,0.236733
+prach_top_135,power_mw,162.445
+prach_top_135,setup_slack_ns,0.170054
 prach_top_135,synth_cells,19496
 prach_top_135,timed_endpoints,27402
-prach_top_135,wire_length_um,2.63495e+06
+prach_top_135,wire_length_um,2.68238e+06
 prach_top_eco,bench_correlation_cycles,6365
 prach_top_eco,bench_occasion_cycles,102957
 prach_top_eco,bench_sustained_from_ns,16955.5

@@ -16,27 +16,31 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS (run g4); open: the clock targets of review item G2 | main (g4: 7f5073e) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS (run g7), with review item G2's clock targets met | main (g7: f9e3688) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
-![floorplan of the grade's routed top, run g4](runs/images/grade_top_routed.png)
+![floorplan of the grade's routed top, run g7](runs/images/grade_top_routed.png)
 
-The grade's top of run g4 (its layout equals g3's byte for byte), drawn from its final database by `make images`:
+The grade's top of run g7, drawn from its final database by `make images`:
 the four banks in the corners, the strip between them with the eight
 symbol-buffer RAMs stacked four high at each end, every pin edge facing a
 band of rows, and the channel between the two lower banks, whose foot holds
 the south pins. The strip's cells are coloured by unit, and the black marks
 are the spare clusters. The coefficient generator fills the west half of
-the strip between the stacks and the merge the east half. Release 1.3's
+the strip between the stacks and the merge the east half. The report
+flops, with the multiplexers that hold their words, stand beside their
+east pins (the egress unit, at the strip's east end). Release 1.3's
 routed top, drawn from run s17, is `runs/images/top_routed.png`.
 
-![floorplan of the grade's routed bank, run g4](runs/images/grade_bank_routed.png)
+![floorplan of the grade's routed bank, run g7](runs/images/grade_bank_routed.png)
 
-The grade's bank of run g4. Its eight RAMs stand in four rows of two, every
-pin edge facing a logic band: the FFT engine fills band N between the FFT
-RAMs, the power unit and the peak detector band S between the profile RAMs,
-and the input and alignment unit the column at the pin corner
-(south-east), which joins the two bands. The spare clusters keep every cell
+The grade's bank of run g7. Its eight RAMs stand in four rows of two, every
+pin edge facing a logic band: band N between the FFT RAMs and band S
+between the profile RAMs, joined by the free column in the east. The FFT
+engine fills the east half of band N and the column's upper part, the
+power unit the west halves of both bands, the peak detector the middle of
+band S and the column's foot, and the input and alignment unit the column
+beside the pin corner (south-east). The spare clusters keep every cell
 within 100 um of one.
 
 ## Release 2.0, the 135 MHz grade
@@ -51,26 +55,25 @@ top, each with the drain or slack that absorbs it, are in the
 specification (Release 2.0, Pipeline). Its RTL was frozen at commit
 445e216.
 
-Run g4 is `make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
-SIGNOFF_CORES=5` on a clean clone of 7f5073e with an empty build folder
+Run g7 is `make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5` on a clean clone of f9e3688 with an empty build folder
 and `HOME` set to an empty folder.
 
-* `prach_bank_135`: SIGNOFF PASS, 29 checks. Setup +0.172 ns at slow, hold
-  +0.032 ns at fast, DRC 0 markers, LVS, the register check and gatesim
-  pass. Run g3's one failing path came from the second ECO round's
-  untimed buffer on a net that an antenna diode had put over the fanout
-  limit; each round now splits such nets itself (10d60da).
-* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them. Its layout
-  equals g3's byte for byte. Setup +0.237 ns, hold +0.033 ns, DRC 0
-  markers and LVS pass.
-* `signoff run --release` passes at both levels on g4's build.
-* Own scripts (o14): every one passes except the clock metrics' targets of
-  review item G2 (the top's mean arrival 3.021 ns against 2.55 ns, the
-  report lead and the output-flop rule at slow). Flat timing passes in
-  both modes and corners.
+* `prach_bank_135`: SIGNOFF PASS, 29 checks. Setup +0.223 ns at slow, hold
+  +0.031 ns at fast, DRC 0 markers, LVS, the register check and gatesim
+  pass. Its layout equals run g6's byte for byte.
+* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them. Setup
+  +0.170 ns, hold +0.039 ns, DRC 0 markers and LVS pass.
+* `signoff run --release` passes at both levels on g7's build.
+* Own scripts (o16): every one passes, review item G2's three clock
+  targets among them: the top's mean arrival 2.402 ns against its cap of
+  2.55 ns, the report flops' lead 0.173 ns against 0.2 ns, and the
+  output-flop rule (nearest, `rpt_data[38]`: 2.276 ns of insertion against
+  2.282 ns, t_out 0.675 ns). Flat timing passes in both modes and corners.
 
-So both grade levels are signed off, and `tb/pending` lists the one open
-item, G2, with its figures ([runs/grade_passes.rst](runs/grade_passes.rst)).
+So both grade levels are signed off with every own script passing, and
+`tb/pending`, the project's one list of open items, has no row
+([runs/grade_passes.rst](runs/grade_passes.rst)).
 
 ## Release 1.3, the 120 MHz product
 
@@ -91,37 +94,37 @@ release 1.3's figures below stand as recorded by s17
 
 ## Targets and results
 
-The grade's figures come from run g4 and its own scripts (o14), release
+The grade's figures come from run g7 and its own scripts (o16), release
 1.3's from run s17 and its own scripts (o11), which s18 repeated.
 
 | target | required | release 2.0 (grade) | run | release 1.3 | run |
 |---|---|---|---|---|---|
 | clock | 135 MHz grade, 120 MHz release 1.3 | 7.407 ns | - | 8.333 ns | - |
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | g4 bench | 6,365 | s17 bench |
-| cycles per occasion | under 110,000 (grade: at most 109,999) | 102,963 (762.6 us) | g4 bench | 102,957 (858 us) | s17 bench |
-| synthesized cells, bank / top | grade: at most 1.5 x 41,454 / 37,294 | 21,607 / 19,496 | g4 | 20,567 / 17,598 | s15, s17 |
-| bank setup and hold, sign-off | met | +0.172 / +0.032 ns | g4 | +0.141 / +0.041 ns | s15 |
-| top setup and hold, sign-off | met | +0.237 / +0.033 ns | g4 | +0.159 / +0.039 ns | s17 |
-| flat timing, both modes and corners | met | setup +0.172 ns, hold +0.004 ns | o14 | +0.141 / +0.041 ns | o11 |
-| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g4 | the same | s17 |
-| static IR drop | 1.5% per level | bank 0.158%, top 0.167% | g4 | bank 0.089%, top 0.208% | s17 |
-| power, sustained workload, typical | reported | top 167.2 mW (121.0 in RAMs, 25.1 in the clock), bank 29.9 mW | g4 | 156.0 mW, bank 29.7 mW | s17 |
-| flat insertion | at most 5.1 ns | 3.131 ns slow, 1.466 ns fast | o14 | 2.819 / 1.239 ns | o11 |
-| flat skew | at most 0.8 ns | 0.539 ns slow, 0.303 ns fast | o14 | 0.356 / 0.159 ns | o11 |
-| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 3.021 ns: not met (second attempt, run g6 not adopted: 2.426 ns, o15) | o14 | - | - |
-| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.363 ns slow (not met), 0.150 ns fast (g6: 0.200 ns, failing at the limit, o15) | o14 | - | - |
-| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | 2.663 ns against 1.212 ns (t_out 1.745 ns): not met (g6: 2.250 ns against 2.186 ns, t_out 0.771 ns, o15) | o14 | 2.711 ns against 3.2 ns | o11 |
-| bank copies against the latency sheet's L_B | within 150 ps | +22 to +24 ps slow (L_B 1.897 ns) | o14 | +22 to +25 ps (L_B 1.479 ns) | o11 |
-| bank port budgets, four placed copies | within each budget | all met | o14 | all met | o11 |
-| hold buffers, flat | under 10% of cell area | 2.04% | o14 | 1.99% | o11 |
-| bank utilization, routed | 56%, within half a point | 55.78% | o14 | 56.42% | o11 |
-| clock slew, typical | at most 150 ps | 128 ps bank, 130 ps top | g4 | 83 / 102 ps | s17 |
-| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o14 | bank 164 um, top 114 um | o11 |
-| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g4 | 1,702,771 and 8,537,249 um2 | s17 |
-| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g4 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
-| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,241, 14,675 flops shifted | o14 | 21, longest 1,149, 12,443 flops | o11 |
-| four-state reset | no control output unknown | pass | o14 | pass | o11 |
-| mutants, bank / top | the signoff command's bars | 90% and 85% / 86.7% and 90% | g4 | 96.7% and 90% (top) | s17 |
+| cycles per antenna-root correlation | at most 6,400 | 6,365 | g7 bench | 6,365 | s17 bench |
+| cycles per occasion | under 110,000 (grade: at most 109,999) | 102,963 (762.6 us) | g7 bench | 102,957 (858 us) | s17 bench |
+| synthesized cells, bank / top | grade: at most 1.5 x 41,454 / 37,294 | 21,607 / 19,496 | g7 | 20,567 / 17,598 | s15, s17 |
+| bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g7 | +0.141 / +0.041 ns | s15 |
+| top setup and hold, sign-off | met | +0.170 / +0.039 ns | g7 | +0.159 / +0.039 ns | s17 |
+| flat timing, both modes and corners | met | setup +0.030 ns, hold +0.030 ns | o16 | +0.141 / +0.041 ns | o11 |
+| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g7 | the same | s17 |
+| static IR drop | 1.5% per level | bank 0.164%, top 0.158% | g7 | bank 0.089%, top 0.208% | s17 |
+| power, sustained workload, typical | reported | top 162.4 mW (118.5 in RAMs, 22.9 in the clock), bank 29.3 mW | g7 | 156.0 mW, bank 29.7 mW | s17 |
+| flat insertion | at most 5.1 ns | 2.819 ns slow, 1.381 ns fast | o16 | 2.819 / 1.239 ns | o11 |
+| flat skew | at most 0.8 ns | 0.670 ns slow, 0.342 ns fast | o16 | 0.356 / 0.159 ns | o11 |
+| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.402 ns, met (third attempt; g4: 3.021 ns, o14) | o16 | - | - |
+| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.173 ns slow, 0.049 ns fast, met | o16 | - | - |
+| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[38]`: 2.276 ns against 2.282 ns (t_out 0.675 ns), met by 6 ps | o16 | 2.711 ns against 3.2 ns | o11 |
+| bank copies against the latency sheet's L_B | within 150 ps | +34 to +41 ps slow (L_B 1.790 ns) | o16 | +22 to +25 ps (L_B 1.479 ns) | o11 |
+| bank port budgets, four placed copies | within each budget | all met | o16 | all met | o11 |
+| hold buffers, flat | under 10% of cell area | 2.35% | o16 | 1.99% | o11 |
+| bank utilization, routed | 56%, within half a point | 55.69% | o16 | 56.42% | o11 |
+| clock slew, typical | at most 150 ps | 147 ps bank, 71 ps top | g7 | 83 / 102 ps | s17 |
+| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o16 | bank 164 um, top 114 um | o11 |
+| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g7 | 1,702,771 and 8,537,249 um2 | s17 |
+| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g7 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
+| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,241, 14,675 flops shifted | o16 | 21, longest 1,149, 12,443 flops | o11 |
+| four-state reset | no control output unknown | pass | o16 | pass | o11 |
+| mutants, bank / top | the signoff command's bars | 90% and 85% / 86.7% and 90% | g7 | 96.7% and 90% (top) | s17 |
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
@@ -184,25 +187,27 @@ added to its limits then. One RTL change came with the freeze, from run g1:
 the peak detector keeps its window kind as one flag, because synthesis
 dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
-Both grade levels are signed off (run g4, SIGNOFF PASS and `--release`
-PASS). What stands open is listed in `tb/pending`, the project's one list
-of open items:
+Both grade levels are signed off (run g7, SIGNOFF PASS and `--release`
+PASS), and every own script passes. `tb/pending`, the project's one list of
+open items, has no row.
 
-* `clock_metrics`, review item G2: the top's mean clock arrival and the
-  report flops' insertion over their caps of about 2.55 and 2.36 ns, and
-  the report lead over 0.2 ns, at slow (specification, Output flops of the
-  grade). Two attempts have been made at these targets. The first is g3,
-  whose top g4 repeats. The second, run g6 (28d4571), took the top's mean
-  to 2.426 ns, under its cap, but left the report flops' lead at the limit
-  (0.200 ns, failing) and their insertion 0.064 ns over the output-flop
-  rule, and flat timing missed setup by 0.090 ns on `rpt_ready` into the
-  report flops that it had moved to their pins; so g4 stays the signed-off
-  record and its flow was restored (e806ef4). The measurements and the
-  next attempt's changes are in
-  [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
-  Review item G2: the second attempt).
+Review item G2, the clock targets of the grade (specification, Output
+flops of the grade), took three attempts. The first, run g3, whose top g4
+repeats, left the top's mean arrival at 3.021 ns against its cap of
+2.55 ns. The second, run g6 (28d4571), took the mean to 2.426 ns but left
+the report flops' lead at the limit and their insertion 0.064 ns over the
+output-flop rule, and flat timing missed setup by 0.090 ns on `rpt_ready`
+into the report flops that it had moved to their pins, so it was not
+adopted. The third, run g7 (f9e3688), moves each report flop's hold
+multiplexer with it, gives the flops and their pin buffers more drive and
+feeds late clock gates from a shared spine buffer: all three targets and
+flat timing are met. The output-flop rule is met by 6 ps at its nearest
+flop, and the bank's clock slew at typical is 147 ps against 150 ps; both
+are thin. The measurements and probes are in
+[runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
+the second attempt; the third attempt).
 
-CI runs the grade's bench, coverage and mutants at both levels. In run g4
+CI runs the grade's bench, coverage and mutants at both levels. In run g7
 sign-off's mutants caught 27 of 30 and 17 of 20 at the bank, and 26 of 30
 and 18 of 20 at the top. Their twelve survivors are listed in [runs/mutants.rst](runs/mutants.rst) (The
 grade's survivors): none has a better test yet, and two have been looked
@@ -222,8 +227,8 @@ tree and out of scan.
 
 | level | clusters | cells | area | placed in | farthest cell from a cluster |
 |---|---|---|---|---|---|
-| grade's `prach_bank` (g4) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
-| grade's `prach_top` (g4) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
+| grade's `prach_bank` (g7) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
+| grade's `prach_top` (g7) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
 | release 1.3's `prach_bank` | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
 | release 1.3's `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
 
@@ -250,11 +255,13 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on). It was run on g4's signed-off
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g7's signed-off
 databases: every view was written and checked, and the top's timing model
 gains nothing against flat timing on any port at either corner (at most
--0.000 ns), with its clock insertion within 2 ps of flat timing's. Against release 1.2's views, the top's timing arcs moved by at
-most 13 ps, and no port, pin or view was added. The integration notes are in
+-0.000 ns), with its clock insertion within 5 ps of flat timing's. The
+comparison against release 1.2's views (the top's timing arcs moved by at
+most 13 ps, and no port, pin or view was added) was made on g4's views and
+not repeated on g7's. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
 [runs/handoff_views.rst](runs/handoff_views.rst).
