@@ -792,13 +792,16 @@ def generate(target, verbose=True):
                 print("           %s" % note)
 
 
-def check(committed):
-    """Regenerate into a temporary folder and compare with the committed files."""
+def check(committed, skip=("survivors", "survivors.toml")):
+    """Regenerate into a temporary folder and compare with the committed files.
+
+    The survivor cases and their table in skip are written by gen_survivor_cases.py."""
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch)
         generate(fresh, verbose=False)
         expected = sorted(p.relative_to(fresh) for p in fresh.rglob("*") if p.is_file())
-        present = sorted(p.relative_to(committed) for p in committed.rglob("*") if p.is_file()) \
+        present = sorted(p.relative_to(committed) for p in committed.rglob("*")
+                         if p.is_file() and p.relative_to(committed).parts[0] not in skip) \
             if committed.is_dir() else []
         failures = []
         for name in expected:

@@ -79,7 +79,7 @@ def mutate(source, entry):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--table", default=str(ROOT / "tests/survivors.toml"))
+    parser.add_argument("--table", default=str(ROOT / "tests/cases/survivors.toml"))
     parser.add_argument("--work", default=str(ROOT / "build/survivor_tests"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
