@@ -565,9 +565,10 @@ G2's targets, and all three are met.
 What is left
 ------------
 
-* The twelve mutant survivors at both levels have no better test yet
-  (runs/mutants.rst, The grade's survivors); run g7 printed the same
-  twelve.
+* Of the twelve mutant survivors that g7 printed, four are caught by cases
+  written for them and four were found out of reach; four are not analysed
+  (runs/mutants.rst, The grade's survivors). The new cases are not yet in
+  sign-off's benches.
 * Flat timing counts the port budgets from the mean of every register of
   both levels, the top's own sign-off from the mean of the top's
   registers; in g6 the two read the same report paths 0.115 ns apart.

@@ -197,15 +197,26 @@ Both runs drew the same mutants (in the all draw, two set aside for idle RAM
 pins and redrawn, and one proved equivalent). The CI configuration takes the
 same time as before the change (7 min 59 s), so CI is not lengthened.
 
-The grade's survivors (run g4)
-------------------------------
+The grade's survivors
+---------------------
 
 The grade's configurations passed the mutant bars at both levels in run g4
 (bank 27 of 30 and 17 of 20 caught, top 26 of 30 and 18 of 20), and left
-the twelve survivors below. Files and lines are the main line's. None has
-a better test yet, and only the two marked were looked into; the rest are
-listed as sign-off printed them, not analysed. The signed-off run g7 (same
-RTL, same draw) printed the same twelve at the same numbers.
+the twelve survivors below. The signed-off run g7 (same RTL, same draw)
+printed the same twelve at the same numbers. Files and lines are the main
+line's.
+
+Four of them now have a case that catches them, in
+``tests/cases/survivors`` (written by ``model/gen_survivor_cases.py``).
+``scripts/survivor_tests.py``, which CI runs, builds the top's bench on the
+RTL and on a copy with the survivor's mutation applied to its line as text,
+and requires each case to pass on the first and fail on the second. At the
+top a textual mutation of the bank's RTL hits all four bank copies, where
+sign-off's hits one; for survivors 2 and 91 the case was also run with bank
+1 alone mutated, and failed the same way. The script was seen to fail on a
+table entry whose mutation changes nothing. Four more were analysed and
+found out of reach of any stimulus that the interface specification
+allows; the last four are not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -223,21 +234,34 @@ RTL, same draw) printed the same twelve at the same numbers.
    * - prach_bank_135
      - 5 (all)
      - ``u_input.valid_line`` never reset (input, line 100)
-     - not analysed
+     - out of reach: ``valid_line`` only enables the clock of the reference
+       and twiddle line, and differs only during a core reset and the two
+       cycles after it, when no broadcast word is in flight; every value
+       used later is shifted in by its own valid. Two core resets landing
+       mid-correlation with ``valid_line`` set still pass the
+       ``core_reset`` run
    * - prach_bank_135
      - 21 (all)
      - ``u_power.pair_sum[13]`` inverted (power, line 149)
-     - moves the noise sum by one bit, on which no threshold of the locked
-       cases decides; no better test yet
+     - caught by ``weak_arrivals``: three arrivals 1.5 to 3.2 times over the
+       limit at 1,000 LSB of noise, where nearly every pair sum is under
+       2^13, so the mutant triples the noise sum and loses all three. The
+       textual mutation inverts the register's D input (line 150), which
+       has no reset
    * - prach_bank_135
      - 92 (control)
      - ``cfg_zones != 0`` stuck at 1 in ``u_peak.gen_regular`` (peak, line 276)
-     - changes the window-kind flag only with no zones (``cfg_zones`` of
-       0), which no locked case sets; no better test yet
+     - caught by ``zones_off``: a root with no windows (Z of 0, which the
+       register map allows) ahead of a root with eight, each with a strong
+       arrival; the mutant walks windows on the first root and reports its
+       arrival
    * - prach_bank_135
      - 97 (control)
      - the value after ``else if (advance)`` stuck at 1 in ``u_peak.gen_regular`` (peak, line 275)
-     - not analysed
+     - out of reach: the flag only makes the window after window 0 valid,
+       and that window is used only when the walk leaves window 0, whose
+       start is always 0. A module-level comparison over 100,000 random
+       passes, undocumented settings included, found no difference
    * - prach_bank_135
      - 99 (control)
      - ``u_fft.datapath_enable`` stuck at 1 (fft, line 325)
@@ -245,11 +269,16 @@ RTL, same draw) printed the same twelve at the same numbers.
    * - prach_top_135
      - 1 (all)
      - ``u_sequencer.antenna`` held at 0 after ``state <= SEQ_IDLE`` when the merge is idle (sequencer, line 337)
-     - not analysed
+     - out of reach: the bit differs only from an occasion's last pass to
+       the next start, which clears it, and meanwhile reaches only the
+       broadcast control and the symbol buffer's read steering, both
+       ignored without their valid flags
    * - prach_top_135
      - 2 (all)
      - ``u_bank1.u_power.noise_low[12]`` inverted in the low total (power, line 146)
-     - not analysed
+     - caught by ``quiet_occasion``: at 80 LSB of noise bank 1's noise sum
+       falls from 12,724 to 436 with the mutant, and bank 1 reports its
+       four noise windows
    * - prach_top_135
      - 26 (all)
      - ``u_bank1.u_fft.rst_n`` stuck at 1 in the pass gate's enable (peak, line 84)
@@ -257,13 +286,26 @@ RTL, same draw) printed the same twelve at the same numbers.
    * - prach_top_135
      - 28 (all)
      - ``u_bank2.u_peak.advance`` stuck at 0 in ``coming_open_valid`` (peak, line 336)
-     - not analysed
+     - out of reach: the two inputs differ only at an advance from window 0,
+       which is never left; a probe on every bench run found no advance
+       where they differ, and the module-level comparison found no
+       difference
    * - prach_top_135
      - 91 (control)
      - ``u_bank1.u_power.write`` stuck at 1 (power, line 40)
-     - not analysed
+     - caught by ``profile_last_row``: between passes the write row rests on
+       row 511 (bins 511 and 1023), so two arrivals peaking there, on a
+       Doppler that only bank 1 holds, read a wrong sum. The textual
+       mutation forces the write enable (line 52) and keeps its reset
    * - prach_top_135
      - 92 (control)
      - ``u_bank1.u_fft.fly_request`` stuck at 1 in the butterfly counter (fft, line 103)
      - the same mutant as release 1.3's top survivor 92; not checked again
        on the grade
+
+The four cases are not in sign-off's benches yet, so sign-off's mutant
+figures above are still those of the locked cases alone. Run with the cases
+as an extra bench (``signoff run --only lock,design,bench,coverage,mutants``
+on the main line with an ``[[extra_bench]]`` of the four runs at each level),
+sign-off's draw caught bank survivors 21 and 92 and top survivors 2 and 91,
+and left the other eight.

@@ -136,7 +136,7 @@ fast).
 The test command is `bash .ci/run`. It installs what it needs, then runs the
 reference model's self-test, checks that the committed bench cases equal the
 generator's output, runs the bench, coverage and mutants of the 135 MHz
-grade at both levels, takes the grade's bank through placement with the
+grade at both levels and the survivor cases against their mutants, takes the grade's bank through placement with the
 stage checks, holds the placed bank to its floorplan and scan targets, runs
 the early sign-off of the grade's placed bank and synthesized top, and runs
 the bench of release 1.3's frozen bank and of its patched top, with the
@@ -155,6 +155,8 @@ patched copy's model self-test.
 | `make images IMAGE_RUN=build` | the floorplan pictures of the grade's final databases, without starting the flow; `make images-1.3` draws release 1.3's |
 | `make bench-long` | the grade's top with the bench run too long for CI (the `counters` run), `signoff/prach_top_135_long.toml` into `build/bench_long_135/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
+| `python3 model/gen_survivor_cases.py` | regenerates the cases written for mutant survivors, `tests/cases/survivors/` |
+| `python3 scripts/survivor_tests.py` | each survivor case of `tests/cases/survivors.toml` on the RTL (must pass) and with its mutant (must fail) |
 
 Every stage saves a database in `build/LEVEL_135/` (release 1.3's in
 `build/LEVEL/`) and is redone only when the content of its inputs changes.
@@ -209,11 +211,13 @@ the second attempt; the third attempt).
 
 CI runs the grade's bench, coverage and mutants at both levels. In run g7
 sign-off's mutants caught 27 of 30 and 17 of 20 at the bank, and 26 of 30
-and 18 of 20 at the top. Their twelve survivors are listed in [runs/mutants.rst](runs/mutants.rst) (The
-grade's survivors): none has a better test yet, and two have been looked
-into, the window-kind flag's start value with no zones (`cfg_zones` of 0),
-which no locked case sets, and the power unit's `pair_sum[13]`, which moves
-the noise sum by one bit that no locked case's threshold decides on.
+and 18 of 20 at the top. Of the twelve survivors, four are caught by cases
+written for them (bank survivors 21 and 92, top survivors 2 and 91), which
+CI runs against each mutant with `scripts/survivor_tests.py`; four were
+found out of reach of any input that the interface allows; and four are not
+analysed ([runs/mutants.rst](runs/mutants.rst), The grade's survivors). The
+new cases are not yet in sign-off's benches, so sign-off's figures above
+are those of the locked cases alone.
 
 ## Spare cells
 
