@@ -261,13 +261,22 @@ $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.v &: $(BANK)/final.stamp $(BAN
 # ECO and for the views and scripts that follow. The signoff command is run
 # with --only parasitics on the level's database; the stamp holds the
 # database's content, since the database is made by a rule of its own.
+# The done file holds the hash of the SPEFs without their date lines, and
+# the stages after an extraction hold it in their stamps and wait for it
+# only in order: an extraction redone for a change of the configuration
+# that gives the same parasitics then redoes nothing after it. With the
+# done file's date as a prerequisite, a bench-only change of a sign-off
+# configuration rebuilt both ECO rounds of the bank, its views and the
+# whole top from its floorplan.
 # $(call extraction,LEVEL_DIR,DESIGN,LAYOUT_DIR,OUT_DIR)
 define extraction
 	@echo "== $(2) sign-off extraction of $(3)"
 	@rm -f $(4)/done
 	@if signoff run signoff/$(2)_135.toml -D layout=$(3) --only parasitics --out $(4) -j $(ECO_CORES) \
 	    > $(1)/logs/$(notdir $(4)).log 2>&1; then \
-	  tail -n 2 $(1)/logs/$(notdir $(4)).log; touch $(4)/done; \
+	  tail -n 2 $(1)/logs/$(notdir $(4)).log; \
+	  for spef in $(4)/parasitics/*.spef; do grep -v '^\*DATE ' $$spef | sha256sum; done \
+	    | sha256sum | cut -d' ' -f1 > $(4)/done; \
 	else \
 	  tail -n 20 $(1)/logs/$(notdir $(4)).log; echo "   FAILED: $(2) extraction of $(3)"; exit 1; \
 	fi
@@ -291,8 +300,8 @@ BANK_ECO1 = $(BANK)/eco1
 BANK_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/eco.tcl $(BANK_SDC)
 $(BANK_ECO1)/eco.stamp: $(BANK)/rc/done FORCE
 	@mkdir -p $(BANK_ECO1)
-	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK)/final.odb
-$(BANK_ECO1)/final.odb $(BANK_ECO1)/final.def $(BANK_ECO1)/final.v $(BANK_ECO1)/final.spef &: $(BANK_ECO1)/eco.stamp $(BANK)/rc/done
+	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK)/final.odb $(BANK)/rc/done
+$(BANK_ECO1)/final.odb $(BANK_ECO1)/final.def $(BANK_ECO1)/final.v $(BANK_ECO1)/final.spef &: $(BANK_ECO1)/eco.stamp | $(BANK)/rc/done
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(BANK),$(BANK_ECO1),1))
 
 $(BANK_ECO1)/rc.stamp: $(BANK_ECO1)/final.odb FORCE
@@ -301,8 +310,8 @@ $(BANK_ECO1)/rc/done: $(BANK_ECO1)/rc.stamp $(BANK_ECO1)/final.odb
 	$(call extraction,$(BANK),prach_bank,$(BANK_ECO1),$(BANK_ECO1)/rc)
 
 $(BANK)/eco.stamp: $(BANK_ECO1)/rc/done FORCE
-	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK_ECO1)/final.odb
-$(BANK)/eco/final.odb $(BANK)/eco/final.def $(BANK)/eco/final.v $(BANK)/eco/final.spef &: $(BANK)/eco.stamp $(BANK_ECO1)/rc/done
+	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK_ECO1)/final.odb $(BANK_ECO1)/rc/done
+$(BANK)/eco/final.odb $(BANK)/eco/final.def $(BANK)/eco/final.v $(BANK)/eco/final.spef &: $(BANK)/eco.stamp | $(BANK_ECO1)/rc/done
 	@mkdir -p $(BANK)/eco
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(BANK_ECO1),$(BANK)/eco,2))
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(BANK_ECO1),$(BANK)/eco,2) SIGNOFF_MODE=shift)
@@ -313,7 +322,7 @@ $(BANK)/eco/rc/done: $(BANK)/eco/rc.stamp $(BANK)/eco/final.odb
 	$(call extraction,$(BANK),prach_bank,$(BANK)/eco,$(BANK)/eco/rc)
 
 # Clock latency sheet of the ECO'd bank for the top's tree
-$(BANK)/latency_sheet.csv: $(BANK)/latency.stamp $(BANK)/eco/rc/done
+$(BANK)/latency_sheet.csv: $(BANK)/latency.stamp | $(BANK)/eco/rc/done
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/latency_sheet.tcl,latency_sheet,CLOCK_DRIVER=0 FINAL_DIR=$(BANK)/eco)
 
 # GDS: the routed DEF streamed by KLayout with the kit's cell and RAM layouts
@@ -348,13 +357,13 @@ image-bank:
 
 # Timing views, one corner a session: with both corners loaded the fast view
 # would get the slow clock-to-output.
-$(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank.lef &: $(BANK)/views.stamp $(BANK)/eco/rc/done
+$(BANK)/views/prach_bank_slow.lib $(BANK)/views/prach_bank.lef &: $(BANK)/views.stamp | $(BANK)/eco/rc/done
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_slow,CORNER=slow CLOCK_DRIVER=0 FINAL_DIR=$(BANK)/eco)
 
-$(BANK)/views/prach_bank_typ.lib: $(BANK)/views.stamp $(BANK)/eco/rc/done
+$(BANK)/views/prach_bank_typ.lib: $(BANK)/views.stamp | $(BANK)/eco/rc/done
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_typ,CORNER=typ CLOCK_DRIVER=0 FINAL_DIR=$(BANK)/eco)
 
-$(BANK)/views/prach_bank_fast.lib: $(BANK)/views.stamp $(BANK)/eco/rc/done
+$(BANK)/views/prach_bank_fast.lib: $(BANK)/views.stamp | $(BANK)/eco/rc/done
 	$(call stage,$(BANK),prach_bank,$(BANK_SDC),flow/scripts/views.tcl,views_fast,CORNER=fast CLOCK_DRIVER=0 FINAL_DIR=$(BANK)/eco)
 
 # top
@@ -413,8 +422,8 @@ $(TOP)/rc/done: $(TOP)/rc.stamp $(TOP)/final.odb $(BANK_VIEWS)
 
 $(ECO1)/eco.stamp: $(TOP)/rc/done FORCE
 	@mkdir -p $(ECO1)
-	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(TOP)/final.odb -- $(TRIM_SETTINGS)
-$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(ECO1)/eco.stamp $(TOP)/rc/done
+	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(TOP)/final.odb $(TOP)/rc/done -- $(TRIM_SETTINGS)
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(ECO1)/eco.stamp | $(TOP)/rc/done
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco1,$(call eco_round,$(TOP),$(ECO1),1) $(TRIM_SETTINGS))
 
 $(ECO1)/rc.stamp: $(ECO1)/final.odb FORCE
@@ -424,8 +433,8 @@ $(ECO1)/rc/done: $(ECO1)/rc.stamp $(ECO1)/final.odb
 
 $(ECO)/eco.stamp: $(ECO1)/rc/done FORCE
 	@mkdir -p $(ECO)
-	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(ECO1)/final.odb -- $(TRIM_SETTINGS)
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/eco.stamp $(ECO1)/rc/done
+	@scripts/content_stamp $@ $(TOP_ECO_SCRIPTS) $(ECO1)/final.odb $(ECO1)/rc/done -- $(TRIM_SETTINGS)
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/eco.stamp | $(ECO1)/rc/done
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco,$(call eco_round,$(ECO1),$(ECO),2) $(TRIM_SETTINGS))
 	$(call stage,$(TOP),prach_top,$(TOP_SDC),flow/scripts/eco.tcl,eco_shift,$(call eco_round,$(ECO1),$(ECO),2) SIGNOFF_MODE=shift)
 
