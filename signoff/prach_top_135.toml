@@ -110,3 +110,13 @@ reason = "no register of the map has a field above bit 28, so a write's top thre
 what = "constant_output"
 names = ["reg_rdata[29]", "reg_rdata[31]"]
 reason = "bits 29 and 31 read 0 from every register: ID (0x50524348) has them clear and no other field reaches them"
+
+# cases written for four mutant survivors of the default draw (tests/cases/survivors.toml)
+[[extra_bench]]
+top = "prach_top_tb"
+files = ["tb/prach_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=zones +case=tests/cases/survivors/zones_off",
+            "+test=zones +case=tests/cases/survivors/profile_last_row",
+            "+test=zones +case=tests/cases/survivors/weak_arrivals",
+            "+test=zones +case=tests/cases/survivors/quiet_occasion"]
