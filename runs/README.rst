@@ -760,7 +760,18 @@ A dash means the stage did not produce the figure.
    * - g7, o16
      - f9e3688, clean checkout
      - both (grade)
-     - make signoff: SIGNOFF PASS at both levels and --release PASS at both; the bank equals g6's byte for byte; own scripts all pass, G2's three targets met; adopted, the signed-off record
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at both; the bank equals g6's byte for byte; own scripts all pass, G2's three targets met; adopted (signed off again as g8)
+     - +0.223 / +0.170
+     - 0 / 0
+     - +0.031 / +0.039
+     - 0
+     - 0 / 0
+     - 426,101 / 624,215
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g8
+     - 7f06f11 on a copy of g7's build (survivor cases in both sign-off benches)
+     - both (grade)
+     - make signoff: only the six extractions redone, same parasitics; SIGNOFF PASS and --release PASS at both levels; own scripts all pass; mutants 28/30 and 18/20 (bank), 27/30 and 19/20 (top); the signed-off record
      - +0.223 / +0.170
      - 0 / 0
      - +0.031 / +0.039

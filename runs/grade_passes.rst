@@ -558,17 +558,45 @@ spare check (92 and 94 um). At fast the report flops lead the mean by
 * The bank's clock slew at typical, 147 ps, is 3 ps under its limit (g4:
   128 ps), from g6's bank tree, which g7 keeps.
 
-Run g7 is the signed-off record of the grade: ``runs/signoff.csv`` holds
-its figures, and ``tb/pending`` has no row. This was the third attempt at
-G2's targets, and all three are met.
+Run g7's layout is the grade's signed-off layout, signed off again as g8
+below, and ``tb/pending`` has no row. This was the third attempt at G2's
+targets, and all three are met.
+
+Run g8 (7f06f11)
+----------------
+
+Run g8 is the command of g7 on a copy of g7's build, at 7f06f11. That
+commit adds the cases written for mutant survivors (runs/mutants.rst) to
+both levels' sign-off benches as an extra bench, and keeps the hash of each
+extraction's parasitics in the stamps of the stages after it, so that a
+sign-off configuration change redoes only the extractions. Before that
+change, the same edit had rebuilt both ECO rounds of the bank, its views
+and the whole top from its floorplan, since those stages waited on the
+extraction's date. The flow redid the six extractions, which gave the same
+parasitics, and nothing else::
+
+   $ make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5
+   SIGNOFF PASS prach_bank_135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_135: 30 passed; not applicable: frozen, rebuilt, faults, record
+   $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
+   SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 6 --release signoff/prach_top_135.toml --out build/release_top_135
+   SIGNOFF PASS prach_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own scripts all passed with g7's figures. Sign-off's mutants caught
+28 of 30 and 18 of 20 at the bank and 27 of 30 and 19 of 20 at the top
+(g7: 27 and 17, 26 and 18). The whole run took 52 minutes.
+
+Every figure but the mutants equals g7's, so ``runs/signoff.csv`` did not
+change.
 
 What is left
 ------------
 
 * Of the twelve mutant survivors that g7 printed, four are caught by cases
-  written for them and four were found out of reach; four are not analysed
-  (runs/mutants.rst, The grade's survivors). The new cases are not yet in
-  sign-off's benches.
+  written for them (in sign-off's benches from g8), seven were found out of
+  reach, and top survivor 26 shows only from a random power-up state in
+  simulation (runs/mutants.rst, The grade's survivors).
 * Flat timing counts the port budgets from the mean of every register of
   both levels, the top's own sign-off from the mean of the top's
   registers; in g6 the two read the same report paths 0.115 ns apart.

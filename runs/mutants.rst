@@ -214,9 +214,10 @@ and requires each case to pass on the first and fail on the second. At the
 top a textual mutation of the bank's RTL hits all four bank copies, where
 sign-off's hits one; for survivors 2 and 91 the case was also run with bank
 1 alone mutated, and failed the same way. The script was seen to fail on a
-table entry whose mutation changes nothing. Four more were analysed and
+table entry whose mutation changes nothing. Seven more were analysed and
 found out of reach of any stimulus that the interface specification
-allows; the last four are not analysed.
+allows. The last, top survivor 26, shows only from a random power-up state
+in simulation, and a case for it caught it on some seeds only.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +229,15 @@ allows; the last four are not analysed.
    * - prach_bank_135
      - 1 (all)
      - ``u_peak.succ_start[13]`` stuck at 1 (peak, line 245)
-     - the same mutant as release 1.3's bank survivor 1, shown above to need
-       a window layout outside the documents; not checked again on the
-       grade's peak detector
+     - out of reach, as in release 1.3: the bit is forced only while the
+       prepared window is regular, and every start that a legal layout
+       gives lies between N_CS and 839 - N_CS (window 0's is 0). The extra
+       8,192 stays in ``gen_start`` and never reaches bits 9 to 0 or the
+       sign, which are all that the window registers take. The peak
+       detector with and without the mutant, compared over 22,000 random
+       passes with legal layouts (groups included, 2,000 of them with the
+       last window at 839 - N_CS), gave the same outputs, while 200 passes
+       with a window beyond the period gave 46 differing cycles
    * - prach_bank_135
      - 5 (all)
      - ``u_input.valid_line`` never reset (input, line 100)
@@ -265,7 +272,10 @@ allows; the last four are not analysed.
    * - prach_bank_135
      - 99 (control)
      - ``u_fft.datapath_enable`` stuck at 1 (fft, line 325)
-     - not analysed; the enable only gates the FFT's datapath clock
+     - out of reach, power only: the gate then also opens in cycles with no
+       word in the engine, and every register behind it is read only after
+       an edge that the design's own enable gives as well (FFT engine
+       survivors, below)
    * - prach_top_135
      - 1 (all)
      - ``u_sequencer.antenna`` held at 0 after ``state <= SEQ_IDLE`` when the merge is idle (sequencer, line 337)
@@ -282,7 +292,13 @@ allows; the last four are not analysed.
    * - prach_top_135
      - 26 (all)
      - ``u_bank1.u_fft.rst_n`` stuck at 1 in the pass gate's enable (peak, line 84)
-     - not analysed
+     - reached only from a random power-up state in simulation: a bank whose
+       reset register starts at 0 sees no fall on its ``rst_n``, and
+       without the term the gated registers keep their power-up state. A
+       case run from Verilator's random start state caught it on some seeds
+       only (14 of 40 with all four banks mutated, 5 of 40 with bank 1
+       alone), so it was not kept as a test. In silicon the flops clear on
+       the reset level and the term matters only for power
    * - prach_top_135
      - 28 (all)
      - ``u_bank2.u_peak.advance`` stuck at 0 in ``coming_open_valid`` (peak, line 336)
@@ -300,12 +316,66 @@ allows; the last four are not analysed.
    * - prach_top_135
      - 92 (control)
      - ``u_bank1.u_fft.fly_request`` stuck at 1 in the butterfly counter (fft, line 103)
-     - the same mutant as release 1.3's top survivor 92; not checked again
-       on the grade
+     - out of reach: the counter is as in release 1.3, and the stage and
+       antenna that the mutant also takes from each load's first word are
+       the values that the next stage sets anyway, taken after the previous
+       stage's words have left the engine and the power unit (FFT engine
+       survivors, below)
 
-The four cases are not in sign-off's benches yet, so sign-off's mutant
-figures above are still those of the locked cases alone. Run with the cases
-as an extra bench (``signoff run --only lock,design,bench,coverage,mutants``
-on the main line with an ``[[extra_bench]]`` of the four runs at each level),
-sign-off's draw caught bank survivors 21 and 92 and top survivors 2 and 91,
-and left the other eight.
+The four cases run in both levels' sign-off benches as an extra bench.
+In run g8 sign-off's draw then caught bank survivors 21 and 92 and top
+survivors 2 and 91 (bank 28 of 30 and 18 of 20, top 27 of 30 and 19 of
+20), and left the other eight. At a release sign-off counts the locked
+cases alone, which give g7's figures.
+
+FFT engine survivors
+--------------------
+
+Bank survivor 99 makes the enable of the engine's datapath clock gate
+constant, so the gate opens on every cycle. The registers behind it are the
+read rows, the operand, multiplier, add and scaling stages, the write rows
+and the write data. The read rows load only with a butterfly, and the write
+index only with a load or butterfly word in the add stage, so these two are
+unchanged. Every other register behind the gate is a pipeline stage, read in
+the cycle after its own word's edge, and the design's enable gives that edge
+because it is on in every cycle in which a word enters one of them. The
+extra edges fall in cycles with no word behind them, and what they load is
+overwritten before it is used. The RAM write ports, the last-stage words to
+the power unit and the antenna flag therefore see the same values whenever
+their valid flags are set, and only the clock power changes.
+
+Top survivor 92 lets bank 1's engine update its butterfly counter on every
+cycle. The counter is as in release 1.3 (above). On the grade the same
+condition also guards the stage and antenna registers, so the mutant loads
+them on the first flag of a load word as well, with stage 0 and the load's
+antenna. Those are the values that stage 0's first butterfly loads anyway.
+The old ones are needed until the previous stage's last word has left the
+pipeline, 7 cycles after the last butterfly for the stage (scaling, write
+enable, last-stage flags) and 14 cycles for the antenna (the power unit's
+read, accumulation and noise sum). The sequencer puts a drain of 20 cycles
+after every stage, and the pass that starts the next root comes after the
+same drain, so a load's first word reaches the engine 21 cycles after the
+previous butterfly at the earliest. After a core reset the broadcast
+register holds its valid flag low, and the bank leaves reset one cycle after
+it, so no butterfly meets a counter that has run on.
+
+Both were checked on copies of the RTL under ``build/`` that place the two
+mutated engines beside ``u_fft`` in every bank, on the same inputs. A
+comparator checks each engine output in the cycles in which its reader uses
+it: the read rows with a RAM read, the write rows and data with a write, the
+first flag with the last-stage look-ahead, the swap and data with a
+last-stage word, and the antenna while the power unit's gate is open. Over
+the eleven runs of the design's bench, two more ``core_reset`` seeds (7 and
+11) and the four survivor cases, no output differed in use, while both
+mutants differed outside use in every run (for example, in bank 1 on the
+``workload`` run, 0 against 49,722 cycles for survivor 99 and 0 against
+52,690 for survivor 92).
+
+For survivor 99 a miter of the engine and its mutant, with each gated
+register given the gate's enable and the multiplier replaced by a stand-in
+with the same two register stages, was proved by k-induction (SymbiYosys,
+depth 12, smtbmc with Yices) for every input sequence that keeps the stage
+within 0 to 9, the phase within 0 to 2 and the engine's own rule of one word
+a cycle on the multiplier and the write ports. Both copies start from one
+state. With the real multiplier the same check had reached only 6 cycles
+after 20 minutes, so it was stopped.

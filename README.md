@@ -16,7 +16,7 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS (run g7), with review item G2's clock targets met | main (g7: f9e3688) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS (run g7, signed off again as run g8 with the survivor cases in sign-off's benches), with review item G2's clock targets met | main (g7: f9e3688, g8: 7f06f11) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
 ![floorplan of the grade's routed top, run g7](runs/images/grade_top_routed.png)
@@ -71,6 +71,13 @@ and `HOME` set to an empty folder.
   output-flop rule (nearest, `rpt_data[38]`: 2.276 ns of insertion against
   2.282 ns, t_out 0.675 ns). Flat timing passes in both modes and corners.
 
+Run g8 is the same command on a copy of g7's build at 7f06f11, which adds
+the cases written for mutant survivors to both levels' sign-off benches and
+keeps each extraction's parasitics hash for the stages after it. The flow
+redid only the six extractions, which gave the same parasitics, so g8 signs
+off g7's layout: SIGNOFF PASS and `--release` PASS at both levels, every
+own script passing, and every figure equal to g7's but the mutants.
+
 So both grade levels are signed off with every own script passing, and
 `tb/pending`, the project's one list of open items, has no row
 ([runs/grade_passes.rst](runs/grade_passes.rst)).
@@ -124,7 +131,7 @@ The grade's figures come from run g7 and its own scripts (o16), release
 | die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g7 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
 | scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,241, 14,675 flops shifted | o16 | 21, longest 1,149, 12,443 flops | o11 |
 | four-state reset | no control output unknown | pass | o16 | pass | o11 |
-| mutants, bank / top | the signoff command's bars | 90% and 85% / 86.7% and 90% | g7 | 96.7% and 90% (top) | s17 |
+| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% (locked cases alone: 90% and 85% / 86.7% and 90%) | g8 | 96.7% and 90% (top) | s17 |
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
@@ -159,7 +166,10 @@ patched copy's model self-test.
 | `python3 scripts/survivor_tests.py` | each survivor case of `tests/cases/survivors.toml` on the RTL (must pass) and with its mutant (must fail) |
 
 Every stage saves a database in `build/LEVEL_135/` (release 1.3's in
-`build/LEVEL/`) and is redone only when the content of its inputs changes.
+`build/LEVEL/`) and is redone only when the content of its inputs changes. A
+sign-off extraction keeps the hash of its parasitics, so a change of a
+sign-off configuration redoes the six extractions and nothing after them
+unless the parasitics change.
 `build` may be a link to a cache folder. Set `HOME` to a folder: Magic,
 which sign-off runs for LVS, crashes without it (run s16).
 
@@ -189,8 +199,8 @@ added to its limits then. One RTL change came with the freeze, from run g1:
 the peak detector keeps its window kind as one flag, because synthesis
 dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
-Both grade levels are signed off (run g7, SIGNOFF PASS and `--release`
-PASS), and every own script passes. `tb/pending`, the project's one list of
+Both grade levels are signed off (runs g7 and g8, SIGNOFF PASS and
+`--release` PASS), and every own script passes. `tb/pending`, the project's one list of
 open items, has no row.
 
 Review item G2, the clock targets of the grade (specification, Output
@@ -209,15 +219,16 @@ are thin. The measurements and probes are in
 [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
 the second attempt; the third attempt).
 
-CI runs the grade's bench, coverage and mutants at both levels. In run g7
-sign-off's mutants caught 27 of 30 and 17 of 20 at the bank, and 26 of 30
-and 18 of 20 at the top. Of the twelve survivors, four are caught by cases
-written for them (bank survivors 21 and 92, top survivors 2 and 91), which
-CI runs against each mutant with `scripts/survivor_tests.py`; four were
-found out of reach of any input that the interface allows; and four are not
-analysed ([runs/mutants.rst](runs/mutants.rst), The grade's survivors). The
-new cases are not yet in sign-off's benches, so sign-off's figures above
-are those of the locked cases alone.
+CI runs the grade's bench, coverage and mutants at both levels. In run g8
+sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and 27 of 30
+and 19 of 20 at the top; with the locked cases alone, as in g7, they
+caught 27 and 17, and 26 and 18. Of g7's twelve survivors, four are caught
+by cases written for them (bank survivors 21 and 92, top survivors 2 and
+91), which CI also runs against each mutant with
+`scripts/survivor_tests.py`. Seven were found out of reach of any input
+that the interface allows, and top survivor 26 shows only from a random
+power-up state in simulation ([runs/mutants.rst](runs/mutants.rst), The
+grade's survivors).
 
 ## Spare cells
 
