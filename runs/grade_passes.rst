@@ -588,7 +588,9 @@ The own scripts all passed with g7's figures. Sign-off's mutants caught
 (g7: 27 and 17, 26 and 18). The whole run took 52 minutes.
 
 Every figure but the mutants equals g7's, so ``runs/signoff.csv`` did not
-change.
+change. On a copy of g8's bank with its extractions, ECO rounds, views and
+latency sheet removed, the new rules rebuilt them in 8 minutes, equal to
+g7's byte for byte, and a second ``make`` redid nothing.
 
 What is left
 ------------
