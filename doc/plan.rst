@@ -1990,11 +1990,12 @@ configurations are ``signoff/prach_bank_135.toml`` and
 ``signoff/prach_top_135.toml``, and they include the grade's limits,
 ``signoff/prach_bank_135.limits.toml`` and
 ``signoff/prach_top_135.limits.toml``. These hold the requirements' limits
-as release 1.3's do, with four differences. ``clk`` is 7.407 ns in
-``func``, the longest ``set_max_delay`` is 7.0 ns, the cell ceilings are
-twice the grade's first synthesis (41,454 cells in the bank and 37,294 in
-the top), and the die-area goals are the grade's own, set from its outline
-at its RTL freeze. The grade
+as release 1.3's do, with three differences. ``clk`` is 7.407 ns in
+``func``, the longest ``set_max_delay`` is 7.0 ns, and the die-area goals
+are the grade's own, set from its outline at its RTL freeze. The cell
+ceilings are release 1.3's: 34,000 planned cells in the bank and 26,000 in
+the top, so a synthesized netlist passes at 51,000 and 39,000 cells at
+most. The grade
 builds in ``build/prach_bank_135`` and ``build/prach_top_135``, and its
 hand-off views are kept apart from release 1.3's (interface specification,
 The 135 MHz grade).

@@ -1,7 +1,7 @@
 # Hypothesis bank of the 135 MHz grade, the hardened partition placed four times
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 41454
+cells = 34000
 
 [limits]
 ir_drop_pct = 1.5

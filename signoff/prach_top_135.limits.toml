@@ -1,7 +1,7 @@
 # Top level of Wallowa-PRACH, 135 MHz grade
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 37294
+cells = 26000
 
 [limits]
 ir_drop_pct = 1.5

@@ -109,7 +109,7 @@ The grade's figures come from run g7 and its own scripts (o16), release
 | clock | 135 MHz grade, 120 MHz release 1.3 | 7.407 ns | - | 8.333 ns | - |
 | cycles per antenna-root correlation | at most 6,400 | 6,365 | g7 bench | 6,365 | s17 bench |
 | cycles per occasion | under 110,000 (grade: at most 109,999) | 102,963 (762.6 us) | g7 bench | 102,957 (858 us) | s17 bench |
-| synthesized cells, bank / top | grade: at most 1.5 x 41,454 / 37,294 | 21,607 / 19,496 | g7 | 20,567 / 17,598 | s15, s17 |
+| synthesized cells, bank / top | at most 1.5 x 34,000 / 26,000 (51,000 / 39,000) | 21,607 / 19,496 | g7 | 20,567 / 17,598 | s15, s17 |
 | bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g7 | +0.141 / +0.041 ns | s15 |
 | top setup and hold, sign-off | met | +0.170 / +0.039 ns | g7 | +0.159 / +0.039 ns | s17 |
 | flat timing, both modes and corners | met | setup +0.030 ns, hold +0.030 ns | o16 | +0.141 / +0.041 ns | o11 |
