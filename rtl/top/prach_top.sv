@@ -90,10 +90,11 @@ module prach_top
   logic [MAX_ROOTS-1:0][9:0]     root_dstart;
   logic [15:0]                   occasions;
   logic                          end_word_sent;
-  logic                          arrival_dropped;
+  logic [2:0]                    arrival_drops;
   logic                          rx_error;
   logic                          sequencer_busy;
   logic                          merge_idle;
+  logic                          occasion_busy;
   logic                          reports_pending;
   logic [1:0]                    buffer_full;
 
@@ -136,11 +137,11 @@ module prach_top
     .root_zones(root_zones),
     .root_group(root_group),
     .root_dstart(root_dstart),
-    .busy(sequencer_busy || !merge_idle),
+    .busy(occasion_busy),
     .buffer_full(buffer_full),
     .reports_pending(reports_pending),
     .end_word_sent(end_word_sent),
-    .arrival_dropped(arrival_dropped),
+    .arrival_drops(arrival_drops),
     .rx_error(rx_error),
     .occasions(occasions)
   );
@@ -223,6 +224,10 @@ module prach_top
   logic                      pass_final;
   logic                      merge_collecting;
   logic [31:0]               coef;
+
+  // The sequencer goes idle on the edge that starts the final pass, and the merge leaves idle one edge
+  // later, so the pass start itself counts as busy.
+  assign occasion_busy = sequencer_busy || pass_start || !merge_idle;
 
   prach_top_sequencer u_sequencer (
     .clk(clk),
@@ -454,7 +459,7 @@ module prach_top
     .idle(merge_idle),
     .collecting(merge_collecting),
     .reports_pending(reports_pending),
-    .arrival_dropped(arrival_dropped)
+    .arrival_drops(arrival_drops)
   );
 
   prach_top_egress u_egress (

@@ -2,9 +2,10 @@
 //
 // Each bank result becomes a preamble number (root base plus window) and is merged into a table of
 // ARRIVAL_SLOTS entries keyed by preamble, keeping the highest metric and on a tie the smallest
-// Doppler magnitude. An entry holds the bank, whose hypothesis is taken at the pass start. Results
-// are taken in bank order, one a cycle, and looked up, read, compared and written in four stages,
-// with the entry being written forwarded to the read and compare stages. Once all four banks are
+// Doppler magnitude. An entry holds the bank, whose hypothesis is taken at the pass start. The banks
+// walk in step, so the results of one cycle share a window: they are registered, reduced to the best
+// one by the same rule in bank order, and looked up, read, compared and written in four stages, with
+// the entry being written forwarded to the read and compare stages. Once all four banks are
 // done the table is sent in slot order through the same read multiplexer, whose one-hot select
 // register then walks the slots, and after the final root the end-of-occasion word follows.
 module prach_top_merge
@@ -34,7 +35,7 @@ module prach_top_merge
   output logic                                idle,
   output logic                                collecting,
   output logic                                reports_pending,
-  output logic                                arrival_dropped
+  output logic [2:0]                          arrival_drops
 );
 
   localparam int SLOTS = ARRIVAL_SLOTS;
@@ -63,7 +64,7 @@ module prach_top_merge
   logic [SLOTS-1:0][19:0] slot_advance;
   logic [SLOTS-1:0][31:0] slot_metric;
 
-  // result queue, one entry per bank
+  // results of the last cycle, one entry per bank
   logic [NUM_BANKS-1:0]       queued;
   logic [NUM_BANKS-1:0]       done_seen;
   logic [NUM_BANKS-1:0][5:0]  queued_window;
@@ -72,6 +73,7 @@ module prach_top_merge
 
   // lookup stage
   logic        lookup_valid;
+  logic [2:0]  lookup_count;
   logic [9:0]  lookup_preamble;
   logic [1:0]  lookup_bank;
   logic [19:0] lookup_advance;
@@ -105,34 +107,54 @@ module prach_top_merge
   logic             draining;
   logic             drain_clear;
 
-  // bank selection in bank order
-  logic [NUM_BANKS-1:0] pick;
-  logic [1:0]           pick_bank;
-  logic [5:0]           pick_window;
-  logic [19:0]          pick_advance;
-  logic [31:0]          pick_metric;
+  // best result of the cycle
+  // A result wins when it beats every result of a lower bank and no result of a higher bank beats it,
+  // which is the outcome of taking them one by one in bank order.
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] beats;
+  logic [NUM_BANKS-1:0] best;
+  logic [1:0]           best_bank;
+  logic [5:0]           first_window;
+  logic [19:0]          best_advance;
+  logic [31:0]          best_metric;
+  logic [2:0]           result_count;
 
   always_comb begin
-    pick = '0;
-    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (queued[b]) begin
-        pick = '0;
-        pick[b] = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int o = 0; o < NUM_BANKS; o++) begin
+        beats[b][o] = (queued_metric[b] > queued_metric[o])
+                   || ((queued_metric[b] == queued_metric[o]) && closer[b][o]);
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      best[b] = queued[b];
+      for (int o = 0; o < NUM_BANKS; o++) begin
+        if (o < b && queued[o] && !beats[b][o]) begin
+          best[b] = 1'b0;
+        end
+        if (o > b && queued[o] && beats[o][b]) begin
+          best[b] = 1'b0;
+        end
       end
     end
   end
 
   always_comb begin
-    pick_bank = '0;
-    pick_window = '0;
-    pick_advance = '0;
-    pick_metric = '0;
+    best_bank = '0;
+    best_advance = '0;
+    best_metric = '0;
+    result_count = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (pick[b]) begin
-        pick_bank = 2'(b);
-        pick_window = queued_window[b];
-        pick_advance = queued_advance[b];
-        pick_metric = queued_metric[b];
+      if (best[b]) begin
+        best_bank = 2'(b);
+        best_advance = queued_advance[b];
+        best_metric = queued_metric[b];
+      end
+      result_count = result_count + 3'(queued[b]);
+    end
+    first_window = '0;
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (queued[b]) begin
+        first_window = queued_window[b];
       end
     end
   end
@@ -159,11 +181,7 @@ module prach_top_merge
       done_seen <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (res_valid[b] && !res_data[b][RES_DONE]) begin
-          queued[b] <= 1'b1;
-        end else if (pick[b]) begin
-          queued[b] <= 1'b0;
-        end
+        queued[b] <= res_valid[b] && !res_data[b][RES_DONE];
         if (pass_start) begin
           done_seen[b] <= 1'b0;
         end else if (res_valid[b] && res_data[b][RES_DONE]) begin
@@ -173,7 +191,7 @@ module prach_top_merge
     end
   end
 
-  // queue entries are clocked only when a result arrives
+  // result entries are clocked only when a result arrives
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
     logic queue_clk;
 
@@ -201,11 +219,12 @@ module prach_top_merge
   end
 
   always_ff @(posedge clk) begin
-    if (|pick) begin
-      lookup_preamble <= base + 10'(pick_window);
-      lookup_bank <= pick_bank;
-      lookup_advance <= pick_advance;
-      lookup_metric <= pick_metric;
+    if (|queued) begin
+      lookup_count <= result_count;
+      lookup_preamble <= base + 10'(first_window);
+      lookup_bank <= best_bank;
+      lookup_advance <= best_advance;
+      lookup_metric <= best_metric;
     end
   end
 
@@ -260,10 +279,10 @@ module prach_top_merge
     if (!rst_n) begin
       read_valid <= 1'b0;
       slot_used <= '0;
-      arrival_dropped <= 1'b0;
+      arrival_drops <= '0;
     end else begin
       read_valid <= lookup_valid && (lookup_found || lookup_allocate);
-      arrival_dropped <= lookup_drop;
+      arrival_drops <= lookup_drop ? lookup_count : 3'd0;
       if (drain_clear) begin
         slot_used <= '0;
       end else if (lookup_valid && lookup_allocate) begin
@@ -409,8 +428,10 @@ module prach_top_merge
       detections <= '0;
       drops <= '0;
     end else begin
-      if (arrival_dropped && (drops != 8'hFF)) begin
-        drops <= drops + 8'd1;
+      if (drops > 8'hFF - 8'(arrival_drops)) begin
+        drops <= 8'hFF;
+      end else begin
+        drops <= drops + 8'(arrival_drops);
       end
 
       case (state)
@@ -461,9 +482,15 @@ module prach_top_merge
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        no_queue_overrun: assert (!(res_valid[b] && !res_data[b][RES_DONE]) || !queued[b] || pick[b]);
+        same_window: assert (!queued[b] || (queued_window[b] == first_window));
         results_in_pass: assert (!res_valid[b] || (state == MERGE_COLLECT));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      one_best: assert (!(|queued) || $onehot(best));
     end
   end
 

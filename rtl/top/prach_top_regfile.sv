@@ -32,7 +32,7 @@ module prach_top_regfile
   input  logic [1:0]                    buffer_full,
   input  logic                          reports_pending,
   input  logic                          end_word_sent,
-  input  logic                          arrival_dropped,
+  input  logic [2:0]                    arrival_drops,
   input  logic                          rx_error,
   output logic [15:0]                   occasions
 );
@@ -207,8 +207,10 @@ module prach_top_regfile
       if (end_word_sent) begin
         occasions <= occasions + 16'd1;
       end
-      if (arrival_dropped && (dropped != 16'hFFFF)) begin
-        dropped <= dropped + 16'd1;
+      if (dropped > 16'hFFFF - 16'(arrival_drops)) begin
+        dropped <= 16'hFFFF;
+      end else begin
+        dropped <= dropped + 16'(arrival_drops);
       end
       if (rx_error && (rx_errors != 16'hFFFF)) begin
         rx_errors <= rx_errors + 16'd1;
