@@ -334,8 +334,10 @@ raises ``reg_ack`` once the access has taken place in the core, with read data
 on ``reg_rdata``. The host lowers ``reg_req``, the block lowers ``reg_ack`` on
 the next ``host_clk`` edge, and the host raises ``reg_req`` again only after
 ``reg_ack`` is low. ``reg_ack`` follows ``reg_req`` by two synchronizer
-crossings and the access, a few ``host_clk`` cycles, and sometimes more, so
-the host must wait for it and never count cycles. The host's launch and
+crossings and the access, at most 10 ``host_clk`` cycles, also when the
+request meets the bridge's return to idle. The host must wait for it and
+never count cycles. ``host_clk`` may stop between accesses, while
+``reg_req`` and ``reg_ack`` are low. The host's launch and
 wire may take 8 ns of the 20 ns period into the inputs, and its capture may
 need 9 ns from the outputs, both counted from the mean ``host_clk`` register
 arrival. The register map, the shadow rule and the cases where accesses meet

@@ -156,7 +156,8 @@ An occasion is 1,678 words: antenna 0's subcarriers k = 0 to 838, then
 antenna 1's k = 0 to 838. ``rx_last`` is 1 on the 1,678th word and 0 on every
 other. Only transferred words count. ``rx_valid`` may have gaps of any length.
 
-The words go into one of two occasion buffers, A and B, filled alternately.
+The words go into one of two occasion buffers, A and B, filled alternately,
+A first after ``rst_n``.
 Occasions are processed in arrival order. A buffer becomes full with the
 1,678th word and is freed once the occasion's last correlation has read it,
 well before that occasion's reports are out. ``rx_ready`` is 1 only while
@@ -219,8 +220,8 @@ Every report is one 64-bit word. Bit 63 tells the two kinds apart.
      - 0
    * -
      - 55:40
-     - Occasion number, the count of earlier end-of-occasion words (16 bits,
-       wraps).
+     - Occasion number, the count of earlier end-of-occasion words since
+       ``rst_n``, as OCCASIONS holds it (16 bits, wraps).
    * -
      - 39:32
      - Detection reports sent for this occasion.
@@ -260,9 +261,9 @@ raises ``reg_req`` again only after ``reg_ack`` is low. A write to an RW
 register has taken effect in the core before ``reg_ack`` rises.
 
 ``reg_ack`` follows ``reg_req`` after two synchronizer crossings and the
-access, a few ``host_clk`` cycles. The block may take longer when a new
-request comes while the bridge is still returning to idle from the previous
-one, so the host waits for ``reg_ack`` and never counts cycles.
+access. It rises at most 10 ``host_clk`` cycles after ``reg_req``, also when
+the request meets the bridge's return to idle from the previous one. The host
+waits for ``reg_ack`` and never counts cycles.
 
 No transfer completes while either side of the bridge is in reset. While
 ``host_rst_n`` is low, ``reg_ack`` is 0 and ``reg_req`` is ignored. While
@@ -305,7 +306,9 @@ listed fields read as 0 and ignore writes.
      - STATUS
      - RO
      - [0] busy (an occasion in process), [1] buffer A full, [2] buffer B
-       full, [3] reports pending.
+       full, [3] reports pending (the arrival table holds or is sending
+       reports, or the end-of-occasion word has been made and not yet
+       transferred).
      - 0x00000000
    * - 0x03
      - ROOTS
@@ -409,8 +412,9 @@ Resets at the ports
        register port does not complete a transfer until the core is out of
        reset.
    * - ``host_rst_n`` alone
-     - ``reg_ack`` goes to 0 and a transfer in progress is abandoned at the
-       port. Occasions, reports and register contents carry on unchanged.
+     - ``reg_ack`` and ``reg_rdata`` go to 0 and a transfer in progress is
+       abandoned at the port. Occasions, reports and register contents carry
+       on unchanged.
    * - both
      - All of the above. The first access after both resets end completes
        normally.
@@ -629,6 +633,8 @@ comes from a register.
      - One-cycle pulse, independent of ``bc_valid``. Start the last pass over
        the profile now.
 
+Without ``bc_valid`` the bank reads only the pass bit.
+
 The broadcast follows the correlation schedule of the Wallowa-PRACH
 specification (Correlation schedule). The pass pulse comes only after stage 9
 of antenna 1 of the root has ended at the pins, drain included, and the next
@@ -722,10 +728,9 @@ The register file now registers its read multiplexer, and the held read data
 load from that register one ``clk`` cycle later. The core therefore
 acknowledges a read one ``clk`` cycle (7.4 ns) later than in release 1.3,
 and ``reg_ack`` can rise up to one ``host_clk`` cycle later. A write is
-acknowledged as before. The Register port section bounds the acknowledge
-only as two synchronizer crossings and the access, a few ``host_clk``
-cycles, and a read's two ``clk`` cycles fit inside one ``host_clk`` period
-(20 ns), so that statement holds and the host still waits for ``reg_ack``.
+acknowledged as before. A read's two ``clk`` cycles fit inside one
+``host_clk`` period (20 ns), so the bound of the Register port section holds
+and the host still waits for ``reg_ack``.
 The register is read on the same ``clk`` edge as before, so a read of a
 counter on the edge at which it increments still returns the value before
 the increment.

@@ -7,7 +7,8 @@ satellite's uplink baseband. Each PRACH occasion arrives from the receive front
 end as 839 frequency-domain subcarriers for each of two antennas. The block
 correlates the occasion with up to eight Zadoff-Chu roots under four integer
 Doppler hypotheses at once, finds the peak of every cyclic-shift window, tests
-it against the noise floor and sends each detected arrival to the MAC scheduler
+it against a multiple of the mean bin power, arrivals included, and sends each
+detected arrival to the MAC scheduler
 with its preamble, timing advance, Doppler index and metric. The core runs at
 120 MHz (8.333 ns) in IHP SG13G2 and takes at most one occasion per
 millisecond. The LTE rules used here are those of 3GPP TS 36.211, section 5.7.
@@ -361,7 +362,9 @@ closing window with peak Pk is a detection when::
    Pk * 2^18 > THRESHOLD * S
 
 which is Pk above THRESHOLD/256 times the mean bin power S/1024. The default
-THRESHOLD of 0x0A00 asks for ten times the mean. Results leave the bank in
+THRESHOLD of 0x0A00 asks for ten times the mean. S includes the arrivals, so
+at the default THRESHOLD an arrival about 17 to 19 dB or more below the
+strongest of its root is not detected. Results leave the bank in
 window-close order, at most one a cycle, followed by a done word. The pass
 always takes the same number of cycles, whatever the settings.
 
@@ -390,6 +393,9 @@ Bins are 839/1024 sample apart, so a window boundary can split a peak's
 power between two bins. Opening each window half a sample early keeps a peak
 at delay 0 in its own window. At the other end a delay within half a sample
 of N_CS falls into the next window, as it does in any cyclic-shift detector.
+A strong arrival within 3 samples of N_CS can also be reported in the next
+window through its sidelobes. A larger THRESHOLD suppresses such reports, at
+the cost of weaker arrivals of the same root (Window walk).
 Window 0 needs no wrap-around. Bin 1,023 lies 0.82 sample below sample 839,
 outside the half sample before window 0.
 
@@ -431,7 +437,8 @@ residuals. At Doppler +0.5, bank 0 sees two images of about 0.41 of the full
 peak at 5 and 105, and bank +1 sees two at 5 and 744. With the restricted
 layout only the images at 5 fall in a window, so banks 0 and +1 both detect
 preamble 0 at delay 5 and the merge keeps one of them. On an exact tie it
-keeps d = 0. At this offset the metric is 0.41 of an integer-Doppler arrival,
+keeps d = 0. A strong arrival is also reported as preambles 8 and 11, from the
+smaller images at residuals -3 and +5. At this offset the metric is 0.41 of an integer-Doppler arrival,
 which the threshold must allow for.
 
 
@@ -445,7 +452,11 @@ preamble already in the table replaces the entry when its metric is larger, or
 equal with a smaller abs(d), and the entry keeps its slot. So the best
 hypothesis wins, then the smallest Doppler, then the lower bank. A new
 preamble takes the next free slot, and one that finds the table full is
-dropped and counted, as is any result above preamble 63. Once all four banks'
+dropped and counted, as is any result above preamble 63. The banks walk in
+step, so the results of one cycle belong to one window. The top reduces them
+to the best one by this rule before the table, which therefore takes every
+result at any legal layout, windows closing on consecutive bins included. A
+drop counts each bank result that it holds. Once all four banks'
 done words and results are in, the table is sent in slot order as detection
 reports and is empty again.
 
@@ -504,7 +515,8 @@ synchronizers.
        received or processed is abandoned and gives no further word.
      - The host half of the bridge and the held read data.
    * - ``host_rst_n``
-     - The host half of the bridge: request level, ``reg_ack`` and its state.
+     - The host half of the bridge: request level, ``reg_ack``, ``reg_rdata``
+       and its state.
      - All core state and traffic, the register contents, the held address,
        write flag and write data.
 
@@ -1526,8 +1538,7 @@ Pipeline
 A register-to-register path has 7.157 ns after the setup uncertainty, where
 release 1.3 had 8.083 ns, so each path loses 0.93 ns. The paths at risk are
 the shared complex multiplier, the butterfly's add, scale and saturate, the
-power sum, the CORDIC, the merge's corrected position p + d x u^-1 modulo
-839, the threshold test (noise sum times threshold), the register read
+power sum, the CORDIC, the threshold test (noise sum times threshold), the register read
 multiplexer and the egress. They get register stages where the grade's
 timing needs them, under these rules:
 
@@ -1645,7 +1656,7 @@ that the bridge's four-phase round allows for the access (Resets).
 
 The testbench's ``workload`` run at 7.407 ns gives the grade's cycle counts.
 The occasion figure is that of the longest of its three eight-root
-occasions, and a correlation takes 6,365 cycles at every step:
+occasions, and each further root adds two correlations of 6,364 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -1710,8 +1721,8 @@ Budgets of the grade
      - 8.0 ns on the resets, 6.0 ns on the crossings
      - 7.0 ns in the grade's limits
    * - cycles per correlation
-     - 6,364 planned, 6,365 (``workload`` run, b207eed)
-     - 6,365 (bench, run s17)
+     - 6,364
+     - 6,364
      - at most 6,400
    * - cycles per occasion, eight roots
      - about 103,300 planned, 102,963 (``workload`` run, b207eed), 762.6 us
