@@ -27,6 +27,30 @@ and the figures that it moved are given from s17 and o11. A few figures come
 from earlier runs, which are named. Figures that rest on the bank's abstract
 or timing model, or on a typical-only model, are marked as estimates.
 
+Release 1.3 takes no more changes, and two defects of its top stay open
+there. Both are mended in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Defect
+     - When it shows
+     - What the host can do
+   * - The merge loses bank results. It holds one result per bank and takes
+       one a cycle, so a bank's next result can overwrite one not yet taken,
+       and a preamble can be reported with a worse bank's result or not at
+       all.
+     - N_CS 1 to 3, where windows close on consecutive bins. From N_CS 4 on,
+       windows close at least four bins apart and nothing is lost.
+     - Program N_CS of 4 or more.
+   * - STATUS bit 0 (busy) reads 0 for one ``clk`` cycle as the final root's
+       pass starts, before any report of the occasion has been sent.
+     - A STATUS read whose core cycle falls on the final pass's first cycle,
+       about 1,100 cycles before the end-of-occasion word.
+     - Take the end-of-occasion word or the OCCASIONS count, not STATUS 0,
+       as the end of an occasion, for example before a core reset.
+
 
 Outline and pins
 ================

@@ -184,6 +184,12 @@ Release 1.3 is signed off (s17, repeated by s18). Its RTL freeze was commit
 c261bd8. Open there, and no sign-off targets: review item F2 (the strip's
 own clock spread, 0.229 ns at slow against 0.15 ns planned) and H4 (the
 bank's spares within 164 um against about 100 um).
+Release 1.3 takes no more changes, and two defects of its top stay open
+there, both mended in release 2.0: the merge loses bank results when
+windows close on consecutive bins (N_CS 1 to 3), and STATUS busy reads 0
+for one `clk` cycle as the final root's pass starts. The conditions and
+what the host can do are in the integration notes (Wallowa-PRACH
+integration notes, opening section).
 
 Release 1.3's changes after its freeze, which the grade's RTL carries too:
 
