@@ -792,10 +792,11 @@ def generate(target, verbose=True):
                 print("           %s" % note)
 
 
-def check(committed, skip=("survivors", "survivors.toml")):
+def check(committed, skip=("survivors", "survivors.toml", "defects")):
     """Regenerate into a temporary folder and compare with the committed files.
 
-    The survivor cases and their table in skip are written by gen_survivor_cases.py."""
+    The survivor cases and their table in skip are written by gen_survivor_cases.py,
+    the defect cases by gen_defect_cases.py."""
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch)
         generate(fresh, verbose=False)
