@@ -78,7 +78,7 @@ what = "unread_input"
 names = ["bc_ctrl[7]", "bc_ctrl[8]", "bc_ctrl[9]", "bc_ctrl[11]", "test_mode"]
 reason = "the root field of bc_ctrl is for the top's bookkeeping, since the top knows which root each pass belongs to; the last flag feeds only an RTL assertion; the bank has no reset synchronizer to bypass, so test_mode reaches nothing and stays a port only to keep the test interface of both levels alike"
 
-# cases written for four mutant survivors of the default draw (tests/cases/survivors.toml)
+# cases written for four mutant survivors of the default draw (tests/cases/survivors.toml), and for two top defects
 [[extra_bench]]
 top = "prach_top_tb"
 files = ["rtl/top/prach_top.sv", "rtl/top/prach_top_broadcast.sv", "rtl/top/prach_top_coefgen.sv", "rtl/top/prach_top_cordic.sv", "rtl/top/prach_top_egress.sv", "rtl/top/prach_top_host_bridge.sv", "rtl/top/prach_top_ingress.sv", "rtl/top/prach_top_merge.sv", "rtl/top/prach_top_regfile.sv", "rtl/top/prach_top_sequencer.sv", "rtl/top/prach_top_symbuf.sv", "tb/prach_top_tb.sv"]
@@ -86,4 +86,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=zones +case=tests/cases/survivors/zones_off",
             "+test=zones +case=tests/cases/survivors/profile_last_row",
             "+test=zones +case=tests/cases/survivors/weak_arrivals",
-            "+test=zones +case=tests/cases/survivors/quiet_occasion"]
+            "+test=zones +case=tests/cases/survivors/quiet_occasion",
+            # merge at N_CS 1 and STATUS busy across the start of the final pass (model/gen_defect_cases.py)
+            "+test=adjacent_windows +case=tests/cases/defects/adjacent_windows",
+            "+test=ncs1_windows +case=tests/cases/defects/ncs1_windows",
+            "+test=status_sweep +case=tests/cases/defects/status_sweep +watchdog_ns=20000000"]

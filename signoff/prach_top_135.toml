@@ -111,7 +111,7 @@ what = "constant_output"
 names = ["reg_rdata[29]", "reg_rdata[31]"]
 reason = "bits 29 and 31 read 0 from every register: ID (0x50524348) has them clear and no other field reaches them"
 
-# cases written for four mutant survivors of the default draw (tests/cases/survivors.toml)
+# cases written for four mutant survivors of the default draw (tests/cases/survivors.toml), and for two top defects
 [[extra_bench]]
 top = "prach_top_tb"
 files = ["tb/prach_top_tb.sv"]
@@ -119,4 +119,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=zones +case=tests/cases/survivors/zones_off",
             "+test=zones +case=tests/cases/survivors/profile_last_row",
             "+test=zones +case=tests/cases/survivors/weak_arrivals",
-            "+test=zones +case=tests/cases/survivors/quiet_occasion"]
+            "+test=zones +case=tests/cases/survivors/quiet_occasion",
+            # merge at N_CS 1 and STATUS busy across the start of the final pass (model/gen_defect_cases.py)
+            "+test=adjacent_windows +case=tests/cases/defects/adjacent_windows",
+            "+test=ncs1_windows +case=tests/cases/defects/ncs1_windows",
+            "+test=status_sweep +case=tests/cases/defects/status_sweep +watchdog_ns=20000000"]

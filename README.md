@@ -141,9 +141,9 @@ fast).
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs what it needs, then runs the
-reference model's self-test, checks that the committed bench cases equal the
-generator's output, runs the bench, coverage and mutants of the 135 MHz
-grade at both levels and the survivor cases against their mutants, takes the grade's bank through placement with the
+reference model's self-test, checks that the committed bench cases equal their
+generators' output, runs the bench, coverage and mutants of the 135 MHz
+grade at both levels (the survivor and defect cases among the benches) and the survivor cases against their mutants, takes the grade's bank through placement with the
 stage checks, holds the placed bank to its floorplan and scan targets, runs
 the early sign-off of the grade's placed bank and synthesized top, and runs
 the bench of release 1.3's frozen bank and of its patched top, with the
@@ -163,6 +163,7 @@ patched copy's model self-test.
 | `make bench-long` | the grade's top with the bench run too long for CI (the `counters` run), `signoff/prach_top_135_long.toml` into `build/bench_long_135/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/gen_survivor_cases.py` | regenerates the cases written for mutant survivors, `tests/cases/survivors/` |
+| `python3 model/gen_defect_cases.py` | regenerates the cases for the merge at N_CS 1 and for STATUS busy as the final pass starts, `tests/cases/defects/` |
 | `python3 scripts/survivor_tests.py` | each survivor case of `tests/cases/survivors.toml` on the RTL (must pass) and with its mutant (must fail) |
 
 Every stage saves a database in `build/LEVEL_135/` (release 1.3's in
