@@ -819,15 +819,25 @@ def check(committed, skip=("survivors", "survivors.toml", "defects")):
     return 1 if failures else 0
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def run(description, folder, cases=None, header=None):
+    """Command line of a case generator: writes its cases into folder, or checks them with --check."""
+    global CASES, HEADER
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--check", action="store_true", help="compare the committed cases with a fresh run")
-    parser.add_argument("--cases", type=Path, default=CASES_DIR, help="case folder (default tests/cases)")
+    parser.add_argument("--cases", type=Path, default=folder, help="case folder (default %s)"
+                        % folder.relative_to(CASES_DIR.parent.parent))
     args = parser.parse_args()
+    if cases is not None:
+        CASES = cases
+        HEADER = header
     if args.check:
         return check(args.cases)
     generate(args.cases)
     return 0
+
+
+def main():
+    return run(__doc__, CASES_DIR)
 
 
 if __name__ == "__main__":

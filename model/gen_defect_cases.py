@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Writes the bench cases for the merge at N_CS 1 and for STATUS in tests/cases/defects/NAME/ from the reference model."""
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -218,16 +217,7 @@ CASES.append(case_status_sweep)
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--check", action="store_true", help="compare the committed cases with a fresh run")
-    parser.add_argument("--cases", type=Path, default=DEFECTS_DIR, help="case folder (default tests/cases/defects)")
-    args = parser.parse_args()
-    gen_cases.CASES = CASES
-    gen_cases.HEADER = HEADER
-    if args.check:
-        return gen_cases.check(args.cases)
-    gen_cases.generate(args.cases)
-    return 0
+    return gen_cases.run(__doc__, DEFECTS_DIR, CASES, HEADER)
 
 
 if __name__ == "__main__":

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Writes the bench cases for mutant survivors in tests/cases/survivors/NAME/ from the reference model."""
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -178,17 +177,7 @@ CASES += [case_weak_arrivals, case_quiet_occasion]
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--check", action="store_true", help="compare the committed cases with a fresh run")
-    parser.add_argument("--cases", type=Path, default=SURVIVORS_DIR,
-                        help="case folder (default tests/cases/survivors)")
-    args = parser.parse_args()
-    gen_cases.CASES = CASES
-    gen_cases.HEADER = HEADER
-    if args.check:
-        return gen_cases.check(args.cases)
-    gen_cases.generate(args.cases)
-    return 0
+    return gen_cases.run(__doc__, SURVIVORS_DIR, CASES, HEADER)
 
 
 if __name__ == "__main__":
