@@ -473,7 +473,7 @@ top with no router violation and 0 DRC markers at sign-off. G3 is closed:
 the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
 their die-area goals.
 
-G2 is closed by the third attempt (below). In g3, and in g4, whose top is g3's layout byte for byte, the
+G2 was closed by the third attempt and is open again since run g9 (below). In g3, and in g4, whose top is g3's layout byte for byte, the
 bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
 0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
 2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
@@ -521,3 +521,11 @@ flops lead it by 0.173 ns against 0.2 ns, and the nearest report flop,
 0.670 ns. The output-flop rule is met by 6 ps, so a reroute near the east
 pins can break it; the clock metrics script reads it on every sign-off run
 (runs/grade_passes.rst, Review item G2: the third attempt).
+
+Run g9, the layout of the mended merge (commit 5385afd), keeps the third
+attempt's flow and misses two of G2's figures again at slow: the report
+flops lead the top's mean (2.368 ns) by 0.222 ns, and the flat skew is
+0.838 ns, with the merge's gated slot registers latest at 2.948 ns. Flat
+setup misses by 0.151 ns on ``rpt_ready`` into the report flops. G2 is open
+again until an ECO on g9's routed top meets them (runs/grade_passes.rst,
+The merge and STATUS mends).

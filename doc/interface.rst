@@ -715,7 +715,7 @@ integrator sees are listed below.
        ``host_clk`` periods (200 ns)
    * - eight-root occasion
      - 102,957 cycles, 858 us
-     - 102,963 cycles, 762.6 us
+     - 102,961 cycles, 762.6 us
    * - hand-off views
      - ``build/handoff``
      - ``build/handoff_135``
@@ -752,9 +752,10 @@ half's synchronizer can raise ``reg_ack`` (Register port). The testbench's
 at 7.407 ns.
 
 The occasion figures come from the testbench's ``workload`` run, release
-1.3's in run s17 and the grade's at 7.407 ns on its merged RTL. The grade
-takes six cycles more: one for the report stage, one for the bank's last
-pass and four for the first root's reference setup. On the faster clock the
+1.3's in run s17 and the grade's at 7.407 ns in run g9. The grade takes four
+cycles more: one for the report stage, one for the bank's last pass and
+four for the first root's reference setup, less two that the merge saves by
+reducing each cycle's results before its table. On the faster clock the
 reports of an occasion are out about 95 us sooner, and an occasion still
 arrives at most once a millisecond.
 

@@ -1675,11 +1675,15 @@ occasions, and each further root adds two correlations of 6,364 cycles:
      - 102,962
    * - both merged (b207eed)
      - 102,963
+   * - with the merge's reduction of each cycle's results (5385afd)
+     - 102,961
 
 The six cycles over release 1.3 are the final pass's one, the report
-stage's one and the first root setup's four. The merged RTL's occasion of
-102,963 cycles takes 762.6 us at 7.407 ns and stays well under the limit of
-110,000 cycles.
+stage's one and the first root setup's four. The merge's reduction then
+takes two cycles off the longest occasion, whose last results no longer
+wait for the merge to take them one bank at a time. The occasion of 102,961
+cycles takes 762.6 us at 7.407 ns and stays well under the limit of 110,000
+cycles.
 
 Budgets of the grade
 --------------------
@@ -1725,7 +1729,7 @@ Budgets of the grade
      - 6,364
      - at most 6,400
    * - cycles per occasion, eight roots
-     - about 103,300 planned, 102,963 (``workload`` run, b207eed), 762.6 us
+     - about 103,300 planned, 102,961 (``workload`` run, g9), 762.6 us
      - 102,957 (bench, run s17), 858 us
      - under 110,000
    * - broadcast latency
@@ -1738,11 +1742,11 @@ Budgets of the grade
      - 1 cycle
    * - report flops' insertion, slow
      - at most about 2.36 ns, and at most 0.2 ns before the top's mean;
-       2.228 to 2.278 ns, 0.173 ns before it (run g7)
+       2.147 to 2.188 ns, 0.222 ns before it (run g9, a miss)
      - at most 3.2 ns, 2.711 ns (run o11)
      - own rule, skew and sign-off's window
    * - top's mean clock arrival, slow
-     - at most about 2.55 ns; 2.402 ns (run g7)
+     - at most about 2.55 ns; 2.368 ns (run g9)
      - 2.581 ns (run s15)
      - set by the skew budget
    * - SRAM macros
@@ -1771,8 +1775,8 @@ pads them to start 0.17 ns before the strip's mean, for their lead. Each
 report flop is an ``sdfrbpq_2`` driving its pin through a ``buf_8``, and
 the multiplexer that holds its word, with the select logic that serves
 only the report flops, stands beside it, so that ``rpt_ready``'s paths to
-the flops stay at the east edge. Run g7 measured t_out at up to 0.675 ns,
-which puts the limit at 2.282 ns, 0.032 ns over the cap.
+the flops stay at the east edge. Run g9 measured t_out at up to 0.705 ns,
+which puts the limit at 2.252 ns, 0.002 ns over the cap.
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about

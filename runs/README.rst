@@ -771,13 +771,24 @@ A dash means the stage did not produce the figure.
    * - g8
      - 7f06f11 on a copy of g7's build (survivor cases in both sign-off benches)
      - both (grade)
-     - make signoff: only the six extractions redone, same parasitics; SIGNOFF PASS and --release PASS at both levels; own scripts all pass; mutants 28/30 and 18/20 (bank), 27/30 and 19/20 (top); the signed-off record
+     - make signoff: only the six extractions redone, same parasitics; SIGNOFF PASS and --release PASS at both levels; own scripts all pass; mutants 28/30 and 18/20 (bank), 27/30 and 19/20 (top); the signed-off record of the merge before its mend
      - +0.223 / +0.170
      - 0 / 0
      - +0.031 / +0.039
      - 0
      - 0 / 0
      - 426,101 / 624,215
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g9, o17
+     - f6ff116, the bank's stages built at 7e57b53 with the same inputs
+     - both (grade)
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at the bank; the bank's figures equal g7's; own scripts miss flat setup (-0.151 ns on rpt_ready), flat skew (0.838 ns) and the report lead (0.222 ns) at slow; the top's detailed route took 39 iterations; the signed-off record of the mended merge
+     - +0.223 / +0.063
+     - 0 / 0
+     - +0.031 / +0.031
+     - 0
+     - 0 / 0
+     - 426,101 / 632,836
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)

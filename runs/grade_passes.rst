@@ -558,8 +558,8 @@ spare check (92 and 94 um). At fast the report flops lead the mean by
 * The bank's clock slew at typical, 147 ps, is 3 ps under its limit (g4:
   128 ps), from g6's bank tree, which g7 keeps.
 
-Run g7's layout is the grade's signed-off layout, signed off again as g8
-below, and ``tb/pending`` has no row. This was the third attempt at G2's
+Run g7's layout was the grade's signed-off layout, signed off again as g8
+below, until run g9 laid out the mended merge. This was the third attempt at G2's
 targets, and all three are met.
 
 Run g8 (7f06f11)
@@ -592,6 +592,152 @@ change. On a copy of g8's bank with its extractions, ECO rounds, views and
 latency sheet removed, the new rules rebuilt them in 8 minutes, equal to
 g7's byte for byte, and a second ``make`` redid nothing.
 
+The merge and STATUS mends (run g9)
+-----------------------------------
+
+Two faults of ``prach_top`` were mended at 5385afd.
+
+* With N_CS 1 to 3 windows close on consecutive bins, so all four banks
+  present results in consecutive cycles. The merge held one queued result
+  per bank and took one a cycle, and a bank's next result overwrote one
+  not yet taken (its assertion ``no_queue_overrun`` fired). The banks walk
+  in step, so the results of one cycle belong to one window. They are now
+  registered and reduced to the best one by the merge rule in bank order,
+  and the table takes one reduced result a cycle at any layout. A drop
+  counts every bank result that it holds. ``same_window`` and ``one_best``
+  check the reduction.
+* STATUS busy was ``sequencer_busy || !merge_idle``, which read 0 in the
+  cycle of the final root's pass pulse: the sequencer goes idle on that
+  edge and the merge leaves idle one edge later. The pass pulse now counts
+  as busy.
+
+Three cases in ``tests/cases/defects`` (``model/gen_defect_cases.py``) run
+in both levels' sign-off benches. Each failed on the RTL before the mend
+(7e57b53) and passes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - before the mend
+   * - ``adjacent_windows``
+     - N_CS 1, Z 2, G 1, d_start 838, THRESHOLD 0, four random occasions
+       whose winners cover every bank
+     - ``no_queue_overrun`` fired; with the assertion taken out, word 1 came
+       from bank 0 (d -2) where the model gives bank 3 (d +1)
+   * - ``ncs1_windows``
+     - N_CS 1, Z 64: two random occasions at THRESHOLD 0 (252 results in 77
+       cycles, 192 drops each) and two with 20 arrivals, DROPPED read at the
+       end (398)
+     - ``no_queue_overrun`` fired; without it, word 3 had d -2 for -1
+   * - ``status_sweep``
+     - 120 all-zero one-root occasions, one STATUS read each, stepped a
+       cycle at a time over 30 cycles across the final pass's start at four
+       ``host_clk`` phases
+     - three reads, exactly those on the pass cycle, returned 0
+
+Run g9 is ``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=5`` at f6ff116 with ``HOME`` set to an empty folder, in a
+build folder that started empty. The bank's stages had been built there
+from 7e57b53 by ``make -j3 NUM_CORES=8 ECO_CORES=8
+build/prach_bank_135/eco/final.gds views-bank latency-bank``, and since
+their inputs are the same at f6ff116, the sign-off command found them
+current and rebuilt only the top. The run took about three hours, 2 h 12
+min of it in the top's detailed route (39 iterations from 10,988
+violations, mostly Metal4 and Metal5 shorts, to 0, then a second pass
+after the antenna repair).
+
+Bank: SIGNOFF PASS, 29 checks, and ``--release`` PASS, 30 checks. Every
+figure equals g7's (setup +0.223 ns, hold +0.031 ns, 426,101 um2 of cells,
+29.3 mW, clock slew 146.65 ps at typical). Mutants caught 28 of 30 and 18
+of 20. The size check, with the ceilings now locked, reads 20,495 cells
+(buffers and ties aside) against 51,000, and the top's 19,097 against
+39,000 (``signoff run signoff/prach_top_135.toml --only lock,size``).
+
+Top: SIGNOFF PASS, 30 checks, ``levels`` among them; setup +0.063 ns,
+hold +0.031 ns, 632,836 um2 of cells, 163.2 mW in the workload window
+(118.5 mW in the RAMs, 23.6 mW in the clock), IR drop 0.124%, clock slew
+90 ps at typical, DRC 0 markers and LVS pass. Mutants caught 27 of 30 and
+19 of 20, with g8's survivors. The routed top read +0.121 ns of setup and
+-0.156 ns of hold on sign-off's extraction before its ECO rounds, +0.095
+and +0.029 ns after the first::
+
+   SIGNOFF PASS prach_bank_135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_135: 30 passed; not applicable: frozen, rebuilt, faults, record
+   $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
+   SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's ``--release`` run (``signoff run -j 8 --release
+signoff/prach_top_135.toml --out build/release_top_135``) was started on
+g9's build after its sign-off and had not ended when this record was
+written.
+
+Own scripts (o17), from the same ``make signoff``, which therefore ended
+with an error. Three items miss, all at slow::
+
+   MISS flat_timing func/slow: setup: worst slack -0.151 ns, total -2.140 ns
+   MISS clock_metrics func/slow: skew clk: 0.838 ns (arrivals 2.110 to 2.948 ns), limit 0.8 ns
+   MISS clock_metrics func/slow: report lead: top mean 2.368 ns over 4977 sinks, report flops 2.147 to 2.188 ns, lead 0.222 ns, limit 0.2 ns
+   ok   clock_metrics func/slow: output flops: nearest to its limit rpt_data[17]: insertion 2.184 ns, t_out 0.705 ns, limit 2.252 ns
+   ok   clock_metrics func/slow: top mean: 2.368 ns, cap 2.55 ns
+
+The rest passes: flat hold (+0.051 ns slow, +0.018 ns fast), flat timing in
+shift, flat skew at fast (0.393 ns), scan shift through the 21 chains
+(14,680 flops), the four-state reset, utilization (55.69%), the hold share
+(2.35%), the bank budgets in all four copies, the latency sheet (each copy
+within 63 ps of L_B) and the spare check (92 and 94 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at slow
+     - g7
+     - g9
+   * - flat setup
+     - +0.030 ns
+     - -0.151 ns
+   * - flat skew
+     - 0.670 ns (2.149 to 2.819)
+     - 0.838 ns (2.110 to 2.948)
+   * - top mean
+     - 2.402 ns
+     - 2.368 ns
+   * - report flops
+     - 2.228 to 2.278 ns, lead 0.173 ns
+     - 2.147 to 2.188 ns, lead 0.222 ns
+   * - output-flop rule, nearest
+     - ``rpt_data[38]`` 2.276 against 2.282 ns
+     - ``rpt_data[17]`` 2.184 against 2.252 ns
+
+* Flat setup: every failing path is ``rpt_ready`` into the report flops.
+  The select net now takes 2.08 ns from the pin to a flop's D through
+  eight cells (``buf_8``, two ``nor2``, two ``buf_8``, ``buf_16``,
+  ``buf_2``, ``buf_4`` and the ``mux2_1``), where g7's had two ``buf_2``
+  fanout buffers. The top's sign-off times the same
+  paths with positive slack, because it counts the input budget from the
+  top's own mean, 0.214 ns later than flat timing's mean of every
+  register, so the ECO rounds saw nothing to repair there.
+* Skew and lead: the latest sinks are the merge's slot registers behind
+  their clock gates (880 sinks above 2.85 ns, the latest 2.948 ns), and
+  the earliest four are three CORDIC stage registers and
+  ``u_ingress.rx_ready`` at 2.110 ns. Without those four the spread would
+  still be 0.803 ns. The report flops ended 0.05 ns earlier than the
+  trim's lower bound of 0.17 ns before the mean, since the mean is read
+  after the last reroute.
+
+So the mended RTL is signed off by the sign-off command at both levels,
+and its layout misses three of the project's own targets, which stand in
+``tb/pending``. They call for an ECO on g9's routed top (a sized fanout tree
+for the ``rpt_ready`` select, and the slot gates' leaves pulled in or the
+earliest sinks padded), which has not been run.
+
+``make handoff HANDOFF_CORES=3`` on g9's build rebuilt nothing of the
+layout and wrote and checked every view. The top's timing model gains
+nothing against flat timing on any port at either corner (every gain
+between -0.002 and -0.000 ns), and its clock insertion is within 2 ps of
+flat timing's.
+
 What is left
 ------------
 
@@ -602,5 +748,8 @@ What is left
 * Flat timing counts the port budgets from the mean of every register of
   both levels, the top's own sign-off from the mean of the top's
   registers; in g6 the two read the same report paths 0.115 ns apart.
-* Two margins are thin in g7: the output-flop rule (6 ps) and the bank's
-  clock slew at typical (3 ps).
+* Run g9 misses three own targets at slow, which stand in ``tb/pending``:
+  flat setup (-0.151 ns), the flat skew (0.838 ns) and the report lead
+  (0.222 ns). They need an ECO on g9's routed top.
+* The bank's clock slew at typical is 3 ps under its limit (g7's bank,
+  which g9 keeps).

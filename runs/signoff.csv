@@ -16,7 +16,7 @@ prach_bank,synth_cells,20567
 prach_bank,timed_endpoints,8564
 prach_bank,wire_length_um,1.08785e+06
 prach_bank_135,bench_correlation_cycles,6365
-prach_bank_135,bench_occasion_cycles,102963
+prach_bank_135,bench_occasion_cycles,102961
 prach_bank_135,bench_sustained_from_ns,15079
 prach_bank_135,bench_sustained_to_ns,1.793e+06
 prach_bank_135,cell_area_um2,426101
@@ -49,22 +49,22 @@ prach_top,synth_cells,17541
 prach_top,timed_endpoints,24682
 prach_top,wire_length_um,2.30638e+06
 prach_top_135,bench_correlation_cycles,6365
-prach_top_135,bench_occasion_cycles,102963
+prach_top_135,bench_occasion_cycles,102961
 prach_top_135,bench_sustained_from_ns,15079
 prach_top_135,bench_sustained_to_ns,1.793e+06
-prach_top_135,cell_area_um2,624215
+prach_top_135,cell_area_um2,632836
 prach_top_135,core_area_um2,1.13279e+07
 prach_top_135,die_area_um2,1.13279e+07
-prach_top_135,excepted_endpoints,292
+prach_top_135,excepted_endpoints,296
 prach_top_135,exceptions,16
-prach_top_135,hold_slack_ns,0.038651
+prach_top_135,hold_slack_ns,0.031087
 prach_top_135,max_delays_ns,13
 prach_top_135,period_ns,7.407
-prach_top_135,power_mw,162.445
-prach_top_135,setup_slack_ns,0.170054
-prach_top_135,synth_cells,19496
-prach_top_135,timed_endpoints,27402
-prach_top_135,wire_length_um,2.68238e+06
+prach_top_135,power_mw,163.225
+prach_top_135,setup_slack_ns,0.062642
+prach_top_135,synth_cells,20423
+prach_top_135,timed_endpoints,27428
+prach_top_135,wire_length_um,2.74002e+06
 prach_top_eco,bench_correlation_cycles,6365
 prach_top_eco,bench_occasion_cycles,102957
 prach_top_eco,bench_sustained_from_ns,16955.5

@@ -16,12 +16,12 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS (run g7, signed off again as run g8 with the survivor cases in sign-off's benches), with review item G2's clock targets met | main (g7: f9e3688, g8: 7f06f11) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS at the bank (run g9, with the merge and STATUS mends); the own scripts miss flat setup, flat skew and the report lead at slow | main (g9: f6ff116) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
-![floorplan of the grade's routed top, run g7](runs/images/grade_top_routed.png)
+![floorplan of the grade's routed top, run g9](runs/images/grade_top_routed.png)
 
-The grade's top of run g7, drawn from its final database by `make images`:
+The grade's top of run g9, drawn from its final database by `make images`:
 the four banks in the corners, the strip between them with the eight
 symbol-buffer RAMs stacked four high at each end, every pin edge facing a
 band of rows, and the channel between the two lower banks, whose foot holds
@@ -32,55 +32,53 @@ flops, with the multiplexers that hold their words, stand beside their
 east pins (the egress unit, at the strip's east end). Release 1.3's
 routed top, drawn from run s17, is `runs/images/top_routed.png`.
 
-![floorplan of the grade's routed bank, run g7](runs/images/grade_bank_routed.png)
+![floorplan of the grade's routed bank, run g9](runs/images/grade_bank_routed.png)
 
-The grade's bank of run g7. Its eight RAMs stand in four rows of two, every
-pin edge facing a logic band: band N between the FFT RAMs and band S
-between the profile RAMs, joined by the free column in the east. The FFT
-engine fills the east half of band N and the column's upper part, the
-power unit the west halves of both bands, the peak detector the middle of
-band S and the column's foot, and the input and alignment unit the column
-beside the pin corner (south-east). The spare clusters keep every cell
-within 100 um of one.
+The grade's bank of run g9, equal in every figure to run g7's. Its eight
+RAMs stand in four rows of two, every pin edge facing a logic band: band N
+between the FFT RAMs and band S between the profile RAMs, joined by the
+free column in the east. The FFT engine fills the east half of band N and
+the column's upper part, the power unit the west halves of both bands, the
+peak detector the middle of band S and the column's foot, and the input and
+alignment unit the column beside the pin corner (south-east). The spare
+clusters keep every cell within 100 um of one.
 
 ## Release 2.0, the 135 MHz grade
 
 The grade is bound by its RAMs no longer: the 256-word macros' slow
 clock-to-output (5.57 ns two-port, 5.46 ns single-port) leaves the read path
 about 6.45 of the 7.16 ns after uncertainty. An eight-root occasion takes
-102,963 cycles, 762.6 us against release 1.3's 858 us. Read data go from
+102,961 cycles, 762.6 us against release 1.3's 858 us. Read data go from
 each macro straight into its own capture register, and the choice between
 macros is a multiplexer after it. The pipeline changes of the bank and the
 top, each with the drain or slack that absorbs it, are in the
 specification (Release 2.0, Pipeline). Its RTL was frozen at commit
 445e216.
 
-Run g7 is `make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
-SIGNOFF_CORES=5` on a clean clone of f9e3688 with an empty build folder
-and `HOME` set to an empty folder.
+The merge reduces the results of each cycle to the best one before its
+table, so it takes every bank result at any legal layout, N_CS 1 included,
+and STATUS busy holds through the start of the final pass (commit
+5385afd). Run g9 laid out that RTL: `make -j3 signoff SIGNOFF_ARGS=--record
+NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5` at f6ff116 with `HOME` set to an
+empty folder, in a build folder that held only the bank's stages, built
+from the same bank inputs.
 
-* `prach_bank_135`: SIGNOFF PASS, 29 checks. Setup +0.223 ns at slow, hold
-  +0.031 ns at fast, DRC 0 markers, LVS, the register check and gatesim
-  pass. Its layout equals run g6's byte for byte.
+* `prach_bank_135`: SIGNOFF PASS, 29 checks, and `--release` PASS. Setup
+  +0.223 ns at slow, hold +0.031 ns at fast, DRC 0 markers, LVS, the
+  register check and gatesim pass. Every figure equals run g7's.
 * `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them. Setup
-  +0.170 ns, hold +0.039 ns, DRC 0 markers and LVS pass.
-* `signoff run --release` passes at both levels on g7's build.
-* Own scripts (o16): every one passes, review item G2's three clock
-  targets among them: the top's mean arrival 2.402 ns against its cap of
-  2.55 ns, the report flops' lead 0.173 ns against 0.2 ns, and the
-  output-flop rule (nearest, `rpt_data[38]`: 2.276 ns of insertion against
-  2.282 ns, t_out 0.675 ns). Flat timing passes in both modes and corners.
+  +0.063 ns, hold +0.031 ns, DRC 0 markers and LVS pass.
+* Own scripts (o17): three items miss at slow. Flat setup is -0.151 ns on
+  `rpt_ready` into the report flops, the flat skew is 0.838 ns against
+  0.8 ns, and the report flops lead the top's mean by 0.222 ns against
+  0.2 ns (review item G2). The top's mean (2.368 ns against 2.55 ns), the
+  output-flop rule and every other item pass. The misses stand in
+  `tb/pending` and need an ECO on g9's routed top, which has not been run
+  ([runs/grade_passes.rst](runs/grade_passes.rst), The merge and STATUS
+  mends).
 
-Run g8 is the same command on a copy of g7's build at 7f06f11, which adds
-the cases written for mutant survivors to both levels' sign-off benches and
-keeps each extraction's parasitics hash for the stages after it. The flow
-redid only the six extractions, which gave the same parasitics, so g8 signs
-off g7's layout: SIGNOFF PASS and `--release` PASS at both levels, every
-own script passing, and every figure equal to g7's but the mutants.
-
-So both grade levels are signed off with every own script passing, and
-`tb/pending`, the project's one list of open items, has no row
-([runs/grade_passes.rst](runs/grade_passes.rst)).
+The earlier layout, run g7 (f9e3688), met every own target, and run g8
+signed it off again, but it holds the merge before its mend.
 
 ## Release 1.3, the 120 MHz product
 
@@ -101,37 +99,43 @@ release 1.3's figures below stand as recorded by s17
 
 ## Targets and results
 
-The grade's figures come from run g7 and its own scripts (o16), release
+The grade's figures come from run g9 and its own scripts (o17), release
 1.3's from run s17 and its own scripts (o11), which s18 repeated.
 
 | target | required | release 2.0 (grade) | run | release 1.3 | run |
 |---|---|---|---|---|---|
 | clock | 135 MHz grade, 120 MHz release 1.3 | 7.407 ns | - | 8.333 ns | - |
-| cycles per antenna-root correlation | at most 6,400 | 6,365 | g7 bench | 6,365 | s17 bench |
-| cycles per occasion | under 110,000 (grade: at most 109,999) | 102,963 (762.6 us) | g7 bench | 102,957 (858 us) | s17 bench |
-| synthesized cells, bank / top | at most 1.5 x 34,000 / 26,000 (51,000 / 39,000) | 21,607 / 19,496 | g7 | 20,567 / 17,598 | s15, s17 |
-| bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g7 | +0.141 / +0.041 ns | s15 |
-| top setup and hold, sign-off | met | +0.170 / +0.039 ns | g7 | +0.159 / +0.039 ns | s17 |
-| flat timing, both modes and corners | met | setup +0.030 ns, hold +0.030 ns | o16 | +0.141 / +0.041 ns | o11 |
-| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g7 | the same | s17 |
-| static IR drop | 1.5% per level | bank 0.164%, top 0.158% | g7 | bank 0.089%, top 0.208% | s17 |
-| power, sustained workload, typical | reported | top 162.4 mW (118.5 in RAMs, 22.9 in the clock), bank 29.3 mW | g7 | 156.0 mW, bank 29.7 mW | s17 |
-| flat insertion | at most 5.1 ns | 2.819 ns slow, 1.381 ns fast | o16 | 2.819 / 1.239 ns | o11 |
-| flat skew | at most 0.8 ns | 0.670 ns slow, 0.342 ns fast | o16 | 0.356 / 0.159 ns | o11 |
-| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.402 ns, met (third attempt; g4: 3.021 ns, o14) | o16 | - | - |
-| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.173 ns slow, 0.049 ns fast, met | o16 | - | - |
-| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[38]`: 2.276 ns against 2.282 ns (t_out 0.675 ns), met by 6 ps | o16 | 2.711 ns against 3.2 ns | o11 |
-| bank copies against the latency sheet's L_B | within 150 ps | +34 to +41 ps slow (L_B 1.790 ns) | o16 | +22 to +25 ps (L_B 1.479 ns) | o11 |
-| bank port budgets, four placed copies | within each budget | all met | o16 | all met | o11 |
-| hold buffers, flat | under 10% of cell area | 2.35% | o16 | 1.99% | o11 |
-| bank utilization, routed | 56%, within half a point | 55.69% | o16 | 56.42% | o11 |
-| clock slew, typical | at most 150 ps | 147 ps bank, 71 ps top | g7 | 83 / 102 ps | s17 |
-| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o16 | bank 164 um, top 114 um | o11 |
-| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g7 | 1,702,771 and 8,537,249 um2 | s17 |
-| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g7 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
-| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,241, 14,675 flops shifted | o16 | 21, longest 1,149, 12,443 flops | o11 |
-| four-state reset | no control output unknown | pass | o16 | pass | o11 |
-| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% (locked cases alone: 90% and 85% / 86.7% and 90%) | g8 | 96.7% and 90% (top) | s17 |
+| cycles per antenna-root correlation | at most 6,400 | 6,364 | g9 bench | 6,364 | s17 bench |
+| cycles per occasion | under 110,000 (grade: at most 109,999) | 102,961 (762.6 us) | g9 bench | 102,957 (858 us) | s17 bench |
+| synthesized cells, bank / top | at most 1.5 x 34,000 / 26,000 (51,000 / 39,000) | 21,607 / 20,423 | g9 | 20,567 / 17,598 | s15, s17 |
+| bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g9 | +0.141 / +0.041 ns | s15 |
+| top setup and hold, sign-off | met | +0.063 / +0.031 ns | g9 | +0.159 / +0.039 ns | s17 |
+| flat timing, both modes and corners | met | setup -0.151 ns at slow, missed; hold +0.011 ns | o17 | +0.141 / +0.041 ns | o11 |
+| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g9 | the same | s17 |
+| static IR drop | 1.5% per level | bank 0.164%, top 0.124% | g9 | bank 0.089%, top 0.208% | s17 |
+| power, sustained workload, typical | reported | top 163.2 mW (118.5 in RAMs, 23.6 in the clock), bank 29.3 mW | g9 | 156.0 mW, bank 29.7 mW | s17 |
+| flat insertion | at most 5.1 ns | 2.948 ns slow, 1.394 ns fast | o17 | 2.819 / 1.239 ns | o11 |
+| flat skew | at most 0.8 ns | 0.838 ns slow, missed; 0.393 ns fast | o17 | 0.356 / 0.159 ns | o11 |
+| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.368 ns, met | o17 | - | - |
+| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.222 ns slow, missed; 0.062 ns fast | o17 | - | - |
+| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[17]`: 2.184 ns against 2.252 ns (t_out 0.705 ns), met | o17 | 2.711 ns against 3.2 ns | o11 |
+| bank copies against the latency sheet's L_B | within 150 ps | +42 to +63 ps slow (L_B 1.790 ns) | o17 | +22 to +25 ps (L_B 1.479 ns) | o11 |
+| bank port budgets, four placed copies | within each budget | all met | o17 | all met | o11 |
+| hold buffers, flat | under 10% of cell area | 2.35% | o17 | 1.99% | o11 |
+| bank utilization, routed | 56%, within half a point | 55.69% | o17 | 56.42% | o11 |
+| clock slew, typical | at most 150 ps | 147 ps bank, 90 ps top | g9 | 83 / 102 ps | s17 |
+| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o17 | bank 164 um, top 114 um | o11 |
+| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g9 | 1,702,771 and 8,537,249 um2 | s17 |
+| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g9 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
+| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,243, 14,680 flops shifted | o17 | 21, longest 1,149, 12,443 flops | o11 |
+| four-state reset | no control output unknown | pass | o17 | pass | o11 |
+| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% | g9 | 96.7% and 90% (top) | s17 |
+
+A correlation's 6,364 cycles count its load, load drain and ten stages
+(specification, Correlation schedule). The bench measures them as the
+eight-root occasion's cycles less the one-root occasion's over the 14
+correlations between them, (102,961 - 13,861) / 14 = 6,364.3 in g9, and
+prints that quotient rounded up as its `correlation_cycles` figure (6,365).
 
 Run names refer to [runs/](runs/README.rst), where each row names its
 commit. The flat figures come from the project's own scripts on sign-off's
@@ -206,9 +210,12 @@ added to its limits then. One RTL change came with the freeze, from run g1:
 the peak detector keeps its window kind as one flag, because synthesis
 dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
-Both grade levels are signed off (runs g7 and g8, SIGNOFF PASS and
-`--release` PASS), and every own script passes. `tb/pending`, the project's one list of
-open items, has no row.
+One more came after it, at 5385afd: the merge's reduction of each cycle's
+results and STATUS busy through the final pass's start (Release 2.0
+above). Both grade levels of that RTL pass sign-off (run g9, SIGNOFF PASS,
+and `--release` PASS at the bank). `tb/pending`, the project's one list of open items,
+holds the three own-script misses of g9, under `flat_timing` and
+`clock_metrics`.
 
 Review item G2, the clock targets of the grade (specification, Output
 flops of the grade), took three attempts. The first, run g3, whose top g4
@@ -222,14 +229,17 @@ multiplexer with it, gives the flops and their pin buffers more drive and
 feeds late clock gates from a shared spine buffer: all three targets and
 flat timing are met. The output-flop rule is met by 6 ps at its nearest
 flop, and the bank's clock slew at typical is 147 ps against 150 ps; both
-are thin. The measurements and probes are in
+are thin. Run g9, the layout of the mended merge on the third attempt's
+flow, misses the report lead (0.222 ns) and the flat skew (0.838 ns) again,
+so G2 is open until an ECO on g9's top. The measurements and probes are in
 [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
-the second attempt; the third attempt).
+the second attempt; the third attempt; the merge and STATUS mends).
 
-CI runs the grade's bench, coverage and mutants at both levels. In run g8
-sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and 27 of 30
-and 19 of 20 at the top; with the locked cases alone, as in g7, they
-caught 27 and 17, and 26 and 18. Of g7's twelve survivors, four are caught
+CI runs the grade's bench, coverage and mutants at both levels. In run g9,
+as in g8, sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and
+27 of 30 and 19 of 20 at the top, with the same survivors; with the locked
+cases alone, as in g7, they caught 27 and 17, and 26 and 18. Of g7's twelve
+survivors, four are caught
 by cases written for them (bank survivors 21 and 92, top survivors 2 and
 91), which CI also runs against each mutant with
 `scripts/survivor_tests.py`. Seven were found out of reach of any input
@@ -249,8 +259,8 @@ tree and out of scan.
 
 | level | clusters | cells | area | placed in | farthest cell from a cluster |
 |---|---|---|---|---|---|
-| grade's `prach_bank` (g7) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
-| grade's `prach_top` (g7) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
+| grade's `prach_bank` (g9) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
+| grade's `prach_top` (g9) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
 | release 1.3's `prach_bank` | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
 | release 1.3's `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
 
@@ -277,13 +287,13 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on). It was run on g7's signed-off
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g9's
 databases: every view was written and checked, and the top's timing model
-gains nothing against flat timing on any port at either corner (at most
--0.000 ns), with its clock insertion within 5 ps of flat timing's. The
-comparison against release 1.2's views (the top's timing arcs moved by at
-most 13 ps, and no port, pin or view was added) was made on g4's views and
-not repeated on g7's. The integration notes are in
+gains nothing against flat timing on any port at either corner (every gain
+between -0.002 and -0.000 ns), with its clock insertion within 2 ps of flat
+timing's. The comparison against release 1.2's views (the top's timing arcs
+moved by at most 13 ps, and no port, pin or view was added) was made on
+g4's views and not repeated since. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
 top's timing model against flat timing in
 [runs/handoff_views.rst](runs/handoff_views.rst).
