@@ -782,7 +782,7 @@ A dash means the stage did not produce the figure.
    * - g9, o17
      - f6ff116, the bank's stages built at 7e57b53 with the same inputs
      - both (grade)
-     - make signoff: SIGNOFF PASS at both levels and --release PASS at the bank; the bank's figures equal g7's; own scripts miss flat setup (-0.151 ns on rpt_ready), flat skew (0.838 ns) and the report lead (0.222 ns) at slow; the top's detailed route took 39 iterations; the signed-off record of the mended merge
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at both levels; the bank's figures equal g7's; own scripts miss flat setup (-0.151 ns on rpt_ready), flat skew (0.838 ns) and the report lead (0.222 ns) at slow; the top's detailed route took 39 iterations; the signed-off record of the mended merge
      - +0.223 / +0.063
      - 0 / 0
      - +0.031 / +0.031

@@ -667,11 +667,8 @@ and +0.029 ns after the first::
    SIGNOFF PASS prach_top_135: 30 passed; not applicable: frozen, rebuilt, faults, record
    $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
    SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The top's ``--release`` run (``signoff run -j 8 --release
-signoff/prach_top_135.toml --out build/release_top_135``) was started on
-g9's build after its sign-off and had not ended when this record was
-written.
+   $ signoff run -j 8 --release signoff/prach_top_135.toml --out build/release_top_135
+   SIGNOFF PASS prach_top_135: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own scripts (o17), from the same ``make signoff``, which therefore ended
 with an error. Three items miss, all at slow::

@@ -16,7 +16,7 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS at the bank (run g9, with the merge and STATUS mends); the own scripts miss flat setup, flat skew and the report lead at slow | main (g9: f6ff116) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels (run g9, with the merge and STATUS mends); the own scripts miss flat setup, flat skew and the report lead at slow | main (g9: f6ff116) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
 ![floorplan of the grade's routed top, run g9](runs/images/grade_top_routed.png)
@@ -66,8 +66,9 @@ from the same bank inputs.
 * `prach_bank_135`: SIGNOFF PASS, 29 checks, and `--release` PASS. Setup
   +0.223 ns at slow, hold +0.031 ns at fast, DRC 0 markers, LVS, the
   register check and gatesim pass. Every figure equals run g7's.
-* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them. Setup
-  +0.063 ns, hold +0.031 ns, DRC 0 markers and LVS pass.
+* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them, and
+  `--release` PASS. Setup +0.063 ns, hold +0.031 ns, DRC 0 markers and LVS
+  pass.
 * Own scripts (o17): three items miss at slow. Flat setup is -0.151 ns on
   `rpt_ready` into the report flops, the flat skew is 0.838 ns against
   0.8 ns, and the report flops lead the top's mean by 0.222 ns against
@@ -212,8 +213,8 @@ dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
 One more came after it, at 5385afd: the merge's reduction of each cycle's
 results and STATUS busy through the final pass's start (Release 2.0
-above). Both grade levels of that RTL pass sign-off (run g9, SIGNOFF PASS,
-and `--release` PASS at the bank). `tb/pending`, the project's one list of open items,
+above). Both grade levels of that RTL are signed off (run g9, SIGNOFF PASS
+and `--release` PASS). `tb/pending`, the project's one list of open items,
 holds the three own-script misses of g9, under `flat_timing` and
 `clock_metrics`.
 
