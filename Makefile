@@ -402,19 +402,23 @@ ECO1 = $(TOP)/eco1
 # The first round pads the leaves of the strip's clock tree into a window
 # CLOCK_TRIM_SPREAD wide, the report and ingress-ready flops to
 # CLOCK_TRIM_PORT_LATEST at most; the second resizes the pads
-# (clock_trim.tcl). The reroute after the second round has moved leaves by up
-# to 0.06 ns, so the report flops' cap sits about 0.05 ns under their limit,
-# 7.407 - 0.25 - 4.2 - t_out, about 2.30 ns with t_out 0.66 ns through the
-# sdfrbpq_2 and buf_8 that the tree stage gives them.
+# (clock_trim.tcl). The report flops' limit is 7.407 - 0.25 - 4.2 - t_out,
+# and t_out through the sdfrbpq_2 and buf_8 that the tree stage gives them
+# reached 0.735 ns behind a buf_4 leaf (probe e1), a limit of 2.222 ns; a
+# leaf sized to the former cap of 2.25 ns read 2.272 ns after the reroute
+# (probe e2). The cap sits about 0.01 ns under the lowest such limit.
 CLOCK_TRIM_SPREAD ?= 0.12
-CLOCK_TRIM_PORT_LATEST ?= 2.25
+CLOCK_TRIM_PORT_LATEST ?= 2.21
 # The report flops lead the strip's mean by 0.2 ns at most: their leaves are
 # padded to start 0.17 ns before it, where their cap leaves room.
 CLOCK_TRIM_PORT_LEAD ?= 0.17
+# A clock gate whose flops end more than this after the window is fed from
+# a net above it (clock_trim.tcl), as the tree stage does by CTS_TOP_GATE_LATE.
+CLOCK_TRIM_GATE_LATE ?= 0.15
 TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST) \
-  CLOCK_TRIM_PORT_LEAD=$(CLOCK_TRIM_PORT_LEAD)
+  CLOCK_TRIM_PORT_LEAD=$(CLOCK_TRIM_PORT_LEAD) CLOCK_TRIM_GATE_LATE=$(CLOCK_TRIM_GATE_LATE)
 TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
-  flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
+  flow/scripts/port_trees.tcl flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
 $(TOP)/rc.stamp: $(TOP)/final.odb $(BANK_VIEWS) FORCE
 	@scripts/content_stamp $@ signoff/prach_top_135.toml $(TOP)/final.odb
 $(TOP)/rc/done: $(TOP)/rc.stamp $(TOP)/final.odb $(BANK_VIEWS)

@@ -176,6 +176,245 @@ proc clock_trim_window_top {times spread} {
   return [expr {min([lindex $times end], $median + $spread / 2.0)}]
 }
 
+# Late gated groups
+# The tree stage balanced the groups on estimated wires and delayed the
+# feed of five of the merge's slot gates by three group delays (0.5 ns);
+# routed, their 270 flops came last, up to 0.58 ns after the strip's
+# median (run g9), and set the flat skew. Each gate whose flops end more
+# than CLOCK_TRIM_GATE_LATE after the window is fed instead from the net
+# above it that puts its latest flop nearest the window's end, on the
+# measured arrivals of the nets above, while that net stays within the
+# fanout limit. A gate's feed is the first pin above it on a net with
+# other loads.
+proc clock_trim_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]] &&
+        ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The clock input of a tree cell: A of a buffer, CLK of a gate
+proc clock_trim_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc feed_late_gates {leaves spread late} {
+  set block [ord::get_db_block]
+  set all_times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
+  set top [clock_trim_window_top $all_times $spread]
+  # sinks by gate: a sink's gate is the first gate above its leaf
+  set gate_times [dict create]
+  dict for {leaf sinks} $leaves {
+    set inst [$block findInst $leaf]
+    while {$inst ne "" && ![string match *gcp* [[$inst getMaster] getName]]} {
+      set input [clock_trim_input $inst]
+      if {$input eq ""} {
+        set inst ""
+        break
+      }
+      set driver [driver_iterm [$input getNet]]
+      set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+    }
+    if {$inst eq ""} continue
+    dict lappend gate_times [$inst getName] {*}[lmap sink $sinks {lindex $sink 1}]
+  }
+  set fed 0
+  dict for {gate times} $gate_times {
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest <= $top + $late} continue
+    # the feed pin
+    set pin [clock_trim_input [$block findInst $gate]]
+    while {[llength [clock_trim_loads [$pin getNet]]] == 1} {
+      set driver [driver_iterm [$pin getNet]]
+      if {$driver eq ""} break
+      set above [clock_trim_input [$driver getInst]]
+      if {$above eq ""} break
+      set pin $above
+    }
+    set feed_driver [driver_iterm [$pin getNet]]
+    if {$feed_driver eq ""} continue
+    set feed_time [db_pin_arrival $feed_driver slow]
+    # the nets above, with the latest flop's predicted arrival on each
+    set best ""
+    set best_error [expr {$latest - $top}]
+    set net [$pin getNet]
+    while {1} {
+      set driver [driver_iterm $net]
+      if {$driver eq ""} break
+      set input [clock_trim_input [$driver getInst]]
+      if {$input eq "" || [string match *gcp* [[[$driver getInst] getMaster] getName]]} break
+      set net [$input getNet]
+      set above_driver [driver_iterm $net]
+      if {$above_driver eq ""} break
+      set predicted [expr {$latest - ($feed_time - [db_pin_arrival $above_driver slow])}]
+      # diodes and dummy loads count against the fanout limit too
+      set inputs [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      if {$inputs < 8 && abs($predicted - $top) < $best_error} {
+        set best $net
+        set best_error [expr {abs($predicted - $top)}]
+        set best_predicted $predicted
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock trim: gate %s ends at %.3f ns, window ends at %.3f ns, no net above serves" $gate $latest $top]
+      continue
+    }
+    puts [format "clock trim: gate %s ends at %.3f ns, window ends at %.3f ns: %s fed from %s, predicted %.3f ns" \
+      $gate $latest $top [[$pin getInst] getName] [$best getName] $best_predicted]
+    $pin connect $best
+    incr fed
+  }
+  return $fed
+}
+
+# Fine trim of a leaf by the size of its own buffer
+# The pads step by 0.136 ns at least, and leaves short of their window by
+# less were left alone: in run g9 the report flops led the strip's mean by
+# 0.222 ns and the ingress-ready flop's leaf set the flat skew's early end.
+# Each leaf outside its window whose driver is a plain buffer of the tree
+# (a pad's size is the retrim's) is timed at each size of the list, and keeps the size that puts it nearest the window
+# with the slew at its sinks within 0.2 ns at slow.
+set ::clock_trim_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+proc clock_trim_leaf_state {sinks} {
+  sta::worst_slack_cmd max
+  set times {}
+  set slew 0.0
+  foreach sink $sinks {
+    set pin [sta_pin [lindex $sink 0]]
+    lappend times [pin_arrival $pin slow]
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew ne ""} {
+      set slew [expr {max($slew, $pin_slew)}]
+    }
+  }
+  return [list $times $slew]
+}
+
+proc fine_trim_leaves {leaf_bottoms leaf_tops} {
+  set block [ord::get_db_block]
+  set leaves [clock_trim_leaves]
+  set resized 0
+  set outside 0
+  dict for {leaf sinks} $leaves {
+    if {![dict exists $leaf_bottoms $leaf] || [string match clock_trim_pad* $leaf]} continue
+    set bottom [dict get $leaf_bottoms $leaf]
+    set top [dict get $leaf_tops $leaf]
+    lassign [clock_trim_leaf_state $sinks] times slew
+    set distance [clock_trim_distance $times $bottom $top]
+    if {$distance <= 0.005} continue
+    incr outside
+    set inst [$block findInst $leaf]
+    set current [[$inst getMaster] getName]
+    if {$current ni $::clock_trim_leaf_sizes} continue
+    set best $current
+    set best_distance $distance
+    foreach cell $::clock_trim_leaf_sizes {
+      if {$cell eq $current} continue
+      replace_cell $leaf $cell
+      lassign [clock_trim_leaf_state $sinks] cell_times cell_slew
+      set cell_distance [clock_trim_distance $cell_times $bottom $top]
+      if {$cell_slew <= 0.2 && $cell_distance < $best_distance - 0.003} {
+        set best $cell
+        set best_distance $cell_distance
+      }
+    }
+    replace_cell $leaf $best
+    if {$best ne $current} {
+      puts [format "clock trim: leaf %s %.3f ns outside, %s to %s, %.3f ns outside" $leaf $distance $current $best $best_distance]
+      incr resized
+    }
+  }
+  puts "clock trim: $outside leaves outside their window, $resized resized"
+  return $resized
+}
+
+# A leaf that no size of its own brings into its window, such as two of the
+# report flops' leaves, which a second round without this step left 0.02 ns
+# short with a buf_4 (probe e1), is moved with its siblings: each buffer above such
+# leaves whose loads are all leaves with a window is timed at each size, and
+# keeps the one that leaves its leaves least outside in sum, with the slew
+# at their inputs and sinks within 0.2 ns at slow.
+proc fine_trim_parents {leaf_bottoms leaf_tops} {
+  set block [ord::get_db_block]
+  set leaves [clock_trim_leaves]
+  set parents [dict create]
+  dict for {leaf sinks} $leaves {
+    if {![dict exists $leaf_bottoms $leaf] || [string match clock_trim_pad* $leaf]} continue
+    lassign [clock_trim_leaf_state $sinks] times slew
+    if {[dict get $leaf_bottoms $leaf] - [tcl::mathfunc::min {*}$times] <= 0.005} continue
+    set input [clock_trim_input [$block findInst $leaf]]
+    if {$input eq ""} continue
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq ""} continue
+    dict set parents [[$driver getInst] getName] 1
+  }
+  set resized 0
+  foreach parent [dict keys $parents] {
+    set inst [$block findInst $parent]
+    set current [[$inst getMaster] getName]
+    if {$current ni $::clock_trim_leaf_sizes || [string match clock_trim_pad* $parent]} continue
+    # every load must be a leaf with a window
+    set children {}
+    set inputs {}
+    foreach iterm [clock_trim_loads [[$inst findITerm X] getNet]] {
+      set child [[$iterm getInst] getName]
+      if {![dict exists $leaves $child] || ![dict exists $leaf_bottoms $child]} {
+        set children {}
+        break
+      }
+      lappend children $child
+      lappend inputs [sta_pin $iterm]
+    }
+    if {[llength $children] == 0} continue
+    set state {
+      set total 0.0
+      set slew 0.0
+      foreach child $children {
+        lassign [clock_trim_leaf_state [dict get $leaves $child]] child_times child_slew
+        set total [expr {$total + [clock_trim_distance $child_times [dict get $leaf_bottoms $child] [dict get $leaf_tops $child]]}]
+        set slew [expr {max($slew, $child_slew)}]
+      }
+      foreach pin $inputs {
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew ne ""} {
+          set slew [expr {max($slew, $pin_slew)}]
+        }
+      }
+    }
+    eval $state
+    set before $total
+    set best $current
+    set best_total $total
+    foreach cell $::clock_trim_leaf_sizes {
+      if {$cell eq $current} continue
+      replace_cell $parent $cell
+      eval $state
+      if {$slew <= 0.2 && $total < $best_total - 0.003} {
+        set best $cell
+        set best_total $total
+      }
+    }
+    replace_cell $parent $best
+    if {$best ne $current} {
+      puts [format "clock trim: %s above %d leaves, %s to %s, %.3f ns outside in sum, %.3f before" $parent [llength $children] \
+        $current $best $best_total $before]
+      incr resized
+    }
+  }
+  puts "clock trim: [dict size $parents] buffers above early leaves, $resized resized"
+}
+
 proc trim_strip_clock {bank_center port_pins} {
   set port_latest $::env(CLOCK_TRIM_PORT_LATEST)
   set spread $::env(CLOCK_TRIM_SPREAD)
@@ -186,6 +425,10 @@ proc trim_strip_clock {bank_center port_pins} {
   }
   set leaves [clock_trim_leaves]
   puts "clock trim, before: [clock_trim_summary $leaves]"
+  if {[feed_late_gates $leaves $spread $::env(CLOCK_TRIM_GATE_LATE)] > 0} {
+    set leaves [clock_trim_leaves]
+    puts "clock trim, late gates fed earlier: [clock_trim_summary $leaves]"
+  }
   set all_times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
   set top [clock_trim_window_top $all_times $spread]
   set bottom [expr {$top - $spread}]
@@ -198,6 +441,8 @@ proc trim_strip_clock {bank_center port_pins} {
   set cells_added 0
   set predicted {}
   set plans {}
+  set leaf_bottoms [dict create]
+  set leaf_tops [dict create]
   dict for {leaf sinks} $leaves {
     set times [lmap sink $sinks {lindex $sink 1}]
     set leaf_top $top
@@ -217,6 +462,10 @@ proc trim_strip_clock {bank_center port_pins} {
     set cells {}
     if {$low > 0} {
       set cells [clock_trim_choice $low $high]
+    }
+    if {[llength $cells] == 0} {
+      dict set leaf_bottoms $leaf $leaf_bottom
+      dict set leaf_tops $leaf $leaf_top
     }
     set delay [clock_trim_pad_delay $cells]
     foreach time $times {
@@ -264,6 +513,8 @@ proc trim_strip_clock {bank_center port_pins} {
     incr padded
     incr cells_added [llength $cells]
   }
+  # leaves without a pad
+  fine_trim_leaves $leaf_bottoms $leaf_tops
   set strip_mean [mean $predicted]
   set strip_center [expr {([tcl::mathfunc::min {*}$predicted] + [tcl::mathfunc::max {*}$predicted]) / 2.0}]
   puts [format "clock trim: %d leaves padded with %d cells (%d at the leaf's input), predicted %.3f to %.3f ns, mean %.3f ns" \
@@ -569,6 +820,11 @@ proc retrim_strip_clock {bank_center port_pins} {
     }
   }
   puts "clock retrim: $restored leaves restored to their best measured chain"
+  fine_trim_leaves $leaf_bottoms $leaf_tops
+  fine_trim_parents $leaf_bottoms $leaf_tops
+  # A leaf's new size loads its parent and moves its siblings: the passes
+  # repeat while they resize.
+  for {set pass 0} {$pass < 3 && [fine_trim_leaves $leaf_bottoms $leaf_tops] > 0} {incr pass} {}
   set leaves [clock_trim_leaves]
   dict for {leaf sinks} $leaves {
     set times [lmap sink $sinks {lindex $sink 1}]

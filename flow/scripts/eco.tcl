@@ -109,14 +109,22 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# clock trim of the top's strip (clock_trim.tcl): delay cells in the first
+# The report enable's tree beside the report flops (port_trees.tcl), in the
+# first round, where rpt_ready's paths have under 0.5 ns of slack here:
+# flat timing counts its budget from the mean of every flop, the banks'
+# among them, which came 0.214 ns after the top's own mean (run g9).
+# Clock trim of the top's strip (clock_trim.tcl): delay cells in the first
 # round, their sizes in the second
 if {$design eq "prach_top"} {
   source flow/scripts/clock_trim.tcl
+  source flow/scripts/port_trees.tcl
   set port_flops [get_fanin -to [get_ports {rpt_valid rpt_data[*] rx_ready}] -startpoints_only -only_cells]
   set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock"]
   set bank_center [bank_sheet_center build/prach_bank_135/latency_sheet.csv]
   if {$round == 1} {
+    set report_inputs [get_pins -of_objects $port_flops -filter "direction == input"]
+    puts "rebuilt [rebuild_port_trees rpt_ready $report_inputs 0.5 200] trees behind rpt_ready"
+    split_port_buffer rpt_ready 200 sg13g2_buf_8
     trim_strip_clock $bank_center $port_clock_pins
   } else {
     retrim_strip_clock $bank_center $port_clock_pins
