@@ -2,9 +2,9 @@
 #
 # rpt_ready enters at the east edge beside the report flops, but the two
 # gates that make the report register's load enable from it sat with the
-# egress logic, 830 um to the west, and the enable came back east through a
-# chain of six buffers, some of them buf_1 and buf_2 that the flow's repair
-# had added on the way. In run g9 that took 2.08 ns from the pin to the
+# egress logic, 830 um to the west, and the enable came back east through up
+# to five levels of buffers, some of them buf_1 and buf_2 that the flow's
+# repair had added on the way. In run g9 that took 2.08 ns from the pin to the
 # report flops, and flat timing missed setup by 0.151 ns on those paths.
 # Setup repair cannot rebuffer a routed net, so this is done here: the gates
 # between the port and the tree are copied, one size stronger, beside the
