@@ -473,7 +473,8 @@ top with no router violation and 0 DRC markers at sign-off. G3 is closed:
 the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
 their die-area goals.
 
-G2 was closed by the third attempt and is open again since run g9 (below). In g3, and in g4, whose top is g3's layout byte for byte, the
+G2 was closed by the third attempt, open again in run g9 and closed by
+run g10's ECO on g9's routed top (below). In g3, and in g4, whose top is g3's layout byte for byte, the
 bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
 0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
 2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
@@ -526,6 +527,19 @@ Run g9, the layout of the mended merge (commit 5385afd), keeps the third
 attempt's flow and misses two of G2's figures again at slow: the report
 flops lead the top's mean (2.368 ns) by 0.222 ns, and the flat skew is
 0.838 ns, with the merge's gated slot registers latest at 2.948 ns. Flat
-setup misses by 0.151 ns on ``rpt_ready`` into the report flops. G2 is open
-again until an ECO on g9's routed top meets them (runs/grade_passes.rst,
-The merge and STATUS mends).
+setup misses by 0.151 ns on ``rpt_ready`` into the report flops
+(runs/grade_passes.rst, The merge and STATUS mends).
+
+Run g10 keeps g9's routed top and adds three edits to its ECO rounds
+(commit b775bfe): the gates that make the report load enable from
+``rpt_ready`` are copied beside the report flops with a new buffer tree,
+five late merge slot gates and the sequencer's shadow gate are fed from
+nets higher in the tree, and leaf buffers, and where needed
+their parents, are sized to bring leaves into the trim window that the
+pads' steps miss. All three figures are met at slow: the report flops lead
+the top's mean (2.349 ns) by 0.195 ns, the flat skew is 0.579 ns, and the
+nearest report flop, ``rpt_data[15]``, has 2.196 ns of insertion against
+its limit of 2.219 ns (t_out 0.738 ns); flat setup is +0.223 ns (own
+scripts o18, runs/grade_passes.rst, The top's ECO for flat timing and G2).
+The lead is met by 5 ps and the output-flop rule by 23 ps, so both stay
+thin.

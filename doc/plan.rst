@@ -1742,11 +1742,11 @@ Budgets of the grade
      - 1 cycle
    * - report flops' insertion, slow
      - at most about 2.36 ns, and at most 0.2 ns before the top's mean;
-       2.147 to 2.188 ns, 0.222 ns before it (run g9, a miss)
+       2.154 to 2.204 ns, 0.195 ns before it (run g10)
      - at most 3.2 ns, 2.711 ns (run o11)
      - own rule, skew and sign-off's window
    * - top's mean clock arrival, slow
-     - at most about 2.55 ns; 2.368 ns (run g9)
+     - at most about 2.55 ns; 2.349 ns (run g10)
      - 2.581 ns (run s15)
      - set by the skew budget
    * - SRAM macros
@@ -1769,14 +1769,18 @@ clock-to-output and its path to the pin as timed on the routed top. Release
 each driving its pin through one buffer into the 50 fF load, we plan on
 about 0.6 ns, so these flops need at most about 2.36 ns of insertion.
 ``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns. The top's tree stage
-aims these flops at 2.25 ns and the clock trim caps their leaves there,
-because reroutes after the trim have moved leaves by up to 0.06 ns, and
-pads them to start 0.17 ns before the strip's mean, for their lead. Each
-report flop is an ``sdfrbpq_2`` driving its pin through a ``buf_8``, and
-the multiplexer that holds its word, with the select logic that serves
-only the report flops, stands beside it, so that ``rpt_ready``'s paths to
-the flops stay at the east edge. Run g9 measured t_out at up to 0.705 ns,
-which puts the limit at 2.252 ns, 0.002 ns over the cap.
+aims these flops at 2.25 ns. The clock trim caps their leaves at 2.21 ns,
+because t_out grows behind a weaker leaf buffer, and brings them to start
+0.17 ns before the strip's mean, for their lead, by pads and by the sizes
+of the leaf buffers and of the buffers above them. Each report flop is an
+``sdfrbpq_2`` driving its pin through a ``buf_8``, and the multiplexer that
+holds its word, with the select logic that serves only the report flops,
+stands beside it. The gates that make the report register's load enable
+from ``rpt_ready`` also serve other logic, so the top's first ECO round
+copies them beside the flops and rebuilds the enable's buffer tree there,
+so that ``rpt_ready``'s paths to the flops stay at the east edge. Run g10
+measured t_out at up to 0.738 ns, which puts the nearest limit at
+2.219 ns, 0.009 ns over the cap.
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about
@@ -1829,6 +1833,17 @@ report flops 0.2 ns before it. The report branch then replaces the strip's
 the grade's latency sheet, beside the cap on the top's mean arrival. The
 clock metrics script holds the mean, the report flops' insertion and their
 lead, and the flat skew.
+
+The top's ECO rounds trim the strip as in release 1.3 (Clock tree, Trim),
+and for the grade two steps more. A clock gate whose flops end more than
+0.15 ns after the trim window is fed from the net above it that brings its
+latest flop nearest the window's end, since the tree stage balances gated
+groups on estimated wires: in run g9 five merge slot gates behind three
+group delays ended at 2.948 ns and set the flat skew at 0.838 ns. And a
+leaf short of its window by less than the pads' smallest step (0.136 ns)
+is brought in by the size of its buffer, or of the buffer above its
+siblings and it, timed on the extraction. Run g10 reads a flat skew of
+0.579 ns.
 
 Bank budgets of the grade
 -------------------------

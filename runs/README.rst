@@ -782,13 +782,35 @@ A dash means the stage did not produce the figure.
    * - g9, o17
      - f6ff116, the bank's stages built at 7e57b53 with the same inputs
      - both (grade)
-     - make signoff: SIGNOFF PASS at both levels and --release PASS at both levels; the bank's figures equal g7's; own scripts miss flat setup (-0.151 ns on rpt_ready), flat skew (0.838 ns) and the report lead (0.222 ns) at slow; the top's detailed route took 39 iterations; the signed-off record of the mended merge
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at both levels; the bank's figures equal g7's; own scripts miss flat setup (-0.151 ns on rpt_ready), flat skew (0.838 ns) and the report lead (0.222 ns) at slow; the top's detailed route took 39 iterations; the mended merge's first layout, whose routed top g10 keeps
      - +0.223 / +0.063
      - 0 / 0
      - +0.031 / +0.031
      - 0
      - 0 / 0
      - 426,101 / 632,836
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - e0 to e3
+     - e0 to e2 the working tree before b775bfe, e3 b775bfe's scripts; both ECO rounds of the top run by hand into a scratch folder on g9's routed top and its sign-off extraction (8 threads; e3 with 7), each round extracted by sign-off and read by the own clock-metrics and flat-timing scripts at slow
+     - prach_top_135
+     - e0: first round, leaf sizing read stale arrivals: flat setup -0.174 ns on rpt_data[63], skew 0.601 ns; e1: first round +0.223 ns, skew 0.579 ns, lead 0.185 ns, second round lead 0.205 ns (missed); e2: parents sized too, rpt_data[38] 2.272 against 2.254 ns (missed); e3: cap 2.21 ns and repeated leaf passes, every target met (lead 0.196 ns, rpt_data[15] 2.198 against 2.222 ns)
+     - +0.223 (e1 to e3)
+     - 0
+     - +0.140 (e1, e3)
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g10, o18
+     - b775bfe on g9's build folder: the bank's ECO rounds rerun (the same database byte for byte), the top's two ECO rounds on g9's routed top
+     - both (grade)
+     - make signoff: SIGNOFF PASS at both levels and --release PASS at both levels; own scripts all pass, G2's targets met again (lead 0.195 ns, skew 0.579 ns, rpt_data[15] 2.196 against 2.219 ns), flat setup +0.223 ns; the signed-off record of the mended merge
+     - +0.223 / +0.307
+     - 0 / 0
+     - +0.031 / +0.032
+     - 0
+     - 0 / 0
+     - 426,101 / 631,451
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)

@@ -723,13 +723,180 @@ within 63 ps of L_B) and the spare check (92 and 94 um).
   trim's lower bound of 0.17 ns before the mean, since the mean is read
   after the last reroute.
 
-So the mended RTL is signed off by the sign-off command at both levels,
-and its layout misses three of the project's own targets, which stand in
-``tb/pending``. They call for an ECO on g9's routed top (a sized fanout tree
-for the ``rpt_ready`` select, and the slot gates' leaves pulled in or the
-earliest sinks padded), which has not been run.
+So the mended RTL was signed off by the sign-off command at both levels,
+and its layout missed three of the project's own targets. Run g10 (next
+section) meets them by an ECO on g9's routed top.
 
 ``make handoff HANDOFF_CORES=3`` on g9's build rebuilt nothing of the
+layout and wrote and checked every view. The top's timing model gains
+nothing against flat timing on any port at either corner (every gain
+between -0.002 and -0.000 ns), and its clock insertion is within 2 ps of
+flat timing's.
+
+The top's ECO for flat timing and G2 (run g10)
+----------------------------------------------
+
+Run g9's routed top is kept, and its two ECO rounds now do three things
+more (commit b775bfe). Each was read from g9's paths and arrivals, tried on
+g9's routed top in a scratch folder (probes e0 to e3) and then run by the
+flow.
+
+* The report enable. ``rpt_ready`` enters at the east edge beside the
+  report flops, but the two ``nor2`` gates that make the report register's
+  load enable from it sat with the egress logic 830 um to the west, and the
+  enable came back through up to five levels of buffers, 20 in all, three
+  of them ``buf_1`` and three ``buf_2`` from the flow's repairs. The tree stage had not moved
+  them with the report flops' data logic, since they also drive cells that
+  do not serve the report flops. The first round now copies the two gates,
+  one size stronger, beside the flops, replaces the chain by a tree of
+  ``buf_8`` groups of at most eight neighbouring loads under two ``buf_16``
+  levels, copies the one far load gate whose result comes back east (the
+  top report bit's ``nand2``), and puts the port buffer's three far loads
+  behind a ``buf_8`` of their own (``flow/scripts/port_trees.tcl``). It
+  rebuilt one tree: 20 buffers and 98 loads.
+* Late gated groups. The tree stage balanced its groups on estimated wires
+  and put three group delays (0.5 ns) ahead of five merge slot gates, whose
+  270 flops then came last, up to 0.58 ns after the strip's median. Each
+  clock gate whose flops end more than ``CLOCK_TRIM_GATE_LATE`` (0.15 ns)
+  after the trim window is now fed from the net above its feed that puts
+  its latest flop nearest the window's end, within the fanout limit: four
+  slot gates from above two of the delays (2.93 to 2.94 ns predicted to
+  2.44 to 2.45), slot 11 from the spine tap (2.977 to 2.322 ns) and the
+  sequencer's shadow gate (2.629 to 2.493 ns). With the strip's centre
+  lower, the banks' clock pins get no pad.
+* Leaf sizes. The pads step by 0.136 ns at least, so leaves a few tens of
+  ps short of their window were left alone: the report flops' leaves and
+  the leaf of ``rx_ready`` and three CORDIC stage registers. Each such leaf
+  buffer is now timed at ``buf_16``, ``buf_8``, ``buf_4`` and ``buf_2`` and
+  keeps the size that puts its sinks nearest their window with their slew
+  within 0.2 ns at slow (42 leaves resized in the first round). In the
+  second round the passes repeat after the pads' resizing, and where a leaf
+  stays outside, its parent buffer is sized the same way for all its
+  leaves (two split buffers of the report flops' tap). The report leaves'
+  cap is 2.21 ns, under the lowest limit that the output-flop rule gave in
+  the probes (2.222 ns, ``t_out`` 0.735 ns behind a ``buf_4`` leaf).
+
+.. list-table:: Probes on g9's routed top, flat timing at slow after each round
+   :header-rows: 1
+
+   * - probe
+     - what changed
+     - flat setup
+     - flat skew
+     - report lead
+     - output-flop rule, nearest
+   * - e1, first round
+     - the three edits above, leaf sizing in the first round only, cap
+       2.25 ns
+     - +0.223 ns
+     - 0.579 ns
+     - 0.185 ns
+     - ``rpt_data[15]`` 2.159 against 2.241 ns
+   * - e1, second round
+     - the same scripts
+     - +0.223 ns
+     - 0.589 ns
+     - 0.205 ns, missed: two report leaves 0.02 ns short with a ``buf_4``
+     - ``rpt_data[15]`` 2.200 against 2.222 ns
+   * - e2, second round on e1's first
+     - parents sized too
+     - +0.223 ns
+     - 0.579 ns
+     - 0.190 ns
+     - ``rpt_data[38]`` 2.272 against 2.254 ns, missed: a leaf sized to the
+       2.25 ns cap
+   * - e3, both rounds
+     - cap 2.21 ns, leaf passes repeated (7 threads)
+     - +0.223 ns
+     - 0.580 ns
+     - 0.196 ns
+     - ``rpt_data[15]`` 2.198 against 2.222 ns
+
+Probe e0, an earlier form of e1's first round whose leaf sizing read arrivals
+without updating the timing and so resized nothing, gave the same figures
+as e1's first round except the skew (0.601 ns) and a flat setup miss of
+-0.174 ns on ``rpt_data[63]``, whose input gate sat 830 um west; that led
+to the copy of far gates that send their result back.
+
+Run g10 is ``make --no-print-directory ECO_CORES=8 NUM_CORES=8
+build/prach_bank_135/eco/final.gds views-bank latency-bank`` and then
+``build/prach_top_135/eco/final.gds build/prach_top_135/eco/rc/done``, and
+``make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
+SIGNOFF_CORES=8``, at b775bfe with ``HOME`` set to an empty folder, in g9's
+build folder. The bank's two ECO rounds ran again for the changed
+``eco.tcl`` and wrote g9's database byte for byte, so the bank's views and
+latency sheet were not rebuilt; only its GDS and extractions were written
+again. The top's first round took 14 min and its second 23 min (beside
+probe e3).
+
+Bank: SIGNOFF PASS, 29 checks, and ``--release`` PASS, 30 checks, every
+figure as in g9. Top: SIGNOFF PASS, 30 checks, ``levels`` among them;
+setup +0.307 ns, hold +0.032 ns, 631,451 um2 of cells, 162.5 mW (118.5 mW in the RAMs, 23.0 mW in the clock) in the
+workload window, IR drop 0.124%, clock slew 111 ps at typical, DRC 0
+markers and LVS pass; ``--release`` PASS, 31 checks. Mutants caught
+28 of 30 and 18 of 20 at the bank, and 27 of 30 and 19 of 20 at the top, with g8's survivors. The routed top read +0.121 ns of setup and -0.156 ns of hold on
+sign-off's extraction before its ECO rounds, +0.203 and -0.002 ns after the
+first, and +0.334 and +0.032 ns at the end of the second round, on its own nominal extraction::
+
+   SIGNOFF PASS prach_bank_135: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS prach_top_135: 30 passed; not applicable: frozen, rebuilt, faults, record
+   $ signoff run -j 4 --release signoff/prach_bank_135.toml --out build/release_bank_135
+   SIGNOFF PASS prach_bank_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run -j 8 --release signoff/prach_top_135.toml --out build/release_top_135
+   SIGNOFF PASS prach_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's ``--release`` run was first started beside the recording run,
+before that had written the top's new figures, and failed only ``record``
+(setup +0.307 ns against the recorded +0.063 ns); it was run again once
+``runs/signoff.csv`` held g10. The top's clock slew at typical rose from
+90 to 111 ps with the smaller leaf buffers (limit 150 ps).
+
+Own scripts (o18), from the same ``make signoff``, all pass. At slow::
+
+   ok   flat_timing func/slow: setup: worst slack 0.223 ns, total 0.000 ns
+   ok   flat_timing func/slow: hold: worst slack 0.140 ns, total 0.000 ns
+   ok   clock_metrics func/slow: skew clk: 0.579 ns (arrivals 2.153 to 2.733 ns), limit 0.8 ns
+   ok   clock_metrics func/slow: output flops: nearest to its limit rpt_data[15]: insertion 2.196 ns, t_out 0.738 ns, limit 2.219 ns
+   ok   clock_metrics func/slow: report lead: top mean 2.349 ns over 4977 sinks, report flops 2.154 to 2.204 ns, lead 0.195 ns, limit 0.2 ns
+   ok   clock_metrics func/slow: top mean: 2.349 ns, cap 2.55 ns
+
+The rest passes as well: flat timing in both modes at both corners (hold
++0.030 ns at fast), the flat skew at fast (0.320 ns), scan shift through
+the 21 chains (14,680 flops), the four-state reset, utilization (55.69%),
+the hold share (2.37%), the bank budgets in all four copies, the latency
+sheet (each copy within 43 ps of L_B at slow) and the spare check (92 and
+94 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at slow
+     - g9
+     - g10
+   * - flat setup
+     - -0.151 ns
+     - +0.223 ns
+   * - flat skew
+     - 0.838 ns (2.110 to 2.948)
+     - 0.579 ns (2.153 to 2.733)
+   * - top mean
+     - 2.368 ns
+     - 2.349 ns
+   * - report flops
+     - 2.147 to 2.188 ns, lead 0.222 ns
+     - 2.154 to 2.204 ns, lead 0.195 ns
+   * - output-flop rule, nearest
+     - ``rpt_data[17]`` 2.184 against 2.252 ns
+     - ``rpt_data[15]`` 2.196 against 2.219 ns
+
+The flat skew's latest sinks are now the banks' (2.733 ns), whose clock
+pins lost their pads with the strip's centre lower. Flat setup's worst
+path lies inside ``u_bank3``'s power unit, the bank's own worst path, and
+``rpt_ready``'s worst path into a report flop has +0.60 ns. Two margins are thin: the report lead
+is met by 5 ps and the output-flop rule by 23 ps, at a ``t_out`` that grows
+behind the weaker leaf buffers that the lead asks for.
+
+``make handoff HANDOFF_CORES=3`` on g10's build rebuilt nothing of the
 layout and wrote and checked every view. The top's timing model gains
 nothing against flat timing on any port at either corner (every gain
 between -0.002 and -0.000 ns), and its clock insertion is within 2 ps of
@@ -745,8 +912,10 @@ What is left
 * Flat timing counts the port budgets from the mean of every register of
   both levels, the top's own sign-off from the mean of the top's
   registers; in g6 the two read the same report paths 0.115 ns apart.
-* Run g9 misses three own targets at slow, which stand in ``tb/pending``:
-  flat setup (-0.151 ns), the flat skew (0.838 ns) and the report lead
-  (0.222 ns). They need an ECO on g9's routed top.
+* Run g10 meets every own target, but two by little: the report lead by
+  5 ps and the output-flop rule by 23 ps at ``rpt_data[15]``, whose
+  ``t_out`` rose to 0.738 ns behind a weaker leaf buffer. A reroute near
+  the report flops can break either; the clock metrics script reads both
+  on every sign-off run.
 * The bank's clock slew at typical is 3 ps under its limit (g7's bank,
   which g9 keeps).

@@ -203,8 +203,8 @@ The grade's survivors
 The grade's configurations passed the mutant bars at both levels in run g4
 (bank 27 of 30 and 17 of 20 caught, top 26 of 30 and 18 of 20), and left
 the twelve survivors below. The signed-off run g7 (same RTL, same draw)
-printed the same twelve at the same numbers, and run g9, after the merge's
-mend, printed the same eight that the new cases leave. Files and lines are the main
+printed the same twelve at the same numbers, and runs g9 and g10, after the
+merge's mend, printed the same eight that the new cases leave. Files and lines are the main
 line's.
 
 Four of them now have a case that catches them, in

@@ -16,12 +16,12 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels (run g9, with the merge and STATUS mends); the own scripts miss flat setup, flat skew and the report lead at slow | main (g9: f6ff116) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels, every own script passing (run g10, with the merge and STATUS mends) | main (g10: b775bfe) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
-![floorplan of the grade's routed top, run g9](runs/images/grade_top_routed.png)
+![floorplan of the grade's routed top, run g10](runs/images/grade_top_routed.png)
 
-The grade's top of run g9, drawn from its final database by `make images`:
+The grade's top of run g10, drawn from its final database by `make images`:
 the four banks in the corners, the strip between them with the eight
 symbol-buffer RAMs stacked four high at each end, every pin edge facing a
 band of rows, and the channel between the two lower banks, whose foot holds
@@ -32,9 +32,9 @@ flops, with the multiplexers that hold their words, stand beside their
 east pins (the egress unit, at the strip's east end). Release 1.3's
 routed top, drawn from run s17, is `runs/images/top_routed.png`.
 
-![floorplan of the grade's routed bank, run g9](runs/images/grade_bank_routed.png)
+![floorplan of the grade's routed bank, run g10](runs/images/grade_bank_routed.png)
 
-The grade's bank of run g9, equal in every figure to run g7's. Its eight
+The grade's bank of run g10, equal in every figure to run g7's. Its eight
 RAMs stand in four rows of two, every pin edge facing a logic band: band N
 between the FFT RAMs and band S between the profile RAMs, joined by the
 free column in the east. The FFT engine fills the east half of band N and
@@ -58,25 +58,32 @@ specification (Release 2.0, Pipeline). Its RTL was frozen at commit
 The merge reduces the results of each cycle to the best one before its
 table, so it takes every bank result at any legal layout, N_CS 1 included,
 and STATUS busy holds through the start of the final pass (commit
-5385afd). Run g9 laid out that RTL: `make -j3 signoff SIGNOFF_ARGS=--record
-NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=5` at f6ff116 with `HOME` set to an
-empty folder, in a build folder that held only the bank's stages, built
-from the same bank inputs.
+5385afd). Run g9 laid out that RTL (f6ff116) and was signed off at both
+levels, but its top missed three of the project's own targets at slow:
+flat setup (-0.151 ns on `rpt_ready` into the report flops), the flat skew
+(0.838 ns) and the report lead (0.222 ns). Run g10 keeps g9's routed top
+and adds three edits to the top's ECO rounds (commit b775bfe): the gates
+that make the report load enable from `rpt_ready` are copied beside the
+report flops with a new buffer tree, late clock gates are fed from
+nets higher in the tree, and leaf buffers are sized to bring leaves
+into the clock trim's window. It was built in g9's build folder with
+`HOME` set to an empty folder, and signed off by `make -j3 signoff
+SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8 SIGNOFF_CORES=8`.
 
 * `prach_bank_135`: SIGNOFF PASS, 29 checks, and `--release` PASS. Setup
   +0.223 ns at slow, hold +0.031 ns at fast, DRC 0 markers, LVS, the
-  register check and gatesim pass. Every figure equals run g7's.
+  register check and gatesim pass. Its ECO rounds, rerun for the changed
+  script, wrote g9's database byte for byte, and every figure equals run
+  g7's.
 * `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them, and
-  `--release` PASS. Setup +0.063 ns, hold +0.031 ns, DRC 0 markers and LVS
+  `--release` PASS. Setup +0.307 ns, hold +0.032 ns, DRC 0 markers and LVS
   pass.
-* Own scripts (o17): three items miss at slow. Flat setup is -0.151 ns on
-  `rpt_ready` into the report flops, the flat skew is 0.838 ns against
-  0.8 ns, and the report flops lead the top's mean by 0.222 ns against
-  0.2 ns (review item G2). The top's mean (2.368 ns against 2.55 ns), the
-  output-flop rule and every other item pass. The misses stand in
-  `tb/pending` and need an ECO on g9's routed top, which has not been run
-  ([runs/grade_passes.rst](runs/grade_passes.rst), The merge and STATUS
-  mends).
+* Own scripts (o18): every item passes. Flat setup is +0.223 ns, the flat
+  skew 0.579 ns, the top's mean 2.349 ns against 2.55 ns, and the report
+  flops lead it by 0.195 ns against 0.2 ns (review item G2). The lead is
+  met by 5 ps and the output-flop rule by 23 ps
+  ([runs/grade_passes.rst](runs/grade_passes.rst), The top's ECO for flat
+  timing and G2).
 
 The earlier layout, run g7 (f9e3688), met every own target, and run g8
 signed it off again, but it holds the merge before its mend.
@@ -100,8 +107,10 @@ release 1.3's figures below stand as recorded by s17
 
 ## Targets and results
 
-The grade's figures come from run g9 and its own scripts (o17), release
-1.3's from run s17 and its own scripts (o11), which s18 repeated.
+The grade's figures come from run g10 and its own scripts (o18), and its
+bench and synthesis figures from run g9, whose RTL and synthesis g10
+keeps; release 1.3's from run s17 and its own scripts (o11), which s18
+repeated.
 
 | target | required | release 2.0 (grade) | run | release 1.3 | run |
 |---|---|---|---|---|---|
@@ -109,28 +118,28 @@ The grade's figures come from run g9 and its own scripts (o17), release
 | cycles per antenna-root correlation | at most 6,400 | 6,364 | g9 bench | 6,364 | s17 bench |
 | cycles per occasion | under 110,000 (grade: at most 109,999) | 102,961 (762.6 us) | g9 bench | 102,957 (858 us) | s17 bench |
 | synthesized cells, bank / top | at most 1.5 x 34,000 / 26,000 (51,000 / 39,000) | 21,607 / 20,423 | g9 | 20,567 / 17,598 | s15, s17 |
-| bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g9 | +0.141 / +0.041 ns | s15 |
-| top setup and hold, sign-off | met | +0.063 / +0.031 ns | g9 | +0.159 / +0.039 ns | s17 |
-| flat timing, both modes and corners | met | setup -0.151 ns at slow, missed; hold +0.011 ns | o17 | +0.141 / +0.041 ns | o11 |
-| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g9 | the same | s17 |
-| static IR drop | 1.5% per level | bank 0.164%, top 0.124% | g9 | bank 0.089%, top 0.208% | s17 |
-| power, sustained workload, typical | reported | top 163.2 mW (118.5 in RAMs, 23.6 in the clock), bank 29.3 mW | g9 | 156.0 mW, bank 29.7 mW | s17 |
-| flat insertion | at most 5.1 ns | 2.948 ns slow, 1.394 ns fast | o17 | 2.819 / 1.239 ns | o11 |
-| flat skew | at most 0.8 ns | 0.838 ns slow, missed; 0.393 ns fast | o17 | 0.356 / 0.159 ns | o11 |
-| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.368 ns, met | o17 | - | - |
-| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.222 ns slow, missed; 0.062 ns fast | o17 | - | - |
-| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[17]`: 2.184 ns against 2.252 ns (t_out 0.705 ns), met | o17 | 2.711 ns against 3.2 ns | o11 |
-| bank copies against the latency sheet's L_B | within 150 ps | +42 to +63 ps slow (L_B 1.790 ns) | o17 | +22 to +25 ps (L_B 1.479 ns) | o11 |
-| bank port budgets, four placed copies | within each budget | all met | o17 | all met | o11 |
-| hold buffers, flat | under 10% of cell area | 2.35% | o17 | 1.99% | o11 |
-| bank utilization, routed | 56%, within half a point | 55.69% | o17 | 56.42% | o11 |
-| clock slew, typical | at most 150 ps | 147 ps bank, 90 ps top | g9 | 83 / 102 ps | s17 |
-| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o17 | bank 164 um, top 114 um | o11 |
-| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g9 | 1,702,771 and 8,537,249 um2 | s17 |
-| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g9 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
-| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,243, 14,680 flops shifted | o17 | 21, longest 1,149, 12,443 flops | o11 |
-| four-state reset | no control output unknown | pass | o17 | pass | o11 |
-| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% | g9 | 96.7% and 90% (top) | s17 |
+| bank setup and hold, sign-off | met | +0.223 / +0.031 ns | g10 | +0.141 / +0.041 ns | s15 |
+| top setup and hold, sign-off | met | +0.307 / +0.032 ns | g10 | +0.159 / +0.039 ns | s17 |
+| flat timing, both modes and corners | met | setup +0.223 ns, hold +0.030 ns | o18 | +0.141 / +0.041 ns | o11 |
+| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g10 | the same | s17 |
+| static IR drop | 1.5% per level | bank 0.164%, top 0.124% | g10 | bank 0.089%, top 0.208% | s17 |
+| power, sustained workload, typical | reported | top 162.5 mW (118.5 in RAMs, 23.0 in the clock), bank 29.3 mW | g10 | 156.0 mW, bank 29.7 mW | s17 |
+| flat insertion | at most 5.1 ns | 2.733 ns slow, 1.325 ns fast | o18 | 2.819 / 1.239 ns | o11 |
+| flat skew | at most 0.8 ns | 0.579 ns slow, 0.320 ns fast | o18 | 0.356 / 0.159 ns | o11 |
+| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.349 ns | o18 | - | - |
+| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.195 ns slow, 0.050 ns fast | o18 | - | - |
+| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[15]`: 2.196 ns against 2.219 ns (t_out 0.738 ns) | o18 | 2.711 ns against 3.2 ns | o11 |
+| bank copies against the latency sheet's L_B | within 150 ps | +35 to +43 ps slow (L_B 1.790 ns) | o18 | +22 to +25 ps (L_B 1.479 ns) | o11 |
+| bank port budgets, four placed copies | within each budget | all met | o18 | all met | o11 |
+| hold buffers, flat | under 10% of cell area | 2.37% | o18 | 1.99% | o11 |
+| bank utilization, routed | 56%, within half a point | 55.69% | o18 | 56.42% | o11 |
+| clock slew, typical | at most 150 ps | 147 ps bank, 111 ps top | g10 | 83 / 102 ps | s17 |
+| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o18 | bank 164 um, top 114 um | o11 |
+| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g10 | 1,702,771 and 8,537,249 um2 | s17 |
+| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g10 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
+| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,243, 14,680 flops shifted | o18 | 21, longest 1,149, 12,443 flops | o11 |
+| four-state reset | no control output unknown | pass | o18 | pass | o11 |
+| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% | g10 | 96.7% and 90% (top) | s17 |
 
 A correlation's 6,364 cycles count its load, load drain and ten stages
 (specification, Correlation schedule). The bench measures them as the
@@ -213,10 +222,9 @@ dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
 One more came after it, at 5385afd: the merge's reduction of each cycle's
 results and STATUS busy through the final pass's start (Release 2.0
-above). Both grade levels of that RTL are signed off (run g9, SIGNOFF PASS
-and `--release` PASS). `tb/pending`, the project's one list of open items,
-holds the three own-script misses of g9, under `flat_timing` and
-`clock_metrics`.
+above). Both grade levels of that RTL are signed off (run g10, SIGNOFF
+PASS and `--release` PASS, with every own script passing). `tb/pending`,
+the project's one list of open items, has no row.
 
 Review item G2, the clock targets of the grade (specification, Output
 flops of the grade), took three attempts. The first, run g3, whose top g4
@@ -231,13 +239,16 @@ feeds late clock gates from a shared spine buffer: all three targets and
 flat timing are met. The output-flop rule is met by 6 ps at its nearest
 flop, and the bank's clock slew at typical is 147 ps against 150 ps; both
 are thin. Run g9, the layout of the mended merge on the third attempt's
-flow, misses the report lead (0.222 ns) and the flat skew (0.838 ns) again,
-so G2 is open until an ECO on g9's top. The measurements and probes are in
+flow, missed the report lead (0.222 ns) and the flat skew (0.838 ns) again.
+Run g10's ECO on g9's routed top meets them: lead 0.195 ns, skew 0.579 ns,
+and the output-flop rule by 23 ps at `rpt_data[15]`. The lead's 5 ps and
+the rule's 23 ps are thin too. The measurements and probes are in
 [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
-the second attempt; the third attempt; the merge and STATUS mends).
+the second attempt; the third attempt; the merge and STATUS mends; the
+top's ECO for flat timing and G2).
 
-CI runs the grade's bench, coverage and mutants at both levels. In run g9,
-as in g8, sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and
+CI runs the grade's bench, coverage and mutants at both levels. In runs g9
+and g10, as in g8, sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and
 27 of 30 and 19 of 20 at the top, with the same survivors; with the locked
 cases alone, as in g7, they caught 27 and 17, and 26 and 18. Of g7's twelve
 survivors, four are caught
@@ -260,8 +271,8 @@ tree and out of scan.
 
 | level | clusters | cells | area | placed in | farthest cell from a cluster |
 |---|---|---|---|---|---|
-| grade's `prach_bank` (g9) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
-| grade's `prach_top` (g9) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
+| grade's `prach_bank` (g10) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
+| grade's `prach_top` (g10) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
 | release 1.3's `prach_bank` | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
 | release 1.3's `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
 
@@ -288,7 +299,7 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on). It was run on g9's
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g10's
 databases: every view was written and checked, and the top's timing model
 gains nothing against flat timing on any port at either corner (every gain
 between -0.002 and -0.000 ns), with its clock insertion within 2 ps of flat
