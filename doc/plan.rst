@@ -382,9 +382,11 @@ upward from sample 0 instead would put the sample-826 peak in window 63
 In bins, window 1 starts at S_1 = 845,824. The delay-0 peak falls between
 bins 1,008 (x = 845,712, 0.11 sample early) and 1,009 (x = 846,551), and bin
 1,008 carries about 96% of its power. Bin 1,008 lies inside window 1's early
-start (845,312), so the arrival is reported as preamble 1 with T = 0, and the
-leakage into window 2 is about 23 dB down. An arrival with delay 1 sample
-peaks at x = 846,848, nearest bin 1,009, and is reported with T = 727.
+start (845,312), so the arrival is reported as preamble 1 with T = 0. Bins
+1,005 and 1,006 of window 2, on the first sidelobe, are only about 18 dB down,
+so at the default THRESHOLD a strong arrival is also reported as preamble 2
+(Window edges). An arrival with delay 1 sample peaks at x = 846,848, nearest
+bin 1,009, and is reported with T = 727.
 
 Window edges
 ------------
@@ -393,9 +395,10 @@ Bins are 839/1024 sample apart, so a window boundary can split a peak's
 power between two bins. Opening each window half a sample early keeps a peak
 at delay 0 in its own window. At the other end a delay within half a sample
 of N_CS falls into the next window, as it does in any cyclic-shift detector.
-A strong arrival within 3 samples of N_CS can also be reported in the next
-window through its sidelobes. A larger THRESHOLD suppresses such reports, at
-the cost of weaker arrivals of the same root (Window walk).
+A strong arrival within 3 samples of either end of its window can also be
+reported through its sidelobes in the window beyond that end. A larger
+THRESHOLD suppresses such reports, at the cost of weaker arrivals of the same
+root (Window walk).
 Window 0 needs no wrap-around. Bin 1,023 lies 0.82 sample below sample 839,
 outside the half sample before window 0.
 
