@@ -440,9 +440,10 @@ residuals. At Doppler +0.5, bank 0 sees two images of about 0.41 of the full
 peak at 5 and 105, and bank +1 sees two at 5 and 744. With the restricted
 layout only the images at 5 fall in a window, so banks 0 and +1 both detect
 preamble 0 at delay 5 and the merge keeps one of them. On an exact tie it
-keeps d = 0. A strong arrival is also reported as preambles 8 and 11, from the
-smaller images at residuals -3 and +5. At this offset the metric is 0.41 of an integer-Doppler arrival,
-which the threshold must allow for.
+keeps d = 0. A strong arrival is also reported as preamble 8, from the smaller
+image at residual -3, and can be reported as preamble 11, whose image at
+residual +5 lies within 1% of the default THRESHOLD. At this offset the metric
+is 0.41 of an integer-Doppler arrival, which the threshold must allow for.
 
 
 Merge and reports
