@@ -210,7 +210,7 @@ $(BANK)/cts.stamp: FORCE
 	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/cts_bank.tcl $(BANK_SDC) \
 	  -- $(CTS_SETTINGS)
 $(BANK)/grt.stamp: FORCE
-	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/route_global.tcl \
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/diodes.tcl flow/scripts/route_global.tcl \
 	  $(BANK_SDC) -- $(ROUTE_SETTINGS)
 $(BANK)/final.stamp: FORCE
 	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/route_detail.tcl $(BANK_SDC)
@@ -223,7 +223,7 @@ $(TOP)/cts.stamp: FORCE
 	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/cts_top.tcl flow/scripts/ram_outputs.tcl \
 	  $(TOP_SDC) -- $(CTS_TOP_SETTINGS)
 $(TOP)/grt.stamp: FORCE
-	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/route_global.tcl \
+	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/diodes.tcl flow/scripts/route_global.tcl \
 	  $(TOP_SDC) -- $(ROUTE_SETTINGS)
 $(TOP)/final.stamp: FORCE
 	@scripts/content_stamp $@ $(SETUP_SCRIPTS) flow/scripts/route_detail.tcl $(TOP_SDC)
@@ -297,7 +297,7 @@ $(BANK)/rc/done: $(BANK)/rc.stamp $(BANK)/final.odb
 # buffer that the round timed without its wire read -0.558 ns at sign-off
 # (run g1).
 BANK_ECO1 = $(BANK)/eco1
-BANK_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/eco.tcl $(BANK_SDC)
+BANK_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/diodes.tcl flow/scripts/eco.tcl $(BANK_SDC)
 $(BANK_ECO1)/eco.stamp: $(BANK)/rc/done FORCE
 	@mkdir -p $(BANK_ECO1)
 	@scripts/content_stamp $@ $(BANK_ECO_SCRIPTS) $(BANK)/final.odb $(BANK)/rc/done
@@ -417,7 +417,7 @@ CLOCK_TRIM_PORT_LEAD ?= 0.17
 CLOCK_TRIM_GATE_LATE ?= 0.15
 TRIM_SETTINGS = CLOCK_TRIM_SPREAD=$(CLOCK_TRIM_SPREAD) CLOCK_TRIM_PORT_LATEST=$(CLOCK_TRIM_PORT_LATEST) \
   CLOCK_TRIM_PORT_LEAD=$(CLOCK_TRIM_PORT_LEAD) CLOCK_TRIM_GATE_LATE=$(CLOCK_TRIM_GATE_LATE)
-TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/clock_trim.tcl \
+TOP_ECO_SCRIPTS = $(SETUP_SCRIPTS) flow/scripts/clock_arrivals.tcl flow/scripts/clock_tree.tcl flow/scripts/diodes.tcl flow/scripts/clock_trim.tcl \
   flow/scripts/port_trees.tcl flow/scripts/eco.tcl $(TOP_SDC) $(BANK)/latency_sheet.csv
 $(TOP)/rc.stamp: $(TOP)/final.odb $(BANK_VIEWS) FORCE
 	@scripts/content_stamp $@ signoff/prach_top_135.toml $(TOP)/final.odb

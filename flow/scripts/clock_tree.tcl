@@ -202,57 +202,6 @@ proc split_clock_fanout {limit cell} {
   puts "split $split clock nets over the fanout limit of $limit"
 }
 
-# A diode on every net that crosses the edge of a hardened block: just
-# outside the block's keep-out in front of its input pin, and beside each
-# gate that a block output drives. A diode started on the pin itself lies in
-# the block's blockage and can be legalized far away.
-proc protect_block_pins {master diode keepout} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $diode]
-  set outside [$block micronsToDbu [expr {$keepout + 3.0}]]
-  set count 0
-  foreach inst [macro_insts $master] {
-    set edges [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [$load getInst] ne $inst} {
-            lappend targets $load
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [iterm_center $target] x y
-        if {$target eq $iterm} {
-          set distances [list \
-            [expr {$y - [$edges yMin]}] [list 0 -$outside] [expr {[$edges yMax] - $y}] [list 0 $outside] \
-            [expr {$x - [$edges xMin]}] [list -$outside 0] [expr {[$edges xMax] - $x}] [list $outside 0]]
-          set nearest ""
-          foreach {distance step} $distances {
-            if {$nearest eq "" || $distance < $nearest} {
-              set nearest $distance
-              lassign $step step_x step_y
-            }
-          }
-          set x [expr {$x + $step_x}]
-          set y [expr {$y + $step_y}]
-        }
-        set cell [odb::dbInst_create $block $diode_master "block_diode_$count"]
-        [$cell findITerm A] connect $net
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        incr count
-      }
-    }
-  }
-  puts "placed $count diodes at the edges of $master"
-}
-
 # Moves sinks that arrive after the target onto a buffer of their own, fed
 # from the ancestor net of their leaf that leaves them about on the target.
 # The sinks under one leaf share the new buffer.

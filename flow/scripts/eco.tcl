@@ -16,6 +16,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_arrivals.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/diodes.tcl
 set ::clock_tree_built 1
 set input_dir $::env(ECO_INPUT)
 set eco_dir $::env(ECO_OUTPUT)
@@ -372,6 +373,10 @@ foreach pin $antenna_pins {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
     -buffer_name eco_antenna_buffer -net_name eco_antenna_net
 }
+
+# The edits above put gates on new nets, some of them crossing nets: each
+# such gate gets its diode (diodes.tcl).
+protect_crossings $design
 
 tee -file $report_dir/edited_timing.rpt -quiet slack_report
 

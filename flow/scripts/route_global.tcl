@@ -4,6 +4,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/clock_arrivals.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/diodes.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/cts.odb
 set report_dir $build_dir/reports
@@ -27,14 +28,10 @@ if {$design eq "prach_bank"} {
   set_global_routing_layer_adjustment Metal4-$top_layer 0.1
 }
 
-# The bank's abstract carries no antenna values, so nets that cross its
-# edge get a diode beside each bank input and beside each gate that a bank
-# output drives.
-if {$design eq "prach_top"} {
-  protect_block_pins prach_bank sg13g2_antennanp 5.0
-  detailed_placement
-  global_connect
-}
+# diodes on the nets that cross the edge of a bank, an SRAM or the level
+protect_crossings $design
+detailed_placement
+global_connect
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -64,21 +61,41 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 # RAM inputs
 # Extracted, the RAM inputs came out about 0.1 ns shorter in hold than here,
 # against a RAM hold time of 0.35 ns at the fast corner. Each RAM input with
-# less than 0.15 ns of hold slack and ample setup slack gets a delay cell.
-set delayed 0
+# less than 0.15 ns of hold slack and ample setup slack gets a delay cell,
+# made in the database just outside the RAM's keep-out and legalized with the
+# diodes below: on global-route parasitics insert_buffer legalizes the whole
+# level and reroutes for each cell, about 30 s a pin at the bank.
+set delayed {}
 foreach pin [get_pins -quiet -hierarchical *u_macro/*] {
   if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
   set hold [get_property $pin slack_min]
   if {$hold eq "" || $hold >= 0.15 || [get_property $pin slack_max] < 1.5} continue
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list [get_full_name $pin]] \
-    -buffer_name ram_hold_delay -net_name ram_hold_net
-  incr delayed
+  lappend delayed [sta::sta_to_db_pin $pin]
 }
-puts "delayed $delayed RAM inputs"
-
 read_constraints $::env(SDC_FILE)
 global_route -start_incremental
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set index 0
+foreach iterm $delayed {
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block $delay_master "ram_hold_delay_$index"]
+  set output [odb::dbNet_create $block "ram_hold_net_$index"]
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  lassign [point_in_front [$iterm getInst] $iterm] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr index
+}
+puts "delayed [llength $delayed] RAM inputs"
+# Repair moves gates onto new nets, and each new gate on a crossing net gets
+# its diode here.
+protect_crossings $design
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 
 # antennas
