@@ -9,9 +9,13 @@ SIGNOFF_CORNERS ?= slow fast
 TOP_LAYOUT ?= build/prach_top_135/eco
 SPARE_TABLE ?=
 
-.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells
+ANTENNA_THREADS ?= 4
 
-signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells
+.PHONY: signoff-scripts scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells \
+  antenna-gds
+
+signoff-scripts: scan-shift reset-xstate flat-timing clock-metrics utilization-bank hold-share bank-budgets spare-cells \
+  antenna-gds
 
 scan-shift:
 	@status=0; \
@@ -61,3 +65,9 @@ spare-cells:
 	LEVEL=prach_top DATABASE=$(TOP_LAYOUT)/final.odb TABLE=$(SPARE_TABLE) \
 	  openroad -threads $(SIGNOFF_THREADS) -no_init -no_splash -exit scripts/signoff/spare_cells.tcl || status=1; \
 	exit $$status
+
+# antenna ratios of the top's GDS, the banks' and RAMs' own metal and gates
+# included, where the signoff command's check_antennas sees only abstracts
+antenna-gds:
+	python3 scripts/signoff/antenna_gds.py $(TOP_LAYOUT)/final.gds --top prach_top --out build/signoff/antenna_gds \
+	  --threads $(ANTENNA_THREADS)
