@@ -14,9 +14,12 @@
 #   - beside each gate that an input port of the level drives, since the
 #     wire outside the level joins that gate before any diode outside does.
 #
-# A target that already has a diode, or a tie cell, of its own net within
-# guard_radius um is left alone, so the procedure can run again after any
-# edit and adds only what is missing.
+# Each diode records its target (instance/pin) in the property diode_target.
+# A target whose net already holds its diode, or any diode or tie cell
+# within guard_radius um, is left alone, so the procedure can run again
+# after any edit and adds only what is missing: a gate that an edit moves to
+# a new net gets a new diode there. The legalizer can take a diode some way
+# from its target where the rows are full.
 
 set diode_master_name sg13g2_antennanp
 set guard_radius 10.0
@@ -29,11 +32,28 @@ proc is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
 
-# 1 if a diode or a tie cell on net lies within guard_radius um of (x, y).
-proc diode_guarded {net x y} {
+proc target_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc diode_target {inst} {
+  set property [odb::dbStringProperty_find $inst diode_target]
+  if {$property eq "NULL"} {
+    return ""
+  }
+  return [$property getValue]
+}
+
+# 1 if net holds the diode of target, or a diode or a tie cell within
+# guard_radius um of (x, y).
+proc diode_guarded {net target x y} {
   set radius [[ord::get_db_block] micronsToDbu $::guard_radius]
+  set key [target_key $target]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[is_diode $inst] && [diode_target $inst] eq $key} {
+      return 1
+    }
     if {![is_diode $inst] && !([is_tie $inst] && [$iterm isOutputSignal])} continue
     lassign [iterm_center $iterm] ix iy
     if {abs($ix - $x) + abs($iy - $y) <= $radius} {
@@ -43,7 +63,7 @@ proc diode_guarded {net x y} {
   return 0
 }
 
-proc add_diode {net x y} {
+proc add_diode {net target x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::diode_master_name]
   set index [incr ::diode_count]
@@ -55,6 +75,7 @@ proc add_diode {net x y} {
   [$cell findITerm A] connect $net
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+  odb::dbStringProperty_create $cell diode_target [target_key $target]
   return $cell
 }
 
@@ -102,8 +123,8 @@ proc protect_macro_inputs {master} {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || ![protected_net $net]} continue
       lassign [point_in_front $inst $iterm] x y
-      if {[diode_guarded $net $x $y]} continue
-      add_diode $net $x $y
+      if {[diode_guarded $net $iterm $x $y]} continue
+      add_diode $net $iterm $x $y
       incr added
     }
   }
@@ -119,8 +140,8 @@ proc protect_loads {net {skip_inst ""}} {
     set inst [$load getInst]
     if {![$load isInputSignal] || $inst eq $skip_inst || [is_diode $inst] || [[$inst getMaster] isBlock]} continue
     lassign [iterm_center $load] x y
-    if {[diode_guarded $net $x $y]} continue
-    add_diode $net $x $y
+    if {[diode_guarded $net $load $x $y]} continue
+    add_diode $net $load $x $y
     incr added
   }
   return $added
