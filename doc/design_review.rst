@@ -473,8 +473,8 @@ top with no router violation and 0 DRC markers at sign-off. G3 is closed:
 the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
 their die-area goals.
 
-G2 was closed by the third attempt, open again in run g9 and closed by
-run g10's ECO on g9's routed top (below). In g3, and in g4, whose top is g3's layout byte for byte, the
+G2 was closed by the third attempt, open again in run g9, closed by run
+g10's ECO on g9's routed top, and is open again in run g11 (below). In g3, and in g4, whose top is g3's layout byte for byte, the
 bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
 0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
 2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
@@ -543,3 +543,12 @@ its limit of 2.219 ns (t_out 0.738 ns); flat setup is +0.223 ns (own
 scripts o18, runs/grade_passes.rst, The top's ECO for flat timing and G2).
 The lead is met by 5 ps and the output-flop rule by 23 ps, so both stay
 thin.
+
+Run g11 (commit 523bbbf) lays the grade out again with a diode on every
+gate whose net crosses the edge of a bank, an SRAM or the level, with the
+same flow and ECO rounds. The top's mean is 2.380 ns, the report flops
+lead it by 0.171 ns and the flat skew is 0.629 ns, but the nearest report
+flop, ``rpt_data[17]``, has 2.255 ns of insertion against its limit of
+2.248 ns (t_out 0.709 ns), 7 ps over the output-flop rule (own scripts
+o19, runs/grade_passes.rst, Antenna diodes at every crossing). The miss
+stands in ``tb/pending``.

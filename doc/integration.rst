@@ -515,7 +515,9 @@ its TopMetal2 supply stubs cross the halo. The abstract carries no antenna gate
 areas, so antenna ratios on the chip's nets into the block must be checked
 with the block's GDS, or each input given a diode. Every input pin drives a
 buffer or a hold delay cell inside the block, except ``reg_wdata[31:29]``,
-which the block does not read (s15).
+which the block does not read (s15). In the 135 MHz grade each gate that an
+input pin drives also has a diode of its own on its net inside the block
+(run g11).
 
 
 Hand-off files

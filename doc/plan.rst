@@ -1746,11 +1746,12 @@ Budgets of the grade
      - 1 cycle
    * - report flops' insertion, slow
      - at most about 2.36 ns, and at most 0.2 ns before the top's mean;
-       2.154 to 2.204 ns, 0.195 ns before it (run g10)
+       2.209 to 2.260 ns, 0.171 ns before it, ``rpt_data[17]`` 7 ps over
+       its output-flop limit (run g11)
      - at most 3.2 ns, 2.711 ns (run o11)
      - own rule, skew and sign-off's window
    * - top's mean clock arrival, slow
-     - at most about 2.55 ns; 2.349 ns (run g10)
+     - at most about 2.55 ns; 2.380 ns (run g11)
      - 2.581 ns (run s15)
      - set by the skew budget
    * - SRAM macros
@@ -1784,7 +1785,9 @@ from ``rpt_ready`` also serve other logic, so the top's first ECO round
 copies them beside the flops and rebuilds the enable's buffer tree there,
 so that ``rpt_ready``'s paths to the flops stay at the east edge. Run g10
 measured t_out at up to 0.738 ns, which puts the nearest limit at
-2.219 ns, 0.009 ns over the cap.
+2.219 ns, 0.009 ns over the cap. In run g11 the trim left the report
+flops at 2.209 to 2.260 ns, past the cap, and ``rpt_data[17]`` misses its
+limit of 2.248 ns (t_out 0.709 ns) by 7 ps.
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about

@@ -812,6 +812,28 @@ A dash means the stage did not produce the figure.
      - 0 / 0
      - 426,101 / 631,451
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g11, o19
+     - 523bbbf (a diode at every crossing) on an empty build folder, the bank's stages built first from the same inputs
+     - both (grade)
+     - make signoff: SIGNOFF PASS at both levels, --release PASS at the bank; the strict antenna deck on the top's GDS passes with two inputs standing at 201.7 and 200.7; own scripts miss the output-flop rule by 7 ps (rpt_data[17] 2.255 against 2.248 ns), flat setup +0.058 ns, skew 0.629 ns, lead 0.171 ns; the top's detailed route took 1 h 25 min
+     - +0.058 / +0.302
+     - 0 / 0
+     - +0.031 / +0.033
+     - 0
+     - 0 / 0
+     - 430,964 / 644,319
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - a1
+     - 523bbbf, g11's routed top before its ECO rounds, streamed to GDS with g11's bank by scripts/stream_gds.sh in a scratch folder holding a copy of the DEF (the streamed technology file finds the bank's LEF relative to the DEF)
+     - prach_top_135
+     - the strict antenna deck (scripts/signoff/antenna_gds.py, 4 threads): no gate over the limit, the same two inputs standing at 201.7 and 200.7 as in g11's final GDS; g11's bank GDS alone: no marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

@@ -19,18 +19,18 @@ prach_bank_135,bench_correlation_cycles,6365
 prach_bank_135,bench_occasion_cycles,102961
 prach_bank_135,bench_sustained_from_ns,15079
 prach_bank_135,bench_sustained_to_ns,1.793e+06
-prach_bank_135,cell_area_um2,426101
+prach_bank_135,cell_area_um2,430964
 prach_bank_135,core_area_um2,2.14796e+06
 prach_bank_135,die_area_um2,2.14796e+06
 prach_bank_135,excepted_endpoints,0
 prach_bank_135,exceptions,2
-prach_bank_135,hold_slack_ns,0.030515
+prach_bank_135,hold_slack_ns,0.030844
 prach_bank_135,period_ns,7.407
-prach_bank_135,power_mw,29.3024
-prach_bank_135,setup_slack_ns,0.222943
+prach_bank_135,power_mw,29.3749
+prach_bank_135,setup_slack_ns,0.05813
 prach_bank_135,synth_cells,21607
 prach_bank_135,timed_endpoints,10822
-prach_bank_135,wire_length_um,1.4294e+06
+prach_bank_135,wire_length_um,1.45952e+06
 prach_top,bench_correlation_cycles,6365
 prach_top,bench_occasion_cycles,102957
 prach_top,bench_sustained_from_ns,16955.5
@@ -52,19 +52,19 @@ prach_top_135,bench_correlation_cycles,6365
 prach_top_135,bench_occasion_cycles,102961
 prach_top_135,bench_sustained_from_ns,15079
 prach_top_135,bench_sustained_to_ns,1.793e+06
-prach_top_135,cell_area_um2,631451
+prach_top_135,cell_area_um2,644319
 prach_top_135,core_area_um2,1.13279e+07
 prach_top_135,die_area_um2,1.13279e+07
 prach_top_135,excepted_endpoints,296
 prach_top_135,exceptions,16
-prach_top_135,hold_slack_ns,0.031908
+prach_top_135,hold_slack_ns,0.033102
 prach_top_135,max_delays_ns,13
 prach_top_135,period_ns,7.407
-prach_top_135,power_mw,162.534
-prach_top_135,setup_slack_ns,0.306687
+prach_top_135,power_mw,163.575
+prach_top_135,setup_slack_ns,0.301619
 prach_top_135,synth_cells,20423
 prach_top_135,timed_endpoints,27428
-prach_top_135,wire_length_um,2.73849e+06
+prach_top_135,wire_length_um,2.74128e+06
 prach_top_eco,bench_correlation_cycles,6365
 prach_top_eco,bench_occasion_cycles,102957
 prach_top_eco,bench_sustained_from_ns,16955.5
