@@ -815,7 +815,7 @@ A dash means the stage did not produce the figure.
    * - g11, o19
      - 523bbbf (a diode at every crossing) on an empty build folder, the bank's stages built first from the same inputs
      - both (grade)
-     - make signoff: SIGNOFF PASS at both levels, --release PASS at the bank; the strict antenna deck on the top's GDS passes with two inputs standing at 201.7 and 200.7; own scripts miss the output-flop rule by 7 ps (rpt_data[17] 2.255 against 2.248 ns), flat setup +0.058 ns, skew 0.629 ns, lead 0.171 ns; the top's detailed route took 1 h 25 min
+     - make signoff: SIGNOFF PASS and --release PASS at both levels; the strict antenna deck on the top's GDS passes with two inputs standing at 201.7 and 200.7; own scripts miss the output-flop rule by 7 ps (rpt_data[17] 2.255 against 2.248 ns), flat setup +0.058 ns, skew 0.629 ns, lead 0.171 ns; the top's detailed route took 1 h 25 min
      - +0.058 / +0.302
      - 0 / 0
      - +0.031 / +0.033

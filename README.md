@@ -16,7 +16,7 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS at both levels and `--release` PASS at the bank (run g11, a diode at every crossing); every own script passes but the output-flop rule, missed by 7 ps | main (g11: 523bbbf) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels (run g11, a diode at every crossing); every own script passes but the output-flop rule, missed by 7 ps | main (g11: 523bbbf) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
 ![floorplan of the grade's routed top, run g11](runs/images/grade_top_routed.png)
@@ -84,8 +84,9 @@ crossing).
 * `prach_bank_135`: SIGNOFF PASS, 29 checks, and `--release` PASS, 30.
   Setup +0.058 ns at slow, hold +0.031 ns at fast, DRC 0 markers, LVS,
   the register check and gatesim pass.
-* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them. Setup
-  +0.302 ns, hold +0.033 ns, DRC 0 markers and LVS pass.
+* `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them, and
+  `--release` PASS, 31. Setup +0.302 ns, hold +0.033 ns, DRC 0 markers
+  and LVS pass.
 * The strict antenna deck on g11's top GDS finds no gate over the limit;
   two inputs stand at 201.7 and 200.7, within the 1.1 x 200 that the
   sign-off tool's closing notes allow for that deck.
@@ -246,7 +247,7 @@ pass, and sign-off's register check then found 66 next states unpaired.
 One more came after it, at 5385afd: the merge's reduction of each cycle's
 results and STATUS busy through the final pass's start (Release 2.0
 above). Both grade levels of that RTL are signed off (run g11, SIGNOFF
-PASS at both levels and `--release` PASS at the bank). `tb/pending`, the
+PASS and `--release` PASS at both levels). `tb/pending`, the
 project's one list of open items, has two rows: the 'tool:' row for the
 antenna check, which the own GDS check stands in for, and the output-flop
 rule that g11 misses by 7 ps.
@@ -327,11 +328,11 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on). It was run on g10's
-databases: every view was written and checked, and the top's timing model
-gains nothing against flat timing on any port at either corner (every gain
-between -0.002 and -0.000 ns), with its clock insertion within 2 ps of flat
-timing's. The comparison against release 1.2's views (the top's timing arcs
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g11's
+databases (`make handoff HANDOFF_CORES=3`): every view was written and
+checked, and the top's timing model gains nothing against flat timing on
+any port at either corner (every gain between -0.005 and -0.000 ns), with
+its clock insertion within 6 ps of flat timing's. The comparison against release 1.2's views (the top's timing arcs
 moved by at most 13 ps, and no port, pin or view was added) was made on
 g4's views and not repeated since. The integration notes are in
 [doc/integration.rst](doc/integration.rst), and the cross-check of the
