@@ -544,9 +544,10 @@ scripts o18, runs/grade_passes.rst, The top's ECO for flat timing and G2).
 The lead is met by 5 ps and the output-flop rule by 23 ps, so both stay
 thin.
 
-Run g11 (commit 523bbbf) lays the grade out again with a diode on every
-gate whose net crosses the edge of a bank, an SRAM or the level, with the
-same flow and ECO rounds. The top's mean is 2.380 ns, the report flops
+Run g11 (commit 523bbbf) lays the grade out again with a diode in front
+of every input of a bank or an SRAM, and beside every gate that a bank
+output or an input port of the level drives, with the same flow and ECO
+rounds. The top's mean is 2.380 ns, the report flops
 lead it by 0.171 ns and the flat skew is 0.629 ns, but the nearest report
 flop, ``rpt_data[17]``, has 2.255 ns of insertion against its limit of
 2.248 ns (t_out 0.709 ns), 7 ps over the output-flop rule (own scripts

@@ -71,9 +71,9 @@ into the clock trim's window, and met every own target.
 Measured on its GDS with the kit's antenna deck made strict, the top built
 from b147e4d (g10's flow) broke the antenna rule on one net,
 `u_bank3/scan_in[2]`, at 382 on Metal4 against 200, while sign-off's
-antenna check, which sees a bank only through its abstract, passed. The flow now puts a diode on every gate
-whose net crosses the edge of a bank, an SRAM or the level
-(`flow/scripts/diodes.tcl`, commits f2ccb4a and 523bbbf), and
+antenna check, which sees a bank only through its abstract, passed. The flow now puts a diode in front of
+every input of a bank or an SRAM, and beside every gate that a bank output
+or an input port of the level drives (`flow/scripts/diodes.tcl`, commits f2ccb4a and 523bbbf), and
 `make antenna-gds` runs the strict deck on the top's GDS. Run g11 laid the
 grade out again from an empty build folder at 523bbbf, signed off by
 `make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
