@@ -4,8 +4,8 @@
 # the bank's abstract carries no antenna values, and an SRAM's own wire from
 # its pin to its gates, up to 41% of the limit, is not counted. In the GDS a
 # diode protects a gate only on the layers at which its metal already joins
-# the gate, and a driver the same. So every gate whose net crosses the edge
-# of a hardened block or an SRAM gets a diode of its own beside it:
+# the gate, and a driver the same. So nets that cross the edge of a hardened
+# block or an SRAM get diodes of their own:
 #
 #   - in front of each input pin of a bank (at the top) and of an SRAM,
 #     just outside the keep-out, since a diode started on the pin itself
@@ -13,6 +13,8 @@
 #   - beside each gate that a bank output drives (at the top);
 #   - beside each gate that an input port of the level drives, since the
 #     wire outside the level joins that gate before any diode outside does.
+#
+# A gate that an SRAM output drives gets none.
 #
 # Each diode records its target (instance/pin) in the property diode_target.
 # A target whose net already holds its diode, or any diode or tie cell
