@@ -10,9 +10,10 @@
 # and centred on the strip's median sink, or ends at its latest sink where
 # that comes first; the leaves of the report and ingress-ready flops end at
 # CLOCK_TRIM_PORT_LATEST at most, so that these flops keep their limit, and
-# start CLOCK_TRIM_PORT_LEAD before the strip's mean where that cap leaves
-# room, so that they keep their lead on the mean (at most 0.2 ns; run g6's
-# report flops led by 0.200 ns).
+# start CLOCK_TRIM_PORT_LEAD before the strip's mean after the pads where
+# that cap leaves room, so that they keep their lead on the mean (at most
+# 0.2 ns; run g6's report flops led by 0.200 ns). Such a leaf that arrives
+# after its cap is brought earlier by the sizes of the buffers above it.
 # Ending the window at the latest sink, whatever its distance from the rest,
 # lifted the strip's mean from 2.785 to 2.917 ns before derating (run g4),
 # where the grade caps it; leaves after a window at the median stay where
@@ -339,6 +340,40 @@ proc fine_trim_leaves {leaf_bottoms leaf_tops} {
   return $resized
 }
 
+# Times a buffer at each size of the list and keeps the one that the
+# caller's state script, run in the caller's frame, reads least outside in
+# sum (its variable total) by 0.003 ns at least, with the slew that it reads
+# (its variable slew) and the slew at the given pins within 0.2 ns at slow.
+# Returns the size kept, its total and the total before.
+proc clock_trim_try_sizes {name pins state} {
+  upvar total total slew slew
+  set measure {
+    uplevel 1 $state
+    foreach pin $pins {
+      set pin_slew [get_property $pin slew_max]
+      if {$pin_slew ne ""} {
+        set slew [expr {max($slew, $pin_slew)}]
+      }
+    }
+  }
+  set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  eval $measure
+  set before $total
+  set best $current
+  set best_total $total
+  foreach cell $::clock_trim_leaf_sizes {
+    if {$cell eq $current} continue
+    replace_cell $name $cell
+    eval $measure
+    if {$slew <= 0.2 && $total < $best_total - 0.003} {
+      set best $cell
+      set best_total $total
+    }
+  }
+  replace_cell $name $best
+  return [list $best $best_total $before]
+}
+
 # A leaf that no size of its own brings into its window, such as two of the
 # report flops' leaves, which a second round without this step left 0.02 ns
 # short with a buf_4 (probe e1), is moved with its siblings: each buffer above such
@@ -385,27 +420,8 @@ proc fine_trim_parents {leaf_bottoms leaf_tops} {
         set total [expr {$total + [clock_trim_distance $child_times [dict get $leaf_bottoms $child] [dict get $leaf_tops $child]]}]
         set slew [expr {max($slew, $child_slew)}]
       }
-      foreach pin $inputs {
-        set pin_slew [get_property $pin slew_max]
-        if {$pin_slew ne ""} {
-          set slew [expr {max($slew, $pin_slew)}]
-        }
-      }
     }
-    eval $state
-    set before $total
-    set best $current
-    set best_total $total
-    foreach cell $::clock_trim_leaf_sizes {
-      if {$cell eq $current} continue
-      replace_cell $parent $cell
-      eval $state
-      if {$slew <= 0.2 && $total < $best_total - 0.003} {
-        set best $cell
-        set best_total $total
-      }
-    }
-    replace_cell $parent $best
+    lassign [clock_trim_try_sizes $parent $inputs $state] best best_total before
     if {$best ne $current} {
       puts [format "clock trim: %s above %d leaves, %s to %s, %.3f ns outside in sum, %.3f before" $parent [llength $children] \
         $current $best $best_total $before]
@@ -413,6 +429,176 @@ proc fine_trim_parents {leaf_bottoms leaf_tops} {
     }
   }
   puts "clock trim: [dict size $parents] buffers above early leaves, $resized resized"
+}
+
+# Late port leaves
+# Pads only delay a leaf, and the sizing above cannot speed up a leaf that
+# already has the strongest buffer, so a report or ingress-ready leaf that
+# the tree stage left after its cap stayed there through both rounds: on
+# run g11's routed top the report flops' spine group, 32 leaves behind two
+# of the tree stage's group delay cells, arrived at 2.209 to 2.260 ns
+# against the cap of 2.21 ns, and neither round moved them. Each buffer
+# above such a leaf, from the leaf up to the spine's own buffer or a clock
+# gate, is timed at each size of the list, nearest the leaves first, and
+# keeps the size that leaves the leaves below it least outside their
+# windows in sum, with the slew at its input, its loads and their sinks
+# within 0.2 ns at slow. Lateness counts for every leaf below it, and
+# earliness for the report and ingress-ready leaves only: the other leaves
+# get their pads after this step, or in the second round have them
+# resized. The sum, not the worst leaf, is weighed, since each leaf that
+# is left early is then slowed by a weaker buffer of its own, which
+# lengthens its flops' t_out: weighed by the worst leaf, the second round
+# moved run g11's report group 0.02 ns earlier, the leaf sizing then
+# weakened most of its leaves, and rpt_data[15]'s t_out grew from 0.707 to
+# 0.736 ns (probe b3).
+proc clock_trim_ancestors {leaf} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $leaf]
+  set found {}
+  if {![string match clock_trim_pad* $leaf]} {
+    lappend found $leaf
+  }
+  while {1} {
+    set input [clock_trim_input $inst]
+    if {$input eq ""} break
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match *gcp* [[$inst getMaster] getName]] || [regexp {^clock_(spine|trunk|root)} $name]} break
+    if {![string match clock_trim_pad* $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc clock_trim_outside {leaves names leaf_bottoms leaf_tops port_leaves} {
+  set total 0.0
+  set slew 0.0
+  foreach leaf $names {
+    lassign [clock_trim_leaf_state [dict get $leaves $leaf]] times leaf_slew
+    set total [expr {$total + max(0.0, [tcl::mathfunc::max {*}$times] - [dict get $leaf_tops $leaf])}]
+    if {[dict exists $port_leaves $leaf]} {
+      set total [expr {$total + max(0.0, [dict get $leaf_bottoms $leaf] - [tcl::mathfunc::min {*}$times])}]
+    }
+    set slew [expr {max($slew, $leaf_slew)}]
+  }
+  return [list $total $slew]
+}
+
+proc trim_late_port_leaves {leaf_bottoms leaf_tops port_leaves} {
+  set block [ord::get_db_block]
+  set leaves [clock_trim_leaves]
+  # the buffers above each late port leaf, and the leaves below each
+  set below [dict create]
+  set depth [dict create]
+  dict for {leaf sinks} $leaves {
+    if {![dict exists $leaf_tops $leaf]} continue
+    set ancestors [clock_trim_ancestors $leaf]
+    set level 0
+    foreach name $ancestors {
+      dict lappend below $name $leaf
+      if {![dict exists $depth $name] || $level < [dict get $depth $name]} {
+        dict set depth $name $level
+      }
+      incr level
+    }
+  }
+  set candidates [dict create]
+  set late 0
+  dict for {leaf sinks} $leaves {
+    if {![dict exists $port_leaves $leaf]} continue
+    lassign [clock_trim_leaf_state $sinks] times slew
+    if {[tcl::mathfunc::max {*}$times] - [dict get $leaf_tops $leaf] <= 0.005} continue
+    incr late
+    foreach name [clock_trim_ancestors $leaf] {
+      dict set candidates $name [dict get $depth $name]
+    }
+  }
+  set resized 0
+  foreach {name level} [lsort -stride 2 -index 1 -integer [dict get $candidates]] {
+    set inst [$block findInst $name]
+    set current [[$inst getMaster] getName]
+    if {$current ni $::clock_trim_leaf_sizes} continue
+    set names [lsort -unique [dict get $below $name]]
+    set pins [list [sta_pin [clock_trim_input $inst]]]
+    foreach iterm [clock_trim_loads [[$inst findITerm X] getNet]] {
+      lappend pins [sta_pin $iterm]
+    }
+    set state {
+      lassign [clock_trim_outside $leaves $names $leaf_bottoms $leaf_tops $port_leaves] total slew
+    }
+    lassign [clock_trim_try_sizes $name $pins $state] best best_total before
+    if {$best ne $current} {
+      puts [format "clock trim: %s above %d leaves, %s to %s, %.3f ns outside in sum, %.3f before" $name [llength $names] \
+        $current $best $best_total $before]
+      incr resized
+    }
+  }
+  puts "clock trim: $late report or ingress-ready leaves after their cap, [dict size $candidates] buffers above them, $resized resized"
+  return $resized
+}
+
+# Each leaf's window: the strip's, or for a leaf of the report and
+# ingress-ready flops one that ends at the cap and starts
+# CLOCK_TRIM_PORT_LEAD before the strip's mean where the cap leaves room.
+# Sets the caller's leaf_bottoms, leaf_tops and port_leaves.
+proc clock_trim_windows {leaves ports bottom top port_latest port_earliest spread} {
+  upvar leaf_bottoms leaf_bottoms leaf_tops leaf_tops port_leaves port_leaves
+  set leaf_bottoms [dict create]
+  set leaf_tops [dict create]
+  set port_leaves [dict create]
+  dict for {leaf sinks} $leaves {
+    set leaf_top $top
+    set port_leaf 0
+    foreach sink $sinks {
+      if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
+        set leaf_top [expr {min($top, $port_latest)}]
+        set port_leaf 1
+      }
+    }
+    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
+    if {$port_leaf} {
+      set leaf_bottom [expr {min($leaf_top, max($leaf_bottom, $port_earliest))}]
+      dict set port_leaves $leaf 1
+    }
+    dict set leaf_bottoms $leaf $leaf_bottom
+    dict set leaf_tops $leaf $leaf_top
+  }
+}
+
+# The pads of each leaf outside its window: sets the caller's plans (leaf
+# and cells), predicted (each sink's time after its pads), and fine_bottoms
+# and fine_tops (the windows of the leaves that get no pad).
+proc clock_trim_plan {leaves window_bottoms window_tops} {
+  upvar plans plans predicted predicted fine_bottoms fine_bottoms fine_tops fine_tops
+  set plans {}
+  set predicted {}
+  set fine_bottoms [dict create]
+  set fine_tops [dict create]
+  dict for {leaf sinks} $leaves {
+    set times [lmap sink $sinks {lindex $sink 1}]
+    set leaf_top [dict get $window_tops $leaf]
+    set leaf_bottom [dict get $window_bottoms $leaf]
+    set low [expr {$leaf_bottom - [tcl::mathfunc::min {*}$times]}]
+    set high [expr {$leaf_top - [tcl::mathfunc::max {*}$times]}]
+    set cells {}
+    if {$low > 0} {
+      set cells [clock_trim_choice $low $high]
+    }
+    if {[llength $cells] == 0} {
+      dict set fine_bottoms $leaf $leaf_bottom
+      dict set fine_tops $leaf $leaf_top
+    }
+    set delay [clock_trim_pad_delay $cells]
+    foreach time $times {
+      lappend predicted [expr {$time + $delay}]
+    }
+    if {[llength $cells] > 0} {
+      lappend plans $leaf $cells
+    }
+  }
 }
 
 proc trim_strip_clock {bank_center port_pins} {
@@ -429,52 +615,37 @@ proc trim_strip_clock {bank_center port_pins} {
     set leaves [clock_trim_leaves]
     puts "clock trim, late gates fed earlier: [clock_trim_summary $leaves]"
   }
+  # The pads lift the strip's mean (from 2.326 to 2.366 ns predicted in
+  # run g11's first round), and the report flops' lead counts from the mean
+  # after them: the windows of the report and ingress-ready leaves start
+  # CLOCK_TRIM_PORT_LEAD before the mean that a first plan of the pads
+  # predicts.
   set all_times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
   set top [clock_trim_window_top $all_times $spread]
   set bottom [expr {$top - $spread}]
   set port_earliest [expr {[mean $all_times] - $::env(CLOCK_TRIM_PORT_LEAD)}]
+  clock_trim_windows $leaves $ports $bottom $top $port_latest $port_earliest $spread
+  clock_trim_plan $leaves $leaf_bottoms $leaf_tops
+  set port_earliest [expr {[mean $predicted] - $::env(CLOCK_TRIM_PORT_LEAD)}]
+  clock_trim_windows $leaves $ports $bottom $top $port_latest $port_earliest $spread
+  if {[trim_late_port_leaves $leaf_bottoms $leaf_tops $port_leaves] > 0} {
+    set leaves [clock_trim_leaves]
+    puts "clock trim, late port leaves earlier: [clock_trim_summary $leaves]"
+    set all_times [concat {*}[lmap {leaf sinks} $leaves {lmap sink $sinks {lindex $sink 1}}]]
+    set top [clock_trim_window_top $all_times $spread]
+    set bottom [expr {$top - $spread}]
+    clock_trim_windows $leaves $ports $bottom $top $port_latest $port_earliest $spread
+  }
   puts [format "clock trim window %.3f to %.3f ns, report and ingress-ready flops %.3f to %.3f ns" $bottom $top \
     $port_earliest [expr {min($top, $port_latest)}]]
 
   set padded 0
   set at_input 0
   set cells_added 0
-  set predicted {}
-  set plans {}
-  set leaf_bottoms [dict create]
-  set leaf_tops [dict create]
-  dict for {leaf sinks} $leaves {
-    set times [lmap sink $sinks {lindex $sink 1}]
-    set leaf_top $top
-    set port_leaf 0
-    foreach sink $sinks {
-      if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
-        set leaf_top [expr {min($top, $port_latest)}]
-        set port_leaf 1
-      }
-    }
-    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
-    if {$port_leaf} {
-      set leaf_bottom [expr {min($leaf_top, max($leaf_bottom, $port_earliest))}]
-    }
-    set low [expr {$leaf_bottom - [tcl::mathfunc::min {*}$times]}]
-    set high [expr {$leaf_top - [tcl::mathfunc::max {*}$times]}]
-    set cells {}
-    if {$low > 0} {
-      set cells [clock_trim_choice $low $high]
-    }
-    if {[llength $cells] == 0} {
-      dict set leaf_bottoms $leaf $leaf_bottom
-      dict set leaf_tops $leaf $leaf_top
-    }
-    set delay [clock_trim_pad_delay $cells]
-    foreach time $times {
-      lappend predicted [expr {$time + $delay}]
-    }
-    if {[llength $cells] > 0} {
-      lappend plans $leaf $cells
-    }
-  }
+  clock_trim_plan $leaves $leaf_bottoms $leaf_tops
+  # the leaves without a pad, for the fine trim
+  set leaf_bottoms $fine_bottoms
+  set leaf_tops $fine_tops
   foreach {leaf cells} $plans {
     set inst [$block findInst $leaf]
     set sinks [dict get $leaves $leaf]
@@ -679,7 +850,6 @@ proc retrim_strip_clock {bank_center port_pins} {
   puts "clock retrim, before: [clock_trim_summary $leaves]"
   set pads [dict create]
   set natural {}
-  set leaf_tops [dict create]
   dict for {leaf sinks} $leaves {
     set chain [clock_trim_pads_of [$block findInst $leaf]]
     dict set pads $leaf $chain
@@ -696,24 +866,14 @@ proc retrim_strip_clock {bank_center port_pins} {
   # the strip's window: in run s13 that, and the reroute after it, took
   # these flops from 3.053 ns to 3.172. It starts CLOCK_TRIM_PORT_LEAD
   # before the strip's mean, where the cap leaves room.
-  set leaf_bottoms [dict create]
-  dict for {leaf sinks} $leaves {
-    dict set leaf_tops $leaf $top
-    set port_leaf 0
-    foreach sink $sinks {
-      if {[dict exists $ports [get_full_name [sta_pin [lindex $sink 0]]]]} {
-        dict set leaf_tops $leaf [expr {min($top, $port_latest)}]
-        set port_leaf 1
-      }
-    }
-    set leaf_top [dict get $leaf_tops $leaf]
-    set leaf_bottom [expr {min($bottom, $leaf_top - $spread)}]
-    if {$port_leaf} {
-      set leaf_bottom [expr {min($leaf_top, max($leaf_bottom, $port_earliest))}]
-    }
-    dict set leaf_bottoms $leaf $leaf_bottom
-  }
+  clock_trim_windows $leaves $ports $bottom $top $port_latest $port_earliest $spread
   puts [format "clock retrim window %.3f to %.3f ns" $bottom $top]
+  # Port leaves after their cap, before the passes, whose pads then follow
+  # the leaves below the resized buffers.
+  if {[trim_late_port_leaves $leaf_bottoms $leaf_tops $port_leaves] > 0} {
+    set leaves [clock_trim_leaves]
+    puts "clock retrim, late port leaves earlier: [clock_trim_summary $leaves]"
+  }
   # history: leaf -> list of {cells of its chain, least and latest arrival}
   set history [dict create]
   for {set pass 0} {$pass < 5} {incr pass} {
