@@ -474,7 +474,8 @@ the grade's ``sdc`` and ``goals`` checks passed at both levels in g3, with
 their die-area goals.
 
 G2 was closed by the third attempt, open again in run g9, closed by run
-g10's ECO on g9's routed top, and is open again in run g11 (below). In g3, and in g4, whose top is g3's layout byte for byte, the
+g10's ECO on g9's routed top, open again in run g11, and is closed by run
+g12 (below). In g3, and in g4, whose top is g3's layout byte for byte, the
 bank's L_B is 1.897 ns at slow and the top's tree reaches the bank pins at
 0.96 ns (g4, sign-off's extraction), which puts the banks' flops near
 2.86 ns. The top's mean arrival is 3.021 ns against the 2.55 ns cap, and the report flops, at 2.658 to 2.689 ns, lead it by 0.363 ns
@@ -547,9 +548,17 @@ thin.
 Run g11 (commit 523bbbf) lays the grade out again with a diode in front
 of every input of a bank or an SRAM, and beside every gate that a bank
 output or an input port of the level drives, with the same flow and ECO
-rounds. The top's mean is 2.380 ns, the report flops
-lead it by 0.171 ns and the flat skew is 0.629 ns, but the nearest report
-flop, ``rpt_data[17]``, has 2.255 ns of insertion against its limit of
-2.248 ns (t_out 0.709 ns), 7 ps over the output-flop rule (own scripts
-o19, runs/grade_passes.rst, Antenna diodes at every crossing). The miss
-stands in ``tb/pending``.
+rounds. Its nearest report flop, ``rpt_data[17]``, has 2.255 ns of
+insertion against its limit of 2.248 ns (t_out 0.709 ns), 7 ps over the
+output-flop rule (own scripts o19, runs/grade_passes.rst, Antenna diodes
+at every crossing).
+
+Run g12 (commit d1164b8) keeps g11's layout and adds a step to the clock
+trim of both ECO rounds: the buffers above report leaves that arrive after
+their cap are sized to bring them earlier. All three figures are met at
+slow: the top's mean is 2.380 ns, the report flops lead it by 0.175 ns,
+the flat skew is 0.628 ns, and ``rpt_data[17]`` has 2.238 ns of insertion
+against its limit of 2.246 ns (t_out 0.711 ns), 8 ps inside it (own
+scripts o20, runs/grade_passes.rst, Report leaves after their cap). The
+rule is met by 8 ps, and the report group's latest flops stay 32 ps past
+the trim's cap, so the margin is thin.

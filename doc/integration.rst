@@ -517,7 +517,7 @@ with the block's GDS, or each input given a diode. Every input pin drives a
 buffer or a hold delay cell inside the block, except ``reg_wdata[31:29]``,
 which the block does not read (s15). In the 135 MHz grade each gate that an
 input pin drives also has a diode of its own on its net inside the block
-(run g11).
+(run g12).
 
 
 Hand-off files

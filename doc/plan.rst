@@ -1746,12 +1746,12 @@ Budgets of the grade
      - 1 cycle
    * - report flops' insertion, slow
      - at most about 2.36 ns, and at most 0.2 ns before the top's mean;
-       2.209 to 2.260 ns, 0.171 ns before it, ``rpt_data[17]`` 7 ps over
-       its output-flop limit (run g11)
+       2.205 to 2.242 ns, 0.175 ns before it, ``rpt_data[17]`` 8 ps
+       inside its output-flop limit (run g12)
      - at most 3.2 ns, 2.711 ns (run o11)
      - own rule, skew and sign-off's window
    * - top's mean clock arrival, slow
-     - at most about 2.55 ns; 2.380 ns (run g11)
+     - at most about 2.55 ns; 2.380 ns (run g12)
      - 2.581 ns (run s15)
      - set by the skew budget
    * - SRAM macros
@@ -1776,18 +1776,21 @@ about 0.6 ns, so these flops need at most about 2.36 ns of insertion.
 ``rx_ready`` has 7.407 - 0.25 - 3.3 - 0.6 = 3.26 ns. The top's tree stage
 aims these flops at 2.25 ns. The clock trim caps their leaves at 2.21 ns,
 because t_out grows behind a weaker leaf buffer, and brings them to start
-0.17 ns before the strip's mean, for their lead, by pads and by the sizes
-of the leaf buffers and of the buffers above them. Each report flop is an
+0.17 ns before the strip's mean after its pads, for their lead, by pads and
+by the sizes of the leaf buffers and of the buffers above them. A leaf of
+these flops that the tree leaves after the cap is brought earlier by the
+sizes of the buffers above it, as far as those sizes reach. Each report flop is an
 ``sdfrbpq_2`` driving its pin through a ``buf_8``, and the multiplexer that
 holds its word, with the select logic that serves only the report flops,
 stands beside it. The gates that make the report register's load enable
 from ``rpt_ready`` also serve other logic, so the top's first ECO round
 copies them beside the flops and rebuilds the enable's buffer tree there,
-so that ``rpt_ready``'s paths to the flops stay at the east edge. Run g10
-measured t_out at up to 0.738 ns, which puts the nearest limit at
-2.219 ns, 0.009 ns over the cap. In run g11 the trim left the report
-flops at 2.209 to 2.260 ns, past the cap, and ``rpt_data[17]`` misses its
-limit of 2.248 ns (t_out 0.709 ns) by 7 ps.
+so that ``rpt_ready``'s paths to the flops stay at the east edge. In run
+g12 the report flops' t_out is at most 0.718 ns, which puts the lowest
+limit at 2.239 ns. The report group's leaves spread over 37 ps there, so
+the trim leaves its latest flops at up to 2.242 ns, past the cap, and the
+flop nearest its limit, ``rpt_data[17]``, is 8 ps inside it (2.238
+against 2.246 ns).
 
 These flops also enter the flat skew. Their branch may lead the top's mean
 arrival by at most 0.2 ns, and the top's mean is then at most about

@@ -834,6 +834,28 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - trim probes b1 to b3
+     - the working tree before d1164b8 (b1: its first weighing; b3: the worst port leaf first), d1164b8's clock_trim.tcl before its last refactor (b2); both ECO rounds of the top by hand on g11's routed top into scratch folders (6 threads), b2 and b3 their second round on b1's first; each round extracted by sign-off and read by the own clock-metrics script at func/slow; not the long-bench runs b1 and b2 below
+     - prach_top_135
+     - b1: report flops 2.205 to 2.237 ns, rpt_data[17] 2.236 against 2.247 ns, lead 0.174 ns; b2: b1's database byte for byte; b3: rpt_data[15] 2.227 against 2.221 ns (missed, t_out 0.736 ns), lead 0.198 ns
+     - +0.058 (b1)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
+   * - g12, o20
+     - d1164b8 in g11's build folder: the bank's and the top's routes rerun for diodes.tcl's new comment at e799314 (g11's databases byte for byte), the top's two ECO rounds with the mended trim (6 threads)
+     - both (grade)
+     - make signoff: SIGNOFF PASS and --release PASS at both levels; own scripts all pass, the output-flop rule met by 8 ps (rpt_data[17] 2.238 against 2.246 ns), lead 0.175 ns, skew 0.628 ns, flat setup +0.058 ns; the strict antenna deck passes with g11's two standing inputs
+     - +0.058 / +0.302
+     - 0 / 0
+     - +0.031 / +0.033
+     - 0
+     - 0 / 0
+     - 430,964 / 644,192
+     - `The 135 MHz grade's first passes <grade_passes.rst>`_
    * - b1, b2
      - 31a9669 (b1), 7b7fbc7 (b2)
      - prach_top

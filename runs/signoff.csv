@@ -52,7 +52,7 @@ prach_top_135,bench_correlation_cycles,6365
 prach_top_135,bench_occasion_cycles,102961
 prach_top_135,bench_sustained_from_ns,15079
 prach_top_135,bench_sustained_to_ns,1.793e+06
-prach_top_135,cell_area_um2,644319
+prach_top_135,cell_area_um2,644192
 prach_top_135,core_area_um2,1.13279e+07
 prach_top_135,die_area_um2,1.13279e+07
 prach_top_135,excepted_endpoints,296
@@ -60,11 +60,11 @@ prach_top_135,exceptions,16
 prach_top_135,hold_slack_ns,0.033102
 prach_top_135,max_delays_ns,13
 prach_top_135,period_ns,7.407
-prach_top_135,power_mw,163.575
-prach_top_135,setup_slack_ns,0.301619
+prach_top_135,power_mw,163.523
+prach_top_135,setup_slack_ns,0.302095
 prach_top_135,synth_cells,20423
 prach_top_135,timed_endpoints,27428
-prach_top_135,wire_length_um,2.74128e+06
+prach_top_135,wire_length_um,2.74132e+06
 prach_top_eco,bench_correlation_cycles,6365
 prach_top_eco,bench_occasion_cycles,102957
 prach_top_eco,bench_sustained_from_ns,16955.5

@@ -16,12 +16,12 @@ function, BANK_ENABLE included:
 
 | release | clock | RAMs | state | commit |
 |---|---|---|---|---|
-| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels (run g11, a diode at every crossing); every own script passes but the output-flop rule, missed by 7 ps | main (g11: 523bbbf) |
+| 2.0, the 135 MHz grade | 7.407 ns | 40: 4 + 4 two-port 256x32 per bank, 8 single-port 256x64 at the top | SIGNOFF PASS and `--release` PASS at both levels (run g12); every own script passes | main (g12: d1164b8) |
 | 1.3, the 120 MHz product | 8.333 ns | 20: 512-word macros | signed off (run s17), rebuilt unchanged from `release/1.3` (run s18) | 871a43c, kept apart under `release/1.3` |
 
-![floorplan of the grade's routed top, run g11](runs/images/grade_top_routed.png)
+![floorplan of the grade's routed top, run g12](runs/images/grade_top_routed.png)
 
-The grade's top of run g11, drawn from its final database by `make images`:
+The grade's top of run g12, drawn from its final database by `make images`:
 the four banks in the corners, the strip between them with the eight
 symbol-buffer RAMs stacked four high at each end, every pin edge facing a
 band of rows, and the channel between the two lower banks, whose foot holds
@@ -32,9 +32,9 @@ flops, with the multiplexers that hold their words, stand beside their
 east pins (the egress unit, at the strip's east end). Release 1.3's
 routed top, drawn from run s17, is `runs/images/top_routed.png`.
 
-![floorplan of the grade's routed bank, run g11](runs/images/grade_bank_routed.png)
+![floorplan of the grade's routed bank, run g12](runs/images/grade_bank_routed.png)
 
-The grade's bank of run g11. Its eight
+The grade's bank of run g12. Its eight
 RAMs stand in four rows of two, every pin edge facing a logic band: band N
 between the FFT RAMs and band S between the profile RAMs, joined by the
 free column in the east. The FFT engine fills the east half of band N and
@@ -68,37 +68,31 @@ report flops with a new buffer tree, late clock gates are fed from
 nets higher in the tree, and leaf buffers are sized to bring leaves
 into the clock trim's window, and met every own target.
 
-Measured on its GDS with the kit's antenna deck made strict, the top built
-from b147e4d (g10's flow) broke the antenna rule on one net,
-`u_bank3/scan_in[2]`, at 382 on Metal4 against 200, while sign-off's
-antenna check, which sees a bank only through its abstract, passed. The flow now puts a diode in front of
-every input of a bank or an SRAM, and beside every gate that a bank output
-or an input port of the level drives (`flow/scripts/diodes.tcl`, commits f2ccb4a and 523bbbf), and
-`make antenna-gds` runs the strict deck on the top's GDS. Run g11 laid the
-grade out again from an empty build folder at 523bbbf, signed off by
-`make -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=8
-SIGNOFF_CORES=6` with `HOME` set to an empty folder
-([runs/grade_passes.rst](runs/grade_passes.rst), Antenna diodes at every
-crossing).
+The flow puts a diode in front of every input of a bank or an SRAM, and
+beside every gate that a bank output or an input port of the level drives
+(`flow/scripts/diodes.tcl`), since sign-off's antenna check sees a bank
+only through its abstract, and `make antenna-gds` runs the kit's antenna
+deck made strict on the top's GDS. The clock trim of the top's ECO rounds
+brings report leaves that the tree leaves after their cap earlier by the
+sizes of the buffers above them (`flow/scripts/clock_trim.tcl`). Run g12
+is the grade's layout, at d1164b8, signed off by `make -j3 signoff
+SIGNOFF_ARGS=--record NUM_CORES=8 ECO_CORES=6 SIGNOFF_CORES=6` with `HOME`
+set to an empty folder ([runs/grade_passes.rst](runs/grade_passes.rst),
+Report leaves after their cap).
 
 * `prach_bank_135`: SIGNOFF PASS, 29 checks, and `--release` PASS, 30.
   Setup +0.058 ns at slow, hold +0.031 ns at fast, DRC 0 markers, LVS,
   the register check and gatesim pass.
 * `prach_top_135`: SIGNOFF PASS, 30 checks, `levels` among them, and
-  `--release` PASS, 31. Setup +0.302 ns, hold +0.033 ns, DRC 0 markers
-  and LVS pass.
-* The strict antenna deck on g11's top GDS finds no gate over the limit;
+  `--release` PASS, 31. Setup +0.302 ns, hold +0.033 ns, DRC 0
+  markers and LVS pass.
+* The strict antenna deck on g12's top GDS finds no gate over the limit;
   two inputs stand at 201.7 and 200.7, within the 1.1 x 200 that the
   sign-off tool's closing notes allow for that deck.
-* Own scripts (o19): every item passes but one. The output-flop rule is
-  missed by 7 ps at `rpt_data[17]` (2.255 ns of insertion against
-  2.248 ns), and stands in `tb/pending`. Flat setup is +0.058 ns, the flat
-  skew 0.629 ns, the top's mean 2.380 ns and the report lead 0.171 ns.
-
-Run g10 (b775bfe) was signed off at both levels with `--release` and met
-the lead by 5 ps and the output-flop rule by 23 ps. The earlier layout,
-run g7 (f9e3688), met every own target too, but it holds the merge before
-its mend.
+* Own scripts (o20): every item passes. The output-flop rule is met by
+  8 ps at `rpt_data[17]` (2.238 ns of insertion against 2.246 ns), flat
+  setup is +0.058 ns, the flat skew 0.628 ns, the top's mean 2.380 ns and
+  the report lead 0.175 ns.
 
 ## Release 1.3, the 120 MHz product
 
@@ -119,8 +113,8 @@ release 1.3's figures below stand as recorded by s17
 
 ## Targets and results
 
-The grade's figures come from run g11 and its own scripts (o19), and its
-bench and synthesis figures from run g9, whose RTL and synthesis g11
+The grade's figures come from run g12 and its own scripts (o20), and its
+bench and synthesis figures from run g9, whose RTL and synthesis g12
 keeps; release 1.3's from run s17 and its own scripts (o11), which s18
 repeated.
 
@@ -130,29 +124,29 @@ repeated.
 | cycles per antenna-root correlation | at most 6,400 | 6,364 | g9 bench | 6,364 | s17 bench |
 | cycles per occasion | under 110,000 (grade: at most 109,999) | 102,961 (762.6 us) | g9 bench | 102,957 (858 us) | s17 bench |
 | synthesized cells, bank / top | at most 1.5 x 34,000 / 26,000 (51,000 / 39,000) | 21,607 / 20,423 | g9 | 20,567 / 17,598 | s15, s17 |
-| bank setup and hold, sign-off | met | +0.058 / +0.031 ns | g11 | +0.141 / +0.041 ns | s15 |
-| top setup and hold, sign-off | met | +0.302 / +0.033 ns | g11 | +0.159 / +0.039 ns | s17 |
-| flat timing, both modes and corners | met | setup +0.058 ns, hold +0.031 ns | o19 | +0.141 / +0.041 ns | o11 |
-| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g11 | the same | s17 |
-| antenna ratios on the top's GDS, the banks' and RAMs' own metal included | at most 200 (up to 220 stands on the strict deck) | no gate over 200 but two inputs at 201.7 and 200.7 | o19 | - | - |
-| static IR drop | 1.5% per level | bank 0.168%, top 0.124% | g11 | bank 0.089%, top 0.208% | s17 |
-| power, sustained workload, typical | reported | top 163.6 mW (118.8 in RAMs, 23.6 in the clock), bank 29.4 mW | g11 | 156.0 mW, bank 29.7 mW | s17 |
-| flat insertion | at most 5.1 ns | 2.749 ns slow, 1.318 ns fast | o19 | 2.819 / 1.239 ns | o11 |
-| flat skew | at most 0.8 ns | 0.629 ns slow, 0.330 ns fast | o19 | 0.356 / 0.159 ns | o11 |
-| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.380 ns | o19 | - | - |
-| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.171 ns slow, 0.036 ns fast | o19 | - | - |
-| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | missed: nearest `rpt_data[17]`: 2.255 ns against 2.248 ns (t_out 0.709 ns) | o19 | 2.711 ns against 3.2 ns | o11 |
-| bank copies against the latency sheet's L_B | within 150 ps | +33 to +40 ps slow (L_B 1.783 ns) | o19 | +22 to +25 ps (L_B 1.479 ns) | o11 |
-| bank port budgets, four placed copies | within each budget | all met | o19 | all met | o11 |
-| hold buffers, flat | under 10% of cell area | 2.35% | o19 | 1.99% | o11 |
-| bank utilization, routed | 56%, within half a point | 55.92% | o19 | 56.42% | o11 |
-| clock slew, typical | at most 150 ps | 113 ps bank, 127 ps top | g11 | 83 / 102 ps | s17 |
-| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o19 | bank 164 um, top 114 um | o11 |
-| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g11 | 1,702,771 and 8,537,249 um2 | s17 |
-| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g11 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
-| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,243, 14,680 flops shifted | o19 | 21, longest 1,149, 12,443 flops | o11 |
-| four-state reset | no control output unknown | pass | o19 | pass | o11 |
-| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% | g11 | 96.7% and 90% (top) | s17 |
+| bank setup and hold, sign-off | met | +0.058 / +0.031 ns | g12 | +0.141 / +0.041 ns | s15 |
+| top setup and hold, sign-off | met | +0.302 / +0.033 ns | g12 | +0.159 / +0.039 ns | s17 |
+| flat timing, both modes and corners | met | setup +0.058 ns, hold +0.031 ns | o20 | +0.141 / +0.041 ns | o11 |
+| DRC, LVS | clean, no waiver | 0 markers and LVS pass at both levels | g12 | the same | s17 |
+| antenna ratios on the top's GDS, the banks' and RAMs' own metal included | at most 200 (up to 220 stands on the strict deck) | no gate over 200 but two inputs at 201.7 and 200.7 | o20 | - | - |
+| static IR drop | 1.5% per level | bank 0.168%, top 0.124% | g12 | bank 0.089%, top 0.208% | s17 |
+| power, sustained workload, typical | reported | top 163.5 mW (118.8 in RAMs, 23.6 in the clock), bank 29.4 mW | g12 | 156.0 mW, bank 29.7 mW | s17 |
+| flat insertion | at most 5.1 ns | 2.749 ns slow, 1.318 ns fast | o20 | 2.819 / 1.239 ns | o11 |
+| flat skew | at most 0.8 ns | 0.628 ns slow, 0.330 ns fast | o20 | 0.356 / 0.159 ns | o11 |
+| top's mean clock arrival, slow (grade, G2) | about 2.55 ns at most | 2.380 ns | o20 | - | - |
+| report flops: lead on the top's mean (grade, G2) | at most 0.2 ns | 0.175 ns slow, 0.044 ns fast | o20 | - | - |
+| report flops' insertion | grade: 7.407 - 0.25 - 4.2 - t_out; 1.3: 3.2 ns | nearest `rpt_data[17]`: 2.238 ns against 2.246 ns (t_out 0.711 ns) | o20 | 2.711 ns against 3.2 ns | o11 |
+| bank copies against the latency sheet's L_B | within 150 ps | +33 to +40 ps slow (L_B 1.783 ns) | o20 | +22 to +25 ps (L_B 1.479 ns) | o11 |
+| bank port budgets, four placed copies | within each budget | all met | o20 | all met | o11 |
+| hold buffers, flat | under 10% of cell area | 2.35% | o20 | 1.99% | o11 |
+| bank utilization, routed | 56%, within half a point | 55.92% | o20 | 56.42% | o11 |
+| clock slew, typical | at most 150 ps | 113 ps bank, 127 ps top | g12 | 83 / 102 ps | s17 |
+| spares, farthest cell from a cluster | about 100 um | bank 92 um, top 94 um | o20 | bank 164 um, top 114 um | o11 |
+| outline goals | grade: 2,150,000 / 11,330,000 um2; 1.3: 1,710,000 / 8,540,000 um2 | 2,147,959 and 11,327,887 um2 | g12 | 1,702,771 and 8,537,249 um2 | s17 |
+| die outline | about 1.3 wide as tall | 3,803.04 x 2,978.64 um, aspect 1.28 | g12 | 3,292.32 x 2,593.08 um, 1.27 | s17 |
+| scan chains | at most 1,500 flops, every chain shifts | 21 chains, longest 1,243, 14,680 flops shifted | o20 | 21, longest 1,149, 12,443 flops | o11 |
+| four-state reset | no control output unknown | pass | o20 | pass | o11 |
+| mutants, bank / top | the signoff command's bars | 93.3% and 90% / 90% and 95% | g12 | 96.7% and 90% (top) | s17 |
 
 A correlation's 6,364 cycles count its load, load drain and ten stages
 (specification, Correlation schedule). The bench measures them as the
@@ -246,38 +240,27 @@ dropped the second bit, which only told the zero window from the end of the
 pass, and sign-off's register check then found 66 next states unpaired.
 One more came after it, at 5385afd: the merge's reduction of each cycle's
 results and STATUS busy through the final pass's start (Release 2.0
-above). Both grade levels of that RTL are signed off (run g11, SIGNOFF
+above). Both grade levels of that RTL are signed off (run g12, SIGNOFF
 PASS and `--release` PASS at both levels). `tb/pending`, the
-project's one list of open items, has two rows: the 'tool:' row for the
-antenna check, which the own GDS check stands in for, and the output-flop
-rule that g11 misses by 7 ps.
+project's one list of open items, has one row: the 'tool:' row for the
+antenna check, which the own GDS check stands in for.
 
 Review item G2, the clock targets of the grade (specification, Output
-flops of the grade), took three attempts. The first, run g3, whose top g4
-repeats, left the top's mean arrival at 3.021 ns against its cap of
-2.55 ns. The second, run g6 (28d4571), took the mean to 2.426 ns but left
-the report flops' lead at the limit and their insertion 0.064 ns over the
-output-flop rule, and flat timing missed setup by 0.090 ns on `rpt_ready`
-into the report flops that it had moved to their pins, so it was not
-adopted. The third, run g7 (f9e3688), moves each report flop's hold
-multiplexer with it, gives the flops and their pin buffers more drive and
-feeds late clock gates from a shared spine buffer: all three targets and
-flat timing are met. The output-flop rule is met by 6 ps at its nearest
-flop, and the bank's clock slew at typical is 147 ps against 150 ps; both
-are thin. Run g9, the layout of the mended merge on the third attempt's
-flow, missed the report lead (0.222 ns) and the flat skew (0.838 ns) again.
-Run g10's ECO on g9's routed top meets them: lead 0.195 ns, skew 0.579 ns,
-and the output-flop rule by 23 ps at `rpt_data[15]`. Run g11, a new layout
-of the top with a diode at every crossing and the same flow, meets the
-lead (0.171 ns) and the skew (0.629 ns) but misses the output-flop rule by
-7 ps at `rpt_data[17]` (2.255 ns against 2.248 ns), so G2 is open again;
-the bank's clock slew is 113 ps there. The measurements and probes are in
+flops of the grade), is met by run g12 at slow: the top's mean arrival is
+2.380 ns against its cap of 2.55 ns, the report flops lead it by 0.175 ns
+against 0.2 ns, the flat skew is 0.628 ns against 0.8 ns, and the flop
+nearest its output-flop limit, `rpt_data[17]`, has 2.238 ns of insertion
+against 2.246 ns. The rule is met by 8 ps, so it stays thin, and the
+report group's latest flops arrive 32 ps after the clock trim's 2.21 ns
+cap. The bank's clock slew at typical is 113 ps. The attempts before g12,
+their measurements and probes are in
 [runs/grade_passes.rst](runs/grade_passes.rst) (Review item G2 after g4;
 the second attempt; the third attempt; the merge and STATUS mends; the
-top's ECO for flat timing and G2; antenna diodes at every crossing).
+top's ECO for flat timing and G2; antenna diodes at every crossing; report
+leaves after their cap).
 
 CI runs the grade's bench, coverage and mutants at both levels. In runs g9
-to g11, as in g8, sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and
+to g12, as in g8, sign-off's mutants caught 28 of 30 and 18 of 20 at the bank, and
 27 of 30 and 19 of 20 at the top, with the same survivors; with the locked
 cases alone, as in g7, they caught 27 and 17, and 26 and 18. Of g7's twelve
 survivors, four are caught
@@ -300,8 +283,8 @@ tree and out of scan.
 
 | level | clusters | cells | area | placed in | farthest cell from a cluster |
 |---|---|---|---|---|---|
-| grade's `prach_bank` (g11) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
-| grade's `prach_top` (g11) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
+| grade's `prach_bank` (g12) | 73 | 876 | 10,596 um2, 0.49% of the core | both bands and the pin-corner column, on a grid drawn from the 100 um reach | 92 um |
+| grade's `prach_top` (g12) | 130 | 1,560 | 18,870 um2, 0.17% of the core | the strip between the RAM stacks, the bands and margins of each stack and the register port's channel, on the same rule | 94 um |
 | release 1.3's `prach_bank` | 19 | 228 | 2,758 um2, 0.16 points of utilization | logic band, 6 x 3 at 271 x 188 um, and the column east of the profile RAMs | 164 um |
 | release 1.3's `prach_top` | 42 | 504 | 6,096 um2, 1.1% of its cells | strip 10 x 3 at 160 x 166 um, capture band 4 + 4, lower channel 4 | 114 um |
 
@@ -328,7 +311,7 @@ The views below are release 1.3's: `make handoff-1.3` writes them to
 `build/handoff/` from the signed-off databases, the patched top and release
 1.2's bank, and was run on s17's. `make handoff` writes the grade's views
 into `build/handoff_135/`, with the grade in every folder and file name
-(`prach_top_135/prach_top_135.gds` and so on). It was run on g11's
+(`prach_top_135/prach_top_135.gds` and so on). It was run on g12's
 databases (`make handoff HANDOFF_CORES=3`): every view was written and
 checked, and the top's timing model gains nothing against flat timing on
 any port at either corner (every gain between -0.005 and -0.000 ns), with
